@@ -1,0 +1,19 @@
+# Build of aqaba-agg: simulation, synthesis, layout and sign-off of both levels
+BUILD ?= build
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SLICE ?= agg_slice
+TOP ?= aqaba_agg
+
+RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
+
+.PHONY: all lint model sim synth place ci-flow equiv early signoff clean
+
+all: place
+
+include $(wildcard tools/*.mk)
+-include model/model.mk
+-include scripts/scripts.mk
+
+clean:
+	rm -rf $(BUILD)/*
