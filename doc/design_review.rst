@@ -1,0 +1,163 @@
+=============
+Design review
+=============
+
+Before any design work the plan was given, with the requirements, to reviewers who had no part in it.
+They worked concrete cases through it and reported only faults that they could show with a failing
+case. Their findings are R1 to R13. A second review of the same kind found C1 to C6. Every finding
+was taken as it stood, and the specification was fixed before the RTL. The last column names the
+bench run (see the specification, section Verification) or the flow run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ready registered on both sides of the slice boundary, a slice that holds at cycle t is
+       seen by the top at t + 2, so the request loaded at t + 1 is overwritten. Size-1 groups into one
+       slice with ``out_ready`` low lose two accepted contributions uncounted, and the top's single
+       completion register is overwritten twice.
+     - serious
+     - Credits in both directions, a four-entry request FIFO ahead of S0 and a four-entry completion
+       FIFO for each slice in the top, both bypassed when empty. The hold and the check op act only
+       behind the request FIFO.
+     - ``+test=boundary``, and the pipeline model (every request enters S0 exactly once)
+   * - R2
+     - A group of size 1 arms a FREE slot with count 1 and never completes, since only the rule for an
+       OPEN slot of the same epoch tested the count. The slot later ages out as abandoned.
+     - serious
+     - The count is tested after every accepted update, arm and re-arm included.
+     - ``+test=slot_rules``
+   * - R3
+     - The clamp enables came from sequencer registers on the top's scan chains. In shift they follow
+       the shifted data and zero the slice chains' ``scan_out``.
+     - serious
+     - Each clamp group's enable is ``agg_power_good & (test_mode | open)``, and VDD_AGG must be powered
+       for scan.
+     - scan shift simulation through all 24 chains with ``test_mode`` and power-good high
+   * - R4
+     - Power-good falls, and the clamps close only when the synchronized signal reaches the sequencer
+       three edges later. In between, unknown slice outputs reach the completion register, the merge,
+       ``out_valid``, the arbiters and the counters, and only the slices are reset afterwards.
+     - serious
+     - The raw pin gates both clamp enables, and the top's slice-facing registers are held in reset
+       while the data clamps are closed. Power-good must fall before VDD_AGG leaves its range.
+     - ``+test=power_cycle``, and the four-state simulation of the final netlist with slice outputs
+       unknown
+   * - R5
+     - A group with a window of two uses one slot for epochs 6 to 132. The other stays DONE at epoch
+       5, so from epoch 133 contributions to it read as stale and at 261 as late. Nothing completes
+       and nothing is abandoned.
+     - serious
+     - The scanner returns an aged DONE slot to FREE with no completion, and the specification bounds
+       a group's epoch advance within ``age_limit`` ticks plus one lap.
+     - ``+test=slot_rules`` (two completions at epoch 133), and the protocol model with 3-bit epochs
+   * - R6
+     - The slices have no index, so an abandoned completion from slice 2 for slot 0x146 reports slot
+       bits [1:0] wrongly.
+     - serious
+     - The merge writes the source slice number into slot bits [1:0].
+     - ``+test=slot_rules``
+   * - R7
+     - A lane that lost arbitration kept its lookup only on the macro's read data. An AXI
+       read-modify-write of another word replaced it, and the lane took group 41's entry for group 9.
+       The macro model also drives unknown data after a cycle without a read.
+     - serious
+     - Each lane registers its selected entry and slot, and reads its table only when that register
+       can take the result.
+     - ``+test=table_write``
+   * - R8
+     - The slice had no port for its drops. With one, raising ``epoch_floor`` mid-stream gives four
+       floor-stale and four slot-stale drops in one cycle against a counter that takes four.
+     - serious
+     - ``drop_valid`` and ``drop_cause`` on the slice, clamped with the data, and separate floor-stale and
+       slot-stale counters.
+     - ``+test=slot_rules``, ``+test=registers``
+   * - R9
+     - With all traffic in bank 0 the scanner never visits that bank. With a tick every 2 cycles a
+       lap is exactly 256 ticks, so every visit sees the same age and no slot ages out.
+     - serious
+     - A bank not reached for 64 cycles gets a forced stall, so a lap takes at most 512 x 65 cycles.
+       ``age_shift`` is at least 10 and ``age_limit`` at most 192, so a lap spans fewer ticks than the
+       stamp wraps in.
+     - ``+test=scanner``
+   * - R10
+     - After power-up the table macros hold random words, half of them valid, so unconfigured groups
+       arm random slots and real groups then drop as conflict. In four-state simulation X reaches
+       ``in*_ready``.
+     - serious
+     - The table controller writes zeros to all four copies after a core reset and after BIST, and
+       ``in*_ready`` stays low until that clear and the slot clear are done.
+     - ``+test=slot_rules``, and the four-state run with no X on ``in*_ready`` or ``out_valid``
+   * - R11
+     - An outline of 116 by 77 um was 52% full at synthesis, but scan, taps, hold buffers on about
+       640 macro inputs and the clock tree bring the routed slice to 58 to 60%. Two such slices and a
+       12 um channel also need 244 um of die, not 242.
+     - serious
+     - Utilization is measured on the routed slice, the outline is sized from synthesis times 1.25
+       and corrected after the first placed scan netlist, and the die grows to about 256 by 258 um.
+     - the utilization script on the slice's placement run and on its routed run, and the CI
+       floorplan check
+   * - R12
+     - Counting the slice's macro read edge and the top's completion register, acceptance to
+       ``out_valid`` took 11 edges, not 9, and repeater stages would have given 15.
+     - minor
+     - The latency is counted edge by edge, the boundary FIFOs are bypassed when empty and the channel
+       paths stay single-cycle. With C4 the count is 13, the limit.
+     - ``+test=latency``
+   * - R13
+     - The tables block M1 to M4, and M5 and M7 run north to south, so over a table the bus and any
+       table nets share M6, 62% used before the grid's vias.
+     - minor
+     - The bus uses M6 over the tables, and each lane sits against its own table's pin edge, so only
+       the bus crosses a table.
+     - per-layer global-route usage over the table region at the top's first placement
+   * - C1
+     - ``epoch_floor`` was always checked. A group that never uses the floor has its contributions
+       dropped as floor stale once its epochs run 128 past the floor's value.
+     - serious
+     - The group entry gets ``floor_enable``, and the floor is checked only when it is set. An enabled
+       floor must be advanced before the group's epochs reach 128 past it.
+     - ``+test=slot_rules``
+   * - C2
+     - An abandoned slot became DONE with its old stamp, already aged, so the next visit freed it. A
+       late contribution of that epoch then armed it again and was abandoned a second time.
+     - serious
+     - The check op writes ``age_now`` into the stamp when it abandons a slot, so late contributions are
+       dropped as late for a full ``age_limit``.
+     - ``+test=slot_rules``
+   * - C3
+     - While the data clamps were closed, the lanes and the steering kept contributions accepted
+       before isolation and sent them after release to slices whose credits and slots had been reset.
+     - serious
+     - The lanes' skid, lookup and request registers and the steering request registers are held in
+       reset with the data clamps, and ``in*_ready`` is low. Those contributions are discarded,
+       uncounted.
+     - ``+test=power_cycle``
+   * - C4
+     - The clamps close on the raw power-good, asynchronously to ``core_clk``, so the top could capture
+       a partly clamped completion as power-good fell and deliver it.
+     - serious
+     - Each completion and drop event from a slice waits two cycles in the top and goes on only if the
+       synchronized power-good held and the data clamps stayed open. The latency becomes 13 cycles.
+     - ``+test=power_cycle``, ``+test=latency``
+   * - C5
+     - The scanner read raw words, so a slot whose stored state bit flipped was misjudged and never
+       aged out, and single-bit errors were never written back before a second one made the slot
+       uncorrectable.
+     - serious
+     - The scanner computes each word's syndromes and queues a check op for a nonzero syndrome as well
+       as for an aged slot. The check op writes the corrected word back, or frees an uncorrectable
+       slot and counts it.
+     - ``+test=scanner``
+   * - C6
+     - A core reset during an AXI table access reset the table controller, and the access never got a
+       response.
+     - serious
+     - The access ends with SLVERR, with ``rdata`` 0 for a read, and the controller discards it.
+     - ``+test=table_write``

@@ -1,0 +1,573 @@
+=========
+Interface
+=========
+
+This is what aqaba-agg shows at its ports and registers, and what the slices show at theirs. The
+rules behind it are in the specification. Wherever two requests can meet on one address or resource,
+the outcome is given here, or it is said that the order is free.
+
+Top ports
+=========
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into 5 fF. The external
+delay is the budget outside the block, against the port's clock at the pin, in functional mode unless
+marked. Ports without a figure here get theirs in Constraints and budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - external delay
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - west
+     - 
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous, active low
+     - west
+     - 
+   * - ``in0_valid`` to ``in3_valid``
+     - in
+     - 1 each
+     - ``core_clk``
+     - north
+     - 500 ps
+   * - ``in0_ready`` to ``in3_ready``
+     - out
+     - 1 each
+     - ``core_clk``
+     - north
+     - 500 ps
+   * - ``in0_data`` to ``in3_data``
+     - in
+     - 48 each
+     - ``core_clk``
+     - north
+     - 500 ps
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - 450 ps
+   * - ``out_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - 450 ps
+   * - ``out_data``
+     - out
+     - 96
+     - ``core_clk``
+     - south
+     - 450 ps
+   * - ``bus_clk``
+     - in
+     - 1
+     - 
+     - west
+     - 
+   * - ``bus_in``
+     - in
+     - 544
+     - ``bus_clk``
+     - west
+     - 360 ps
+   * - ``bus_out``
+     - out
+     - 544
+     - ``bus_clk``
+     - east
+     - 360 ps
+   * - ``cfg_clk_out``
+     - out
+     - 1
+     - ``cfg_clk``, forwarded
+     - west
+     - 
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous, active low
+     - west
+     - 
+   * - ``s_axi_*`` (see below)
+     - 
+     - 
+     - ``cfg_clk_out``
+     - west
+     - 1.0 ns
+   * - ``agg_power_good``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - 
+   * - ``agg_isolated``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - 
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks
+     - west
+     - 4 ns in shift
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 
+   * - ``scan_in``
+     - in
+     - 24
+     - shift clocks
+     - west
+     - 4 ns in shift
+   * - ``scan_out``
+     - out
+     - 24
+     - shift clocks
+     - west
+     - 4 ns in shift
+
+Scan chain c of slice s is on bit 8 + 4s + c of ``scan_in`` and ``scan_out``, and the top's eight chains
+are on bits [7:0]. No other port name starts with ``in`` or ``out_``.
+
+The AXI4-Lite port has no ``prot`` or ``id`` signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - to the block
+     - from the block
+   * - write address
+     - ``s_axi_awvalid``, ``s_axi_awaddr[12:0]``
+     - ``s_axi_awready``
+   * - write data
+     - ``s_axi_wvalid``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - ``s_axi_wready``
+   * - write response
+     - ``s_axi_bready``
+     - ``s_axi_bvalid``, ``s_axi_bresp[1:0]``
+   * - read address
+     - ``s_axi_arvalid``, ``s_axi_araddr[12:0]``
+     - ``s_axi_arready``
+   * - read data
+     - ``s_axi_rready``
+     - ``s_axi_rvalid``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+
+Streams
+-------
+
+The contribution and completion streams transfer a word at each rising ``core_clk`` edge at which valid
+and ready are both high. A source holds valid and data steady until the transfer. ``out_valid``, once
+high, stays high with steady ``out_data`` until ``out_ready`` takes it, except that a core reset clears
+it. ``in*_ready`` may stay low for any number of cycles, and it falls whenever ``out_ready`` holds
+completions back long enough. No completion and no contribution is lost to back-pressure.
+
+Slice ports
+===========
+
+Every slice port is on the slice's pin edge, clocked by ``core_clk``, and registered inside the slice:
+an input goes into a register first and an output comes straight from one. The top registers them
+on its side as well. The scan ports are the exception. The slice's port budgets are derived in
+Constraints and budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+   * - ``slice_rst_n``
+     - in
+     - 1
+     - synchronous reset from the sequencer's register
+   * - ``req_valid``
+     - in
+     - 1
+     - a request is on ``req_data``
+   * - ``req_data``
+     - in
+     - 39
+     - request (see Formats)
+   * - ``req_credit``
+     - out
+     - 1
+     - one-cycle pulse for each request FIFO entry freed
+   * - ``cpl_valid``
+     - out
+     - 1
+     - a completion is on ``cpl_data``
+   * - ``cpl_data``
+     - out
+     - 96
+     - completion with slot bits [1:0] zero
+   * - ``cpl_credit``
+     - in
+     - 1
+     - one-cycle pulse for each entry popped from the top's completion FIFO
+   * - ``drop_valid``
+     - out
+     - 1
+     - a drop event is on ``drop_cause``
+   * - ``drop_cause``
+     - out
+     - 3
+     - 0 slot stale, 1 duplicate, 2 late, 3 conflict, 4 uncorrectable
+   * - ``clear_done``
+     - out
+     - 1
+     - low in reset and from a BIST start, high from the end of the clear that follows either
+   * - ``age_now``
+     - in
+     - 8
+     - tick count
+   * - ``age_limit``
+     - in
+     - 8
+     - age at which a slot is aged
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle pulse that starts BIST
+   * - ``bist_done``
+     - out
+     - 1
+     - high from the end of the March test until the next ``bist_start`` or reset
+   * - ``bist_fail``
+     - out
+     - 8
+     - bit 2 x bank + half (half 0 is the low word's macro), valid while ``bist_done`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+   * - ``scan_in``
+     - in
+     - 4
+     - unused in the RTL
+   * - ``scan_out``
+     - out
+     - 4
+     - tied to 0 in the RTL
+
+The top starts with four request credits for a slice when the slice leaves reset, and a slice starts
+with four completion credits. The top sends a request only while it holds a credit, and a slice sends
+a completion only while it holds one. A slice gives at most one drop event a cycle.
+
+Formats
+=======
+
+Fields are listed from the most significant bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - fields
+   * - contribution
+     - 48
+     - group[47:38], sequence[37:14], port[13:8], epoch[7:0]
+   * - group entry
+     - 32
+     - valid[31], size_minus_one[30:25], window_base[24:14], window_log2[13:10], epoch_floor[9:2],
+       floor_enable[1], reserved[0]
+   * - completion
+     - 96
+     - kind[95:94], slot[93:83], group[82:73], epoch[72:65], reserved[64], bitmap[63:0]
+   * - slice request
+     - 39
+     - row[38:32], bank[31:30], group[29:20], epoch[19:12], port[11:6], size_minus_one[5:0]
+
+A group entry's size is ``size_minus_one`` + 1, from 1 to 64. The reserved bit is stored as written and
+has no effect.
+
+A completion's kind is 0 for a complete slot and 1 for an abandoned one, and 2 and 3 are never sent.
+Bit p of the bitmap is set for each port p that contributed. The reserved bit is 0. The slot holds
+the row in bits [10:4], the bank in bits [3:2] and the slice in bits [1:0]. A request's row and bank
+are slot bits [10:4] and [3:2].
+
+Slot word
+---------
+
+A slot is stored as two 64-bit macro words, the low one in the bank's ``u_ram_lo`` macro and the high one
+in ``u_ram_hi``. Each word holds 57 data bits in bits [56:0] and its code in bits [63:57].
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - data bits [56:0]
+   * - low
+     - bitmap[56:0]
+   * - high
+     - unused[56:42] (0), state[41:40], group[39:30], epoch[29:22], count[21:15], stamp[14:7], bitmap[63:57]
+       in [6:0]
+
+The state is 0 for FREE, 1 for OPEN and 2 for DONE, and 3 is read as FREE.
+
+The code is an extended Hamming (64,57) code. Data bit k takes the k-th of the positions from 1 to 63
+that are not powers of two. Check bit i (i from 0 to 5) is word bit 57 + i, the XOR of the data bits
+whose position has bit i set. Word bit 63 is the XOR of bits [62:0]. The all-zero word is a valid
+codeword, so a cleared slot is FREE with zero check bits. A word with one bit in error is corrected,
+and a word with two is uncorrectable. A slot is uncorrectable when either of its words is.
+
+Register map
+============
+
+The AXI4-Lite port has a 13-bit byte address and 32-bit data. Every register is 32 bits wide, and bits
+not listed read 0 and ignore writes. Reset values are those after the reset named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x000
+     - ID
+     - RO
+     - [31:0] 0x41470001
+     - constant
+   * - 0x004
+     - CONTROL
+     - RW
+     - [0] ``power_down_request``, [11:8] ``age_shift``
+     - 0 and 10, configuration reset
+   * - 0x008
+     - AGE_LIMIT
+     - RW
+     - [7:0] ``age_limit``
+     - 192, configuration reset
+   * - 0x00C
+     - STATUS
+     - RO
+     - [0] ``isolated``, [1] ``ready``, [2] ``bist_busy``, [3] ``bist_done``, [4] ``table_clear_busy``
+     - see below
+   * - 0x010
+     - BIST_CONTROL
+     - WO, reads 0
+     - [0] ``start``
+     - 
+   * - 0x014
+     - BIST_FAIL_SLICE
+     - RO
+     - bit 8s + 2 x bank + half for the macro of slice s
+     - see below
+   * - 0x018
+     - BIST_FAIL_TABLE
+     - RO
+     - [3:0] one bit for each table copy
+     - see below
+   * - 0x040
+     - CNT_ACCEPTED
+     - RO
+     - contributions taken on ``in*_valid`` and ``in*_ready``
+     - 0, core reset
+   * - 0x044
+     - CNT_COMPLETED
+     - RO
+     - completions of kind 0 taken on ``out_valid`` and ``out_ready``
+     - 0, core reset
+   * - 0x048
+     - CNT_ABANDONED
+     - RO
+     - completions of kind 1 taken
+     - 0, core reset
+   * - 0x04C
+     - CNT_UNKNOWN_GROUP
+     - RO
+     - lane drops, entry invalid
+     - 0, core reset
+   * - 0x050
+     - CNT_FLOOR_STALE
+     - RO
+     - lane drops, floor enabled and epoch older than ``epoch_floor``
+     - 0, core reset
+   * - 0x054
+     - CNT_SLOT_STALE
+     - RO
+     - slice drops of cause 0
+     - 0, core reset
+   * - 0x058
+     - CNT_DUPLICATE
+     - RO
+     - slice drops of cause 1
+     - 0, core reset
+   * - 0x05C
+     - CNT_LATE
+     - RO
+     - slice drops of cause 2
+     - 0, core reset
+   * - 0x060
+     - CNT_CONFLICT
+     - RO
+     - slice drops of cause 3
+     - 0, core reset
+   * - 0x064
+     - CNT_UNCORRECTABLE
+     - RO
+     - slice drops of cause 4, from contributions and from check ops
+     - 0, core reset
+   * - 0x1000 + 4g
+     - TABLE[g]
+     - RW
+     - group entry of group g, from 0 to 1023
+     - 0 (invalid) after the table clear
+
+A write of ``age_shift`` below 10 stores 10 and one above 15 stores 15. A write of ``age_limit`` of 0
+stores 1 and one above 192 stores 192. A read returns the stored value.
+
+STATUS reports the core side:
+
+- ``isolated`` follows ``agg_isolated``, which is 1 while the sequencer holds the data clamps closed. A
+  fall of power-good closes the clamps at once and reaches ``agg_isolated`` about three cycles later.
+- ``ready`` is 1 while the tables and slots are cleared, the data clamps are open, no BIST runs, and
+  contributions are accepted.
+- ``bist_busy`` is 1 from a start of BIST until its last test and both clears are done. A start
+  waits while the data clamps are closed.
+- ``bist_done`` is 1 from the end of a BIST run until the next start or core reset.
+- ``table_clear_busy`` is 1 while the table controller writes zeros.
+
+After a core reset, with power-good high, STATUS reads ``isolated`` 1, ``ready`` 0, ``bist_busy`` 0,
+``bist_done`` 0 and ``table_clear_busy`` 1 until the table clear ends. The BIST fail bits are valid only
+while ``bist_done`` is 1, and they read 0 after a core reset. If the data clamps close while BIST runs,
+every bit of BIST_FAIL_SLICE reads 1 at its end.
+
+A write of 1 to ``start`` while ``bist_busy`` is 1 has no effect.
+
+Counters are 32 bits wide and wrap. Only the core reset clears them. A counter read returns the value
+that the counter held in one cycle between the read's address handshake and its response. Each
+counter takes up to four events a cycle.
+
+AXI behaviour
+=============
+
+- The slave carries out one access at a time. While a read is open it takes no part of a write, and
+  while any part of a write is open it takes no read, until that access's response handshake. A read
+  and a write offered in the same cycle are both taken, and the read is carried out first.
+- The write address and write data may come in either order. The write is made when both have been
+  taken.
+- A read taken after a write's response sees that write.
+- The responses are OKAY (0b00) and SLVERR (0b10).
+- Register accesses never wait. A table access waits, with no response, while the table clear or BIST
+  runs.
+- A table write changes the addressed entry in all four copies and leaves the other entries of the
+  same macro word as they were. A table read returns the entry from copy 0.
+
+SLVERR is returned in these cases, and in no others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - effect
+   * - read of an unmapped address, including any address whose bits [1:0] are not 0
+     - ``rdata`` 0
+   * - write to an unmapped address or a read-only register
+     - ignored
+   * - write with ``wstrb`` other than 0xF
+     - ignored
+   * - table access interrupted by a core reset
+     - ``rdata`` 0 for a read, the write is not made
+
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the configuration reset or the
+core reset is asserted, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low during the configuration reset.
+
+Outcomes where requests meet
+============================
+
+Two lanes to one slice
+   The slice's round-robin arbiter grants one lane a cycle, and the order between lanes is free.
+   Contributions of one lane reach their slice in the order the lane accepted them. Two
+   contributions from different lanes to one slot give the outcome of executing them in either
+   order.
+
+Back-to-back updates to one slot
+   Every op sees the results of all ops that entered S0 before it, through a hold as well. The
+   result equals executing the ops one at a time in the order they entered S0.
+
+AXI table write against a lookup
+   Every contribution uses either the whole old entry or the whole new one. A contribution accepted
+   after the write's response uses the new entry. An earlier one may use either. Slots are not
+   touched by a table write. A contribution that uses the new entry tests its count against the new
+   size, and slots left OPEN in an old window are abandoned by the scanner.
+
+AXI table read against a lookup
+   The read does not change what any lookup returns.
+
+Age-out against a late contribution
+   They execute in S3 in the order they entered S0. If the contribution comes first it renews the
+   stamp, and the check op finds the slot not aged and writes it back unchanged. If the check op
+   comes first the slot is abandoned and stamped again, and the contribution is dropped as late, or
+   re-arms the slot if its epoch is newer. A slot completes or is abandoned at most once for one arm.
+
+Change of ``age_shift`` or ``age_limit``
+   A write applies to every check made after its response. The stamps already written are kept.
+
+Core reset in mid-traffic
+   Everything in flight in the top and the slices is lost, including a completion in the output
+   register, and the counters return to 0. ``in*_ready`` is low from the reset until both clears are
+   done, and every table entry reads invalid afterwards.
+
+Configuration reset in mid-traffic
+   Contributions, completions, counters, tables and slots are not affected. An AXI access in flight
+   gets no response. ``power_down_request``, ``age_shift`` and ``age_limit`` return to their reset values.
+   Slices held down by a power-down request are therefore reset, cleared and released if
+   ``agg_power_good`` is high.
+
+Power-down request or power-good loss in mid-traffic
+   The data clamps close and ``in*_ready`` falls. Contributions that were accepted but have not reached
+   a slice are discarded, uncounted. Those inside the slices are lost with the slices' reset or their
+   rail. Completions and
+   drop events between the slices and the merge's output register are discarded, uncounted. A
+   completion already in the output register is delivered. Table contents are kept.
+
+Power-good loss against a completion in flight
+   A completion is delivered whole or not at all. One that the top received from a slice within the
+   two cycles before the synchronized power-good fell is discarded, uncounted, and so is a drop event.
+
+BIST against traffic
+   When BIST starts ``in*_ready`` falls. Each slice stops popping its request FIFO and lets S0 to S4
+   drain, and the completions that they post are delivered. The slices then test their macros and
+   clear their slots, and the top tests and clears its tables. Contributions that a lane has accepted
+   but not yet looked up are dropped as unknown group after the table clear. Those already looked up
+   execute against the cleared slots. All slot and table contents are lost, and AXI table accesses
+   wait until the clears are done.
+
+Core reset against an accepted table access
+   The access ends with SLVERR, and ``rdata`` is 0 for a read. The table controller discards it, and the
+   tables are cleared anyway.
+
+Configuration reset against an accepted table access
+   An access already handed to the core side completes there, and its response is dropped.
+
+Accounting
+----------
+
+Outside resets, power-downs and BIST, every accepted contribution is counted in exactly one drop
+counter or sets its port's bit in its slot. That bit is delivered in exactly one completion, of kind
+0 or 1, unless a newer epoch re-arms the slot first.
