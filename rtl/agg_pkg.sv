@@ -9,7 +9,6 @@ package agg_pkg;
   localparam int BANKS = 4;
   localparam int ROWS = 128;
   localparam int GROUPS = 1024;
-  localparam int SLOTS = 2048;
   localparam int PORTS = 64;
   localparam int BUS_WIDTH = 544;
   localparam int SCAN_TOP_CHAINS = 8;
@@ -126,7 +125,6 @@ package agg_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4147_0001;
   localparam logic [3:0] AGE_SHIFT_MIN = 4'd10;
-  localparam logic [3:0] AGE_SHIFT_MAX = 4'd15;
   localparam logic [7:0] AGE_LIMIT_MAX = 8'd192;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
