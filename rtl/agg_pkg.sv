@@ -2,7 +2,7 @@
 package agg_pkg;
 
   // SIZING
-  localparam int CQ_DEPTH = 8;            // completion queue entries in each slice, 4 to 16
+  localparam int CQ_DEPTH = 16;           // completion queue entries in each slice, 4 to 16
 
   localparam int LANES = 4;
   localparam int SLICES = 4;
