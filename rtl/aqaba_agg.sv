@@ -332,7 +332,7 @@ module aqaba_agg
     .power_down_request(power_down_request),
     .clear_done(clear_done_clamped),
     .table_ready(~table_clear_busy),
-    .bist_running(bist_running),
+    .bist_running(bist_running | bist_request),
     .status_open(status_open),
     .data_open(data_open),
     .slice_rst_n(slice_rst_n),
