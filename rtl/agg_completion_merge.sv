@@ -27,7 +27,10 @@ module agg_completion_merge
   output logic                                 abandoned
 );
 
-  localparam int DEPTH = BOUNDARY_CREDITS;
+  // The credit loop runs from the slice's send through the boundary register, the two
+  // qualification stages and the credit register back to the slice: six cycles, so six
+  // entries let one slice send a completion every cycle.
+  localparam int DEPTH = COMPLETION_CREDITS;
   localparam int POINTER_W = $clog2(DEPTH);
   localparam int FILL_W = $clog2(DEPTH + 1);
   localparam int SLOT_LOW = COMPLETION_W - 2 - SLOT_W;  // completion bit of slot[0]
@@ -49,6 +52,10 @@ module agg_completion_merge
   // A completion or drop goes on only while the synchronized power-good and
   // iso_data held at each of the three edges after its boundary register.
   assign qualified = power_good & data_open;
+
+  function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer);
+    return (pointer == POINTER_W'(DEPTH - 1)) ? '0 : pointer + POINTER_W'(1);
+  endfunction
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
 
@@ -126,9 +133,9 @@ module agg_completion_merge
       end
       else begin
         if (write)
-          write_pointer <= write_pointer + POINTER_W'(1);
+          write_pointer <= advance(write_pointer);
         if (read)
-          read_pointer <= read_pointer + POINTER_W'(1);
+          read_pointer <= advance(read_pointer);
         count <= count + FILL_W'(write) - FILL_W'(read);
         cpl_credit[s] <= pop[s];
       end

@@ -17,7 +17,7 @@ module agg_completion_queue
 
   localparam int POINTER_W = $clog2(CQ_DEPTH);
   localparam int OCCUPANCY_W = $clog2(CQ_DEPTH + 1);
-  localparam int CREDIT_W = $clog2(BOUNDARY_CREDITS + 1);
+  localparam int CREDIT_W = $clog2(COMPLETION_CREDITS + 1);
 
   // Slot bits [1:0] are the slice number, which the top fills in, and kind is one bit wide.
   typedef struct packed {
@@ -79,7 +79,7 @@ module agg_completion_queue
       count <= '0;
       full <= 1'b0;
       hold <= 1'b0;
-      credits <= CREDIT_W'(BOUNDARY_CREDITS);
+      credits <= CREDIT_W'(COMPLETION_CREDITS);
     end
     else begin
       if (pop)
@@ -125,8 +125,8 @@ module agg_completion_queue
   // ASSERTIONS
   a_hold_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0) hold == full);
   a_count_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= OCCUPANCY_W'(CQ_DEPTH));
-  a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDIT_W'(BOUNDARY_CREDITS));
+  a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDIT_W'(COMPLETION_CREDITS));
   a_credit_owed: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    credit_return |-> credits < CREDIT_W'(BOUNDARY_CREDITS));
+    credit_return |-> credits < CREDIT_W'(COMPLETION_CREDITS));
 
 endmodule

@@ -14,7 +14,8 @@ package agg_pkg;
   localparam int SCAN_TOP_CHAINS = 8;
   localparam int SCAN_SLICE_CHAINS = 4;
   localparam int SCAN_CHAINS = SCAN_TOP_CHAINS + SLICES * SCAN_SLICE_CHAINS;
-  localparam int BOUNDARY_CREDITS = 4;    // request FIFO and top completion FIFO entries
+  localparam int BOUNDARY_CREDITS = 4;    // request FIFO entries in each slice
+  localparam int COMPLETION_CREDITS = 6;  // completion FIFO entries in the top for each slice
 
   // FIELD WIDTHS
   localparam int GROUP_W = 10;
