@@ -250,11 +250,22 @@ module agg_axi_regs
   end
 
   // ASSERTIONS
-  write_response_after_handshakes: assert property (@(posedge cfg_clk) disable iff (cfg_reset !== 1'b0)
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge cfg_clk)
+    if (cfg_reset)
+      checks_armed <= 1'b1;
+
+  write_response_after_handshakes: assert property (@(posedge cfg_clk) disable iff (cfg_reset !== 1'b0 || !checks_armed)
     $rose(s_axi_bvalid) |-> aw_taken && w_taken);
-  read_response_after_handshake: assert property (@(posedge cfg_clk) disable iff (cfg_reset !== 1'b0)
+  read_response_after_handshake: assert property (@(posedge cfg_clk) disable iff (cfg_reset !== 1'b0 || !checks_armed)
     $rose(s_axi_rvalid) |-> ar_taken);
-  table_request_held: assert property (@(posedge cfg_clk) disable iff (cfg_reset !== 1'b0)
+  table_request_held: assert property (@(posedge cfg_clk) disable iff (cfg_reset !== 1'b0 || !checks_armed)
     table_request && !table_ack && !core_busy |=> table_request);
 
 endmodule

@@ -53,9 +53,21 @@ module agg_completion_merge
   // iso_data held at each of the three edges after its boundary register.
   assign qualified = power_good & data_open;
 
-  function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer);
-    return (pointer == POINTER_W'(DEPTH - 1)) ? '0 : pointer + POINTER_W'(1);
+  function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] position);
+    return (position == POINTER_W'(DEPTH - 1)) ? '0 : position + POINTER_W'(1);
   endfunction
+
+  // CHECK ARMING
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (boundary_reset)
+      checks_armed <= 1'b1;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
 
@@ -146,9 +158,9 @@ module agg_completion_merge
         entry[write_pointer] <= second_data;
     end
 
-    fifo_no_overflow: assert property (@(posedge clk) disable iff (boundary_reset !== 1'b0)
+    fifo_no_overflow: assert property (@(posedge clk) disable iff (boundary_reset !== 1'b0 || !checks_armed)
       !(write && count == FILL_W'(DEPTH) && !read));
-    fifo_in_range: assert property (@(posedge clk) disable iff (boundary_reset !== 1'b0)
+    fifo_in_range: assert property (@(posedge clk) disable iff (boundary_reset !== 1'b0 || !checks_armed)
       count <= FILL_W'(DEPTH));
 
   end

@@ -123,10 +123,21 @@ module agg_completion_queue
                       bitmap:   out_entry.bitmap};
 
   // ASSERTIONS
-  a_hold_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0) hold == full);
-  a_count_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= OCCUPANCY_W'(CQ_DEPTH));
-  a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDIT_W'(COMPLETION_CREDITS));
-  a_credit_owed: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
+  a_hold_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) hold == full);
+  a_count_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) count <= OCCUPANCY_W'(CQ_DEPTH));
+  a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) credits <= CREDIT_W'(COMPLETION_CREDITS));
+  a_credit_owed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     credit_return |-> credits < CREDIT_W'(COMPLETION_CREDITS));
 
 endmodule

@@ -260,9 +260,20 @@ module agg_group_table
   assign bist_fail = engine_fail;
 
   // ASSERTIONS
-  lanes_read_only_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      checks_armed <= 1'b1;
+
+  lanes_read_only_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     lane_read != '0 |-> state == STATE_IDLE || state == STATE_CAPTURE);
-  test_engine_in_test_state: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  test_engine_in_test_state: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     engine_active |-> state == STATE_TEST);
 
 endmodule

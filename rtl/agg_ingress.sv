@@ -217,11 +217,22 @@ module agg_ingress
   assign head_request = lookup_main.request;
 
   // ASSERTIONS
-  lookup_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      checks_armed <= 1'b1;
+
+  lookup_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(lookup_push && lookup_main_valid && lookup_extra_valid && !head_grant));
-  skid_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  skid_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(push && skid_extra_valid && !table_read));
-  grant_needs_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  grant_needs_head: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     head_grant |-> lookup_main_valid);
 
 endmodule

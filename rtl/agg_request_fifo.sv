@@ -62,8 +62,19 @@ module agg_request_fifo
   end
 
   // ASSERTIONS
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid |-> count < OCCUPANCY_W'(DEPTH));
-  a_occupied_flag: assert property (@(posedge clk) disable iff (rst !== 1'b0) occupied == (count != '0));
-  a_take_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> head_valid);
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) in_valid |-> count < OCCUPANCY_W'(DEPTH));
+  a_occupied_flag: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) occupied == (count != '0));
+  a_take_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) take |-> head_valid);
 
 endmodule

@@ -178,11 +178,22 @@ module agg_scanner
   assign check_force = check_valid & check_wait[WAIT_W-1];
 
   // ASSERTIONS
-  a_rewind_other_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
+  a_rewind_other_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     rewind |-> !(flight_valid && flight_bank == raw_bank));
-  a_blocked_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_blocked_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     blocked_cycles <= 7'd64);
-  a_taken_when_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_taken_when_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     check_taken |-> check_valid && !hold);
 
 endmodule

@@ -330,13 +330,24 @@ module agg_slice
   );
 
   // ASSERTIONS
-  a_one_bank_reader: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
+  a_one_bank_reader: assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(issue_valid && scan_read_valid && issue_request.bank == scan_read_bank));
-  a_hold_no_access: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+  a_hold_no_access: assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || !checks_armed)
     hold |-> !issue_valid && !scan_read_valid && !pipe_write_valid);
-  a_writer_modes: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+  a_writer_modes: assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || !checks_armed)
     $onehot0({pipe_write_valid, clear_write_valid, test_write_valid}));
-  a_no_pop_outside_run: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+  a_no_pop_outside_run: assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || !checks_armed)
     take_request |-> running);
 
 endmodule

@@ -398,8 +398,19 @@ module agg_slot_pipe
   assign busy = s1_valid | s2_valid | s3_valid | s4_valid;
 
   // ASSERTIONS
-  a_hold_keeps_ops: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
+  a_hold_keeps_ops: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     hold && !flush |=> $stable({s1_valid, s2_valid, s3_valid, s4_valid, held_valid, s3_select, s4_id}));
-  a_select_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0) s3_valid |-> $onehot(s3_select));
+  a_select_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) s3_valid |-> $onehot(s3_select));
 
 endmodule

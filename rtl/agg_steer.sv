@@ -85,10 +85,21 @@ module agg_steer
   end
 
   // ASSERTIONS
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      checks_armed <= 1'b1;
+
   for (genvar s = 0; s < SLICES; s++) begin : g_check
-    credit_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    credit_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       credit_count[s] <= CREDIT_W'(BOUNDARY_CREDITS));
-    credit_not_overspent: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    credit_not_overspent: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
       granted[s] |-> (credit_count[s] != '0) || credit_returned[s]);
   end
 
