@@ -1,0 +1,48 @@
+# BENCH RUNS (Verilator for the two-state runs, poppy for the four-state runs)
+
+.PHONY: sim sim-poppy
+FORCE:
+
+SIM_DIR = $(BUILD)/sim
+SIM_RTL = $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),rtl/agg_pkg.sv $(filter-out rtl/agg_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+SIM_BENCH = $(shell cat tests/bench/bench.f)
+SIM_RUNS = tests/bench/runs.txt
+SIM_PERIOD ?= 1.0
+SIM_SEED ?= 1
+TEST ?=
+
+# The clock gate wrapper instantiates a kit cell, so its model comes from the kit at run time.
+SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+SIM_BINARY = $(SIM_DIR)/verilator/Vaqaba_agg_tb
+SIM_SELECTED = $(SIM_DIR)/selected_runs.txt
+
+$(SIM_DIR)/inputs.sha: FORCE
+	@test -f "$(SIM_CELLS)" || { echo "kit cell models not found: $(SIM_CELLS)"; exit 1; }
+	@scripts/stamp.sh $@ $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS) tools/sim.mk
+
+$(SIM_BINARY): $(SIM_DIR)/inputs.sha
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module aqaba_agg_tb --Mdir $(SIM_DIR)/verilator -o Vaqaba_agg_tb \
+	  $(SIM_RTL) $(SIM_BENCH) -v $(SIM_CELLS) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(SIM_DIR)/build.log; exit 1; }
+
+# One run with TEST=name, else every line of the run list.
+$(SIM_SELECTED): FORCE
+	@mkdir -p $(@D)
+	@if [ -n "$(TEST)" ]; then \
+	  grep -E -- '(^| )\+test=$(TEST)( |$$)' $(SIM_RUNS) > $@ || echo "+test=$(TEST)" > $@; \
+	else \
+	  cp $(SIM_RUNS) $@; \
+	fi
+
+sim: $(SIM_BINARY) $(SIM_SELECTED)
+	tools/sim_runs.sh $(SIM_DIR)/verilator_runs $(SIM_SELECTED) +period_ns=$(SIM_PERIOD) $(SIM_BINARY)
+
+# Each four-state run compiles the same files again.
+$(SIM_DIR)/poppy.f: $(SIM_DIR)/inputs.sha
+	@printf '%s\n' --timescale 1ns/1ps $(SIM_RTL) $(SIM_BENCH) -v $(SIM_CELLS) > $@
+
+sim-poppy: $(SIM_DIR)/poppy.f $(SIM_SELECTED)
+	tools/sim_runs.sh $(SIM_DIR)/poppy_runs $(SIM_SELECTED) +period_ns=$(SIM_PERIOD) \
+	  poppy sim -f $(SIM_DIR)/poppy.f --top aqaba_agg_tb --seed $(SIM_SEED) --threads $(THREADS)
