@@ -7,7 +7,7 @@ TOP ?= aqaba_agg
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: all lint model sim synth place ci-flow equiv early signoff clean
+.PHONY: all lint model sim synth place ci-flow equiv early signoff clean ci
 
 all: place
 
@@ -17,3 +17,6 @@ include $(wildcard tools/*.mk)
 
 clean:
 	rm -rf $(BUILD)/*
+
+ci:
+	scripts/ci.sh
