@@ -13,3 +13,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 006,aqaba_agg,global placement,78.7,0,not run,0,not run,41903,placer's buffering left out; 3658 cells added
 006,agg_slice,global placement,115.2,0,not run,not run,not run,3987,placer's buffering left out; 830 cells added; kept
 006,aqaba_agg,global placement,57.8,0,not run,0,not run,41824,placer's buffering left out, on the new slice views; 3760 cells added; kept
+007,agg_slice,global placement,73.8,0,not run,not run,not run,4445,CQ_DEPTH 16 on the 271 x 2033 outline; placed utilization 55.3%
+007,agg_slice,global placement,109.4,0,not run,not run,not run,4456,CQ_DEPTH 16 on 287 x 2153 sites (116.26 x 77.49 um); placed utilization 49.5%; kept
+007,aqaba_agg,global placement,70.5,0,not run,4.0% of die above 100%,not run,46159,die 244.51 x 251.10 um on the new slice views; kept
