@@ -2,11 +2,13 @@
 Design review
 =============
 
-Before any design work the plan was given, with the requirements, to reviewers who had no part in it.
-They worked concrete cases through it and reported only faults that they could show with a failing
-case. Their findings are R1 to R13. A second review of the same kind found C1 to C6. Every finding
-was taken as it stood, and the specification was fixed before the RTL. The last column names the
-bench run (see the specification, section Verification) or the flow run that covers each one.
+Before any design work the plan was reviewed against the requirements by working concrete cases
+through it, and only a fault that could be shown with a failing case was recorded. The findings are
+R1 to R13, and a second review of the same kind found C1 to C6. Each was taken as it stood, and the
+specification was fixed before the RTL. Later, the protocol models found P1 to P3 while their sender
+rules were settled, and the bench found B1 and B2 in the RTL, which was fixed. The last column names
+the bench run (see the specification, section Verification), the model or the flow run that covers
+each finding.
 
 .. list-table::
    :header-rows: 1
@@ -23,9 +25,9 @@ bench run (see the specification, section Verification) or the flow run that cov
        slice with ``out_ready`` low lose two accepted contributions uncounted, and the top's single
        completion register is overwritten twice.
      - serious
-     - Credits in both directions, a four-entry request FIFO ahead of S0 and a four-entry completion
-       FIFO for each slice in the top, both bypassed when empty. The hold and the check op act only
-       behind the request FIFO.
+     - Credits in both directions, a four-entry request FIFO ahead of S0 and a completion FIFO for
+       each slice in the top (six entries since B2), both bypassed when empty. The hold and the check
+       op act only behind the request FIFO.
      - ``+test=boundary``, and the pipeline model (every request enters S0 exactly once)
    * - R2
      - A group of size 1 arms a FREE slot with count 1 and never completes, since only the rule for an
@@ -55,7 +57,7 @@ bench run (see the specification, section Verification) or the flow run that cov
        and nothing is abandoned.
      - serious
      - The scanner returns an aged DONE slot to FREE with no completion, and the specification bounds
-       a group's epoch advance within ``age_limit`` ticks plus one lap.
+       the epochs of a group within a span of time, which P3 doubled.
      - ``+test=slot_rules`` (two completions at epoch 133), and the protocol model with 3-bit epochs
    * - R6
      - The slices have no index, so an abandoned completion from slice 2 for slot 0x146 reports slot
@@ -99,10 +101,11 @@ bench run (see the specification, section Verification) or the flow run that cov
        640 macro inputs and the clock tree bring the routed slice to 58 to 60%. Two such slices and a
        12 um channel also need 244 um of die, not 242.
      - serious
-     - Utilization is measured on the routed slice, the outline is sized from synthesis times 1.25
-       and corrected after the first placed scan netlist, and the die grows to about 256 by 258 um.
-     - the utilization script on the slice's placement run and on its routed run, and the CI
-       floorplan check
+     - Utilization is measured on the routed slice, and the outline is sized from the first placed
+       scan netlist (see the specification, section Slice outline), since the rule of synthesis times
+       1.25 already filled the slice to its target at placement. The die follows from the slice.
+     - the utilization script on the slice's placements (runs 001 and 007) and on its routed run, and
+       the CI floorplan check
    * - R12
      - Counting the slice's macro read edge and the top's completion register, acceptance to
        ``out_valid`` took 11 edges, not 9, and repeater stages would have given 15.
@@ -115,8 +118,11 @@ bench run (see the specification, section Verification) or the flow run that cov
        table nets share M6, 62% used before the grid's vias.
      - minor
      - The bus uses M6 over the tables, and each lane sits against its own table's pin edge, so only
-       the bus crosses a table.
-     - per-layer global-route usage over the table region at the top's first placement
+       the bus crosses a table. Partly met: the bus uses M6 and M6 stays below 62% over every table,
+       but the lanes are not fenced, since fences made M6 busier, and the outer tables' read data
+       crosses the inner tables.
+     - per-layer global-route usage over the table region at the top's placements (runs 003, 005,
+       006 and 007)
    * - C1
      - ``epoch_floor`` was always checked. A group that never uses the floor has its contributions
        dropped as floor stale once its epochs run 128 past the floor's value.
@@ -161,3 +167,50 @@ bench run (see the specification, section Verification) or the flow run that cov
      - serious
      - The access ends with SLVERR, with ``rdata`` 0 for a read, and the controller discards it.
      - ``+test=table_write``
+   * - P1
+     - Two live groups share a slot. Group A completes epoch e, group B takes the DONE slot over and
+       completes, and a resend of A's epoch e arms the slot again and posts a second completion for
+       A, the slot and e.
+     - serious
+     - The windows of live groups must not overlap, a sender rule, and the specification states the
+       outcome when they do.
+     - the protocol model, which posts the repeat when a resend follows a takeover;
+       ``+test=slot_rules`` takes a DONE slot over but sends no resend after it
+   * - P2
+     - A slot completes or abandons epoch e and, once aged, is freed by the scanner. A straggler of
+       epoch e then arms it again, and the slot posts a second completion for the same group, slot
+       and epoch.
+     - serious
+     - Contributions of a posted epoch must arrive within ``age_limit`` ticks of the posting, a sender
+       rule, and the specification states the outcome when they do not.
+     - the protocol model under the sender rules; ``+test=scanner`` (contributions racing the age-out,
+       up to the slot's return to FREE, are dropped as late)
+   * - P3
+     - An abandoned slot keeps its epoch for ``age_limit`` ticks and a lap until it ages out, and,
+       restamped as DONE, for as long again. Within R5's bound the group reaches 128 epochs past it in
+       that time, and its contributions to the slot are dropped as slot stale. An older straggler that
+       arms a FREE slot holds its epoch just as long.
+     - serious
+     - Contributions of one group that reach the slices within 2 x (``age_limit`` ticks + one lap) of
+       each other differ by fewer than 128 epochs, a sender rule.
+     - ``+test=slot_rules`` (epoch 133 sent once the restamped DONE slot has aged completes on both
+       slots), and the protocol model
+   * - B1
+     - A BIST start written while the slices were clearing after a slice reset waited for the data
+       clamps to open. In that gap ``in*_ready`` rose, and the lanes accepted contributions that would
+       look up a table under test.
+     - serious
+     - A start that waits for the data clamps holds ``in*_ready`` low, with ``STATUS.bist_busy`` high,
+       until the test and both clears are done.
+     - ``+test=bist`` (a start during the clear after a slice reset)
+   * - B2
+     - The two qualification stages make the completion credit loop six cycles long. With four
+       credits a slice that completed every contribution took 665 contributions per thousand cycles.
+     - serious
+     - Six completion credits for each slice and a six-entry completion FIFO for each slice in the
+       top.
+     - ``+test=boundary`` (one slice completing every contribution)
+
+Not yet run: the scan shift simulation through the stitched chains (R3), the four-state simulation
+of the final netlist (R4, R10), and the utilization of the routed slice (R11). The chains are not
+stitched and the slice is not routed yet.

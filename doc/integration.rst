@@ -25,8 +25,9 @@ capture on its rising edge. The AXI budgets are counted against ``cfg_clk_out`` 
 the insertion delay from the pin to the master's registers is the chip's to balance.
 
 While the core reset is asserted ``cfg_clk_out`` runs at the ``core_clk`` rate, so that the block's
-configuration domain can take its own reset at the same time. An AXI master that is not timed for
-that rate must be held in reset over that time, and the block takes no AXI transfer then. In shift mode
+configuration domain can take its own reset at the same time. No timing mode covers the block at that
+rate, so the AXI master must stay idle over that time and start no transfer, and the block takes
+none. A master that is not timed for that rate must also be held in reset then. In shift mode
 ``cfg_clk_out`` follows ``core_clk``.
 
 Resets
@@ -44,6 +45,16 @@ flight. The bus stages have no reset.
 After a core reset the block clears its tables and its slots, and ``in*_ready`` stays low
 until both clears are done. Every table entry is invalid afterwards, so software writes the table
 again and waits for ``STATUS.ready`` before contributions are expected to complete.
+
+Senders
+=======
+
+The ingress pipelines and the software that runs the collectives must keep the sender rules of the
+specification (section Sender rules). They bound the epochs that a group's contributions carry, how
+often a group advances and how late a posted epoch may be resent, and they keep the windows of live
+groups apart. The block does not check them. When they are broken, a slot can post a second
+completion for a group and epoch that already completed (see the specification, section Outside the
+sender rules).
 
 Power
 =====
@@ -127,8 +138,11 @@ With ``test_mode`` at 1 the clamps follow ``agg_power_good`` alone, so the slice
 The chain lengths come from stitching and are given with the layout run that stitched them.
 
 Memory BIST for all 36 macros is started by a write to ``BIST_CONTROL`` and read from ``BIST_FAIL_SLICE``
-and ``BIST_FAIL_TABLE`` (see Interface, section Register map). It clears the tables and slots when it
-ends.
+and ``BIST_FAIL_TABLE`` (see Interface, section Register map). A start waits until the slices are
+powered and their data clamps are open. The test clears the tables and slots when it ends, so the
+table must be written again afterwards. Its results mean something only if ``agg_power_good`` stayed
+high throughout. If the clamps close during a run, every bit of ``BIST_FAIL_SLICE`` reads 1, and the run
+must be repeated.
 
 Hand-off views
 ==============
@@ -151,11 +165,12 @@ estimates, since those models are typical only.
    * - LEF
      - slice, top
      - abstract with pins, blockages and supply pins
-     - to come
+     - the slice's written from its placement for the top's floorplan, the routed ones to come
    * - Liberty
      - slice, top
      - timing views at SS and FF, from the routed layouts
-     - to come
+     - the slice's SS, TT and FF views written from its placement for the top's timing, the routed
+       ones to come
    * - netlist
      - slice, top
      - Verilog of the routed layout, scan chains included
@@ -167,7 +182,8 @@ estimates, since those models are typical only.
    * - SDC
      - slice, top
      - constraints for ``func`` and ``shift``
-     - written, not yet checked on a layout
+     - written, checked by the sign-off's early run on both placed layouts (run 007 of the run table),
+       not yet on a routed one
    * - UPF
      - top
      - PD_TOP on VDD, PD_AGG on VDD_AGG for the four slices, the clamps as isolation

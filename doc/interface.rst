@@ -201,7 +201,8 @@ Constraints and budgets.
    * - ``slice_rst_n``
      - in
      - 1
-     - synchronous reset from the sequencer's register
+     - synchronous reset from the sequencer's register, requests taken from the second edge after it
+       rises
    * - ``req_valid``
      - in
      - 1
@@ -213,7 +214,7 @@ Constraints and budgets.
    * - ``req_credit``
      - out
      - 1
-     - one-cycle pulse for each request FIFO entry freed
+     - one-cycle pulse in the cycle after a request enters S0, from the FIFO or by bypass
    * - ``cpl_valid``
      - out
      - 1
@@ -225,7 +226,8 @@ Constraints and budgets.
    * - ``cpl_credit``
      - in
      - 1
-     - one-cycle pulse for each entry popped from the top's completion FIFO
+     - one-cycle pulse for each entry popped from the top's completion FIFO, which the slice can
+       spend in the cycle it arrives
    * - ``drop_valid``
      - out
      - 1
@@ -237,15 +239,16 @@ Constraints and budgets.
    * - ``clear_done``
      - out
      - 1
-     - low in reset and from a BIST start, high from the end of the clear that follows either
+     - low in reset and from an accepted ``bist_start``, high from the end of the clear that follows
+       either
    * - ``age_now``
      - in
      - 8
-     - tick count
+     - tick count, in effect two cycles after the pin
    * - ``age_limit``
      - in
      - 8
-     - age at which a slot is aged
+     - age at which a slot is aged, in effect two cycles after the pin
    * - ``bist_start``
      - in
      - 1
@@ -253,7 +256,8 @@ Constraints and budgets.
    * - ``bist_done``
      - out
      - 1
-     - high from the end of the March test until the next ``bist_start`` or reset
+     - high from the end of the March test, before the slot clear, until the next ``bist_start`` or
+       reset
    * - ``bist_fail``
      - out
      - 8
@@ -272,8 +276,9 @@ Constraints and budgets.
      - tied to 0 in the RTL
 
 The top starts with four request credits for a slice when the slice leaves reset, and a slice starts
-with four completion credits. The top sends a request only while it holds a credit, and a slice sends
-a completion only while it holds one. A slice gives at most one drop event a cycle.
+with six completion credits. The top sends a request only while it holds a credit, and a slice sends
+a completion only while it holds one. A slice gives at most one drop event a cycle, and it gives its
+completions and drop events in the order in which their ops executed.
 
 Formats
 =======
@@ -327,11 +332,39 @@ in ``u_ram_hi``. Each word holds 57 data bits in bits [56:0] and its code in bit
 
 The state is 0 for FREE, 1 for OPEN and 2 for DONE, and 3 is read as FREE.
 
-The code is an extended Hamming (64,57) code. Data bit k takes the k-th of the positions from 1 to 63
-that are not powers of two. Check bit i (i from 0 to 5) is word bit 57 + i, the XOR of the data bits
-whose position has bit i set. Word bit 63 is the XOR of bits [62:0]. The all-zero word is a valid
-codeword, so a cleared slot is FREE with zero check bits. A word with one bit in error is corrected,
-and a word with two is uncorrectable. A slot is uncorrectable when either of its words is.
+The code is an extended Hamming (64,57) code with even overall parity.
+
+- Data bit k takes the k-th of the Hamming positions from 3 to 63 that are not powers of two (3, 5,
+  6, 7, 9 and so on up to 63).
+- Check bit i (i from 0 to 5) is word bit 57 + i, the XOR of the data bits whose position has bit i
+  set.
+- Word bit 63 is the XOR of bits [62:0].
+
+The all-zero word is a valid codeword, so a cleared slot is FREE with zero check bits.
+
+To decode a word, the check bits are computed again from its data bits, and the syndrome is the XOR
+of the stored and the computed check bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - overall parity
+     - syndrome
+     - result
+   * - holds
+     - 0
+     - no error
+   * - holds
+     - nonzero
+     - uncorrectable
+   * - fails
+     - the position of data bit k
+     - data bit k is flipped back
+   * - fails
+     - 0 or a power of two
+     - a check or parity bit was hit, the data is correct
+
+A slot is uncorrectable when either of its words is.
 
 Register map
 ============
@@ -444,11 +477,11 @@ stores 1 and one above 192 stores 192. A read returns the stored value.
 STATUS reports the core side:
 
 - ``isolated`` follows ``agg_isolated``, which is 1 while the sequencer holds the data clamps closed. A
-  fall of power-good closes the clamps at once and reaches ``agg_isolated`` about three cycles later.
+  fall of power-good closes the clamps at once and reaches ``agg_isolated`` within three cycles.
 - ``ready`` is 1 while the tables and slots are cleared, the data clamps are open, no BIST runs, and
   contributions are accepted.
 - ``bist_busy`` is 1 from a start of BIST until its last test and both clears are done. A start
-  waits while the data clamps are closed.
+  waits while the data clamps are closed or a test runs, with ``bist_busy`` 1 and ``in*_ready`` low.
 - ``bist_done`` is 1 from the end of a BIST run until the next start or core reset.
 - ``table_clear_busy`` is 1 while the table controller writes zeros.
 
@@ -457,7 +490,7 @@ After a core reset, with power-good high, STATUS reads ``isolated`` 1, ``ready``
 while ``bist_done`` is 1, and they read 0 after a core reset. If the data clamps close while BIST runs,
 every bit of BIST_FAIL_SLICE reads 1 at its end.
 
-A write of 1 to ``start`` while ``bist_busy`` is 1 has no effect.
+A write of 1 to ``start`` while ``bist_busy`` is 1 has no effect and is answered OKAY.
 
 Counters are 32 bits wide and wrap. Only the core reset clears them. A counter read returns the value
 that the counter held in one cycle between the read's address handshake and its response. Each
@@ -473,8 +506,9 @@ AXI behaviour
   taken.
 - A read taken after a write's response sees that write.
 - The responses are OKAY (0b00) and SLVERR (0b10).
-- Register accesses never wait. A table access waits, with no response, while the table clear or BIST
-  runs.
+- Register accesses never wait. A register read is answered at the first ``cfg_clk`` edge after its
+  address handshake, and a register write at the first edge after both its handshakes. A table access
+  waits, with no response, while the table clear or BIST runs.
 - A table write changes the addressed entry in all four copies and leaves the other entries of the
   same macro word as they were. A table read returns the entry from copy 0.
 
@@ -494,8 +528,11 @@ SLVERR is returned in these cases, and in no others:
    * - table access interrupted by a core reset
      - ``rdata`` 0 for a read, the write is not made
 
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the configuration reset or the
-core reset is asserted, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low during the configuration reset.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` come straight from gates of configuration
+registers. They are low while the configuration reset is asserted, while an access is open, and while
+the configuration side sees the core reset. The core logic enters and leaves its reset two core
+cycles after the configuration side, so no transfer is taken while the core is in reset.
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low during the configuration reset.
 
 Outcomes where requests meet
 ============================
@@ -526,7 +563,9 @@ Age-out against a late contribution
    re-arms the slot if its epoch is newer. A slot completes or is abandoned at most once for one arm.
 
 Change of ``age_shift`` or ``age_limit``
-   A write applies to every check made after its response. The stamps already written are kept.
+   A write of ``age_limit`` applies to every check made from the third core cycle after the edge at
+   which ``s_axi_bvalid`` rises. A write of ``age_shift`` sets the period of the ticks that follow. The
+   stamps already written are kept.
 
 Core reset in mid-traffic
    Everything in flight in the top and the slices is lost, including a completion in the output
@@ -551,7 +590,8 @@ Power-good loss against a completion in flight
    two cycles before the synchronized power-good fell is discarded, uncounted, and so is a drop event.
 
 BIST against traffic
-   When BIST starts ``in*_ready`` falls. Each slice stops popping its request FIFO and lets S0 to S4
+   A start waits until the data clamps are open and no test runs, with ``in*_ready`` low. When BIST
+   starts ``in*_ready`` stays low. Each slice stops popping its request FIFO and lets S0 to S4
    drain, and the completions that they post are delivered. The slices then test their macros and
    clear their slots, and the top tests and clears its tables. Contributions that a lane has accepted
    but not yet looked up are dropped as unknown group after the table clear. Those already looked up
@@ -559,8 +599,9 @@ BIST against traffic
    wait until the clears are done.
 
 Core reset against an accepted table access
-   The access ends with SLVERR, and ``rdata`` is 0 for a read. The table controller discards it, and the
-   tables are cleared anyway.
+   The access ends with SLVERR, and ``rdata`` is 0 for a read. The configuration side ends a waiting
+   access so when it sees the core reset, and an access still requested when the core leaves reset is
+   answered SLVERR and not made. The tables are cleared anyway.
 
 Configuration reset against an accepted table access
    An access already handed to the core side completes there, and its response is dropped.
@@ -569,5 +610,8 @@ Accounting
 ----------
 
 Outside resets, power-downs and BIST, every accepted contribution is counted in exactly one drop
-counter or sets its port's bit in its slot. That bit is delivered in exactly one completion, of kind
-0 or 1, unless a newer epoch re-arms the slot first.
+counter or sets its port's bit in its slot. While the senders keep the specification's sender rules,
+that bit is delivered in exactly one completion, of kind 0 or 1, unless a newer epoch re-arms the
+slot first. A re-arm discards the bits it finds with no completion and no count, so the counters
+alone do not balance the accepted contributions, and a scoreboard must count the discarded bits as
+well.

@@ -28,26 +28,33 @@ Levels
      - rail
      - macros
      - planned cells
+     - synthesized cells
    * - slice
      - ``agg_slice``
      - ``u_slice0`` to ``u_slice3``
      - VDD_AGG
      - eight ``fakeregfile_128x64`` (1R1W)
      - 20,000 each
+     - 12,401 each, macros included
    * - top
      - ``aqaba_agg``
      - 
      - VDD
      - four ``fakeram_256x128`` (single port)
      - 17,000
+     - 18,929 besides macros and slices
 
-The planned total is about 97,000 placed cells and 36 macros. The synthesized counts of each level
-are recorded with the first synthesis run in the run table.
+The synthesized counts are those of the RTL with ``CQ_DEPTH`` = 16 and six completion credits, from
+the synthesis recorded in Constraints, section Synthesis and the completion queue depth. With a
+quarter added for scan, taps, hold buffers and the clock tree we expect about 15,500 placed cells in
+each slice and 85,700 in all, against the planned 97,000. The design is therefore smaller than
+planned. The planned counts were estimated by hand before synthesis, and no logic is added to reach
+a size. The block has 36 macros.
 
-The completion queue depth ``CQ_DEPTH`` is the sizing parameter. It is a constant of the package
-``agg_pkg`` (a hardened block is instantiated without parameter overrides), 8 for now, and it may lie
-anywhere from 4 to 16. We choose it from the synthesized cell counts and record the choice with that
-run. Throughput does not depend on it (see Throughput).
+The completion queue depth ``CQ_DEPTH`` is a constant of the package ``agg_pkg``, since a hardened block
+is instantiated without parameter overrides. It may lie anywhere from 4 to 16, and it is 16. Every
+allowed depth falls short of the planned 20,000 cells in each slice, so we take the largest, which
+comes nearest. Throughput does not depend on it (see Throughput).
 
 Modes are ``func`` and ``shift``. Clocks are ``core_clk``, ``cfg_clk`` with its forwarded copy
 ``cfg_clk_out``, and ``bus_clk``.
@@ -60,16 +67,14 @@ Top units
 
 ``agg_ingress`` (four lanes)
    A skid buffer takes the lane's stream. The lane reads its own table copy, selects the 32-bit entry,
-   computes the slot and applies the lane drop rules (see Slot rules). The selected entry and slot
-   are registered, and a lane reads its table only when that register can take the result, so a
-   stalled lane never depends on the macro's read data holding.
+   computes the slot and applies the lane drop rules (see Slot rules). The selected entry and slot go
+   into a two-entry lookup buffer. A table read is issued only if the buffer will have room at the
+   next edge, counting the read in flight and this cycle's grant, so a stalled lane never depends on
+   the macro's read data holding.
 
 ``agg_group_table``
-   Four copies of the 1,024-group table, each one ``fakeram_256x128`` holding four entries a word,
-   behind ``agg_sram_sp_256x128``. Entry g sits in bits [32k+31:32k] of word g / 4, with k = g mod 4. An AXI write of one entry is a read-modify-write of its 128-bit word,
-   made on all four copies together, and it takes two lookup cycles from every lane. An AXI read
-   reads copy 0. After a core reset and after BIST the controller writes zeros to all 256 words of
-   every copy in parallel, which marks every group invalid.
+   Four copies of the 1,024-group table, each one ``fakeram_256x128`` behind ``agg_sram_sp_256x128``
+   (see Group table).
 
 ``agg_steer``
    A 4x4 crossbar with a round-robin arbiter for each slice and a request register at each slice
@@ -77,10 +82,10 @@ Top units
    FIFO, and never while that slice's data clamps are closed.
 
 ``agg_completion_merge``
-   A four-entry completion FIFO for each slice, bypassed when empty, which returns a credit to the
-   slice for each entry popped. Each completion and drop event from a slice passes two qualification
-   stages (see Power domains and the sequencer). A round-robin merge then writes the source slice
-   number into slot bits [1:0] and drives the registered ``out_*`` stream.
+   A six-entry completion FIFO for each slice, bypassed when empty, which returns a credit to the
+   slice for each entry popped. Each completion and drop event from a slice first passes two
+   qualification stages (see Power domains and the sequencer). A round-robin merge then writes the
+   source slice number into slot bits [1:0] and loads the output stage (see Output stage).
 
 ``agg_clamp``
    AND gates on VDD on every slice output, in two groups (see Power domains and the sequencer).
@@ -88,30 +93,39 @@ Top units
 ``agg_power_sequencer``
    Isolates, waits for power-good, resets and clears the slices before it opens the data clamps.
 
+``agg_age_timer``
+   The 8-bit tick counter ``age_now`` and the core side's copy of ``age_limit`` (see Ageing and the
+   scanner).
+
 ``agg_counters``
-   32-bit wrapping counters on ``core_clk``. Each takes at most four events a cycle.
+   32-bit wrapping counters on ``core_clk``. Each registers its events first and then adds them, at
+   most four a cycle.
 
 ``agg_axi_regs``
    The AXI4-Lite slave on ``cfg_clk``, the configuration registers and the table window.
 
-``agg_table_bist``
-   March test of the four table macros, started over AXI.
+``agg_bist_control`` and ``agg_table_bist``
+   The memory test of the slices and the tables, started over AXI (see Test).
 
 ``agg_bus_pipe``
    Exactly two register stages on ``bus_clk`` between ``bus_in`` and ``bus_out``, with no reset and no
    other logic.
 
-Wrappers
+Wrappers and small units
    ``agg_sram_sp_256x128``, ``agg_sram_1r1w_128x64``, ``agg_clock_gate`` (the ICG with test enable),
-   ``agg_sync`` (two-flop synchronizer) and ``agg_clock_divider`` (the clock gate that makes
-   ``cfg_clk``).
+   ``agg_sync`` (two-flop synchronizer), ``agg_reset_control`` (the reset synchronizers) and
+   ``agg_clock_divider`` (the clock gate that makes ``cfg_clk``).
 
 Slice units
 -----------
 
-A slice holds 512 slots in four banks. A bank is two ``fakeregfile_128x64`` macros behind
-``agg_sram_1r1w_128x64``, one for each half of the slot word. Each half carries 57 data bits and a
-(64,57) SEC-DED code.
+A slice holds 512 slots in four banks (``agg_slot_banks``). A bank is two ``fakeregfile_128x64`` macros
+behind ``agg_sram_1r1w_128x64``, one for each half of the slot word. Each half carries 57 data bits and
+a (64,57) SEC-DED code, encoded by ``agg_secded_enc`` and decoded by ``agg_secded_dec`` (see Interface,
+section Slot word).
+
+``agg_request_fifo``
+   Four entries ahead of S0, bypassed when empty (see Slice boundary).
 
 ``agg_slot_pipe``
    The read-modify-write pipeline, one op a cycle (see Slice pipeline).
@@ -123,11 +137,11 @@ A slice holds 512 slots in four banks. A bank is two ``fakeregfile_128x64`` macr
    ``CQ_DEPTH`` entries of 96 bits, sent while the slice holds a completion credit.
 
 ``agg_slot_clear``
-   Writes FREE to all 512 slots after reset and after BIST, four banks at once in 128 cycles, then
-   raises ``clear_done``.
+   Writes FREE to all 512 slots after reset and after BIST, one row of all four banks a cycle in 128
+   cycles, then raises ``clear_done``.
 
 ``agg_slice_bist``
-   March test of the slice's eight macros, with a fail bit for each.
+   March test of the slice's eight macros, with a fail bit for each (see Test).
 
 Formats
 =======
@@ -140,6 +154,20 @@ section Formats. Two rules on them matter throughout.
   [10:4] the row, so consecutive sequences of a group spread over the slices.
 - Epochs are 8-bit serial numbers. Epoch e is newer than f when (e - f) mod 256 lies in 1 to 127.
   It is older when the distance lies in 128 to 255, so a distance of exactly 128 counts as older.
+
+Group table
+===========
+
+Each lane reads its own copy of the table. Group g is held in bits [32k+31:32k] of word g / 4 of
+every copy, with k = g mod 4.
+
+- An AXI table write reads the word from copy 0 at one table edge and writes the merged word to all
+  four copies at the next, so it takes two lookup cycles from every lane.
+- An AXI table read reads copy 0 and takes one lookup cycle from every lane.
+- Table accesses wait while the table clear or BIST runs, and BIST goes ahead of a waiting access.
+- After a core reset and after BIST the controller writes zeros to all 256 words of every copy in
+  parallel, which takes 256 cycles and marks every group invalid. ``STATUS.table_clear_busy`` covers
+  this clear only.
 
 Slot rules
 ==========
@@ -184,23 +212,66 @@ in S3 against its slot as follows. Arming writes state OPEN, group g, epoch e, b
 
 After every accepted update, arm and re-arm included, a count of at least n posts a completion of
 kind 0 with the slot's bitmap and sets the slot DONE. A group of size 1 therefore completes on its
-first contribution. Every accepted contribution writes the current tick count ``age_now`` into the
-slot's stamp. The slice does not check that p belongs to the group. It counts distinct ports only.
+first contribution. Every accepted contribution writes the current tick into the slot's stamp. A
+dropped contribution does not write its slot, except that an uncorrectable slot is written FREE. The
+slice does not check that p belongs to the group. It counts distinct ports only.
+
+A slot is uncorrectable only when S3 uses its read data. When a younger result is forwarded to S3,
+the read data is not used, whatever its syndrome, and the forwarded word is written back.
+
+A re-arm discards the partial bitmap with no completion and no drop count. Those contributions are
+accepted and counted in neither a completion nor a drop counter (see Interface, section Accounting).
+
+A slice gives its completions and drop events in the order in which their ops executed in S3.
 
 Ageing and the scanner
 ----------------------
 
 ``age_now`` is an 8-bit tick counter in the top, advanced every ``2^age_shift`` core cycles and sent to
-all four slices, so every slice ages alike. The age of a slot is (``age_now`` - stamp) mod 256, and a
-slot is aged when its age is at least ``age_limit``. ``age_shift`` lies in 10 to 15 and ``age_limit``
-in 1 to 192 (see Interface, section Register map).
+all four slices, so every slice ages alike. The top registers ``age_limit`` once on the core side. A
+slice registers both at its pins and then registers the current tick together with its threshold, so
+both take effect two cycles after the slice's pins, and every stamp takes the same delayed tick. The
+age of a slot is (tick - stamp) mod 256, and a slot is aged when its age is at least ``age_limit``.
+``age_shift`` lies in 10 to 15 and ``age_limit`` in 1 to 192 (see Interface, section Register map).
 
-The scanner keeps a row pointer for each bank and visits the banks in strict turn, one slot a
-cycle. It waits while S0 reads the bank whose turn it is. It registers the raw word and computes its
-syndromes in the next cycle, and it queues a check op for an OPEN slot that is aged, for a DONE slot
-that is aged, and for a word whose syndrome is nonzero in either half. The queue holds one op, and a
-slot that finds it taken is read again on its bank's next turn. A check op executes in S3 on corrected and forwarded data, so it sees
-every contribution that reached the slot before it:
+The scanner visits the banks in strict turn and reads one slot a cycle from the bank whose turn it
+is, through that bank's read port. It does not read in a cycle of hold, nor when S0 reads the same
+bank in that cycle. For a slot read in cycle t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - scanner
+   * - t
+     - read address to the bank
+   * - t + 1
+     - read data out of the macro, and the bank's row pointer moves on at the end of the cycle
+   * - t + 2
+     - raw word registered, both halves re-encoded to find a code error, age judged from the raw
+       state and stamp
+   * - t + 3
+     - a flagged slot is in the check queue
+
+A slot is flagged when either half has a code error (a nonzero syndrome or a parity error), and
+when it is OPEN or DONE and aged. The check queue holds one op. A flagged slot that finds the queue
+taken, and not emptied in the same cycle, sets its bank's row pointer back, so the slot is read again
+on the bank's next turn.
+
+The scanner counts the cycles in which it could not read. After 64 of them it forces a scan stall,
+which keeps S0 empty for one cycle so that the scanner reads. A queued check op enters S0 in a cycle
+in which no request is waiting. Once it has waited 64 cycles it goes ahead of the requests. Both
+counters run only in cycles without hold.
+
+S0 is loaded in this order of priority:
+
+#. nothing in a cycle of hold or of a forced scan stall
+#. a check op that has waited 64 cycles
+#. the head of the request FIFO, or an arriving request that bypasses the empty FIFO
+#. a queued check op
+
+A check op executes in S3 on corrected and forwarded data, so it sees every contribution that reached
+the slot before it. It always writes its slot, so it is a forwarding source like any other op:
 
 .. list-table::
    :header-rows: 1
@@ -210,19 +281,58 @@ every contribution that reached the slot before it:
    * - uncorrectable
      - write FREE, drop event of cause uncorrectable
    * - OPEN and aged
-     - abandoned completion (kind 1) with the partial bitmap, write DONE with stamp = ``age_now``
+     - abandoned completion (kind 1) with the partial bitmap, write DONE with the current tick as stamp
    * - DONE and aged
-     - write FREE, no completion
+     - write all zero (FREE), no completion
    * - anything else
      - write the corrected word back
 
 Because an abandoned slot is stamped again, a late contribution to it is still dropped as late for a
-full ``age_limit``. Because an aged DONE slot returns to FREE, an idle DONE slot cannot block its group
-once the group's epochs move more than 127 ahead.
+full ``age_limit``. Because an aged DONE slot returns to FREE, an idle DONE slot does not block its
+group once the group's epochs move on.
 
-When the scanner has waited 64 cycles for a bank, or a check op has waited 64 cycles, the slice
-leaves its request FIFO unpopped for one cycle to make room. A lap of all 512 slots therefore takes
-at most 512 x 65 = 33,280 cycles.
+Every scanner read comes at most 65 cycles after the one before, outside a hold. A lap of all 512
+slots therefore takes at most 512 x 65 = 33,280 cycles, plus up to 65 cycles for each slot read again
+after finding the check queue taken. A lap in the bounds below is 33,280 cycles.
+
+Sender rules
+------------
+
+The slot rules give one completion for each group, slot and epoch only if the ingress pipelines and
+software keep these rules. The protocol model checks the slot rules under them, at its own scale
+(see Protocol models).
+
+- A contribution carries the current epoch of its group, or the previous one during the tick in
+  which the group advanced.
+- A group advances at most once a tick.
+- A contribution of an epoch that its slot has already posted arrives within ``age_limit`` ticks of
+  the posting.
+- Contributions of one group that reach the slices within 2 x (``age_limit`` ticks + one lap) of
+  each other differ by fewer than 128 epochs. In core cycles the span is
+  2 x (``age_limit`` x ``2^age_shift`` + 33,280).
+- The windows of live groups do not overlap.
+- An enabled floor is advanced before the group's epochs reach 128 past it, since from there on
+  every contribution of the group reads as older than the floor.
+
+The span in the fourth rule is twice the time a slot keeps an epoch. An OPEN slot keeps it until it
+ages out, up to ``age_limit`` ticks and a lap after its last accepted contribution. Restamped as DONE,
+it keeps it for another ``age_limit`` ticks and a lap. A straggler of an older epoch that arms a FREE
+slot holds that epoch for the same time, so the rule bounds every epoch that reaches the slices, not
+only the group's advance. A contribution 128 or more epochs ahead of the slot's epoch reads as older
+and is dropped as slot stale.
+
+Outside the sender rules
+------------------------
+
+These outcomes follow from the slot rules when the sender rules are broken. The protocol model
+showed both (see Protocol models).
+
+- A DONE slot taken over by another group forgets the first group's epoch. A resend of an epoch that
+  completed before the takeover arms the slot again and posts a second completion for the same group,
+  slot and epoch. If the other group still holds the slot OPEN, the resend is dropped as conflict.
+- A DONE slot, completed or abandoned, returns to FREE once it is aged. A contribution of its epoch
+  that arrives later arms the slot again, and the slot posts a second completion for the same group,
+  slot and epoch. It is of kind 0 if the rest of the group resends too, and abandoned otherwise.
 
 Bounds
 ------
@@ -233,20 +343,23 @@ Bounds
 - With ``out_ready`` held high, an OPEN slot that gets no further contribution posts its abandoned
   completion within ``age_limit`` x ``2^age_shift`` + 33,280 + 128 cycles of its last accepted
   contribution. The 128 cycles cover the check op's wait and its path to ``out_valid``.
-- A group must not advance 128 epochs or more within ``age_limit`` ticks plus one lap
-  (``age_limit`` x ``2^age_shift`` + 33,280 core cycles). Otherwise a contribution can meet an idle
-  slot of its own group that the scanner has not yet freed, find its own epoch older than the
-  slot's, and be dropped as slot stale.
-- An enabled floor must be advanced by software before the group's epochs reach 128 past it, since
-  from there on every contribution of the group reads as older than the floor.
+
+Two points are open, since neither model covers them.
+
+- The hold stops every macro read, so the scanner stops while ``out_ready`` holds completions back.
+  A hold longer than about (256 - ``age_limit`` - 33) ticks can let an aged slot's age wrap below
+  ``age_limit`` before its next visit.
+- Re-reads after a taken check queue lengthen the lap, and their number in one lap is not bounded
+  here. They occur only while a check op waits, as in a burst of aged or damaged slots.
 
 Windows
 -------
 
 A group uses ``2^window_log2`` consecutive slots from ``window_base``, wrapping at 2048, so a window
-ranges from one slot (``window_log2`` = 0) to all 2048 (11 and above). Windows of different groups
-may overlap. A contribution that finds an OPEN slot of another group is then dropped as conflict,
-so software normally gives each group its own window.
+ranges from one slot (``window_log2`` = 0) to all 2048 (11 and above). The table does not stop windows
+from overlapping, but the windows of live groups must not overlap (see Sender rules). A contribution
+that finds an OPEN slot of another group is dropped as conflict, and one that finds a DONE slot of
+another group takes it over.
 
 Slice pipeline
 ==============
@@ -274,17 +387,48 @@ same edge. S3 therefore takes the youngest of four forwarded results (S4 and thr
 the corrected read data. The selects are registered in S2, so the loop holds only a one-hot mux and
 the update logic.
 
-When the completion queue cannot take a completion in the next cycle, a registered hold stops the
-whole pipeline for that cycle. Every stage keeps its op, no macro is read or written, the macro's
-read data holds, and the request FIFO is not popped. Ops keep their distances, so forwarding is
-unchanged.
+The hold is a registered copy of the completion queue's full flag. In every cycle that begins with
+``CQ_DEPTH`` entries in the queue, no stage advances, no macro is read or written, the macro's read
+data holds, and the completion or drop event in S4 waits. Requests still enter the request FIFO, and
+the queue keeps sending to the top. Ops keep their distances, so forwarding is unchanged.
+
+Slice boundary
+--------------
 
 The slice boundary runs on credits in both directions. Valid, data and credit are registered on both
-sides, and four entries cover that round trip: the slice's request FIFO ahead of S0 and the top's
-completion FIFO for each slice. The top starts with four request credits for a slice when it leaves
-reset, and the slice with four completion credits. Both FIFOs are bypassed when empty. The hold and
-the check op act only behind the request FIFO, so nothing in flight across the boundary is lost.
-The request FIFO is not popped during reset, clear and BIST.
+sides. Both FIFOs are bypassed when empty. The hold and the check op act only behind the request
+FIFO, so nothing in flight across the boundary is lost.
+
+Requests
+   A request reaches the slice's input register at edge 4. If the request FIFO is empty and S0 can
+   take it, it goes to S0 in the same cycle, and otherwise into the FIFO. ``req_credit`` is a registered
+   pulse in the cycle after a request enters S0, from the FIFO or by bypass. The FIFO is popped only in
+   normal running, never in a cycle of hold, forced scan stall or forced check op, nor during reset,
+   clear and BIST. A slice takes requests from the second edge after ``slice_rst_n`` rises. The top's
+   credit counter for a slice resets to four and is held there while the data clamps are closed. A
+   credit returned in a cycle can be spent in that cycle. The request credit loop is four cycles, so
+   four credits let a slice take a request every cycle.
+
+Completions
+   A completion decided in S3 is in S4 from edge 8 and reaches the slice's output register at edge 9
+   when the queue is empty and a credit is held. ``cpl_credit`` is registered at the slice's port,
+   and a credit can be spent in the cycle it arrives. The slice starts with six completion credits,
+   and the top holds a six-entry completion FIFO for each slice. The top returns one registered
+   ``cpl_credit`` pulse for each entry popped.
+
+We give the completion side six credits, where the request side has four, because the two
+qualification stages lengthen its loop to six cycles: the slice's output register, the top's
+completion register, the two qualification stages, the FIFO pop with its registered credit, and the
+slice's port register. With four credits a slice could send only four completions in six cycles, and
+a slice that completes every contribution ran at two thirds of a contribution a cycle.
+
+Output stage
+============
+
+The merge loads the output register, which drives ``out_valid`` and ``out_data``. A skid register
+behind it takes the merged completion in a cycle when ``out_valid`` is high and ``out_ready`` is low, and
+the merge moves on whenever the skid register is empty. ``out_ready`` therefore steers only the output
+stage and never reaches the FIFOs or the arbiter.
 
 Latency
 =======
@@ -322,8 +466,10 @@ the last contribution's acceptance:
    * - 13
      - merged into the output register, ``out_valid`` high
 
-This leaves no spare cycle. The boundary FIFOs must be bypassed when empty, and the paths through the
-channels stay single-cycle (about 125 um in 400 ps). The bench's latency run measures it.
+Each move from edge 10 on needs the synchronized power-good high and the data clamps open in the
+cycle before. A drop event takes the same path and is counted at edge 14. This leaves no spare
+cycle. The boundary FIFOs must be bypassed when empty, and the paths through the channels stay
+single-cycle (about 125 um in 400 ps). ``+test=latency`` measures 13 cycles.
 
 Throughput
 ==========
@@ -332,15 +478,36 @@ Each slice executes one op a cycle, so the block accepts up to four contribution
 takes one contribution every cycle while it is offered one, except in these cycles:
 
 - a cycle in which the scanner forces a stall or a check op takes the pipeline
-- two lookup cycles on every lane for each AXI table write
+- two lookup cycles on every lane for each AXI table write, and one for each table read
 - cycles of hold, which occur only when a slice's completions come faster than the top takes them
 
 The merge delivers at most one completion a cycle for the whole block, and none while ``out_ready`` is
 low. With group sizes of four or more and ``out_ready`` high the completions keep up with the
 contributions on average, and the completion queue only absorbs bursts. Its depth therefore does not
 set the sustained throughput. The specification's target is 1,000 contributions per slice per
-thousand cycles in the bench's workload run, with every slice offered one contribution each cycle
-and the bus toggling at random.
+thousand cycles in ``+test=workload``. The bench measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+     - per thousand cycles
+   * - ``+test=workload``
+     - every slice offered one contribution each cycle, bus toggling at random
+     - 1,000 contributions per slice
+   * - ``+test=boundary``
+     - one slice completing every contribution, nothing else for the merge
+     - 1,000 contributions
+   * - ``+test=boundary``
+     - two slices completing every contribution
+     - 1,000 completions delivered
+   * - ``+test=scanner``
+     - every contribution in bank 0
+     - 985 contributions per slice
+
+With all traffic in one bank the scanner's bank is always taken, so the forced scan stall takes one
+cycle in 65 and a slice runs at 64/65.
 
 Clocks and resets
 =================
@@ -369,18 +536,25 @@ Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Setup is met a
 and hold at SS and FF.
 
 ``cfg_clk`` is the output of a clock gate on ``core_clk`` whose enable is a phase flop toggling every
-core cycle, so it pulses on alternate ``core_clk`` edges. The core reset holds the gate open, so
-``cfg_clk`` runs at the ``core_clk`` rate during that reset and the configuration domain can take its own
-reset at the same time. In shift mode ``test_mode`` holds the gate open, so
-``cfg_clk`` follows ``core_clk``. Because ``cfg_clk`` is synchronous to ``core_clk``, paths between the two
-are timed as ordinary single-cycle paths of 1 ns with no synchronizers. A signal that passes between
-them is a level held for at least one ``cfg_clk`` period, and a table access uses a four-phase
-request and acknowledge. ``bus_clk`` clocks only the two bus stages, and no path joins it to the
-other clocks.
+core cycle, so it pulses on alternate ``core_clk`` edges. In shift mode ``test_mode`` holds the gate
+open, so ``cfg_clk`` follows ``core_clk``. Because ``cfg_clk`` is synchronous to ``core_clk``, paths between
+the two are timed as ordinary single-cycle paths of 1 ns with no synchronizers. A signal that passes
+between them is a level held for at least one ``cfg_clk`` period, and a table access uses a four-phase
+request and acknowledge. ``bus_clk`` clocks only the two bus stages, and no path joins it to the other
+clocks.
+
+While the core reset is asserted the divider holds its gate open, so ``cfg_clk`` and ``cfg_clk_out`` run
+at the ``core_clk`` rate. The configuration domain can then take its own reset at the same time, and
+both resets are defined in four-state simulation. No timing mode covers this state. It was timed once
+on the synthesized top (see Constraints, section Clocks), and layout holds no margin for it. The AXI
+master must therefore stay idle while the core reset is asserted, and the block takes no AXI transfer
+then.
 
 Every register has a synchronous reset, since the ASAP7 scan flops have none. The two bus stages are
 the exception and have no reset. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous pins, each
-synchronized into its own domain by ``agg_sync``.
+synchronized into its own domain by ``agg_sync``. The core logic enters and leaves reset two core
+cycles after the configuration side sees the core reset, so the AXI port accepts nothing while the
+core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +567,9 @@ synchronized into its own domain by ``agg_sync``.
      - Resets all core logic of the top: lanes, steering, merge, counters, tick counter, the tables'
        controller and the sequencer. The sequencer closes both clamp groups and resets the slices. Once
        the reset ends, the tables and the slots are cleared again, so every table entry is lost.
-       ``in*_ready`` stays low until both clears are done. A completion in the output register is lost.
-       The configuration registers keep their values.
+       ``in*_ready`` stays low until both clears are done, about 261 cycles after ``core_rst_n`` is
+       released, the table clear being the longer. A completion in the output register is lost. The
+       configuration registers keep their values.
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - Resets the AXI slave and the configuration registers, so ``power_down_request``, ``age_shift``
@@ -431,17 +606,34 @@ the sequencer's register for that group. The clamps therefore close in the same 
 falls, and no scan register drives them in test mode, where VDD_AGG must be powered. While
 ``iso_data`` is closed the top holds in reset every register that faces the slices (completion FIFOs,
 drop registers, credit counters), the lanes' skid, lookup and request registers and the steering
-request registers, and ``in*_ready`` is low. ``agg_isolated`` is a registered copy of "``iso_data``
-closed".
+request registers, and ``in*_ready`` is low. ``agg_isolated`` is a register of its own, reset to 1, that
+copies "``iso_data`` closed".
 
 The sequencer starts isolated, with the slices in reset. When the synchronized ``agg_power_good`` is
 high and no power-down is requested, it opens ``iso_status``, holds the slices' reset for 8 cycles,
-releases it, waits for all four ``clear_done`` and then opens ``iso_data``. A loss of power-good, a core
-reset or a power-down request closes both groups at once and asserts the slices' reset.
+releases it, waits for the registered ``clear_done`` of all four slices and then opens ``iso_data``. A
+loss of power-good, a core reset or a power-down request closes both groups at once and asserts the
+slices' reset.
 
-Power-good to release must take at most 200 core cycles. We count about 145: 3 for the synchronizer
-and the sequencer's register, 8 of reset, about 6 for the reset and ``clear_done`` to cross the
-boundary registers, and 128 for the clear.
+Power-good to release must take at most 200 core cycles. It takes 143:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - power-good synchronizer
+     - 2
+   * - ``iso_status`` opened
+     - 1
+   * - slice reset
+     - 8
+   * - slice reset release to ``clear_done``, the clear included
+     - 130
+   * - ``clear_done`` registered in the top, ``iso_data`` opened
+     - 2
+
+``+test=power_cycle`` measures 143 to 145 cycles from the pin's rise to the open data clamps.
 
 The clamps close on the raw pin, asynchronously to ``core_clk``, so a completion or drop event that
 the top captures as power-good falls may be partly clamped. Every completion and drop event from a
@@ -460,9 +652,39 @@ to ``test_mode``. Shift runs at 100 MHz on every clock, with VDD_AGG powered and
 The RTL ties the top's and the slices' scan outputs to 0, and the chains exist only in the netlist
 after stitching.
 
-Memory BIST covers all 36 macros with a March test that finds a stuck read data bit. It is started
-and read over AXI, with a fail bit for each macro, and it ends by clearing the slots and the tables.
-It must pass on the final netlist.
+Memory BIST covers all 36 macros with a March C- test on all-zero and all-one words, which finds a
+stuck read data bit. Its elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and
+up(r0). It is started and read over AXI, with a fail bit for each macro, and it ends by clearing the
+slots and the tables. It must pass on the final netlist.
+
+A start is taken only when no test runs and the data clamps are open. Until then it waits with
+``STATUS.bist_busy`` high and ``in*_ready`` low. When it is taken the top sends one registered
+``bist_start`` pulse to every slice, keeps ``in*_ready`` low and ignores the slices' status for 15 cycles.
+The run is done when the table test and the table clear are done and every slice shows ``bist_done``
+and ``clear_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sequence
+     - cycles from the start
+   * - slice
+     - Stops popping its request FIFO and lets S0 to S4 drain. Tests its eight macros in parallel,
+       reading each row in one cycle and writing it in the next, so the two ports never meet on one
+       address at one edge, with one idle cycle between elements. The March takes 6 x 128 + 5 = 773
+       cycles. ``bist_done`` rises when the March ends, and the slot clear follows.
+     - ``bist_done`` after 778 with the pipeline already empty, plus the drain. ``clear_done`` after
+       907.
+   * - top
+     - Tests the four table copies in parallel, 2,560 operations, comparing each read in the next
+       cycle. The table clear follows.
+     - ``STATUS.bist_done`` after 2,816
+
+A slice's fail bits are sticky through a run and cleared at its start. A ``bist_start`` that reaches a
+slice during its clear is remembered and run after the clear, and one during the drain or the March
+is ignored. What the fail registers read after an isolation or a core reset is given in Interface,
+section Register map.
 
 Floorplan
 =========
@@ -470,25 +692,32 @@ Floorplan
 Slice outline
 -------------
 
-The slice is 1.5 times as wide as it is tall and 53% utilized. Utilization is measured on the routed
-slice by the project's own script, as standard cells without fill and decap, plus macros, over the
-core area. We size the outline from synthesis and correct it once the first scan netlist is placed.
+The slice outline is 116.26 x 77.49 um, 287 rows of 2,153 sites, 1.5 times as wide as it is tall. It
+aims at 53% utilization, measured on the routed slice by the project's own script as standard cells
+without fill and decap, plus macros, over the core area.
+
+The first outline followed a rule of synthesized cell area times 1.25 plus the macros at 53%, and
+its placement already stood at 52.7% before the clock tree and the hold buffers. We therefore size
+the outline from the placed scan netlist (runs 001 and 007 of the run table), here with ``CQ_DEPTH``
+= 16:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area
-   * - standard cells at synthesis (estimate before the first run)
-     - 2,400 um2
-   * - x 1.25 for scan, taps, hold buffers on the macro inputs and the clock tree
-     - 3,000 um2
+   * - standard cells placed with scan, taps, tie cells and repair buffers
+     - 2,243 um2
+   * - hold buffers, five BUFx2 on each of the 640 macro inputs (estimate)
+     - 280 um2
+   * - clock tree (estimate)
+     - 30 um2
    * - eight macros of 8.36 x 33.6 um
      - 2,247 um2
-   * - core at 53%, (3,000 + 2,247) / 0.53
-     - 9,900 um2
-   * - outline at 1.5:1, 300 rows of 0.27 um
-     - 122.04 x 81.00 um
+   * - core of 116.26 x 77.49 um
+     - 9,009 um2, about 53% used
+
+The slice places at 49.5% on this outline (run 007). The routed figure is still to be measured.
 
 Every pin is on the long edge that faces the spine, which is the south edge in the slice's own
 orientation. The eight macros stand in a row along the north edge as four banks. Each bank's two
@@ -499,32 +728,41 @@ Die and spine
 -------------
 
 The slices stand in two rows of two, with the spine of top logic between the rows. North-row slices
-are placed R0 with their pins facing south, south-row slices MX.
+are placed R0 with their pins facing south, south-row slices MX. The sizes come from the slice
+outline and are those of the placement of both levels in run 007.
 
 .. list-table::
    :header-rows: 1
 
    * - size
      - derivation
-   * - die width 256 um
-     - two slices of 122 um and a channel of 12 um
-   * - spine height 96 um
-     - the table macros' 84 um and a 6 um halo above and below, kept free of cells
-   * - die height 258 um
-     - two slices of 81 um and the spine
+   * - die width 244.51 um
+     - two slices of 116.26 um and a channel of 11.988 um
+   * - spine height 96.12 um
+     - the table macros' 84 um and a 6.06 um halo above and below, kept free of cells
+   * - die height 251.10 um
+     - two slices of 77.49 um and the spine
 
-The channels between the slices of each row are at most 12 um wide. The contribution pins sit on the
-north edge, centred on the north channel, and the completion pins on the south edge, centred on the
-south channel. Contributions come down the north channel to the lanes at the spine's centre, requests
-go out to the four slices, and completions merge at the centre and go down the south channel. A
-channel offers about 770 vertical tracks on M3, M5 and M7, against 200 contribution nets in the north
-and 98 completion nets in the south. The path from a pin to the spine's centre is about 125 um.
+The contribution pins sit on the north edge, centred on the north channel, and the completion pins
+on the south edge, centred on the south channel. Contributions come down the north channel to the
+lanes at the spine's centre, requests go out to the four slices, and completions merge at the centre
+and go down the south channel. A channel offers about 770 vertical tracks on M3, M5 and M7, against
+200 contribution nets in the north and 98 completion nets in the south. The path from a pin to the
+spine's centre is about 125 um.
 
-The tables stand in the spine, and each lane sits against its own table's pin edge so that only the
-bus crosses a table. The bus runs west to east along the spine on M4 and M6, and only on M6 over the
-tables, since the tables block M1 to M4 and M5 and M7 run north to south. Over a table the bus takes
-544 of M6's 1,312 tracks. The two bus stages are in the spine on VDD. A bus port path has
-909 - 27 - 360 = 522 ps for its wire and flop, and the path between the stages has a whole period.
+The four tables stand in lane order along the spine. Tables 0 and 1 are mirrored (MY) and tables 2
+and 3 placed R0, so every pin edge faces the spine's centre. The lanes are placed by the placer near
+the centre. Fencing each lane against its own table's pin edge made M6 over the inner tables busier
+(run 005), so the outer tables' read data crosses the inner tables. The aim that only the bus
+crosses a table (finding R13 of the design review) is therefore not met, and it stays open.
+
+The bus runs west to east along the spine on M4 and M6, and only on M6 over the tables, since the
+tables block M1 to M4 and M5 and M7 run north to south. The first bus stage is fenced at the spine's
+west end beside ``bus_in`` and the second at its east end beside ``bus_out`` (run 003), both on VDD, so
+the hop between them runs straight along the spine. Over tables 0 to 3 the top's current placement
+uses 21, 42, 43 and 47% of M6's 1,312 tracks (run 007), below the 62% that R13 allowed for before the
+grid's vias. A bus port path has 909 - 27 - 360 = 522 ps for its wire and flop, and the path between
+the stages has a whole period.
 
 .. list-table::
    :header-rows: 1
@@ -546,20 +784,23 @@ tables, since the tables block M1 to M4 and M5 and M7 run north to south. Over a
      - ``bus_out``
 
 The west and east pins sit within the spine's span, since the top has no horizontal layer over a
-slice. There the spine offers about 2,000 M4 and 1,500 M6 tracks on each edge. Slices route to M6
-and the top to M7. M8 and M9 carry power only.
+slice. Slices route to M6 and the top to M7. M8 and M9 carry power only.
 
 Power grid
 ==========
 
-Bumps stand on a 50 um array, VDD_AGG over the slices, VDD over the spine and VSS between. Each rail
-has its own grid. The project keeps a bump-to-rail map, and the sign-off's power sources are read
-from it. VDD is fed only by the spine's bumps.
+The slice's supply net and pins are VDD_AGG and VSS, and the top connects the slices' VDD_AGG pins to
+its own VDD_AGG. Bumps stand on a 50 um array, VDD_AGG over the slices, VDD over the spine and VSS
+between. Each rail has its own grid. The project keeps a bump-to-rail map, and the sign-off's power
+sources are read from it. VDD is fed only by the spine's bumps.
 
 - Slice grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6. The M5 straps cross the bank
   macros' M4 supply pins.
-- Top grid: M8 and M9 straps under the bumps, and M7 down to the slices' M6 pins and to the spine's
-  grid. A macro grid crosses the table macros' M4 supply pins.
+- Top grid: M5 and M6 straps on the spine's and channels' rows, M7 with VDD, VSS and VDD_AGG over the
+  whole die, down to the slices' M6 pins, and M8 and M9 with all three at a 25 um pitch. A macro grid
+  crosses the table macros' M4 supply pins.
+
+The M8 and M9 straps are not yet aligned to the bumps, which is an open item.
 
 The static IR drop must stay within 3% per rail at 1.25 times the peak power. Since the drop scales
 with the current, that is 2.4% at the peak workload. A slice's drop adds to that of the top's grid
@@ -567,45 +808,55 @@ above it, so we split the 2.4% into 0.8% in the slice and 1.6% in the top. The t
 share because VDD_AGG crosses M9 to M7 before it reaches the slices, and VDD comes only from the
 spine's bumps. The peak workload has every slice busy every cycle and the bus toggling at random,
 with 1.2 mW for each 1R1W macro and 2.0 mW for each table macro. The rails' peak power comes from the
-activity of the bench's workload run.
+activity of ``+test=workload``.
 
 Sizes and margins
 =================
 
-The figures below were estimated by hand before synthesis. Both macro models are typical only, so
-their paths carry a 10% derate, and every figure that rests on them is an estimate. A register path
-has 970 ps, the period less its 3% uncertainty.
+Both macro models are typical only, so their paths carry a 10% derate, and every figure that rests
+on them is an estimate. A register path has 970 ps, the period less its 3% uncertainty. The placed
+figures are at SS with 5% on-chip variation and ideal clocks, after placement repair, on the
+netlists with ``CQ_DEPTH`` = 16 (run 007).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - estimate
+     - hand estimate before synthesis
+     - placed
      - limit
    * - macro read and bank select (218 ps clock-to-output before derate)
      - about 600 ps of slack
+     - 
      - 970 ps path
    * - execute loop at SS
      - about 650 ps
+     - 
      - 970 ps path
    * - table read with entry select and slot add
      - about 660 ps
+     - 
      - 970 ps path
+   * - worst slice path
+     - 
+     - +109.4 ps
+     - 0 ps slack
+   * - worst top path
+     - 
+     - +70.5 ps
+     - 0 ps slack
    * - port paths over about 125 um
      - single cycle
+     - 
      - external delays of Interface, section Top ports
-   * - power-good to release
-     - about 145 cycles
-     - 200 cycles
-   * - contribution to completion
-     - 13 cycles
-     - 13 cycles
    * - static IR drop at the peak workload
+     - 
      - 
      - 0.8% slice, 1.6% top
 
-The slice's port budgets are derived in Constraints and budgets. Measured figures are recorded with
-the runs that made them.
+The placer's seed moves the slice's slack by up to 90 ps (run 002). The slice's port budgets are
+derived in Constraints, section Slice port budgets. Power-good to release and the latency are given
+above, in Power domains and the sequencer and in Latency.
 
 Known risks
 ===========
@@ -615,6 +866,18 @@ Known risks
 - Contributions and completions reach the spine through channels of at most 12 um, beside the bus.
 - VDD is fed only by the spine's bumps.
 - The latency has no spare cycle.
+
+Open items
+==========
+
+- The routed utilization of the slice is not measured yet (see Slice outline).
+- Global routing of the placed top leaves 4.0% of the die above what detailed routing can fill
+  (run 007).
+- The outer tables' read data crosses the inner tables (finding R13).
+- The top's M8 and M9 straps are not aligned to the bumps.
+- ``cfg_clk`` at the core rate during a core reset is not timed by any mode.
+- A hold of many ticks, and re-reads after a taken check queue, are not bounded against the stamp's
+  wrap (see Bounds).
 
 Verification
 ============
@@ -657,4 +920,5 @@ stand. Its runs are these:
    * - ``+test=registers``
      - register map, SLVERR cases, field clamping, counters
 
-Design review lists the cases that each run covers.
+All twelve runs pass in the two-state and in the four-state simulator. Design review lists the cases
+that each run covers.
