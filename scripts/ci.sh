@@ -1,49 +1,69 @@
 #!/usr/bin/env bash
-# Runs every landing check in order and ends with the count of passed and failed steps.
+# Runs every landing check and ends with the count of passed and failed steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.status
 
+# STEP RUNNER
+# Each step logs to build/ci/NAME.log and leaves its exit status in build/ci/NAME.status.
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
+  "$@" > "build/ci/$name.log" 2>&1
+  local status=$?
+  echo "$status $((SECONDS - start))" > "build/ci/$name.status"
+  return "$status"
+}
+
+# The sign-off command exits 0 on OPEN and PARTIAL too, so its verdict line decides.
+verdict() {
+  local name=$1
+  shift
+  signoff run "$@" --out "build/ci/signoff/$name" || return 1
+  tail -n 1 "build/ci/$name.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# Later steps of the layout chain run only if the steps before them passed.
+layout_chain() {
+  step slice-place make ci-flow || return 1
+  step top-synth make synth-top || return 1
+  step slice-equiv make equiv
+  step slice-early verdict slice-early signoff/agg_slice.toml --early build/agg_slice/3_place.def
+  step top-early verdict top-early signoff/aqaba_agg.toml --early build/aqaba_agg/synth/aqaba_agg.v
+  step floorplan make check-floorplan
+}
+
+# STEPS
+# The bench builds take most of the time, so the two levels' function checks and the layout chain
+# run side by side, four threads each.
+step lock signoff lock
+step slice-function verdict slice-function signoff/agg_slice.toml --only lock,design,bench,mutants -j 4 &
+step top-function verdict top-function signoff/aqaba_agg.toml --only lock,design,bench,mutants -j 4 &
+layout_chain &
+wait
+
+# SUMMARY
+passed=0
+failed=0
+for name in lock slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan; do
+  if [ ! -f "build/ci/$name.status" ]; then
+    failed=$((failed + 1))
+    echo "FAIL $name (not run: an earlier step of its chain failed)"
+    continue
+  fi
+  read -r status seconds < "build/ci/$name.status"
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($seconds s)"
   else
     failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 30 "$log" | sed 's/^/    /'
+    echo "FAIL $name ($seconds s), last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
   fi
-}
-
-verdict() {
-  # signoff exits 0 on OPEN and PARTIAL too; the verdict line decides.
-  local log=$1
-  shift
-  "$@" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] || return "$status"
-  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
-}
-
-step lock signoff lock
-step slice-function verdict build/ci/slice-function.out signoff run signoff/agg_slice.toml --only lock,design,bench,mutants
-step top-function verdict build/ci/top-function.out signoff run signoff/aqaba_agg.toml --only lock,design,bench
-step slice-place make ci-flow
-step top-synth make synth-top
-step slice-equiv make equiv
-step slice-early verdict build/ci/slice-early.out signoff run signoff/agg_slice.toml --early build/agg_slice/3_place.def
-step top-early verdict build/ci/top-early.out signoff run signoff/aqaba_agg.toml --early build/aqaba_agg/synth/aqaba_agg.v
-step floorplan make check-floorplan
+done
 
 echo
-[ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
