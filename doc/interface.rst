@@ -581,13 +581,19 @@ Configuration reset in mid-traffic
 Power-down request or power-good loss in mid-traffic
    The data clamps close and ``in*_ready`` falls. Contributions that were accepted but have not reached
    a slice are discarded, uncounted. Those inside the slices are lost with the slices' reset or their
-   rail. Completions and
-   drop events between the slices and the merge's output register are discarded, uncounted. A
-   completion already in the output register is delivered. Table contents are kept.
+   rail. Completions and drop events still in the top's qualification stages or completion FIFOs when
+   the sequencer closes the data side, two or three cycles after the pin falls, are discarded,
+   uncounted. Those that reached the output register before then are delivered. Table contents are
+   kept.
 
 Power-good loss against a completion in flight
-   A completion is delivered whole or not at all. One that the top received from a slice within the
-   two cycles before the synchronized power-good fell is discarded, uncounted, and so is a drop event.
+   A completion is delivered whole or not at all. Take E as the edge at which the top's completion
+   register captures it from the slice (edge 10 of the latency table). If power-good falls at the
+   pin before edge E, the clamps hold the completion back. If it falls between edges E and E + 1, the
+   completion is discarded (in silicon the synchronizer may also let it through whole, since the
+   fall then lies within one cycle of its sampling edge). If it falls after edge E + 1 and the merge
+   takes the completion at once, it is delivered. Drop events follow the same rule and are counted
+   only when delivered.
 
 BIST against traffic
    A start waits until the data clamps are open and no test runs, with ``in*_ready`` low. When BIST

@@ -639,7 +639,11 @@ The clamps close on the raw pin, asynchronously to ``core_clk``, so a completion
 the top captures as power-good falls may be partly clamped. Every completion and drop event from a
 slice therefore waits two cycles in the qualification stages, and it goes on only if the
 synchronized ``agg_power_good`` stayed high and ``iso_data`` stayed open through both. Otherwise it is
-discarded. This path from ``agg_power_good`` through the clamps is asynchronous by design.
+discarded. A completion captured at edge E is thus discarded when the pin falls before edge E + 1,
+which covers every capture that the clamps can tear, and delivered when it falls later (Interface,
+section Outcomes where requests meet). The top's slice-facing registers are reset by the
+sequencer's registered state, not by the raw pin, so that a fall near an edge never resets only part
+of a FIFO. This path from ``agg_power_good`` through the clamps is asynchronous by design.
 
 Test
 ====
