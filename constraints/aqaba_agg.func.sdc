@@ -83,8 +83,16 @@ set_output_delay -clock cfg_clk_out -min 0 [get_ports -filter "direction == outp
 set_output_delay {*}$core -max 500 [get_ports agg_isolated]
 set_output_delay {*}$core -min 0 [get_ports agg_isolated]
 
-# Scan ports show the chain ends in this mode and get the contributions' budget
-set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Scan ports show the chain ends in this mode. Chains 6 and 7 hold the bus stages, so their ports
+# count from bus_clk with the passing bus's budget, and the others get the contributions' budget.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[8] scan_in[9] scan_in[1?] scan_in[2?]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[8] scan_out[9] scan_out[1?] scan_out[2?]}]
+set_input_delay {*}$core -max 500 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+set_input_delay {*}$bus -max 360 [get_ports {scan_in[6] scan_in[7]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[6] scan_in[7]}]
+set_output_delay {*}$bus -max 360 [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[6] scan_out[7]}]

@@ -26,6 +26,10 @@ set_clock_uncertainty -hold 8 [get_clocks bus_clk]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode is high in shift, which holds the divider's gate open and keeps the clamps open.
 set_case_analysis 1 [get_ports test_mode]
+# The slice ties these completion bits low. With the clamps held open nothing else reaches the
+# registers behind them, so the constants are stated to keep those registers out of the
+# unconstrained endpoints.
+set_case_analysis 0 [get_pins {u_slice*/cpl_data[64] u_slice*/cpl_data[83] u_slice*/cpl_data[84] u_slice*/cpl_data[95]}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
