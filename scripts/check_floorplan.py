@@ -132,30 +132,90 @@ def check_common(check, design, sizes, level, repository):
                  f"{len(plain)} plain flops left, {len(scan)} scan flops")
 
     # Chains, once stitched
-    drivers = {}
+    # Each chain is traced from its scan_in port through repeaters, scan flops (SI to QN), lockup
+    # latches (D to Q) and, at the top, through a slice and its clamp gate, to a scan_out port.
+    nets_of = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
-            if pin == "QN" or instance == "PIN":
-                drivers.setdefault(net, []).append((instance, pin))
-    chain_heads = 0
-    stitched = 0
+            nets_of[(instance, pin)] = net
+    masters = {name: master for name, (master, *_) in design["components"].items()}
     scan_set = set(scan)
-    for net, pins in design["nets"].items():
-        loads = [instance for instance, pin in pins if pin == "SI" and instance in scan_set]
-        if not loads:
-            continue
-        if any(instance == "PIN" and re.match(r"scan_in", pin) for instance, pin in pins):
-            chain_heads += len(loads)
-        if any(pin == "QN" and instance in scan_set for instance, pin in pins) and \
-                not any(pin == "D" for instance, pin in pins):
-            stitched += len(loads)
-    expected = SLICE_CHAINS if level == "agg_slice" else TOP_CHAINS
-    if chain_heads == 0 and stitched == 0:
-        check.note("scan chains are not stitched yet (SI on the flop's own D net): chain count not checked")
+
+    def elements(net, after_block):
+        found = []
+        passes = []
+        for instance, pin in design["nets"].get(net, []):
+            master = masters.get(instance, "")
+            if instance == "PIN" and pin.startswith("scan_out"):
+                found.append(("end", pin, None))
+            elif pin == "SI" and instance in scan_set:
+                found.append(("flop", instance, nets_of.get((instance, "QN"))))
+            elif pin == "D" and master.startswith("DLL"):
+                found.append(("lockup", instance, nets_of.get((instance, "Q"))))
+            elif pin.startswith("scan_in") and instance.startswith("u_slice"):
+                found.append(("block", instance, nets_of.get((instance, pin.replace("scan_in", "scan_out")))))
+            elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                passes.append(nets_of.get((instance, "Y")))
+            elif after_block and (instance, "Y") in nets_of:
+                # the clamp gate on a slice's scan output, which synthesis may merge into a complex gate
+                passes.append(nets_of.get((instance, "Y")))
+        return found, passes
+
+    # A QN net also feeds the flop's own logic, so the next scan element is searched breadth first
+    # through repeaters, and the nearest one is taken.
+    def next_element(net, after_block):
+        frontier = [net]
+        visited = {net}
+        for _ in range(12):
+            following = []
+            for current in frontier:
+                found, passes = elements(current, after_block)
+                if found:
+                    return found[0]
+                for item in passes:
+                    if item and item not in visited:
+                        visited.add(item)
+                        following.append(item)
+            if not following:
+                return None
+            frontier = following
+        return None
+
+    def trace(port):
+        net = nets_of.get(("PIN", port))
+        flops = 0
+        after_block = False
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            step = next_element(net, after_block)
+            if step is None:
+                return None, flops
+            kind, name, following = step
+            if kind == "end":
+                return name, flops
+            if kind == "flop":
+                flops += 1
+            after_block = kind == "block"
+            net = following
+        return None, flops
+
+    chain_ports = sorted((pin for pin in design["pins"] if pin.startswith("scan_in")),
+                         key=lambda name: int(re.search(r"(\d+)", name).group(1)))
+    results = {port: trace(port) for port in chain_ports}
+    own = SLICE_CHAINS if level == "agg_slice" else TOP_CHAINS
+    if all(end is None and flops == 0 for end, flops in results.values()):
+        check.note("scan chains are not stitched yet (no scan_in port reaches a flop): chain count not checked")
     else:
-        check.expect(chain_heads == expected and chain_heads + stitched == len(scan),
-                     f"{chain_heads} chains through all {len(scan)} scan flops",
-                     f"{chain_heads} chains (expected {expected}), {chain_heads + stitched} of {len(scan)} flops on them")
+        complete = [port for port, (end, flops) in results.items()
+                    if end == port.replace("scan_in", "scan_out")]
+        own_ports = [f"scan_in[{index}]" for index in range(own)]
+        on_chains = sum(results[port][1] for port in own_ports if port in results)
+        check.expect(len(complete) == len(chain_ports) and on_chains == len(scan),
+                     f"{len(complete)} chains from scan_in to scan_out, {own} of them through all "
+                     f"{len(scan)} scan flops",
+                     f"{len(complete)} of {len(chain_ports)} chains reach their scan_out, "
+                     f"{on_chains} of {len(scan)} scan flops on the level's own {own} chains")
 
     # Routing layers of the flow against the specification's
     limits = tomllib.load(open(os.path.join(repository, "signoff", f"{level}.limits.toml"), "rb"))
