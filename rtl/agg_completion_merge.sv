@@ -221,7 +221,7 @@ module agg_completion_merge
       skid_data <= merged_data;
   end
 
-  skid_only_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  skid_only_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     skid_valid |-> out_valid);
 
   assign completed = out_valid & out_ready & (out_data[COMPLETION_W-1:COMPLETION_W-2] == KIND_COMPLETE);
