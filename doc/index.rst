@@ -15,4 +15,6 @@ slices on the switchable rail VDD_AGG and the top, its group tables and a passin
    integration
    constraints
    protocol_models
+   scan
+   mutants
    design_review

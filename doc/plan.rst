@@ -506,8 +506,9 @@ thousand cycles in ``+test=workload``. The bench measures:
      - every contribution in bank 0
      - 985 contributions per slice
 
-With all traffic in one bank the scanner's bank is always taken, so the forced scan stall takes one
-cycle in 65 and a slice runs at 64/65.
+With all traffic in one bank the scanner waits 64 cycles at that bank, reads it in the forced scan
+stall, and then reads the three other banks in the next three cycles while requests flow. The stall
+therefore takes one cycle in 68, and a slice runs at 67/68, which ``+test=scanner`` checks exactly.
 
 Clocks and resets
 =================
