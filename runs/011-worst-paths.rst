@@ -1,5 +1,5 @@
 =====================================
-008 Worst paths before and after RTL
+011 Worst paths before and after RTL
 =====================================
 
 The first synthesis of the top estimated its worst paths from the completions port into the merge.

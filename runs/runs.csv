@@ -16,3 +16,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007,agg_slice,global placement,73.8,0,not run,not run,not run,4445,CQ_DEPTH 16 on the 271 x 2033 outline; placed utilization 55.3%
 007,agg_slice,global placement,109.4,0,not run,not run,not run,4456,CQ_DEPTH 16 on 287 x 2153 sites (116.26 x 77.49 um); placed utilization 49.5%; kept
 007,aqaba_agg,global placement,70.5,0,not run,4.0% of die above 100%,not run,46159,die 244.51 x 251.10 um on the new slice views; kept
+008,agg_slice,detailed route (failed),99.3,0,14.4,28 tracks over the adjusted capacity,758,not counted,chains not stitched; no obstruction along the macro pin columns
+008,agg_slice,clock tree,68.5,0,7.6,not run,not run,4504,chains stitched; each macro clocked by a BUFx12f fed two levels above the leaves
+008,agg_slice,global route,83.0,0,12.6,21 tracks over the adjusted capacity and none over the real one,not run,4519,M5 obstruction along the macro pin columns; grid cut back at the ports
+008,agg_slice,routed and extracted,106.5,0,12.4,0,0,4519,no ECO needed; 15785 cells without fillers; routed utilization 50.2%; kept
+009,aqaba_agg,clock tree,31.8,0,4.0,not run,not run,46175,on the routed slice's views; chains stitched
+009,aqaba_agg,global route (failed),-23.7,-144.2,4.9,1608 tracks over the adjusted capacity and none over the real one,not run,46339,lanes' skid registers miss setup; detailed route finds no access to 216 pins of the eastern slices (off the track grid)
+009,aqaba_agg,detailed route (failed),-9.1,-24.6,5.2,1391 tracks over the adjusted capacity and none over the real one,9,46196,scratch floorplan with a channel of 223 sites; VDD of the channel's edge rows cut off by the grid cut at the ports
+010,agg_slice,global placement,73.6,0,not run,not run,not run,4451,IR estimate at peak with flat activity 0.2: VDD_AGG 0.78% and VSS 0.75% of 0.8%; 17.0 mW
+010,aqaba_agg,global placement,38.9,0,not run,3.7% of die above 100%,not run,46120,grid aligned to the 50 um bump map; IR estimate at peak with flat activity 0.2: VDD 1.34% and VDD_AGG 1.10% and VSS 1.54% of 1.6%; kept

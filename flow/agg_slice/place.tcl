@@ -11,6 +11,9 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # The placer leaves the netlist alone, and the placement repair below buffers on real wires.
 global_placement -timing_driven -routability_driven -density 0.5 -keep_resize_below_overflow 0
 
+# SCAN CHAINS
+source $flow_dir/common/scan_stitch.tcl
+
 # PLACEMENT REPAIR
 estimate_parasitics -placement
 repair_design

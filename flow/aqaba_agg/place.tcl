@@ -12,6 +12,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # added for 64 ps less slack.
 global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
 
+# SCAN CHAINS
+source $flow_dir/common/scan_stitch.tcl
+
 # PLACEMENT REPAIR
 estimate_parasitics -placement
 repair_design

@@ -1,0 +1,15 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/corners.tcl
+read_db $::env(RESULTS)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $flow_dir/common/design.tcl
+if {[info exists ::env(TOOL_SETTINGS)]} {
+  source $::env(TOOL_SETTINGS)
+}
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+set eco_hold_margin 6
+set top_routing_layer M6
+source $flow_dir/common/eco.tcl

@@ -1,0 +1,175 @@
+# MACRO CLOCK PINS
+# The tree builder would give the memories a tree of their own, clocked well ahead of the registers,
+# which costs hold buffers on every macro input. Their clock pins are taken off before the tree and
+# each is joined to the nearest leaf of the register tree of its own clock afterwards.
+proc clock_source_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [[$bterm getNet] getName]
+      }
+    }
+  }
+  return $nets
+}
+
+proc detach_macro_clocks {masters} {
+  set sources [clock_source_nets]
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] in $sources} {
+        lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "macro clocks: [llength $detached] pins taken off the clock nets"
+  return $detached
+}
+
+# The source net of a clock net, found by walking up through buffers and inverters
+proc clock_root_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [$net getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [$net getName]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [$net getName]
+}
+
+# The net that feeds the driver of a clock net, or NULL at the root
+proc clock_parent_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# The pins of each macro get a buffer of their own beside them, fed from two levels above the
+# nearest leaf of their clock. Its long feed and its own delay then stand in for the two levels it
+# skips, so the macros are clocked about when the registers are.
+proc attach_macro_clocks {detached buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+
+  # Leaf buffers: the drivers of nets that reach register clock pins
+  set leaves {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      lassign [$driver getLocation] x y
+      set feed [clock_parent_net [clock_parent_net $net]]
+      if {$feed ne "NULL"} {
+        dict set leaves [$net getName] [list $x $y [clock_root_net $net] [$feed getName]]
+      }
+    }
+  }
+
+  # Groups of pins by place and clock
+  set groups {}
+  foreach item $detached {
+    lassign $item inst_name pin_name source
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set found -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y group_source
+      if {$group_source eq $source && abs($x - $group_x) + abs($y - $group_y) < 3000} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list $x $y $source [list $iterm]]
+    } else {
+      lassign [lindex $groups $found] group_x group_y group_source pins
+      lset groups $found [list $group_x $group_y $source [concat $pins [list $iterm]]]
+    }
+  }
+
+  set core [$block getCoreArea]
+  set count 0
+  foreach group $groups {
+    lassign $group x y source pins
+    set best ""
+    set best_distance 0
+    dict for {name place} $leaves {
+      lassign $place leaf_x leaf_y root parent
+      if {$root ne $source} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $parent
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf of the $source tree near the macro clock pins at $x $y"
+    }
+    set buffer [odb::dbInst_create $block $master macro_clkbuf_$count]
+    set net [odb::dbNet_create $block macro_clknet_$count]
+    $net setSigType CLOCK
+    set place_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set place_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $place_x $place_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet $best]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    puts [format "macro clocks: %d pins on macro_clkbuf_%d, fed from %s %.1f um away" [llength $pins] \
+      $count $best [expr {$best_distance / 1000.0}]]
+    incr count
+  }
+}

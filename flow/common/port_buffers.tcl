@@ -1,0 +1,47 @@
+# INPUT PORT BUFFERS
+# Every input port that switches must meet a buffer first, as the sign-off asks. After hold repair
+# most do, and the few ports that still meet logic get a buffer at their loads, kept from later
+# removal. Clock ports are left to the tree.
+proc buffer_bare_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} ||
+        [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set loads [$net getITerms]
+    set bare 0
+    foreach load $loads {
+      if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set location [list [expr {$x / 1000.0 / [llength $loads]}] [expr {$y / 1000.0 / [llength $loads]}]]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+      -location $location -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr count
+  }
+  puts "port buffers: $count inputs buffered"
+}
