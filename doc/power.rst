@@ -1,0 +1,252 @@
+=====
+Power
+=====
+
+aqaba-agg runs on two supplies and a shared ground. The top (``aqaba_agg``), its four group tables,
+the passing bus, the clamps and the sequencer are on VDD. The four slices (``u_slice0`` to
+``u_slice3``) are on VDD_AGG, which the board's regulator turns off in products that run no
+reduction. Both rails are 0.70 V at TT, so no level shifter is needed. Each rail has its own grid,
+fed from a 50 um bump array over the die.
+
+Bump array
+==========
+
+The array is centred on the die, so its middle column stands on the channel between the slices and
+its middle row on the middle of the spine. With the die of 244.51 x 251.10 um this gives five
+columns (x = 22.256 to 222.256 um) and five rows (y = 25.55 to 225.55 um), and every 16 um pad lies
+on the die. The rows next to the middle one then fall 1.94 um inside the slices, across the edges
+between the slices and the spine.
+
+Each bump carries a rail by where its pad lies:
+
+- a pad wholly over one slice carries VDD_AGG
+- a pad wholly over the spine carries VDD
+- a pad across an edge between a slice and the spine, or across the channel, carries VSS
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - where
+   * - VDD_AGG
+     - 8
+     - rows A and E, columns 1, 2, 4 and 5 (two a slice)
+   * - VDD
+     - 5
+     - row C, over the spine
+   * - VSS
+     - 12
+     - rows B and D along the spine's edges, and A3 and E3 over the channels
+
+Rows are lettered from the south and columns numbered from the west. The map is
+``power/bumps.csv`` (name, centre, rail, pad size), which ``make bump-map`` writes with
+``scripts/bump_map.py`` from the slice outline, the channel and the spine height in the two
+floorplan scripts. VDD is fed only by the five bumps of row C, as the specification's known risks
+say. Every VSS bump sits between bumps of the other rails, so each rail's current has a VSS bump
+within about 50 um.
+
+The top's grid script reads the map, and each bump becomes a pin of its rail on the M9 straps of
+that rail under its pad, so the placed top has no supply pins elsewhere.
+
+Grids
+=====
+
+Slice
+-----
+
+The slice's grid is on VDD_AGG and VSS: followpin rails on M1 and M2, M5 straps of 0.12 um every
+5.4 um, and M6 straps of 0.288 um every 5.4 um. The M6 straps are the slice's supply pins, and the
+top lands on them from M7. The M5 straps cross the bank macros' M4 supply pins.
+
+Top
+---
+
+The top has a core grid over the spine and the channels, one grid over each slice, and a macro grid
+over each table. The straps on M8 and M9 stand in pairs every 25 um, under each bump row (M8) and
+column (M9) and halfway between them. Each pair set puts the power rail 7 um and VSS 4 um either
+side of the line, so a 16 um pad covers two straps of its own rail whatever it carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - nets
+     - where
+   * - M1, M2
+     - followpin rails
+     - VDD, VSS
+     - spine and channels
+   * - M5
+     - 0.12 um every 5.4 um
+     - VDD, VSS
+     - spine and channels, crossing the tables' M4 pins
+   * - M6
+     - 0.288 um every 10.8 um
+     - VDD, VSS
+     - spine and channels (sparse, since the bus runs on M6)
+   * - M7
+     - 0.544 um every 10.8 um
+     - VDD, VSS over the spine and channels, VDD_AGG and VSS over the slices
+     - whole die, down to the slices' M6 pins and to the core grid's M6
+   * - M7 (channels)
+     - two more of 0.544 um
+     - VDD
+     - in each channel
+   * - M8, M9
+     - 1.6 um, in pairs every 25 um
+     - VDD and VSS over the spine and channels, VDD_AGG and VSS over the slices
+     - whole die
+   * - M9 (channels)
+     - 2.4 um, and 0.4 um beside it
+     - VDD, and the VDD_AGG tie
+     - along the channel's middle
+
+The channels' cells are on VDD but have no VDD bump, so they are fed from the spine over the wide M9
+strap and the extra M7 straps. The four slices' VDD_AGG grids would otherwise be joined only by the
+package, and the grid check needs every net whole in metal, so the narrow VDD_AGG strap ties them
+along the channels' middle and across the spine. It carries only the difference between the slices'
+currents. In the channels, the M8 power straps are VDD, except the lower one of each row of VDD_AGG
+bumps, which carries VDD_AGG from the slices to that tie.
+
+The grids are built with the trim of unconnected strap ends turned off, and the core grid keeps
+1 um off each slice's grid. Collinear VSS and VDD_AGG straps on M8 and M9 that meet across that gap
+are then joined with a piece of the same strap, which joins the top's VSS to the slices' in metal.
+Until then the grid generator reports parts of VSS and VDD_AGG as cut off, and the floorplan log
+shows those warnings. The stage checks after placement find every shape of the three nets
+connected.
+
+The vias from M6 to M7 use a cut pitch of 0.078 um, and those from M8 to M9 0.114 um, because the
+generator's own via arrays break the kit's spacing there. The straps of 0.544 um on M7 and 1.6 um on
+M8 and M9 have passed the kit's rules on a routed ASAP7 block before, and the channels' 2.4 and
+0.4 um straps on M9 have not. Neither level is routed with this grid yet, so its DRC is not
+checked.
+
+IR drop
+=======
+
+The specification (Power grid) shares the static drop limit out as 0.8% in a slice and 1.6% in the
+top at the peak workload. ``make ir-estimate`` runs OpenROAD's ``analyze_power_grid`` on both placed
+levels at TT (0.70 V) and fails when a rail is over its level's share.
+
+- Activity is flat, because the workload's own activity comes only with the sign-off: 0.2 toggles
+  a cycle on every net and input, and 0.5 on ``bus_in``, which toggles at random.
+- Each ``fakeregfile_128x64`` draws 1.2 mW and each ``fakeram_256x128`` 2.0 mW, as the specification
+  says, in place of their own Liberty power.
+- The slice is fed over its M6 pins. At the top each slice is a block that draws the slice's own
+  estimate, and the rails are fed at the sign-off's feed points under the bumps (below).
+- M8 and M9 take the sign-off's 0.4 ohm a square, since the kit gives them no resistance. V9 takes
+  V8's resistance.
+
+The figures below are from run 010 of the run table. They are estimates, because both macro models
+are typical only, the activity is flat and neither level has a clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rail
+     - power (mW)
+     - worst drop (mV)
+     - drop
+     - limit
+   * - slice
+     - VDD_AGG
+     - 17.0
+     - 5.47
+     - 0.78%
+     - 0.8%
+   * - slice
+     - VSS
+     - 17.0
+     - 5.22
+     - 0.75%
+     - 0.8%
+   * - top
+     - VDD
+     - 26.9
+     - 9.36
+     - 1.34%
+     - 1.6%
+   * - top
+     - VDD_AGG
+     - 68.0
+     - 7.71
+     - 1.10%
+     - 1.6%
+   * - top
+     - VSS
+     - 94.9
+     - 10.75
+     - 1.54%
+     - 1.6%
+
+Every rail is within its share, the slice's with little room. The worst VDD drop is in the north
+channel, far from row C, and the worst VSS drop in the spine above table 1.
+
+Sign-off sources
+----------------
+
+The sign-off's feed points are read from the map by ``scripts/power_sources.py``
+(``make power-sources``), which prints the ``[power]`` lines of ``signoff/aqaba_agg.toml``. Each bump
+gives four points along each of the two M9 straps of its rail under its pad, 2.5 and 6.5 um either
+side of its centre, 200 points in all, since M9 is thin and one point a bump overstates the drop.
+The same points, as 1.6 um squares, feed the estimate above. ``--check DEF`` fails unless every
+point lies on an M9 wire of its net in a placed DEF.
+
+UPF
+===
+
+``power/aqaba_agg.upf`` declares PD_TOP on VDD and PD_AGG on VDD_AGG for the four slice instances,
+with VSS shared, and the power states of VDD_AGG (on at 0.70 V, and off). ``power/agg_slice.upf``
+declares the slice alone on VDD_AGG. Both are written by hand against the RTL's names.
+
+The clamps stand for the isolation. Each ``g_clamp[s].u_clamp`` is a group of AND gates on VDD in the
+top, already in the RTL, with two enables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strategy
+     - slice outputs
+     - enable (high passes)
+     - clamp
+   * - ``iso_status_s``
+     - ``clear_done``, ``bist_done``, ``bist_fail``, ``scan_out``
+     - ``agg_power_good & (test_mode | status_open)``
+     - 0
+   * - ``iso_data_s``
+     - ``req_credit``, ``cpl_valid``, ``cpl_data``, ``drop_valid``, ``drop_cause``
+     - ``agg_power_good & (test_mode | data_open)``
+     - 0
+
+The strategies name the clamps' enable nets (``status_enable`` and ``data_enable``) with
+``-location parent`` on VDD, so they describe cells that exist and must add none. In the netlist the
+clamps stay a module of their own, but those two nets take generated names.
+
+OpenROAD's ``read_upf`` was tried on the placed top, one command at a time. It reads
+``create_power_domain PD_AGG -elements {...}``, and it refuses the rest:
+
+- ``upf_version``, ``set_design_top``, the supply ports and nets, ``connect_supply_net``,
+  ``set_domain_supply_net``, ``add_port_state``, ``create_pst`` and ``add_pst_state`` are not commands
+  there
+- ``create_power_domain -include_scope`` and ``set_isolation -elements`` are unknown options
+
+A ``set_isolation`` without ``-elements`` and the isolation supplies is read, so OpenROAD can hold the
+strategies only for a whole domain. On the placed slice it reads none of ``power/agg_slice.upf``,
+since the slice's domain is declared with ``-include_scope``. The layout takes its supplies from the
+grid scripts, not from the UPF, and no step asks for isolation cells. The sign-off judges neither UPF nor which supply a cell is
+on, nor missing clamps, so the clamps rest on the RTL, the four-state simulation and the
+equivalence check.
+
+Open points
+===========
+
+- The slice's drop of 0.78% leaves 0.02% to its share. The clock tree, hold buffers and the
+  workload's activity are still to come, and any of them can take it over.
+- VDD's worst drop is in the channels, which no VDD bump can reach. A VDD bump over the channels
+  would break the rule that VDD is fed only by the spine.
+- The sign-off reads the kit's resistances for every layer, and its figure may differ from this
+  estimate.
+- The grid on M8 and M9 has passed no DRC yet.
