@@ -1,7 +1,8 @@
-# LAYOUT: floorplan, grid, taps, scan swap and global placement of both levels, run by laypnr
+# LAYOUT: floorplan, grid, taps, scan swap, placement, clock trees, routing and GDS of both levels,
+# run by laypnr, with the GDS merged by KLayout
 
 .PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top congestion-top place ci-flow \
-  layout-pictures FORCE
+  layout-pictures cts-slice route-slice finish-slice cts-top route-top finish-top final FORCE
 
 FORCE:
 
@@ -41,7 +42,7 @@ $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/floorplan.sha
 	$(call run_stage,$(SLICE_ENV),flow/agg_slice/floorplan.tcl,$(SLICE_DIR)/logs/2_floorplan.log)
 
 $(SLICE_DIR)/place.sha: FORCE
-	@scripts/stamp.sh $@ $(SLICE_SDC) $(LAYOUT_COMMON) flow/agg_slice/place.tcl
+	@scripts/stamp.sh $@ $(SLICE_SDC) $(LAYOUT_COMMON) flow/agg_slice/place.tcl flow/common/scan_stitch.tcl
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_floorplan.odb $(SLICE_DIR)/place.sha
 	$(call run_stage,$(SLICE_ENV),flow/agg_slice/place.tcl,$(SLICE_DIR)/logs/3_place.log,$(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v)
@@ -78,7 +79,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sha
 	$(call run_stage,$(TOP_ENV),flow/aqaba_agg/floorplan.tcl,$(TOP_DIR)/logs/2_floorplan.log)
 
 $(TOP_DIR)/place.sha: FORCE
-	@scripts/stamp.sh $@ $(TOP_SDC) $(LAYOUT_COMMON) flow/aqaba_agg/place.tcl
+	@scripts/stamp.sh $@ $(TOP_SDC) $(LAYOUT_COMMON) flow/aqaba_agg/place.tcl flow/common/scan_stitch.tcl
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/place.sha
 	$(call run_stage,$(TOP_ENV),flow/aqaba_agg/place.tcl,$(TOP_DIR)/logs/3_place.log,$(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v)
@@ -110,3 +111,126 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/3_place.def flow/common/picture.tcl
 	  openroad -exit -no_splash flow/common/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
 layout-pictures: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png
+
+# CLOCK TREE, ROUTING AND FINISH
+# These stages load SS and FF in one session. laypnr's own settings for them are in
+# layout_settings.tcl, which the scripts source through TOOL_SETTINGS.
+STAGE_COMMON := flow/common/corners.tcl flow/common/design.tcl flow/common/stage_report.tcl \
+  tools/layout_settings.tcl
+SLICE_STAGE_ENV = $(SLICE_ENV) TOOL_SETTINGS=tools/layout_settings.tcl
+TOP_STAGE_ENV = $(TOP_ENV) TOOL_SETTINGS=tools/layout_settings.tcl SLICE_FINAL_LEF=$(SLICE_DIR)/6_final.lef \
+  BLOCK_LIB_SS=$(SLICE_DIR)/6_final_ss.lib BLOCK_LIB_FF=$(SLICE_DIR)/6_final_ff.lib
+
+# The routed slice's abstract keeps its real metal within 1 um of the outline, which the top's
+# router needs at the ports. The top's own abstract blocks its layers whole.
+SLICE_ABSTRACT_OPTIONS = ABSTRACT_OPTIONS='-edge_detail 1'
+TOP_ABSTRACT_OPTIONS = ABSTRACT_OPTIONS=-bloat_occupied_layers
+
+# The KLayout merge reads the cells' LEFs by absolute paths and streams every level with the
+# platform's layer map. The memories have no GDS in the kit and stay empty cells.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_MERGE = env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd seal_file= -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py
+
+# KLayout would also read every LEF beside the DEF, the level's own abstracts among them.
+define klayout_tech
+	sed 's,<lef-files>.*</lef-files>,<read-lef-with-def>false</read-lef-with-def>$(foreach lef,$(1),<lef-files>$(abspath $(lef))</lef-files>),' $< > $@
+endef
+
+define merge_gds
+	@echo "klayout $(2) -> $@"
+	@$(GDS_MERGE) -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(3)" -rd tech_file=$(4) \
+	  -rd out_file=$@ > $(5) 2>&1 || { tail -n 30 $(5); rm -f $@; exit 1; }
+endef
+
+# SLICE
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/agg_slice/cts.tcl \
+  flow/common/macro_clocks.tcl $(STAGE_COMMON)
+	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/cts.tcl,$(SLICE_DIR)/logs/4_cts.log)
+
+$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb flow/agg_slice/route.tcl flow/common/macro_pins.tcl \
+  flow/common/pin_clearance.tcl flow/common/port_buffers.tcl
+	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/route.tcl,$(SLICE_DIR)/logs/5_route.log,$(SLICE_DIR)/5_1_grt.odb)
+
+$(SLICE_DIR)/5_eco.odb: $(SLICE_DIR)/5_route.odb flow/agg_slice/eco.tcl flow/common/eco.tcl
+	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/eco.tcl,$(SLICE_DIR)/logs/5_eco.log)
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_eco.odb flow/agg_slice/finish.tcl flow/common/finish.tcl
+	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/finish.tcl,$(SLICE_DIR)/logs/6_final.log,$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v)
+
+$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v: $(SLICE_DIR)/6_final.odb ;
+
+$(SLICE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(call klayout_tech,$(CELL_LEFS))
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/klayout.lyt
+	$(call merge_gds,agg_slice,$<,$(CELL_GDS),$(SLICE_DIR)/klayout.lyt,$(SLICE_DIR)/logs/6_gds.log)
+
+# The routed slice's views, one session a corner, as for the placed ones
+SLICE_FINAL_VIEW_INPUTS = $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/abstract.sdc flow/common/views.tcl \
+  flow/common/libraries.tcl flow/common/design.tcl
+
+$(SLICE_DIR)/6_final.lef $(SLICE_DIR)/6_final_ss.lib &: $(SLICE_FINAL_VIEW_INPUTS)
+	$(call run_stage,$(SLICE_ENV) $(SLICE_ABSTRACT_OPTIONS) CORNER=SS ABSTRACT_SDC=$(SLICE_DIR)/abstract.sdc,flow/common/views.tcl,$(SLICE_DIR)/logs/views_ss.log,$(SLICE_DIR)/6_final_ss.lib)
+
+$(SLICE_DIR)/6_final_tt.lib: $(SLICE_FINAL_VIEW_INPUTS)
+	$(call run_stage,$(SLICE_ENV) CORNER=TT ABSTRACT_SDC=$(SLICE_DIR)/abstract.sdc,flow/common/views.tcl,$(SLICE_DIR)/logs/views_tt.log)
+
+$(SLICE_DIR)/6_final_ff.lib: $(SLICE_FINAL_VIEW_INPUTS)
+	$(call run_stage,$(SLICE_ENV) CORNER=FF ABSTRACT_SDC=$(SLICE_DIR)/abstract.sdc,flow/common/views.tcl,$(SLICE_DIR)/logs/views_ff.log)
+
+cts-slice: $(SLICE_DIR)/4_cts.odb
+route-slice: $(SLICE_DIR)/5_route.odb
+finish-slice: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.lef \
+  $(SLICE_DIR)/6_final_tt.lib $(SLICE_DIR)/6_final_ff.lib
+
+# TOP
+# The top's tree balances against the routed slice's insertion delay, so it starts from the slice's
+# final views.
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.def $(TOP_SDC) flow/aqaba_agg/cts.tcl \
+  flow/common/macro_clocks.tcl $(STAGE_COMMON) $(SLICE_DIR)/6_final.lef $(SLICE_DIR)/6_final_ss.lib \
+  $(SLICE_DIR)/6_final_ff.lib
+	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/aqaba_agg/route.tcl flow/common/macro_pins.tcl \
+  flow/common/pin_clearance.tcl flow/common/port_buffers.tcl
+	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_DIR)/5_1_grt.odb)
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb flow/aqaba_agg/eco.tcl flow/common/eco.tcl
+	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/eco.tcl,$(TOP_DIR)/logs/5_eco.log)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_eco.odb flow/aqaba_agg/finish.tcl flow/common/finish.tcl
+	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/finish.tcl,$(TOP_DIR)/logs/6_final.log,$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v)
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb ;
+
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_DIR)/6_final.lef
+	$(call klayout_tech,$(CELL_LEFS) $(SLICE_DIR)/6_final.lef)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(SLICE_DIR)/6_final.gds
+	$(call merge_gds,aqaba_agg,$<,$(CELL_GDS) $(SLICE_DIR)/6_final.gds,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/6_gds.log)
+
+$(TOP_DIR)/abstract.sdc: $(TOP_SDC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+TOP_FINAL_VIEW_INPUTS = $(TOP_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc flow/common/views.tcl \
+  flow/common/libraries.tcl flow/common/design.tcl
+
+$(TOP_DIR)/6_final.lef $(TOP_DIR)/6_final_ss.lib &: $(TOP_FINAL_VIEW_INPUTS)
+	$(call run_stage,$(TOP_ENV) $(TOP_ABSTRACT_OPTIONS) CORNER=SS ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc BLOCK_LIB=$(SLICE_DIR)/6_final_ss.lib,flow/common/views.tcl,$(TOP_DIR)/logs/views_ss.log,$(TOP_DIR)/6_final_ss.lib)
+
+$(TOP_DIR)/6_final_tt.lib: $(TOP_FINAL_VIEW_INPUTS)
+	$(call run_stage,$(TOP_ENV) CORNER=TT ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc BLOCK_LIB=$(SLICE_DIR)/6_final_tt.lib,flow/common/views.tcl,$(TOP_DIR)/logs/views_tt.log)
+
+$(TOP_DIR)/6_final_ff.lib: $(TOP_FINAL_VIEW_INPUTS)
+	$(call run_stage,$(TOP_ENV) CORNER=FF ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc BLOCK_LIB=$(SLICE_DIR)/6_final_ff.lib,flow/common/views.tcl,$(TOP_DIR)/logs/views_ff.log)
+
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/5_route.odb
+finish-top: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.lef \
+  $(TOP_DIR)/6_final_tt.lib $(TOP_DIR)/6_final_ff.lib
+
+final: finish-slice finish-top
