@@ -85,8 +85,9 @@ set_output_delay {*}$core -min 0 [get_ports agg_isolated]
 
 # Scan ports show the chain ends in this mode. Chains 6 and 7 hold the bus stages, so their ports
 # count from bus_clk with the passing bus's budget, and the others get the contributions' budget.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[8] scan_in[9] scan_in[1?] scan_in[2?]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[8] scan_out[9] scan_out[1?] scan_out[2?]}]
+set core_chains {0 1 2 3 4 5 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23}
+set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$core -max 500 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 500 $core_scan_out

@@ -1,10 +1,9 @@
 include = "signoff/agg_slice.limits.toml"
 design = "designs/agg_slice.json"
 
-# Layout reaches global placement so far; the routed database and GDS take these names once it goes on.
 [files]
 synth = "build/agg_slice/synth/agg_slice.v"
-def = "build/agg_slice/3_place.def"
+def = "build/agg_slice/6_final.def"
 gds = "build/agg_slice/6_final.gds"
 
 [[mode]]

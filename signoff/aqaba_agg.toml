@@ -1,4 +1,4 @@
-include = "signoff/aqaba_agg.limits.toml"
+include = ["signoff/aqaba_agg.limits.toml", "signoff/aqaba_agg.power.toml"]
 design = "designs/aqaba_agg.json"
 
 # Layout reaches global placement so far; the routed database and GDS take these names once it goes on.
@@ -21,6 +21,27 @@ sdc = ["constraints/aqaba_agg.shift.sdc"]
 name = "agg_isolated"
 modes = ["func"]
 output_ns = [0.0, 0.50]
+
+# Chains 6 and 7 run through the bus stages, so their ports count from bus_clk with the bus's budget.
+[[timing.port]]
+name = "scan_in[6]"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_out[6]"
+modes = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "scan_*"
