@@ -18,39 +18,45 @@ The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and
 
 ## Status
 
-The design is not signed off. The whole RTL passes its bench, and both levels are placed at 1.0 GHz
-on their floorplans. Clock trees, routing, GDS and a whole sign-off run are still to come, so every
-layout check of the sign-off is open and listed in [signoff/pending](signoff/pending).
+The design is not signed off. The whole RTL passes its bench in both simulators, both levels are
+placed at 1.0 GHz with their scan chains stitched, and the slice is routed to GDS. Its first whole
+sign-off run passes 21 checks and misses the static drop on VSS. The top stops at detailed routing.
+Every miss stands in [signoff/pending](signoff/pending).
 
-Figures below come from commit `698d89c` unless the row says otherwise: the bench runs (`make sim`),
-synthesis (`make synth`) and run 007 of the run table (`make place`, [runs/](runs/)).
+Figures come from commit `6216f8a`: the bench runs (`make sim`), synthesis (`make synth`), the runs
+of the run table ([runs/](runs/)) and the slice's whole sign-off run (run 012).
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | 1.0 GHz, WNS >= 0 | slice +109.4 ps, top +70.5 ps after placement, ideal clocks | run 007 |
-| hold, with 8 ps uncertainty, also at FF | >= 0 | not run (no clock tree yet) | |
-| cfg_clk, bus_clk, scan shift | 500 MHz, 1.1 GHz, 100 MHz | constrained in both modes; not timed on a layout with clock trees | |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | 1.0 GHz, WNS >= 0 | slice +103.7 ps routed and extracted; top -23.7 ps at global route | runs 012, 009 |
+| hold with 8 ps uncertainty, at FF too | >= 0 | slice +13.2 ps; top +4.9 ps at global route | runs 012, 009 |
+| cfg_clk, bus_clk, scan shift | 500 MHz, 1.1 GHz, 100 MHz | slice closes in both modes; top not timed on a routed layout | run 012 |
 | contribution to completion, no contention | at most 13 cycles | 13 cycles | `+test=latency` |
 | contributions per slice per cycle, every slice offered one each cycle | 1000 per thousand | 1000 | `+test=workload` |
 | SLVT share of cells | at most 28% per level | slice 1.2%, top 1.9% | synthesis |
-| slice aspect and utilization | 1.5:1 at 53% (routed) | 1.500:1, 49.5% placed; routed not measured | run 007 |
+| slice aspect and utilization | 1.5:1 at 53% (routed) | 1.500:1 at 50.2% | run 008 |
 | channel between the slices of a row | at most 12 um | 11.988 um | run 007 |
-| routing layers | slices to M6, top to M7, M8 and M9 power | set in the flow; not routed | |
-| static IR drop at 1.25 x peak power | 3% per rail (0.8% slice, 1.6% top) | not run | |
+| routing layers | slices to M6, top to M7, M8 and M9 power | slice routed to M6 with no router violation; top not routed | runs 008, 009 |
+| static IR drop at 1.25 x peak power | 3% per rail (0.8% slice, 1.6% top) | slice VDD_AGG within 0.8%, VSS 0.96% (sign-off, 60.8 mW); top 1.10 to 1.54% (flat-activity estimate) | runs 012, 010 |
 | clamps and four-state simulation of the final netlist | no unclamped slice output, release within 200 cycles | release 143 to 145 cycles after power-good on RTL; netlist not run | `+test=power_cycle` |
-| memory BIST of all 36 macros over AXI | passes on the final netlist | passes on RTL with and without an injected fault; netlist not run | `+test=bist` |
-| placed cells | about 97,000 | 77,328 without taps (4 x 13,304 in the slices, 24,112 in the top) | run 007 |
+| memory BIST of all 36 macros over AXI | passes on the final netlist | passes on RTL and on the slice's netlists in the gate-level runs; top netlist not run | `+test=bist`, run 012 |
+| scan chains | about 4 a slice, 8 in the top | 4 of 735 in each slice, 8 in the top, all 24 shifted through | `make scan-sim` |
+| placed cells | about 97,000 | 77,328 without taps at placement (4 x 13,304 in the slices, 24,112 in the top) | run 007 |
 
 The design comes out smaller than planned: the slice has 13,304 placed cells against the planned
 20,000 even with the largest allowed completion queue, and no logic is added to reach a size
 ([doc/constraints.rst](doc/constraints.rst), section Synthesis and the completion queue depth).
 
-Open items, besides the layout that is still to come:
+Open items:
 
+- The top's detailed routing finds no access to 216 pins of the eastern slices, which lie half an
+  M3 pitch off the track grid, and the ports are placed before the grid, so some short to its
+  straps (run 009). A channel one site wider routed with 9 violations in a trial.
+- The slice's static drop on VSS is 0.96% against its 0.8% share (run 012).
+- The routed slice stands at 50.2% against the 53% aimed at (run 008).
 - The outer tables' read data crosses the inner tables, so review finding R13 is only partly met.
-- Global routing of the placed top leaves 4.0% of the die above what detailed routing can fill.
 - `cfg_clk` runs at the core rate while the core reset is asserted, which no timing mode covers.
-- The scan chains are swapped in but not stitched.
+- Six surviving mutants cannot be shown at the top's ports ([doc/mutants.rst](doc/mutants.rst)).
 
 ## Layout of the repository
 
@@ -79,12 +85,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the lock check, the bench and mutants through `signoff run --only lock,design,bench,mutants`,
-the slice through global placement, equivalence of the placed slice with its RTL, `signoff run
---early` on both levels, and the floorplan check, and ends with a count of passed and failed steps.
+It runs the lock check, the bench and mutants of both levels through `signoff run --only
+lock,design,bench,mutants`, the slice through global placement with its chains stitched,
+equivalence of the placed slice with its RTL, `signoff run --early` on both levels, and the
+floorplan check, and ends with a count of passed and failed steps. It took 10 minutes on this
+machine.
 
 Other targets: `make sim` (every bench run, two-state), `make sim-poppy` (four-state), `make synth`,
-`make place`, `make layout-pictures`, `make model`. Make `build/` a link to a folder outside the
+`make place`, `make final` (clock trees, routing, GDS and views; the top does not route yet),
+`make scan-sim`, `make ir-estimate`, `make layout-pictures`, `make model`. Make `build/` a link to a folder outside the
 checkout before a long build; stages rerun only when the content of their inputs changes.
 
 The layout pictures in `doc/` are drawn by `make layout-pictures` from the placed databases of run
