@@ -722,7 +722,7 @@ the outline from the placed scan netlist (runs 001 and 007 of the run table), he
    * - core of 116.26 x 77.49 um
      - 9,009 um2, about 53% used
 
-The slice places at 49.5% on this outline (run 007). The routed figure is still to be measured.
+The slice places at 49.5% on this outline (run 007) and stands at 50.2% once routed (run 008).
 
 Every pin is on the long edge that faces the spine, which is the south edge in the slice's own
 orientation. The eight macros stand in a row along the north edge as four banks. Each bank's two
@@ -875,11 +875,11 @@ Known risks
 Open items
 ==========
 
-- The routed utilization of the slice is not measured yet (see Slice outline).
-- Global routing of the placed top leaves 4.0% of the die above what detailed routing can fill
-  (run 007).
+- The routed slice stands at 50.2% (run 008), below the 53% aimed at.
+- The slice's static drop on VSS is 0.96% against its 0.8% share at the workload's power (run 012).
+- The top's detailed routing finds no access to the pins of the eastern slices, which lie half an
+  M3 pitch off the track grid, and ports placed before the grid short to its straps (run 009).
 - The outer tables' read data crosses the inner tables (finding R13).
-- The top's M8 and M9 straps are not aligned to the bumps.
 - ``cfg_clk`` at the core rate during a core reset is not timed by any mode.
 - A hold of many ticks, and re-reads after a taken check queue, are not bounded against the stamp's
   wrap (see Bounds).
