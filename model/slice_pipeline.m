@@ -54,7 +54,7 @@ var
   cpl_credits: 0..TOP_CREDITS;
   outstanding: 0..TOP_CREDITS;           -- completions sent and not yet credited back
 
--- HELPERS
+-- FUNCTIONS
 procedure bubble(var op: op_r);
 begin
   op.valid := false;

@@ -69,7 +69,7 @@ Open items:
 | `flow/` | floorplan, power grid, scan swap, placement and abstract scripts for each level |
 | `tools/` | the make rules and scripts that name the synthesis, layout, simulation and equivalence tools, with their versions |
 | `designs/`, `signoff/` | the sign-off's design files, configurations, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan targets) and build helpers |
+| `scripts/` | the project's own checks (floorplan and scan targets) and build scripts |
 | `doc/` | specification, interface, integration notes, constraints, protocol models, review table |
 | `runs/` | the run table (`runs.csv`) and a record of each run that decided something |
 
