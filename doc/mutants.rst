@@ -104,3 +104,29 @@ Survivors that no port can show
    * - ``agg_secded_dec``, line 60, with k in the padding bits [56:42] of the high word
      - A padding bit is flipped on a corrected read.
      - The padding bits hold no field and are written back as 0, so nothing downstream reads them.
+
+Survivors still open
+====================
+
+The sign-off draws its mutants from each expression's text, so the RTL changes of this round moved
+part of the draw. Its latest runs (the slice's whole run 012 and the landing checks of the same
+commit) report these survivors, which have neither a check nor a reason yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - next step
+   * - ``agg_slot_pipe``, line 47: ``age_wrap`` stuck at 0 in ``u_pipe.source_aged``
+     - The check above was seen to catch the change on all four forwarded sources together. The
+       sign-off's mutant may touch the age test of one forwarded source only, which the scrub case
+       does not reach.
+     - a scrub case whose check op takes its slot from each held result in turn
+   * - ``agg_clock_divider``, line 17: the phase flop holds its value
+     - ``cfg_clk`` and ``cfg_clk_out`` follow ``core_clk`` instead of every second edge. The
+       configuration logic works at either rate in a simulation without delays.
+     - a check of the period of ``cfg_clk_out`` after each reset
+   * - ``agg_clock_gate`` in the divider, line 9: the test enable stuck at 1
+     - The same as above.
+     - the same check
