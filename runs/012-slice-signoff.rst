@@ -36,10 +36,14 @@ slice was routed and stitched::
    * - equiv, rtl
      - pass; 189 of 10,100 compare points of the rtl check rest on 20,000 random cycles
    * - record
-     - error: no row in the record file yet, so this run is repeated with ``--record``
+     - error: no row in the record file yet
 
 The power at the workload is 60.8 mW against the 17.0 mW of the flat-activity estimate of run 010,
 which is why the drop that the estimate put at 0.75% comes out at 0.96%. The worst point is the
 buffer that clocks the east bank's macros, near the north-east corner. Its cause, and whether the
 grid or the buffer's place should change, is not diagnosed yet, and the drop stands in the pending
 list.
+
+The run was repeated with ``--record`` on the same layout, with the stale pending rows removed and
+the drop on VSS listed. It ended ``SIGNOFF OPEN agg_slice (not signed off): 26 passed; open: ir``, and
+its figures are the first row of ``runs/signoff.csv``.

@@ -25,4 +25,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 009,aqaba_agg,detailed route (failed),-9.1,-24.6,5.2,1391 tracks over the adjusted capacity and none over the real one,9,46196,scratch floorplan with a channel of 223 sites; VDD of the channel's edge rows cut off by the grid cut at the ports
 010,agg_slice,global placement,73.6,0,not run,not run,not run,4451,IR estimate at peak with flat activity 0.2: VDD_AGG 0.78% and VSS 0.75% of 0.8%; 17.0 mW
 010,aqaba_agg,global placement,38.9,0,not run,3.7% of die above 100%,not run,46120,grid aligned to the 50 um bump map; IR estimate at peak with flat activity 0.2: VDD 1.34% and VDD_AGG 1.10% and VSS 1.54% of 1.6%; kept
-012,agg_slice,whole sign-off,103.7,0,13.2,0,0,9009,first whole run of the routed slice; 21 checks pass; VSS drop 0.96% of 0.8%; 60.8 mW at the workload
+012,agg_slice,whole sign-off,103.7,0,13.2,0,0,9009,routed slice; SIGNOFF OPEN with 26 checks passed; VSS drop 0.96% of 0.8%; 60.8 mW at the workload

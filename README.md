@@ -19,8 +19,9 @@ The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and
 ## Status
 
 The design is not signed off. The whole RTL passes its bench in both simulators, both levels are
-placed at 1.0 GHz with their scan chains stitched, and the slice is routed to GDS. Its first whole
-sign-off run passes 21 checks and misses the static drop on VSS. The top stops at detailed routing.
+placed at 1.0 GHz with their scan chains stitched, and the slice is routed to GDS. Its whole
+sign-off run ends `SIGNOFF OPEN`: 26 checks pass and the static drop on VSS is open. The top stops
+at detailed routing.
 Every miss stands in [signoff/pending](signoff/pending).
 
 Figures come from commit `6216f8a`: the bench runs (`make sim`), synthesis (`make synth`), the runs
