@@ -40,3 +40,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,aqaba_agg,whole sign-off (stopped),not counted,not counted,not counted,not counted,not counted,not counted,supply rules declared again after the placed DEF; cfg_clk_out through its own buffer; every earlier fault mended; drop VDD 2.02% of 1.6% at the first bus stage; stopped in drc
 018,agg_slice,whole sign-off,82.8,0,5.2,0,0,8514,SIGNOFF PASS with 27 checks passed on the bench with the new checks; the run that the top's levels check reads
 019,aqaba_agg,whole sign-off,45.4,0,8.2,0,0,58702,SIGNOFF FAIL with 28 checks passed; failed only ir: VDD 2.02% and VDD_AGG 3.31% and VSS 4.43% of 1.6% at 282.7 mW; drc on 120 of 600 windows
+020,agg_slice,routed and extracted,72.3,0,9.5,32 tracks over the adjusted capacity and none over the real one,0,4496,finish stage run twice from the same routed database; GDS written without time stamps; the same 6_final.def and GDS sha256 60080467 both times
+021,aqaba_agg,routed and extracted,42.1,0,8.6,756 tracks over the adjusted capacity and none over the real one,4,44302,finish stage run twice from the same routed database; GDS written without time stamps; the same 6_final.def and GDS sha256 0bf3b904 both times
+022,agg_slice,routed and extracted,72.3,0,9.5,32 tracks over the adjusted capacity and none over the real one,0,4496,floorplan to GDS on the shared stage scripts; every database and report identical to before; kept
+023,aqaba_agg,routed and extracted,42.1,0,8.6,756 tracks over the adjusted capacity and none over the real one,4,44302,floorplan to GDS on the shared stage scripts; every database and report identical to before; kept
+024,aqaba_agg,flat timing,54.7,0,8.4,not run,not run,not counted,routed checks on the DEFs of runs 022 and 023; flat hold 8.4 ps in both modes; passed

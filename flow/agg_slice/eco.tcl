@@ -10,6 +10,6 @@ if {[info exists ::env(TOOL_SETTINGS)]} {
 }
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-set eco_hold_margin 6
+set hold_margin 6
 set top_routing_layer M6
 source $flow_dir/common/eco.tcl

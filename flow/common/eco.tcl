@@ -21,7 +21,7 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # New cells are placed among the routed ones, and the nets at their pins lose their wires.
 set added {}

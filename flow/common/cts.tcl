@@ -1,0 +1,27 @@
+# CLOCK TREE
+source $flow_dir/common/macro_clocks.tcl
+set detached [detach_macro_clocks $macro_masters]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew $max_skew
+attach_macro_clocks $detached BUFx12f_ASAP7_75t_R
+
+# The port budgets count from the registers' mean clock arrival, which exists only behind the tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set stage cts
+source $flow_dir/common/stage_report.tcl
+
+write_db $::env(RESULTS)/4_cts.odb

@@ -1,0 +1,37 @@
+# GLOBAL ROUTE
+set report_dir $::env(REPORTS)
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+source $flow_dir/common/port_buffers.tcl
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs BUFx4_ASAP7_75t_R
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+set stage groute
+source $flow_dir/common/stage_report.tcl
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so the check is expected to find nothing.
+set antenna_violations [check_antennas -report_file $report_dir/groute_antennas.rpt]
+if {$antenna_violations > 0} {
+  error "$antenna_violations antenna violations on the global routes, and the kit has no diode cell"
+}
+write_db $::env(RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+  -output_drc $report_dir/route_drc.rpt -verbose 1
+set antenna_violations [check_antennas -report_file $report_dir/route_antennas.rpt]
+puts "antenna violations after detailed routing: $antenna_violations"
+
+write_db $::env(RESULTS)/5_route.odb

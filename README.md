@@ -75,8 +75,9 @@ Open items:
 - Global routing adds about 1,200 hold buffers at the top, most of them on scan hops (run 013).
 - Which registers the port budgets' mean clock arrival covers in flat timing is not specified
   ([doc/checks.rst](doc/checks.rst)).
-- The merged GDS carries KLayout's time stamps, so a rebuild from the same database gives other
-  bytes, and the top's check of the slice's run then needs the slice's run again.
+- The GDS is now written without time stamps (runs 020 and 021), so the slice's GDS no longer has
+  the bytes that run 018 judged, and the top's check of the slice's run needs one more run of the
+  slice. Rebuilds from an unchanged database keep their bytes from then on.
 
 ## Layout of the repository
 
@@ -86,7 +87,7 @@ Open items:
 | `tests/` | the top-level bench and reference model (`bench/`), the macro models (`models/`), the scan benches (`scan/`), the final netlist benches (`netlist/`) |
 | `model/` | Murphi models of the slot protocol and the slice pipeline (`make model`) |
 | `constraints/` | SDC for each level in the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts for each level |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts for each level, with the steps both levels share and the GDS merge in `flow/common/` |
 | `power/` | the bump map, the UPF of both levels and the IR estimate |
 | `tools/` | the make rules and scripts that name the synthesis, layout, simulation and equivalence tools, with their versions |
 | `designs/`, `signoff/` | the sign-off's design files, configurations, locked limits and the pending list |
