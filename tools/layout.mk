@@ -42,7 +42,8 @@ $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/floorplan.sha
 	$(call run_stage,$(SLICE_ENV),flow/agg_slice/floorplan.tcl,$(SLICE_DIR)/logs/2_floorplan.log)
 
 $(SLICE_DIR)/place.sha: FORCE
-	@scripts/stamp.sh $@ $(SLICE_SDC) $(LAYOUT_COMMON) flow/agg_slice/place.tcl flow/common/scan_stitch.tcl
+	@scripts/stamp.sh $@ $(SLICE_SDC) $(LAYOUT_COMMON) flow/agg_slice/place.tcl flow/common/scan_stitch.tcl \
+	  flow/common/place.tcl
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_floorplan.odb $(SLICE_DIR)/place.sha
 	$(call run_stage,$(SLICE_ENV),flow/agg_slice/place.tcl,$(SLICE_DIR)/logs/3_place.log,$(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v)
@@ -74,14 +75,14 @@ abstract-slice: $(SLICE_DIR)/agg_slice.lef $(SLICE_DIR)/agg_slice_tt.lib $(SLICE
 $(TOP_DIR)/floorplan.sha: $(TOP_NETLIST) $(SLICE_DIR)/agg_slice.lef FORCE
 	@scripts/stamp.sh $@ $(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_COMMON) $(SLICE_DIR)/agg_slice.lef \
 	  $(SLICE_DIR)/agg_slice_ss.lib flow/aqaba_agg/floorplan.tcl flow/aqaba_agg/power_grid.tcl \
-	  flow/aqaba_agg/supply_nets.tcl
+	  flow/aqaba_agg/supply_nets.tcl flow/aqaba_agg/port_grid.tcl
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sha
 	$(call run_stage,$(TOP_ENV),flow/aqaba_agg/floorplan.tcl,$(TOP_DIR)/logs/2_floorplan.log)
 
 $(TOP_DIR)/place.sha: FORCE
 	@scripts/stamp.sh $@ $(TOP_SDC) $(LAYOUT_COMMON) flow/aqaba_agg/place.tcl flow/common/scan_stitch.tcl \
-	  flow/aqaba_agg/clamp_nets.tcl
+	  flow/aqaba_agg/clamp_nets.tcl flow/common/place.tcl
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/place.sha
 	$(call run_stage,$(TOP_ENV),flow/aqaba_agg/place.tcl,$(TOP_DIR)/logs/3_place.log,$(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v)
@@ -144,8 +145,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_MERGE = env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd seal_file= -rd layer_map= \
-  -r $(FLOW_HOME)/util/def2stream.py
+GDS_MERGE = klayout -zz -rd allow_empty='fake.*' -r flow/common/merge_gds.py
 
 # KLayout would also read every LEF beside the DEF, the level's own abstracts among them.
 define klayout_tech
@@ -159,12 +159,12 @@ define merge_gds
 endef
 
 # SLICE
-$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/agg_slice/cts.tcl \
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/agg_slice/cts.tcl flow/common/cts.tcl \
   flow/common/macro_clocks.tcl $(STAGE_COMMON)
 	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/cts.tcl,$(SLICE_DIR)/logs/4_cts.log)
 
-$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb flow/agg_slice/route.tcl flow/common/macro_pins.tcl \
-  flow/common/pin_clearance.tcl flow/common/port_buffers.tcl
+$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb flow/agg_slice/route.tcl flow/common/route.tcl \
+  flow/common/macro_pins.tcl flow/common/pin_clearance.tcl flow/common/port_buffers.tcl
 	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/route.tcl,$(SLICE_DIR)/logs/5_route.log,$(SLICE_DIR)/5_1_grt.odb)
 
 $(SLICE_DIR)/5_eco.odb: $(SLICE_DIR)/5_route.odb flow/agg_slice/eco.tcl flow/common/eco.tcl
@@ -178,7 +178,7 @@ $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v: $(SLICE_DIR)/6_final.odb ;
 $(SLICE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(call klayout_tech,$(CELL_LEFS))
 
-$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/klayout.lyt
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/klayout.lyt flow/common/merge_gds.py
 	$(call merge_gds,agg_slice,$<,$(CELL_GDS),$(SLICE_DIR)/klayout.lyt,$(SLICE_DIR)/logs/6_gds.log)
 
 # The routed slice's views, one session a corner, as for the placed ones
@@ -203,13 +203,13 @@ finish-slice: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_f
 # The top's tree balances against the routed slice's insertion delay, so it starts from the slice's
 # final views.
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.def $(TOP_SDC) flow/aqaba_agg/cts.tcl flow/aqaba_agg/clamp_nets.tcl \
-  flow/aqaba_agg/supply_nets.tcl \
+  flow/aqaba_agg/supply_nets.tcl flow/common/cts.tcl \
   flow/common/macro_clocks.tcl $(STAGE_COMMON) $(SLICE_DIR)/6_final.lef $(SLICE_DIR)/6_final_ss.lib \
   $(SLICE_DIR)/6_final_ff.lib
 	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/aqaba_agg/route.tcl flow/aqaba_agg/clamp_nets.tcl \
-  flow/common/macro_pins.tcl \
+  flow/common/route.tcl flow/common/macro_pins.tcl \
   flow/common/pin_clearance.tcl flow/common/port_buffers.tcl
 	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_DIR)/5_1_grt.odb)
 
@@ -224,7 +224,8 @@ $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb ;
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_DIR)/6_final.lef
 	$(call klayout_tech,$(CELL_LEFS) $(SLICE_DIR)/6_final.lef)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(SLICE_DIR)/6_final.gds
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(SLICE_DIR)/6_final.gds \
+  flow/common/merge_gds.py
 	$(call merge_gds,aqaba_agg,$<,$(CELL_GDS) $(SLICE_DIR)/6_final.gds,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/6_gds.log)
 
 $(TOP_DIR)/abstract.sdc: $(TOP_SDC)
