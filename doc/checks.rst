@@ -265,8 +265,8 @@ spacing from the technology.
 Final netlist simulation
 ------------------------
 
-The clamps and the reset are checked on the routed netlists of both levels in four-state
-simulation, without delays. The cells are the PDK's own Verilog models, and the macros are the
+The clamps, the reset and the memory BIST are checked on the routed netlists of both levels in
+four-state simulation, without delays. The cells are the PDK's own Verilog models, and the macros are the
 project's models in ``tests/models``. The PDK models only its RVT cells, so the LVT and SLVT cells
 are run-time copies of the same models under their own names. The benches are in ``tests/netlist``.
 
@@ -352,6 +352,38 @@ unknown after reset:
   control clamp must be known on every cycle until cycle 400, and STATUS then reads ``isolated`` 0
   and ``ready`` 1.
 
+BIST runs
+~~~~~~~~~
+
+``make netlist-bist`` runs memory BIST of all 36 macros over AXI on the routed top with the four
+routed slices inside, powered from time 0 as in ``netlist-reset-top``. ``netlist-bist-pass`` runs it
+on sound macros and ``netlist-bist-fault`` with a stuck read bit in two of them. Each run goes
+through these steps:
+
+#. Both resets are held for 20 cycles with power-good high. The bench then polls STATUS until
+   ``ready`` is 1, and ``isolated``, ``bist_busy``, ``bist_done`` and ``table_clear_busy`` must be 0.
+#. BIST_FAIL_SLICE and BIST_FAIL_TABLE must read 0.
+#. The bench writes 1 to ``start`` in BIST_CONTROL and reads STATUS at once, which must show
+   ``bist_busy`` 1 and ``bist_done`` 0.
+#. STATUS is read back to back until ``bist_busy`` falls, for at most 20,000 cycles, and must then
+   show ``bist_done`` and ``ready``.
+#. Both fail registers are read. Each of the 32 bits of BIST_FAIL_SLICE and the four of
+   BIST_FAIL_TABLE is judged on its own, and a bit that differs is reported with its macro. Bits
+   [31:4] of BIST_FAIL_TABLE must read 0, and STATUS must still show ``bist_done`` afterwards.
+
+Fail bits that read 0 would also pass a BIST that never ran, so the bench checks the run itself:
+
+- Every slice sees exactly one ``bist_start`` cycle, and then ``bist_done`` and ``clear_done`` rise.
+- A probe bound into every macro model counts its accesses from the start until the poll ends. The
+  design must hold exactly 36 macro models. On R rows (128 for a bank macro, 256 for a table copy)
+  each must see at least 5R reads and 5R writes, and exactly 2R writes of an all-ones word. Only
+  the March writes all ones, while the scanner's reads count as well.
+
+The fault run places one stuck read bit (bit 37 reads 1) through the macro fault models in the low
+half of slice 1, bank 2, and in table copy 2 at once. The fault package takes a scope of several
+alternatives separated by ``|`` for this. The run expects exactly BIST_FAIL_SLICE bit 12 and
+BIST_FAIL_TABLE bit 2, and the probes must show that the fault reached exactly those two models.
+
 Scan shift on the routed netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -367,7 +399,8 @@ isolation bench, on the top's first route of run 013, failed: placement, timing 
 put 132 buffers and inverters (30 ``hold``, 26 ``load_slew``, 23 ``rebuffer`` pairs, 5 ``max_length``)
 on the nets between 84 slice output bits and their clamps, up to three in series, so those cells
 were VDD logic driven by an unpowered slice. The layout now keeps those nets from every repair and
-places each clamp in front of its slice pin, and the run passes:
+places each clamp in front of its slice pin, and the run passes. The BIST runs were added later
+and run on the same netlists:
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +420,16 @@ places each clamp in front of its slice pin, and the run passes:
    * - ``netlist-reset-top``
      - pass
      - 417 cycles in 2.1 s, controls known from cycle 7 of the reset, 457 bus words passed
+   * - ``netlist-bist-pass``
+     - pass
+     - 3,167 cycles in 7.8 s; BIST 2,824 to 2,832 cycles from the start's write response to
+       ``bist_busy`` low; each slice's ``bist_done`` 778 and ``clear_done`` 907 cycles after its
+       ``bist_start``; 36 of 36 macros tested; every fail bit clear
+   * - ``netlist-bist-fault``
+     - pass
+     - 3,167 cycles in 8.3 s; BIST_FAIL_SLICE ``00001000`` and BIST_FAIL_TABLE ``00000004``,
+       the slice 1, bank 2 low half and table copy 2; slice 1's ``bist_done`` and ``clear_done`` 3 cycles
+       later (781 and 910), the other figures as in the pass run
    * - ``scan-sim-final``
      - pass
      - slice: 4 chains of 735 flops; top: 24 chains (6 of 901, 2 of 544, 16 of 735)
@@ -394,7 +437,8 @@ places each clamp in front of its slice pin, and the run passes:
 Failing inputs
 ~~~~~~~~~~~~~~
 
-Each bench was run once on a damaged copy of a netlist, made in the build folder, and failed:
+Each bench was run once on a damaged copy of a netlist or of the bench, made in the build folder,
+and failed:
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +459,24 @@ Each bench was run once on a damaged copy of a netlist, made in the build folder
    * - top reset
      - the same slice in the top
      - fail: ``unknown slice-facing signals after release: u_slice0 control ...``
+   * - BIST pass
+     - a copy of the bench whose pass run places a stuck read bit in slice 3, bank 3, high half
+     - fail: ``BIST_FAIL_SLICE bit 31 (slice 3 bank 3 high half) reads 1, 0 expected``
+   * - BIST pass
+     - a copy of the bench without the write to BIST_CONTROL
+     - fail: ``STATUS 00000002 right after the start: bist_busy low``, no ``bist_start`` at any slice,
+       and all 36 macros short of the March's accesses
+   * - BIST pass
+     - the routed top with ``bist_start`` of ``u_slice2`` tied to 0
+     - fail: ``BIST still busy 20000 cycles after the start``, ``slice 2 saw 0 bist_start cycles``,
+       and the eight macros of slice 2 without writes
+   * - BIST fault
+     - a copy of the bench that places no fault
+     - fail: ``BIST_FAIL_SLICE bit 12 (slice 1 bank 2 low half) reads 0, 1 expected``,
+       ``BIST_FAIL_TABLE bit 2 reads 0`` and ``the stuck bit reached 0 macros, 2 expected``
+   * - BIST fault
+     - a copy of the bench that expects the high half of slice 1, bank 2
+     - fail: bit 12 ``reads 1, 0 expected`` and bit 13 ``reads 0, 1 expected``
    * - scan shift, slice
      - the routed slice with SI of the flop at position 300 of chain 1 tied low
      - fail: chain 1, ``no length and polarity match (chain cut or stuck)``
@@ -422,12 +484,24 @@ Each bench was run once on a damaged copy of a netlist, made in the build folder
      - the routed top with SI of the flop at position 100 of chain 6 (a bus stage) tied high
      - fail: chain 6, ``no length and polarity match (chain cut or stuck)``
 
+In the fault run the stuck bit is in place before the start, and slice 1 reaches ``bist_done`` 3
+cycles later than the others. With the fault in table copy 2 alone, all four slices take 778
+cycles. The plan's 778 holds for an empty pipeline, so slice 1 has ops to drain first. No traffic
+is offered, so they can only be the scanner's check ops on the damaged words.
+
+A copy of the BIST pass run was also given a stuck read bit (bit 5 reads 0) in each of the 36
+macros in turn. All 36 runs failed, and each reported exactly its own macro's bit, so every fail
+bit of the register map reaches AXI through both netlists.
+
 Not covered
 ~~~~~~~~~~~
 
 - The runs have no delays, so they show neither glitches on the clamps as power-good falls nor the
   timing of the asynchronous path from ``agg_power_good`` through the clamps.
-- Power-good falling, a second power-up and BIST are not run on the netlist. The RTL bench covers
-  them (``+test=power_cycle`` and ``+test=bist``).
+- Power-good falling and a second power-up are not run on the netlist. The RTL bench covers them
+  (``+test=power_cycle``).
+- BIST runs on the netlist only from an idle block after reset, with one stuck read bit. A start
+  against traffic, during a clear or cut by power-good, and the coupling fault, are covered by the
+  RTL bench (``+test=bist``).
 - The wrapper models an unpowered slice by X on its outputs and a stopped clock. It does not model
   a partly powered slice.

@@ -22,7 +22,7 @@ done
 
 # OWN CHECKS
 # check-routed runs the flat timing too.
-for target in check-routed scan-sim-final netlist-reset netlist-isolation; do
+for target in check-routed scan-sim-final netlist-reset netlist-isolation netlist-bist; do
   log="$build/signoff/$target.log"
   if make --no-print-directory BUILD="$build" THREADS="$threads" "$target" > "$log" 2>&1; then
     results+=("pass  $target")
