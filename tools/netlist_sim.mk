@@ -1,6 +1,7 @@
 # FINAL NETLIST SIMULATION (poppy, four-state, with the kit's cell models and no timing)
 
-.PHONY: netlist-isolation netlist-reset netlist-reset-slice netlist-reset-top netlist-sim
+.PHONY: netlist-isolation netlist-reset netlist-reset-slice netlist-reset-top netlist-sim \
+  netlist-bist netlist-bist-pass netlist-bist-fault
 FORCE:
 
 NETSIM_DIR = $(BUILD)/netlist_sim
@@ -61,4 +62,14 @@ netlist-reset-slice: $(NETSIM_CELLS)
 
 netlist-reset: netlist-reset-slice netlist-reset-top
 
-netlist-sim: netlist-isolation netlist-reset
+netlist-bist-pass: $(NETSIM_CELLS) $(NETSIM_DIR)/agg_slice_netlist.v
+	$(call netsim_run,$(NETSIM_POPPY) -f tests/netlist/bist_bench.f \
+	  $(NETSIM_DIR)/agg_slice_netlist.v $(NETSIM_TOP_NETLIST) --top netlist_bist_tb +run=pass,$(NETSIM_DIR)/bist/pass.log)
+
+netlist-bist-fault: $(NETSIM_CELLS) $(NETSIM_DIR)/agg_slice_netlist.v
+	$(call netsim_run,$(NETSIM_POPPY) -f tests/netlist/bist_bench.f \
+	  $(NETSIM_DIR)/agg_slice_netlist.v $(NETSIM_TOP_NETLIST) --top netlist_bist_tb +run=fault,$(NETSIM_DIR)/bist/fault.log)
+
+netlist-bist: netlist-bist-pass netlist-bist-fault
+
+netlist-sim: netlist-isolation netlist-reset netlist-bist
