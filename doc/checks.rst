@@ -505,3 +505,48 @@ Not covered
   RTL bench (``+test=bist``).
 - The wrapper models an unpowered slice by X on its outputs and a stopped clock. It does not model
   a partly powered slice.
+
+Hand-off SDC
+------------
+
+``make handoff`` writes each level's SDC for each mode from the timer, on the routed database with SS
+and FF loaded and the clocks propagated, and then reads it back in a fresh session for each corner
+(``flow/common/handoff_sdc_check.tcl``), with only the handed-off netlist, SPEF and Liberty. The
+session fails when:
+
+- a line of the SDC is not an SDC command, holds a variable or a second command, or brackets
+  anything but an object query, so that a sourced helper or a procedure of the project shows at once
+- a constraint matches nothing (the same search of the log as in the layout stages)
+- ``check_setup`` reports anything other than endpoints and ports without delays, or such an
+  endpoint or port is not one of three kinds: an output that carries a generated clock
+  (``cfg_clk_out``), a pin or input port at either end of a path that ``set_max_delay`` bounds (the
+  three asynchronous inputs and their synchronizers' first stages), or an input that drives nothing
+
+The top's run passes 52 inputs of the last kind, ``in0_data[37:25]`` to ``in3_data[37:25]``. The
+timer lists them as unconstrained endpoints, since nothing loads them. The summaries of all twelve
+sessions are in ``build/handoff/sdc_checks.txt``, with the worst slacks for information only.
+
+Each part was run once on a bad input, in the same script with the same views at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - the top's handed-off func SDC with every line that names ``bus_clk`` removed
+     - fail: ``check_setup: Warning: There are 1088 unclocked register/latch pins.``
+   * - the same SDC with the two output delays of ``out_valid`` removed
+     - fail: ``2 unconstrained: out_valid (output ports missing set_output_delay), out_valid
+       (unconstrained endpoints)``
+   * - the slice's func SDC with its ``create_clock`` removed
+     - fail: ``clock 'core_clk' not found`` warnings, then 2,948 unclocked register pins
+   * - the project's own ``constraints/aqaba_agg.func.sdc`` in place of the handed-off one
+     - fail: ``line 7: 'set' is no SDC command``
+   * - the slice's handed-off SDC with ``source /opt/signoff/sdc.tcl`` added on top
+     - fail: ``line 1: 'source' is no SDC command``
+   * - the slice's handed-off SDC with each ``-reference_pin`` replaced by ``$ref``
+     - fail: ``line 7: a variable or a second command``
+
+``scripts/pin_table.py``, which writes the pin table of the hand-off, fails on a signal pin that is
+not at an edge: with ``core_clk`` moved 50 um into the top's abstract it ends with ``signal pins away
+from every edge``.

@@ -2,117 +2,412 @@
 Integration notes
 =================
 
-aqaba-agg is delivered as one hard block on two rails. The top (``aqaba_agg``) is on VDD and contains
-four hardened slices (``agg_slice``) on the switchable rail VDD_AGG, with VSS common to both. The
-switch carries two of these blocks, and each passes a neighbour's 544-bit bus from its west edge to
-its east edge. These notes cover what the chip must provide and observe around the block. The ports
-and their budgets are listed in Interface, section Top ports.
+aqaba-agg is delivered as one hard block, ``aqaba_agg``, with an outline of 237.87 x 246.78 um. The
+top and its four group tables are on VDD. The four slices (``agg_slice``, instances ``u_slice0`` to
+``u_slice3``) are hardened inside it on VDD_AGG, which the board's regulator turns off in products
+that run no reduction. VSS is common to both. The switch carries two of these blocks, and each passes
+a neighbour's 544-bit bus from its west edge to its east edge. The ports are specified in Interface,
+section Top ports, and the design in the specification.
+
+Hand-off views
+==============
+
+``make handoff`` writes every view that chip integration takes into ``build/handoff/``, from the routed
+databases that ``make final`` leaves. It runs no layout stage whose inputs are up to date. It writes
+the SDC of each mode out of the timer after the clock tree, loads it with the netlist, SPEF and
+Liberty of each corner in a fresh session, and stops if that session finds an unconstrained endpoint.
+``SHA256SUMS`` lists every file with its checksum. Each view exists for both levels, under
+``LEVEL/LEVEL`` with the suffix below, unless the table names one level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+     - corner, mode
+     - checked by
+   * - GDS
+     - ``.gds``
+     - the layout, the top's with the four slices merged in. The memories are empty cells, since the
+       PDK has no layout of them
+     -
+     - DRC and LVS of the sign-off, runs 018 (slice) and 019 (top, DRC in 120 of 600 windows)
+   * - LEF
+     - ``.lef``
+     - abstract with signal and supply pins. The top's blocks M1 to M9 over its whole outline. The
+       slice's keeps its real metal within 1 um of its edge, for the top's router
+     -
+     - the slice's by the top's routing and sign-off (run 019), the top's by nothing yet
+   * - Liberty
+     - ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model, written one corner a session from the functional SDC without its driving cell
+     - SS (0.63 V, 100 C), TT and FF, in func
+     - the slice's SS and FF views by the top's layout (run 013) and ``make handoff``. Estimates, see
+       below
+   * - netlist
+     - ``.v``
+     - final netlist with scan chains, clamps, taps and fillers
+     -
+     - equivalence and gate-level runs of the sign-off (runs 018, 019), ``make netlist-isolation``,
+       ``make netlist-reset``, ``make scan-sim-final``
+   * - SPEF
+     - ``_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted wires. The PDK has one set of extraction rules, so the three files differ only in
+       their headers
+     - one a corner
+     - flat timing (``make check-routed``) on the same extraction
+   * - SDC
+     - ``.func.sdc``, ``.shift.sdc``
+     - plain SDC commands with numbers, in ps and fF, written after the clock tree. The port budgets
+       name the register whose clock arrival is nearest the mean at SS and FF (``-reference_pin``)
+     - func and shift, every corner
+     - ``make handoff`` (``sdc_checks.txt``), and the project's SDC behind it by runs 018 and 019
+   * - UPF
+     - ``.upf``
+     - power domains, supplies, power states of VDD_AGG, and the clamps as isolation
+     -
+     - no tool reads it whole (Power notes, section UPF)
+   * - pin table
+     - ``.pins.txt``
+     - signal pins by edge and layer, supply pins by layer, from ``scripts/pin_table.py``
+     -
+     -
+   * - bump map
+     - ``bumps.csv`` (top)
+     - the 25 bumps: name, centre, rail and pad size
+     -
+     - the sign-off's drop check takes its feed points from it (run 019)
+   * - sign-off records
+     - ``signoff/`` (both levels)
+     - the specification's locked limits (``LEVEL.limits.toml``), the figures of the last whole runs
+       (``signoff.csv``) and the open items (``pending``)
+     -
+     -
+
+The bank macros (``fakeregfile_128x64``) and the table macros (``fakeram_256x128``) have a typical
+Liberty view only. It serves every corner with a 10% derate, so every SS and FF timing figure of a
+path through a macro, in the Liberty views and in the results below, is an estimate. The power
+figures rest on the same views and are estimates too.
+
+In a checkout whose sources are newer than its build folder, make takes the routed databases for
+out of date and ``make handoff`` would lay out both levels again from the clock tree. To hand off
+the databases that the sign-off judged, name them with ``-o``::
+
+    make handoff -o build/agg_slice/6_final.odb -o build/aqaba_agg/6_final.odb \
+      -o build/agg_slice/6_final.gds -o build/aqaba_agg/6_final.gds
+
+Placement and pins
+==================
+
+In the block's own orientation the contribution pins are on the north edge and the passing bus runs
+from west to east. Its signals route on M3 to M7, and M8 and M9 carry power only. The top's abstract
+blocks every layer from M1 to M9 over the whole outline, so the chip routes nothing across the block
+and reaches its supplies only through the bumps. The supply pins are the M9 straps under the bumps
+(below).
+
+The signal pins by edge and layer, as ``scripts/pin_table.py`` reads them from the top's abstract of
+run 019's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - north
+     - M3, M5, M7
+     - 94, 63, 43
+     - ``in0_*`` to ``in3_*`` (200 in all), spread over the three layers
+   * - south
+     - M3, M5, M7
+     - 50, 22, 26
+     - ``out_valid`` and ``out_ready`` on M3, ``out_data`` on all three
+   * - west
+     - M4
+     - 415
+     - ``bus_in`` (315), ``agg_power_good``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_clk_out``, most of
+       the AXI port, 15 ``scan_in`` and 14 ``scan_out`` bits
+   * - west
+     - M6
+     - 294
+     - ``bus_in`` (229), ``core_clk``, ``bus_clk``, ``agg_isolated``, ``scan_en``, ``test_mode``, the
+       rest of the AXI port and of the scan ports
+   * - east
+     - M4, M6
+     - 328, 216
+     - ``bus_out``
+
+The west and east pins lie within the spine's height (y = 75.33 to 171.45 um). The position of
+every pin is in the abstract, and ``LEVEL.pins.txt`` lists the ports of each edge and layer.
 
 Clocks
 ======
 
-- ``core_clk`` comes from the chip's clock tree and enters on the west edge.
-- ``cfg_clk_out`` is made inside the block. A clock gate on ``core_clk`` passes every other pulse, so
-  ``cfg_clk_out`` runs at half the ``core_clk`` rate with a high time of one ``core_clk`` high phase. It is
-  forwarded from the block's internal ``cfg_clk``.
-- ``bus_clk`` is the neighbour's clock and is asynchronous to the other two. It clocks only the bus
-  stages.
+.. list-table::
+   :header-rows: 1
 
-The periods are given in the specification, section Clocks and resets.
+   * - clock
+     - pin
+     - func
+     - shift
+     - setup uncertainty (func)
+     - source
+   * - ``core_clk``
+     - in, west
+     - 1.000 ns
+     - 10 ns
+     - 30 ps
+     - the chip's clock tree
+   * - ``bus_clk``
+     - in, west
+     - 0.909 ns
+     - 10 ns
+     - 27.3 ps
+     - the neighbour's clock, asynchronous to ``core_clk``
+   * - ``cfg_clk_out``
+     - out, west
+     - 2.000 ns
+     - 10 ns, follows ``core_clk``
+     - 60 ps
+     - forwarded from the block's ``cfg_clk``, a clock gate on ``core_clk`` that passes every second pulse
 
-The AXI master must be clocked by ``cfg_clk_out``, or by a clock of the same phase, and launch and
-capture on its rising edge. The AXI budgets are counted against ``cfg_clk_out`` at the pin, and
-the insertion delay from the pin to the master's registers is the chip's to balance.
+Hold uncertainty is 8 ps on every clock. ``bus_clk`` clocks only the two bus stages, and no path
+joins it to the other clocks.
 
-While the core reset is asserted ``cfg_clk_out`` runs at the ``core_clk`` rate, so that the block's
-configuration domain can take its own reset at the same time. No timing mode covers the block at that
-rate, so the AXI master must stay idle over that time and start no transfer, and the block takes
-none. A master that is not timed for that rate must also be held in reset then. In shift mode
+The AXI master must be clocked by ``cfg_clk_out``, or by a clock of the same phase, and must launch
+and capture on its rising edge. The AXI budgets count from ``cfg_clk_out`` at the pin, and the
+insertion delay from the pin to the master's registers is the chip's to balance. How ``cfg_clk`` and
+``cfg_clk_out`` run while the core reset is asserted, and what the AXI master must do then, is given
+in the specification, section Clocks and resets.
+
+In shift mode the tester drives ``core_clk`` and ``bus_clk`` from one source at 100 MHz, and
 ``cfg_clk_out`` follows ``core_clk``.
+
+Port budgets
+============
+
+Each budget is the time taken outside the block. It counts from the mean clock arrival at the
+block's own registers, not from the pin, so the chip's registers on the other side must be balanced
+against the block's insertion delay, which the Liberty views carry in their arcs. The minimum delay
+is 0 at every port. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into
+5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``in*_valid``, ``in*_data``, ``in*_ready``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - ``out_ready``, ``out_valid``, ``out_data``
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+   * - ``bus_in``, ``bus_out``
+     - ``bus_clk``
+     - 360 ps
+     - 360 ps
+   * - ``s_axi_*``
+     - ``cfg_clk_out``, at the pin
+     - 1000 ps
+     - 1000 ps
+   * - ``agg_isolated``
+     - ``core_clk``
+     -
+     - 500 ps
+   * - ``scan_in``, ``scan_out`` (func)
+     - ``bus_clk`` for chains 6 and 7, ``core_clk`` for the others
+     - 360 or 500 ps
+     - 360 or 500 ps
+   * - every port (shift)
+     - the shift clocks
+     - 4000 ps
+     - 4000 ps
+
+``agg_power_good``, ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and synchronized inside. The
+block bounds their paths from the pin to one ``core_clk`` period (10 ns in shift), so the chip owes
+them no timing, only clean edges. ``scan_en`` and ``test_mode`` are static in each mode. The
+derivation of the budgets is in Constraints, section Top port budgets.
+
+Note that ``in*_data[37:25]`` drive nothing in the final netlist, since the slot takes the sequence
+number only modulo the group's window (specification, section Formats). They keep their budgets.
 
 Resets
 ======
 
-``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer into
-its own clock domain and then acts as a synchronous reset, so both assertion and release take effect
-two or three edges of that clock later. Each must be held low for at least three rising edges of its
-own clock (``core_clk`` or ``cfg_clk_out``) while that clock runs. Both may be asserted and released
-together.
+.. list-table::
+   :header-rows: 1
 
-``cfg_rst_n`` should also reset the AXI master, since a configuration reset drops any response in
-flight. The bus stages have no reset.
+   * - reset
+     - domain
+     - how it acts
+     - what it resets
+   * - ``core_rst_n``, active low
+     - ``core_clk``
+     - synchronized by two flops, then synchronous, so assertion and release act two or three edges
+       later
+     - all core logic of the top and, through the sequencer, the slices. The tables and slots are
+       cleared after the release, and ``in*_ready`` stays low for about 261 cycles
+   * - ``cfg_rst_n``, active low
+     - ``cfg_clk``
+     - as ``core_rst_n``, on ``cfg_clk``
+     - the AXI slave and the configuration registers
+   * - slice reset
+     - ``core_clk``
+     - from the sequencer's register, no pin
+     - the slices, on a power-down request, a power-good loss or a core reset
+   * - none
+     - ``bus_clk``
+     -
+     - the bus stages carry data only and have no reset
 
-After a core reset the block clears its tables and its slots, and ``in*_ready`` stays low
-until both clears are done. Every table entry is invalid afterwards, so software writes the table
-again and waits for ``STATUS.ready`` before contributions are expected to complete.
+Each reset pin must be held low for at least three rising edges of its own clock while that clock
+runs. ``cfg_rst_n`` should also reset the AXI master, since a configuration reset drops any response
+in flight. How the configuration domain's clock runs while the core reset is asserted, and so how
+the two resets interact, follows the specification, section Clocks and resets.
 
-Senders
-=======
-
-The ingress pipelines and the software that runs the collectives must keep the sender rules of the
-specification (section Sender rules). They bound the epochs that a group's contributions carry, how
-often a group advances and how late a posted epoch may be resent, and they keep the windows of live
-groups apart. The block does not check them. When they are broken, a slot can post a second
-completion for a group and epoch that already completed (see the specification, section Outside the
-sender rules).
+After a core reset every table entry is invalid. Software writes the table again and waits for
+``STATUS.ready`` before contributions are expected to complete. The AXI port takes no transfer while
+either domain is in reset.
 
 Power
 =====
 
-The board regulator supplies VDD_AGG and drives ``agg_power_good``, which must be high only while
-VDD_AGG is within its operating range. The pin is asynchronous. It gates the slice output clamps
-directly and is also synchronized for the sequencer.
+The UPF of the top declares PD_TOP on VDD and PD_AGG on VDD_AGG for the four slice instances, with
+VSS shared. Both rails are 0.70 V at TT, so no level shifter is needed. The isolation is the top's
+own clamps, AND gates on VDD that hold every slice output at 0. Nothing in a slice is retained.
 
-- ``agg_power_good`` must fall before VDD_AGG leaves its operating range, because the clamps close on
-  its fall and nothing else protects the top from the slices' outputs.
+The board's regulator supplies VDD_AGG and drives ``agg_power_good``, which gates the clamps directly
+and also reaches the sequencer through a synchronizer:
+
+- ``agg_power_good`` must be high only while VDD_AGG is within its operating range.
+- It must fall before VDD_AGG leaves its range, because the clamps close on its fall and nothing
+  else protects the top from the slices' outputs.
 - Once it has fallen it must stay low for at least two ``core_clk`` periods, so that the sequencer
   sees every fall.
 - It must rise only once VDD_AGG is stable within its range.
 - VDD and ``core_clk`` must be present whenever VDD_AGG is switched, since the sequencer runs on them.
 
-``agg_isolated`` is high while the slices' data clamps are closed. The board can take it as the sign
-that VDD_AGG may be switched off.
+``agg_isolated`` is high while the data clamps are closed, and the board can take it as the sign that
+VDD_AGG may be switched off. A fall of power-good reaches it within three cycles.
 
-Power-down
-----------
+Power-down:
 
-#. Stop sending contributions to the block upstream, and let the reductions in progress complete or
-   age out if their results matter. Whatever is still in flight at step 2 is lost.
+#. Stop sending contributions upstream, and let the reductions in progress complete or age out if
+   their results matter. Whatever is still in flight at step 2 is lost.
 #. Software writes 1 to ``CONTROL.power_down_request``.
-#. Wait for ``STATUS.isolated`` or ``agg_isolated`` to be 1. The clamps are then closed and the slices
-   held in reset.
+#. Wait for ``STATUS.isolated`` or ``agg_isolated`` to read 1. The clamps are then closed and the
+   slices held in reset.
 #. The board lowers ``agg_power_good`` and then turns VDD_AGG off.
 
-Power-up
---------
+Power-up:
 
 #. The board turns VDD_AGG on and raises ``agg_power_good`` once the rail is in range.
-#. Software writes 0 to ``CONTROL.power_down_request``. This may also be done before step 1.
-#. The sequencer resets and clears the slices and opens the clamps within the specification's bound
-   (see Power domains and the sequencer), counted from the later of the two steps. ``STATUS.ready``
-   then reads 1, and contributions are accepted again.
+#. Software writes 0 to ``CONTROL.power_down_request``, before or after step 1.
+#. The sequencer opens the status clamps, resets and clears the slices and opens the data clamps,
+   counted from the later of the two steps. ``STATUS.ready`` then reads 1 and contributions are
+   accepted again.
 
-The tables are on VDD, so their contents survive a power cycle of VDD_AGG. A loss of power-good
-without a request has the same effect as a power-down at step 4, and the sequencer brings the slices
-up again by itself once power-good returns. In a product that runs no reduction VDD_AGG stays off,
-``in*_ready`` stays low, and the ingress pipelines must not send contributions to the block.
+The specification bounds power-good to the open data clamps at 200 core cycles, and the sequencer
+takes 143:
 
-The passing bus is on VDD and keeps passing while VDD_AGG is off and during either reset.
+.. list-table::
+   :header-rows: 1
 
-Passing bus
-===========
+   * - step
+     - core cycles
+   * - power-good synchronizer
+     - 2
+   * - status clamps opened
+     - 1
+   * - slice reset held
+     - 8
+   * - slice clear, from the reset's release to ``clear_done``
+     - 130
+   * - ``clear_done`` registered, data clamps opened
+     - 2
 
-``bus_in`` reaches ``bus_out`` through exactly two register stages on ``bus_clk``, with no reset and no
-other logic, so ``bus_out`` follows ``bus_in`` by exactly two ``bus_clk`` cycles. Both stages sit in the
-spine on VDD. Until two ``bus_clk`` edges after power-up ``bus_out`` is undefined, and in shift mode it
-is not defined either. The external delays at both edges are counted against ``bus_clk`` at the
-block's pin, so the neighbours on both sides must be clocked with that pin's insertion delay in mind.
+The tables are on VDD, so they keep their contents through a power cycle of VDD_AGG. A loss of
+power-good without a request acts as a power-down at step 4, and the sequencer brings the slices up
+again by itself once power-good returns. In a product that runs no reduction VDD_AGG stays off,
+``in*_ready`` stays low, and the ingress pipelines must not send contributions to the block. The
+passing bus is on VDD and keeps passing while VDD_AGG is off and during either reset.
+
+Supply and drop
+===============
+
+The specification allows a static drop of 3% per rail at 1.25 times the peak power. The drop scales
+with the current, so that is 2.4% at the peak workload, and it is shared between the two levels,
+whose drops add. The shares are the locked limits of the sign-off's configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rails
+     - share at the peak workload
+     - at 0.70 V
+   * - slice
+     - VDD_AGG, VSS
+     - 0.8%
+     - 5.6 mV
+   * - top
+     - VDD, VDD_AGG, VSS
+     - 1.6%
+     - 11.2 mV
+   * - both
+     -
+     - 2.4%, which is 3% at 1.25 times the peak
+     - 16.8 mV
+
+The package must bring each rail to the bumps of the map (``power/bumps.csv``, and Power notes,
+section Bump array). The bumps stand on a 50 um array centred on the die, with 16 um pads, rows
+lettered A to E from the south and columns numbered 1 to 5 from the west. The currents below follow
+from the sign-off's power of run 019 at 0.70 V. They are estimates, since the macros' power comes
+from their typical views, and they are not shared evenly between a rail's bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - where
+     - power at the peak workload
+     - current at the peak
+     - at 1.25 times the peak
+   * - VDD
+     - 5
+     - row C, over the spine
+     - 39.4 mW
+     - 56 mA
+     - 70 mA, 14 mA a bump on average
+   * - VDD_AGG
+     - 8
+     - rows A and E, columns 1, 2, 4 and 5, two over each slice
+     - 243 mW
+     - 347 mA
+     - 434 mA, 54 mA a bump on average
+   * - VSS
+     - 12
+     - rows B and D along the spine's edges, A3 and E3 over the channels
+     - 283 mW
+     - 404 mA
+     - 505 mA, 42 mA a bump on average
+
+VDD is fed only by row C, as the specification asks. The top's grid misses its share on every rail
+(results below), so the chip should not count on the block's drop being within 2.4% until that is
+mended.
 
 Scan and test
 =============
 
-The block is timed in two modes, ``func`` and ``shift``. In shift the tester drives ``core_clk`` and
-``bus_clk`` at the shift period, and ``cfg_clk`` follows ``core_clk``.
+The block is timed in two modes, ``func`` and ``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -127,69 +422,158 @@ The block is timed in two modes, ``func`` and ``shift``. In shift the tester dri
      - 0
      - 1 while shifting
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
-     - unused
-     - 24 chains, [7:0] in the top, bit 8 + 4s + c for chain c of slice s
+     - unused, timed with the budgets above
+     - 24 chains
    * - ``agg_power_good``
      - from the regulator
      - 1, with VDD_AGG powered
 
 With ``test_mode`` at 1 the clamps follow ``agg_power_good`` alone, so the slices' chains reach
-``scan_out`` whenever VDD_AGG is powered. ``scan_en`` drives the test enables of the block's clock gates.
-The chain lengths come from stitching and are given with the layout run that stitched them.
-
-Memory BIST for all 36 macros is started by a write to ``BIST_CONTROL`` and read from ``BIST_FAIL_SLICE``
-and ``BIST_FAIL_TABLE`` (see Interface, section Register map). A start waits until the slices are
-powered and their data clamps are open. The test clears the tables and slots when it ends, so the
-table must be written again afterwards. Its results mean something only if ``agg_power_good`` stayed
-high throughout. If the clamps close during a run, every bit of ``BIST_FAIL_SLICE`` reads 1, and the run
-must be repeated.
-
-Hand-off views
-==============
-
-The block's outline is 237.87 x 246.78 um, with its supply on the 25 bumps of the map below and its
-signal pins on M3 to M7 at its edges (specification, section Floorplan). SDC and UPF are written by
-hand and kept with the source. Every other view is built by the
-Makefile from the routed databases. Figures of the slices' views that rest on the macros' models are
-estimates, since those models are typical only.
+``scan_out`` whenever VDD_AGG is powered. ``scan_en`` drives the test enables of the block's clock
+gates, and ``test_mode`` holds the divider's gate open.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - levels
-     - file under ``build/LEVEL/`` (``make final``)
-     - status
-   * - GDS
-     - slice, top with the slices merged
-     - ``6_final.gds``
-     - written from the routed layouts (run 013 of the run table); the memories stay empty cells, as
-       the kit has no layout of them
-   * - LEF
-     - slice, top
-     - ``6_final.lef``, abstract with pins, blockages and supply pins
-     - written; the slice's keeps its real metal within 1 um of its edge for the top's router
-   * - Liberty
-     - slice, top
-     - ``6_final_ss.lib``, ``6_final_tt.lib``, ``6_final_ff.lib``
-     - written one corner a session, from constraints without the driving cell
-   * - netlist
-     - slice, top
-     - ``6_final.v``, scan chains and clamps included
-     - written
-   * - SPEF
-     - slice, top
-     - ``6_final.spef`` from the kit's one set of extraction rules, which serves every corner
-     - written
-   * - SDC
-     - slice, top
-     - ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``
-     - judged by the sign-off's whole runs (runs 014 and 016)
-   * - UPF
-     - slice, top
-     - ``power/agg_slice.upf``, ``power/aqaba_agg.upf``
-     - written by hand; the layout reads only the power domain from it (Power notes, section UPF)
-   * - bump-to-rail map
+   * - ports
+     - chains
+     - flops each
+     - clock
+     - inverts
+   * - bits 0 to 5
+     - the top's core chains, chain 0 with one lockup latch from ``cfg_clk`` to ``core_clk``
+     - 901
+     - ``core_clk``, ``cfg_clk``
+     - yes
+   * - bits 6 and 7
+     - the bus stages
+     - 544
+     - ``bus_clk``
+     - no
+   * - bit 8 + 4s + c
+     - chain c of slice s
+     - 735
+     - ``core_clk``
+     - yes
+
+The scan flops have only QN, so each flop holds its predecessor's value inverted, and a chain of odd
+length gives its input back inverted at the far end. A full load takes 901 shift cycles, 9.0 us at
+100 MHz. A capture on the bus chains needs a ``bus_clk`` pulse of its own. No capture mode is timed.
+The order of the flops is in each level's chain list (Scan, section Chain list).
+
+The memory BIST tests all 36 macros (Interface, section Register map):
+
+#. Power VDD_AGG, hold ``agg_power_good`` high and wait for ``STATUS.ready``. A start waits, with
+   ``STATUS.bist_busy`` high, until the data clamps are open.
+#. Write 1 to ``BIST_CONTROL.start``. ``in*_ready`` stays low for the whole run, and AXI table
+   accesses wait.
+#. Wait for ``STATUS.bist_done``, about 2,816 core cycles after the start.
+#. Read ``BIST_FAIL_SLICE`` (bit 8s + 2 x bank + half for each macro of slice s) and
+   ``BIST_FAIL_TABLE`` (one bit for each table copy). If every bit of ``BIST_FAIL_SLICE`` reads 1, the
+   clamps closed during the run, and it must be repeated.
+#. Write the group table again, since the run ends by clearing the tables and the slots.
+
+The results mean something only if ``agg_power_good`` stayed high throughout.
+
+Senders and the passing bus
+===========================
+
+The ingress pipelines and the software that runs the collectives must keep the specification's
+sender rules (section Sender rules). The block does not check them, and when they are broken a slot
+can post a second completion for a group and epoch that already completed.
+
+``bus_out`` follows ``bus_in`` by exactly two ``bus_clk`` cycles, through two register stages in the
+spine on VDD with no reset and no other logic. It is undefined until two ``bus_clk`` edges after
+power-up, and in shift mode.
+
+Results
+=======
+
+What was checked, with the run that did it. The figures are refreshed from the whole runs and the
+project's own checks, and they stand in this one table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+     - slice
      - top
-     - ``power/bumps.csv``
-     - generated from the floorplan scripts (``make bump-map``)
+     - run
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS, 27 checks
+     - FAIL, 28 checks passed, drop failed
+     - 018, 019
+   * - setup at SS, both modes
+     - >= 0
+     - +82.8 ps
+     - +45.4 ps
+     - 018, 019
+   * - hold at FF, both modes
+     - >= 0
+     - +5.2 ps
+     - +8.2 ps
+     - 018, 019
+   * - flat timing of the whole hierarchy, SS setup and FF hold in func
+     - >= 0
+     - +74.8 ps, +12.5 ps
+     - +54.7 ps, +8.4 ps
+     - ``make check-routed`` on the databases of 018 and 019
+   * - static drop at the peak workload
+     - 0.8% (slice), 1.6% (top)
+     - 0.38% on both rails
+     - VDD 2.02%, VDD_AGG 3.31%, VSS 4.43% (missed)
+     - 018, 019
+   * - power at the peak workload (estimate)
+     -
+     - 60.8 mW
+     - 282.7 mW with the slices
+     - 018, 019
+   * - DRC
+     - no fault
+     - none
+     - none in the 120 of 600 windows drawn
+     - 018, 019
+   * - LVS, equivalence, routing
+     - pass
+     - pass
+     - pass
+     - 018, 019
+   * - clamps and power-up of the final netlist, four-state
+     - release within 200 cycles
+     -
+     - every slice output drives only its clamp, release after 143 cycles
+     - ``make netlist-isolation``
+   * - scan shift through every chain of the final netlists
+     - every chain
+     - 4 of 735
+     - 24 (6 of 901, 2 of 544, 16 of 735)
+     - ``make scan-sim-final``
+   * - memory BIST on the final netlist
+     - passes
+     - passes
+     - passes
+     - 018, 019 (gate-level runs)
+   * - hand-off SDC alone with the views, SS, TT and FF
+     - no unconstrained endpoint
+     - none in either mode
+     - none in either mode
+     - ``make handoff`` on the databases of 018 and 019
+
+Not checked, or not met:
+
+- The top misses its drop share on all three rails (run 019), and the slices' bank macros draw four
+  to five times the specification's estimate in the sign-off's power (Power notes, section Sign-off
+  drop).
+- The top's DRC ran in 120 of its 600 windows. The router left four M3 spacings against the slice's
+  abstract beside ``bist_fail[5]`` (run 013), which lie outside those windows.
+- No tool reads the UPF whole. The clamps rest on the RTL, the four-state runs of the final netlist
+  and the equivalence check.
+- The top's Liberty and LEF are used by nothing in the project. The hand-off check times the top
+  with the slices' Liberty, not the top's own model.
+- Every SS and FF figure through a macro is an estimate, since the macros have typical views only.
+- No timing mode covers the configuration domain during a core reset (specification, section Clocks
+  and resets), and no capture mode is timed.
+- Power-good falling, a second power-up and BIST on the final netlist are covered only by the RTL
+  bench (``+test=power_cycle``, ``+test=bist``), and no run has delays or crosstalk.

@@ -120,8 +120,10 @@ not yet been run as one command from a clean checkout: its parts were run one by
 
 Other targets: `make sim` (every bench run, two-state), `make sim-4state` (four-state), `make synth`,
 `make place`, `make final` (both levels to GDS and views), `make scan-sim`, `make ir-estimate`,
-`make layout-pictures`, `make model`. Make `build/` a link to a folder outside the checkout before
-a long build; stages rerun only when the content of their inputs changes.
+`make layout-pictures`, `make model`, and `make handoff` (the views for chip integration, with
+stand-alone SDC checked at every corner, in `build/handoff/`). Make `build/` a link to a folder
+outside the checkout before a long build; stages rerun only when the content of their inputs
+changes.
 
 The layout pictures in `doc/` are drawn by `make layout-pictures` from the final databases of run
 013 and copied there.
