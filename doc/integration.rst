@@ -36,7 +36,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
    * - LEF
      - ``.lef``
      - abstract with signal and supply pins. The top's blocks M1 to M9 over its whole outline. The
-       slice's keeps its real metal within 1 um of its edge, for the top's router
+       slice's keeps its real metal within 1 um of its edge, as drawn and not merged, for the top's router
      -
      - the slice's by the top's routing and sign-off (run 019), the top's by nothing yet
    * - Liberty

@@ -652,10 +652,11 @@ Test
 Scan chains follow the clock domains and are stitched by location after global placement: four in
 each slice and eight in the top, 24 in all, on ``scan_in`` and ``scan_out`` (see Interface, section
 Top ports). A lockup latch is placed where a chain changes clock, and no chain ends on a
-synchronizer's first stage. Clock gates have their test enable tied to ``scan_en``, and the divider's
-to ``test_mode``. Shift runs at 100 MHz on every clock, with VDD_AGG powered and ``agg_power_good`` high.
-The RTL ties the top's and the slices' scan outputs to 0, and the chains exist only in the netlist
-after stitching.
+synchronizer's first stage. At the top the flops of each chain are grouped by clock tree leaf once
+the tree is built, so that few hops see the skew between two leaves. Clock gates have their test
+enable tied to ``scan_en``, and the divider's to ``test_mode``. Shift runs at 100 MHz on every
+clock, with VDD_AGG powered and ``agg_power_good`` high. The RTL ties the top's and the slices'
+scan outputs to 0, and the chains exist only in the netlist after stitching.
 
 Memory BIST covers all 36 macros with a March C- test on all-zero and all-one words, which finds a
 stuck read data bit. Its elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and
@@ -921,10 +922,12 @@ utilization. The cells at each level, against the plan's estimates:
      - 83,428
      - 12,700
 
-The top's routed count includes about 1,200 hold buffers that global routing adds, most of them on
-scan hops (run 013), and the slices' include their clock trees and the hold buffers on the macro
-inputs. The slice is smaller than planned even with the largest completion queue that the
-specification allows (Constraints, section Synthesis and the completion queue depth).
+The top's routed count includes about 3,400 hold buffers, 2,260 from the clock tree stage and
+1,100 from global routing (run 027). Most stand on the passing bus's inputs and on the completion
+data from the slices, and 28 on scan hops. The slices' counts include their clock trees and the
+hold buffers on the macro inputs. The slice is smaller than planned even with the largest
+completion queue that the specification allows (Constraints, section Synthesis and the completion
+queue depth).
 
 Verification
 ============

@@ -67,6 +67,13 @@ output counts as ``cfg_clk``. It also notes the clock port that the net finally 
   stage to the west stage and back.
 - Each chain is cut from that sequence and starts at its end nearer the ports. A root's chains take
   its range of ports in the order of their first flops along the edge.
+- At the top the chains are ordered once more after the clock tree is built. Within each stretch
+  of a chain between its ports and its lockup latch, the flops are grouped by the leaf buffer that
+  clocks them, and the groups keep their order along the curve. The flops at both ends of each
+  stretch stay in place, so the ports, the latch and the scan output buffer keep their nets. A hop
+  from QN straight to SI has almost no data delay, so the skew between two leaves takes most of its
+  hold margin. The regrouping cuts the hops between leaves from 1,577 to 242 and the scan hold
+  buffers from 212 to 28, and lengthens the mean hop from 1.8 to 2.3 um (run 027).
 - No chain starts or ends on a flop whose D comes from an input port through buffers alone. That
   covers the first stage of each synchronizer (``agg_sync``), which the stitch swaps one place into
   the chain if the cut leaves it at an end.
@@ -103,8 +110,9 @@ rule to every flop.
 Chain list
 ==========
 
-The stitch writes ``$(BUILD)/LEVEL/scan_chains.txt``, which is not committed. It has one line per
-chain and then one per flop and lockup latch, in shift order:
+The stitch writes ``$(BUILD)/LEVEL/scan_chains.txt``, and the top's clock tree stage writes the
+regrouped order to ``$(BUILD)/aqaba_agg/scan_chains_cts.txt``. Neither is committed. Each has one
+line per chain and then one per flop and lockup latch, in shift order:
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +130,8 @@ Shift simulation
 ================
 
 ``make scan-sim`` (rules in ``tools/scan.mk``) shifts a random pattern through every chain of the
-placed netlists, in the simulator with cell models written from the PDK's Liberty, at the 10 ns
+placed netlists (and ``make scan-sim-final`` through the routed ones, with the top's list from the
+clock tree stage), in the simulator with cell models written from the PDK's Liberty, at the 10 ns
 shift period. ``scan-sim-slice`` runs the slice alone, and ``scan-sim-top`` runs the top with its four
 slices, with ``scan_en``, ``test_mode`` and ``agg_power_good`` high and ``bus_clk`` on ``core_clk``. The
 bench reads the chain lengths and polarities from both chain lists, shifts 256 bits beyond the

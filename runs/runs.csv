@@ -45,3 +45,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022,agg_slice,routed and extracted,72.3,0,9.5,32 tracks over the adjusted capacity and none over the real one,0,4496,floorplan to GDS on the shared stage scripts; every database and report identical to before; kept
 023,aqaba_agg,routed and extracted,42.1,0,8.6,756 tracks over the adjusted capacity and none over the real one,4,44302,floorplan to GDS on the shared stage scripts; every database and report identical to before; kept
 024,aqaba_agg,flat timing,54.7,0,8.4,not run,not run,not counted,routed checks on the DEFs of runs 022 and 023; flat hold 8.4 ps in both modes; passed
+025,aqaba_agg,global route,6.2,0,6.6,756 tracks over the adjusted capacity and none over the real one,not run,44301,run 019's layout timed again up to its hold repair: 9 ends under the 4 ps margin and none below 0 (worst +0.9 ps at FF); the repair adds 1158 buffers of which 113 on scan hops and 660 on the slices' completion data
+026,aqaba_agg,global route (trial),not counted,not counted,4.2,not counted,not run,not counted,hold repair padding only the ends under the margin: 8 buffers in place of 1142; not kept
+027,aqaba_agg,clock tree,26.8,0,4.0,not run,not run,44170,chains regrouped by clock leaf after the tree: hops across leaves 1577 to 242; 2263 hold buffers in place of 2357 and 6 on scan hops in place of 99
+027,aqaba_agg,global route,16.2,0,6.8,1066 tracks over the adjusted capacity and none over the real one,not run,44290,1099 hold buffers in place of 1158 and 22 on scan hops in place of 113; worst SI hold before repair +8.7 ps in place of +6.5
+027,aqaba_agg,routed and extracted,57.0,0,8.6,not counted,0,44290,3364 hold buffers in place of 3517 and 28 on scan hops in place of 212; no router marker on the abstract of run 028; kept
+028,agg_slice,routed and extracted,72.3,0,9.5,0,0,4497,abstract with its edge metal as drawn and not merged (11193 rectangles in place of 2166); kept
+029,aqaba_agg,router check of run 019's route,not run,not run,not run,not run,0,not counted,no marker against the abstract of run 028 and 4 M3 spacings beside bist_fail[5] against the merged one

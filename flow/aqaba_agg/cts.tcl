@@ -25,6 +25,13 @@ set macro_masters fakeram_256x128
 set max_skew 30
 set hold_margin 4
 
+# SCAN ORDER
+# Once the tree stands, each chain is regrouped by clock leaf (see scan_reorder.tcl).
+source $flow_dir/common/scan_reorder.tcl
+proc after_clock_tree {} {
+  reorder_scan_chains $::env(RESULTS)/scan_chains.txt $::env(RESULTS)/scan_chains_cts.txt
+}
+
 source $flow_dir/common/cts.tcl
 
 report_clock_latency -include_internal_latency > $::env(REPORTS)/cts_latency.rpt

@@ -4,6 +4,9 @@ set detached [detach_macro_clocks $macro_masters]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew $max_skew
 attach_macro_clocks $detached BUFx12f_ASAP7_75t_R
+if {[info procs after_clock_tree] ne ""} {
+  after_clock_tree
+}
 
 # The port budgets count from the registers' mean clock arrival, which exists only behind the tree.
 set ::clock_tree_built 1

@@ -68,11 +68,14 @@ Open items:
   ([doc/power.rst](doc/power.rst), section Sign-off drop).
 - The top's last whole run ended `SIGNOFF FAIL` because the VDD_AGG and VSS drops were listed as
   pending only after it; a run with them listed would end `SIGNOFF OPEN`, and was not made.
-- The top's DRC ran on 120 of its 600 windows, and the router left four M3 spacings against the
-  slice's abstract beside `bist_fail[5]`, which did not show in those windows (run 013).
+- The top's DRC ran on 120 of its 600 windows (run 019). The router's four M3 spacings beside
+  `bist_fail[5]` are gone since the slice's abstract keeps its edge metal as drawn (run 027), but no
+  sign-off DRC has run on that layout.
 - The outer tables' read data crosses the inner tables, so review finding R13 is only partly met.
 - `cfg_clk` runs at the core rate while the core reset is asserted, which no timing mode covers.
-- Global routing adds about 1,200 hold buffers at the top, most of them on scan hops (run 013).
+- The top carries about 3,400 hold buffers, most on the passing bus's inputs and on the completion
+  data from the slices. At global route most pad ends that already meet the repair's margin (run
+  025). Only 28 stand on scan hops since the chains are grouped by clock leaf (run 027).
 - Which registers the port budgets' mean clock arrival covers in flat timing is not specified
   ([doc/checks.rst](doc/checks.rst)).
 - The GDS is now written without time stamps (runs 020 and 021), so the slice's GDS no longer has
