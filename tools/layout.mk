@@ -135,8 +135,10 @@ TOP_STAGE_ENV = $(TOP_ENV) TOOL_SETTINGS=tools/layout_settings.tcl SLICE_FINAL_L
   BLOCK_LIB_SS=$(SLICE_DIR)/6_final_ss.lib BLOCK_LIB_FF=$(SLICE_DIR)/6_final_ff.lib
 
 # The routed slice's abstract keeps its real metal within 1 um of the outline, which the top's
-# router needs at the ports. The top's own abstract blocks its layers whole.
-SLICE_ABSTRACT_OPTIONS = ABSTRACT_OPTIONS='-edge_detail 1'
+# router needs at the ports. Those shapes are not grown to merge (-bloat_factor 0), since merged
+# edge metal covers the slice's M3 pins and the top's wire onto bist_fail[5] then broke spacing
+# against it. The top's own abstract blocks its layers whole.
+SLICE_ABSTRACT_OPTIONS = ABSTRACT_OPTIONS='-edge_detail 1 -bloat_factor 0'
 TOP_ABSTRACT_OPTIONS = ABSTRACT_OPTIONS=-bloat_occupied_layers
 
 # The KLayout merge reads the cells' LEFs by absolute paths and streams every level with the
@@ -185,7 +187,13 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/klayout.lyt flow
 SLICE_FINAL_VIEW_INPUTS = $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/abstract.sdc flow/common/views.tcl \
   flow/common/libraries.tcl flow/common/design.tcl
 
-$(SLICE_DIR)/6_final.lef $(SLICE_DIR)/6_final_ss.lib &: $(SLICE_FINAL_VIEW_INPUTS)
+# The abstract is written again when its options change.
+$(SLICE_DIR)/abstract_options.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SLICE_ABSTRACT_OPTIONS)" > $@.tmp
+	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv $@.tmp $@; fi
+
+$(SLICE_DIR)/6_final.lef $(SLICE_DIR)/6_final_ss.lib &: $(SLICE_FINAL_VIEW_INPUTS) $(SLICE_DIR)/abstract_options.txt
 	$(call run_stage,$(SLICE_ENV) $(SLICE_ABSTRACT_OPTIONS) CORNER=SS ABSTRACT_SDC=$(SLICE_DIR)/abstract.sdc,flow/common/views.tcl,$(SLICE_DIR)/logs/views_ss.log,$(SLICE_DIR)/6_final_ss.lib)
 
 $(SLICE_DIR)/6_final_tt.lib: $(SLICE_FINAL_VIEW_INPUTS)
@@ -203,7 +211,7 @@ finish-slice: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_f
 # The top's tree balances against the routed slice's insertion delay, so it starts from the slice's
 # final views.
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.def $(TOP_SDC) flow/aqaba_agg/cts.tcl flow/aqaba_agg/clamp_nets.tcl \
-  flow/aqaba_agg/supply_nets.tcl flow/common/cts.tcl \
+  flow/aqaba_agg/supply_nets.tcl flow/common/cts.tcl flow/common/scan_reorder.tcl \
   flow/common/macro_clocks.tcl $(STAGE_COMMON) $(SLICE_DIR)/6_final.lef $(SLICE_DIR)/6_final_ss.lib \
   $(SLICE_DIR)/6_final_ff.lib
 	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
