@@ -21,6 +21,17 @@ derate of the slice's own constraints on the bank macros (``fakeregfile_128x64``
 constraints derate only the table macros. Both macro kinds have a typical view only, which serves
 both corners.
 
+The top's port budgets count from the mean clock arrival at the top's own registers (Constraints,
+section Top port budgets). Read into a flat session as they stand, the constraints would take that
+mean over every register of ``core_clk``, the slices' 11,760 and the 36 macros included. The script
+therefore holds the four slices' ``core_clk`` pins and the tables' clock pins at 0 while it reads the
+constraints, notes the top's mean of ``core_clk`` and ``bus_clk``, and then releases them. Each
+budget then counts from the top register nearest the top's mean, as in the top's sign-off. The
+reference is checked on the worst paths from an input and to an output of each of the two clocks. It
+must be a register of the top, and its clock arrival must lie within 2 ps of the top's mean. The
+register nearest the mean lies within 0.1 ps of it, and the slices moved the mean by 12.3 ps at SS
+(run 019), so 2 ps tells the two apart.
+
 In shift mode ``test_mode`` holds the divider's clock gate open through its test enable, and the
 timer passes no edge through a clock gate whose enable is held at 1. ``cfg_clk`` would then start at
 the gate without the part of ``core_clk``'s tree ahead of it, and the paths from ``cfg_clk`` to
@@ -55,6 +66,8 @@ A run records a miss, under the key ``flat_timing_<check>_<corner>_<mode>`` (for
 - an endpoint inside a slice is unconstrained (the top's own unconstrained endpoints, the
   synchronizer inputs and ``cfg_clk_out``, are left to the top's sign-off with the same
   constraints)
+- the budgets of ``core_clk`` or ``bus_clk`` count from a register of a slice, or from one more than
+  2 ps from the top's mean, or no path from an input or to an output is timed against the clock
 - a report cannot be parsed, or the session ends without a result
 
 The inputs are make variables (``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_SLICE_NETLIST``,
@@ -164,11 +177,11 @@ chain trace on that top found one chain broken after 629 flops. Repair had put a
      - top
      - each slice
    * - SS func setup
-     - +54.7
+     - +43.5
      - +74.8 or more
    * - SS shift setup
      - +4,614.4
-     - +5,374.2 or more
+     - +5,357.4 or more
    * - FF func hold
      - +8.4
      - +12.5
@@ -180,12 +193,76 @@ Every run left 769 unannotated drivers, all on dangling nets, and none elsewhere
 unconstrained endpoints of every run are the top's own: three synchronizer inputs and
 ``cfg_clk_out``, which the top's sign-off judges with the same constraints.
 
-On the top routed before the bus stages were moved (run 013, first route), flat timing found
--1.2 ps of hold at FF in func mode, from ``in1_data[10]`` to ``g_lane[1].u_ingress.skid_main[10]``.
-The port budgets count from the mean clock arrival of the registers, and in the flat run the
-slices' registers join that mean, which moved the reference from 180.0 to 168.3 ps. The same path
-had +10.5 ps with the top timed alone. The specification does not yet say which registers the
-reference covers in flat timing.
+The port budgets count from the top's own registers since the specification settled it
+(Constraints, section Top port budgets). Before, the flat run took the slices' registers into the
+mean, and the reference of ``core_clk`` was a register in ``u_slice1``. It moved from 316.5 to
+328.8 ps at SS and from 173.5 to 176.7 ps at FF, while that of ``bus_clk`` stayed at 252.0 and
+144.3 ps. ``make flat-timing`` gave the worst slack of the top before and after the change. The
+worst slack of each port group in func mode below comes from a timer session set up as flat timing
+on the same inputs, which is not part of the make target:
+
+.. list-table:: Port paths in flat timing, run 019, worst slack (ps)
+   :header-rows: 1
+
+   * - ports
+     - SS setup, all registers
+     - SS setup, the top's own
+     - FF hold, all registers
+     - FF hold, the top's own
+   * - ``in*_valid``, ``in*_data``
+     - +54.7
+     - +43.5
+     - +8.8
+     - +12.3
+   * - ``out_ready``
+     - +96.4
+     - +85.2
+     - +33.2
+     - +36.8
+   * - ``in*_ready``
+     - +229.6
+     - +240.8
+     - +73.5
+     - +70.0
+   * - ``out_valid``, ``out_data``
+     - +175.4
+     - +186.6
+     - +78.1
+     - +74.5
+   * - ``agg_isolated``
+     - +146.0
+     - +157.2
+     - +118.9
+     - +115.3
+   * - ``scan_in``
+     - +138.6
+     - +127.4
+     - +18.9
+     - +22.5
+   * - ``scan_out``
+     - +77.0
+     - +88.2
+     - +85.6
+     - +83.0
+   * - ``bus_in``
+     - +298.0
+     - +298.0
+     - +8.4
+     - +8.4
+   * - ``bus_out``
+     - +260.5
+     - +260.5
+     - +46.9
+     - +46.9
+
+The top's worst setup slack in flat timing is that of the contributions' inputs, +43.5 ps (+54.7 ps
+before), against +45.4 ps in the top's sign-off of run 019. The hold at FF is set by ``bus_in``, whose
+reference did not move.
+
+On the top routed before the bus stages were moved (run 013, first route), the mean over all
+registers had moved the reference from 180.0 to 168.3 ps, and flat timing found -1.2 ps of hold at
+FF from ``in1_data[10]`` to ``g_lane[1].u_ingress.skid_main[10]``, a path that had +10.5 ps with
+the top timed alone.
 
 Seen to fail
 ------------
@@ -226,6 +303,10 @@ Every check was run once on a bad input, made from a copy of a routed database o
      - ``flat_timing_setup_ss_func`` -135.2 ps in the top, -125.2 ps in each slice
    * - Slice netlist cut off after 3 MB
      - four ``flat_timing_*`` rows, run left no result (syntax error in the netlist)
+   * - ``core_clk``'s budgets counted from ``u_slice1/u_request_fifo.storage[1][31]$_DFFE_PP_/CLK``
+       in a copy of the func constraints (SS func, run 019)
+     - ``flat_timing_setup_ss_func`` core_clk input and output budgets count from that register at
+       316.5 ps, not the top's mean of 328.8 ps
    * - ``make check-routed`` with the widened slice, the moved bus register and the missing SPEF
      - ``pending.txt`` holds the aspect, utilization, bus stage and four flat timing rows
 

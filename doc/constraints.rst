@@ -100,8 +100,14 @@ Top port budgets
 ================
 
 Each budget is the time taken outside the block, as an input or output delay counted from the mean
-clock arrival at the block's registers (``at_mean_arrival`` of the sign-off's ``sdc.tcl``). The minimum
-delays are 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
+clock arrival at the top's own registers (``at_mean_arrival`` of the sign-off's ``sdc.tcl``). The
+slices' registers and the macros are left out of that mean. Nearly every port path starts or ends
+at a register of the top (only the scan ports of the slices' chains reach into a slice), and the top
+is signed off with the slices as timing views, whose registers are no sinks of its clock tree. The
+top's own clock tree as seen at the ports is therefore the reference. Flat timing of the whole
+hierarchy counts from the same registers (see Checks after layout, section Flat timing). The minimum
+delays are 0.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
 
 .. list-table::
    :header-rows: 1

@@ -117,12 +117,14 @@ each finding.
      - The tables block M1 to M4, and M5 and M7 run north to south, so over a table the bus and any
        table nets share M6, 62% used before the grid's vias.
      - minor
-     - The bus uses M6 over the tables, and each lane sits against its own table's pin edge, so only
-       the bus crosses a table. Partly met: the bus uses M6 and M6 stays below 62% over every table,
-       but the lanes are not fenced, since fences made M6 busier, and the outer tables' read data
-       crosses the inner tables.
+     - The bus uses M6 over the tables. The lanes are not fenced against their tables, since fences
+       moved the outer lanes' other nets across the inner tables and made M6 busier (run 005), so the
+       outer tables' read data crosses the inner tables. Met with that reason: in the routed top of
+       run 019 (commit ``900d122``) signal wire fills at most 59.0% of M6 over a table, and the
+       outer tables' read data keeps at least 113.6 ps of setup slack at SS (the specification,
+       section Die and spine).
      - per-layer global-route usage over the table region at the top's placements (runs 003, 005,
-       006 and 007)
+       006 and 007), and ``make m6-use`` on the routed top of run 019
    * - C1
      - ``epoch_floor`` was always checked. A group that never uses the floor has its contributions
        dropped as floor stale once its epochs run 128 past the floor's value.

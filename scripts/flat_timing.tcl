@@ -20,6 +20,7 @@ set reports $::env(REPORTS)
 set check [dict get {SS setup FF hold} $corner]
 set key flat_timing_${check}_$run
 set misses {}
+set budget_notes {}
 file mkdir $reports
 file delete -force $reports/${run}_summary.txt $reports/${run}_pending.txt $reports/${run}_notes.txt
 
@@ -159,8 +160,25 @@ if {$unannotated || $partial} {
 }
 
 # CONSTRAINTS
+# The port budgets count from the mean clock arrival at the top's own registers, as in the top's
+# sign-off, where the slices are timing views. The slices' clock pins and the tables' clock pins are
+# held at 0 while the constraints are read, so the budgets' reference is taken from the top's
+# registers alone, and released afterwards.
+set budget_clocks {core_clk bus_clk}
+set masked [get_pins [lmap slice $slices {format %s/core_clk $slice}]]
+foreach macro $macros {
+  if {![string match u_slice* [get_full_name $macro]]} {
+    set masked [concat $masked [get_pins -of_objects $macro -filter "name == clk"]]
+  }
+}
+set_case_analysis 0 $masked
 set ::clock_tree_built 1
 read_sdc $sdc
+set top_mean {}
+foreach clock $budget_clocks {
+  dict set top_mean $clock [mean_clock_arrival $clock]
+}
+unset_case_analysis $masked
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -224,6 +242,63 @@ if {![string is double -strict $total] || $total > 1e20} {
   lappend misses "worst $check slack [format %.1f $total] ps outside the grouped endpoints"
 }
 
+# PORT BUDGET REFERENCE
+# The reference of every budget clock, found on its worst paths from an input and to an output, must
+# be a register of the top within 2 ps of the top's mean. An input path names its reference as the
+# last pin of the launch clock's path, ahead of the input delay.
+set references {}
+foreach end [find_timing_paths -to [all_outputs] -path_delay $delay -group_path_count 20 -endpoint_path_count 1] {
+  if {![$end is_output_delay]} {
+    continue
+  }
+  set clock [get_name [$end target_clk]]
+  if {$clock in $budget_clocks && ![dict exists $references $clock output]} {
+    dict set references $clock output [get_full_name [[$end target_clk_path] pin]]
+  }
+}
+# The report runs in a scope of its own, which does not see this script's variables.
+with_output_to_variable text [list report_checks -from [all_inputs] -path_delay $delay -group_path_count 20 \
+  -endpoint_path_count 1 -format full_clock_expanded]
+set clock ""
+set pin ""
+foreach line [split $text \n] {
+  if {[regexp {^Startpoint: \S+ \(input port clocked by (\S+)\)} $line -> clock]} {
+    set pin ""
+  } elseif {[regexp {^\s*-?[\d.]+\s+-?[\d.]+\s+[\^v]\s+(\S+)\s+\(} $line -> name]} {
+    set pin $name
+  } elseif {[string match "*input external delay" $line] && $clock in $budget_clocks && $pin ne ""} {
+    if {![dict exists $references $clock input]} {
+      dict set references $clock input $pin
+    }
+    set clock ""
+  }
+}
+foreach clock $budget_clocks {
+  set mean [dict get $top_mean $clock]
+  if {![string is double -strict $mean] || $mean <= 0} {
+    lappend misses "no mean clock arrival of $clock at the top's registers"
+    continue
+  }
+  foreach side {input output} {
+    if {![dict exists $references $clock $side]} {
+      lappend misses "no $side path timed against $clock"
+      continue
+    }
+    set name [dict get $references $clock $side]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend misses "$clock $side budgets count from $name, not from a register"
+      continue
+    }
+    set latency [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    if {[regexp {^u_slice[0-3]/} $name] || abs($latency - $mean) > 2.0} {
+      lappend misses [format "%s %s budgets count from %s at %.1f ps, not the top's mean of %.1f ps" $clock $side $name \
+        $latency $mean]
+    }
+    lappend budget_notes [format "%s %s budgets count from %s at %.1f ps, top mean %.1f ps" $clock $side $name $latency $mean]
+  }
+}
+
 # UNCONSTRAINED ENDPOINTS
 # The top's own unconstrained endpoints (synchronizer inputs, the forwarded clock) are judged by its
 # own sign-off with the same constraints. One inside a slice would be a path that this run misses.
@@ -248,6 +323,9 @@ puts $notes "$run: worst $check slack [format %.1f $total] ps with $parasitics p
   $unconstrained unconstrained endpoints ($in_slices in the slices)"
 if {[info exists latency_note]} {
   puts $notes "$run: $latency_note"
+}
+foreach line $budget_notes {
+  puts $notes "$run: $line"
 }
 close $notes
 puts $text

@@ -124,3 +124,20 @@ check-routed:
 	if [ $$status != 0 ] || [ -s $(CHECKS_DIR)/pending.txt ]; then \
 	  echo "routed checks failed, misses in $(CHECKS_DIR)/pending.txt:"; cat $(CHECKS_DIR)/pending.txt; exit 1; fi; \
 	echo "routed checks passed"
+
+# M6 OVER THE TABLES
+.PHONY: m6-use
+
+M6_DIR := $(CHECKS_DIR)/m6_use
+ROUTED_SLICE_LIB ?= $(BUILD)/agg_slice/6_final_ss.lib
+ROUTED_TOP_SPEF ?= $(BUILD)/aqaba_agg/6_final.spef
+
+# Signal wire on M6 over each table and each gap between tables of the routed top, and the length
+# and setup slack of the tables' read data at SS, with the slices as their timing views
+m6-use:
+	@mkdir -p $(M6_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS REPORTS=$(M6_DIR) DEF=$(ROUTED_TOP_DEF) SLICE_LEF=$(ROUTED_SLICE_LEF) \
+	  SLICE_LIB=$(ROUTED_SLICE_LIB) SPEF=$(ROUTED_TOP_SPEF) SDC=constraints/aqaba_agg.func.sdc \
+	  openroad -no_splash -threads $(FLAT_THREADS) -exit scripts/m6_use.tcl > $(M6_DIR)/m6_use.log 2>&1 \
+	  || { tail -n 20 $(M6_DIR)/m6_use.log; exit 1; }
+	@cat $(M6_DIR)/m6_use.rpt

@@ -39,7 +39,7 @@ project's own checks on the same databases ([doc/checks.rst](doc/checks.rst)).
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | 1.0 GHz, WNS >= 0 | slice +82.8 ps; top +45.4 ps; flat +54.7 ps | runs 018, 019; flat timing |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | 1.0 GHz, WNS >= 0 | slice +82.8 ps; top +45.4 ps; flat +43.5 ps | runs 018, 019; flat timing |
 | hold with 8 ps uncertainty, at FF too | >= 0 | slice +5.2 ps; top +8.2 ps; flat +8.4 ps in both modes | runs 018, 019; flat timing |
 | cfg_clk, bus_clk, scan shift | 500 MHz, 1.1 GHz, 100 MHz | both levels close in both modes | runs 018, 019 |
 | contribution to completion, no contention | at most 13 cycles | 13 cycles | `+test=latency` |
@@ -71,13 +71,10 @@ Open items:
 - The top's DRC ran on 120 of its 600 windows (run 019). The router's four M3 spacings beside
   `bist_fail[5]` are gone since the slice's abstract keeps its edge metal as drawn (run 027), but no
   sign-off DRC has run on that layout.
-- The outer tables' read data crosses the inner tables, so review finding R13 is only partly met.
 - `cfg_clk` runs at the core rate while the core reset is asserted, which no timing mode covers.
 - The top carries about 3,400 hold buffers, most on the passing bus's inputs and on the completion
   data from the slices. At global route most pad ends that already meet the repair's margin (run
   025). Only 28 stand on scan hops since the chains are grouped by clock leaf (run 027).
-- Which registers the port budgets' mean clock arrival covers in flat timing is not specified
-  ([doc/checks.rst](doc/checks.rst)).
 - The GDS is now written without time stamps (runs 020 and 021), so the slice's GDS no longer has
   the bytes that run 018 judged, and the top's check of the slice's run needs one more run of the
   slice. Rebuilds from an unchanged database keep their bytes from then on.
@@ -123,10 +120,10 @@ not yet been run as one command from a clean checkout: its parts were run one by
 
 Other targets: `make sim` (every bench run, two-state), `make sim-4state` (four-state), `make synth`,
 `make place`, `make final` (both levels to GDS and views), `make scan-sim`, `make ir-estimate`,
-`make layout-pictures`, `make model`, and `make handoff` (the views for chip integration, with
-stand-alone SDC checked at every corner, in `build/handoff/`). Make `build/` a link to a folder
-outside the checkout before a long build; stages rerun only when the content of their inputs
-changes.
+`make layout-pictures`, `make model`, `make m6-use` (M6 over the tables and the tables' read data
+on the routed top), and `make handoff` (the views for chip integration, with stand-alone SDC
+checked at every corner, in `build/handoff/`). Make `build/` a link to a folder outside the checkout
+before a long build; stages rerun only when the content of their inputs changes.
 
 The layout pictures in `doc/` are drawn by `make layout-pictures` from the final databases of run
 013 and copied there.
