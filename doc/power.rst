@@ -72,9 +72,60 @@ Top
 ---
 
 The top has a core grid over the spine and the channels, one grid over each slice, and a macro grid
-over each table. The straps on M8 and M9 stand in pairs every 25 um, under each bump row (M8) and
-column (M9) and halfway between them. Each pair set puts the power rail 7 um and VSS 4 um either
-side of the line, so a 16 um pad covers two straps of its own rail whatever it carries.
+over each table. We size it for the sign-off's power, the larger of the two figures below, and aim
+at 1.4% or less on every rail, under the top's share of 1.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - slice
+     - top's own cells
+     - tables
+     - top, VSS
+     - source
+   * - sign-off, workload at TT
+     - 60.8 mW, of which 53.8 mW the eight bank macros (5.5 mW Liberty clock power and the limits'
+       1.2 mW each)
+     - 20.1 mW
+     - 4.8 mW each
+     - 282.7 mW
+     - runs 018 and 019 (sign-off power check)
+   * - specification's macro estimates
+     - 16.6 mW (7.0 mW of cells and 1.2 mW a bank macro)
+     - 20.1 mW
+     - 2.0 mW each
+     - 94.5 mW
+     - the same runs, with the macros at the requirements' estimates
+
+At 0.70 V a slice then draws 87 mA from VDD_AGG and returns it on VSS. Each slice has two VDD_AGG
+bumps, on its outer row, and four VSS bumps share its return with the spine's own current. The
+sign-off draws a slice's current at the middle and both ends of each of its 14 M6 supply pins of
+each rail, tied together, so the current must reach those points across the top's straps.
+
+The grid's layers, from the bumps down:
+
+- **M9 and M8** carry nothing but supply at the top, so both are filled: straps of 2.0 um, the
+  layers' widest, 1.125 um apart (the wide-metal spacing is 1.0 um), alternating the power rail and
+  VSS every 3.125 um. That gives each rail 32% of both layers, an effective 1.25 ohm a square in each
+  layer's direction against 3.1 with the earlier 1.6 um pairs every 25 um (13%). The pattern
+  repeats every 6.25 um, eight times the bump pitch, so it stands the same under every bump: the
+  power rail at -1.56 and +4.69 um from a bump line and VSS at +1.565 and -4.685 um, and each 16 um
+  pad covers two whole straps of whichever rail it carries. A slice's 87 mA leaves two bumps, about
+  43 mA a bump, and spreads on M9 along y and on M8 along x to the supply pins' middles and ends,
+  12 to 19 um from the nearest bump column.
+- **M7 over the slices** carries none of the top's signals (the routed top of run 019 has 0.4 mm of
+  M7 over the four slices, all within 1 um of the channels), so it alternates VSS and VDD_AGG every
+  0.675 um in 0.544 um straps, the layer's widest: 40% of the layer for each rail. VDD_AGG stands on
+  each slice's middle line and VSS is the outer strap at both ends, 0.47 um from the pins' ends, so
+  every point where the sign-off draws a slice's current has a strap of its rail within 0.7 um.
+  Each M7 strap crosses every M6 pin of its rail, with a V6 array at each crossing.
+- **M7 in the spine** keeps the 0.544 um pairs every 10.8 um, since the top's routing takes 26 mm of
+  M7 there, and VDD's M7 share of its worst drop was 0.4 mV (run 019).
+- **M5 in the spine and channels** has 0.12 um straps every 2.7 um, as in the slices. The bus stages
+  along the spine's ends draw most of VDD's current, and their rails carried it up to 2.7 um to the
+  nearest M5 strap: M1 and M2 took 5.1 mV of VDD's 14.1 mV in run 019.
+- **M6** keeps narrow straps every 10.8 um, because the bus runs on M6 over the tables.
 
 .. list-table::
    :header-rows: 1
@@ -88,48 +139,92 @@ side of the line, so a 16 um pad covers two straps of its own rail whatever it c
      - VDD, VSS
      - spine and channels
    * - M5
-     - 0.12 um every 5.4 um
+     - 0.12 um every 2.7 um
      - VDD, VSS
      - spine and channels, crossing the tables' M4 pins
    * - M6
      - 0.288 um every 10.8 um
      - VDD, VSS
-     - spine and channels (sparse, since the bus runs on M6)
+     - spine and channels
    * - M7
      - 0.544 um every 10.8 um
-     - VDD, VSS over the spine and channels, VDD_AGG and VSS over the slices
-     - whole die, down to the slices' M6 pins and to the core grid's M6
-   * - M7 (channels)
-     - two more of 0.544 um
-     - VDD
-     - in each channel
+     - VDD, VSS
+     - spine and channels, and two more VDD straps in each channel
+   * - M7
+     - 0.544 um every 0.675 um
+     - VDD_AGG, VSS
+     - over the slices, down to their M6 pins
    * - M8, M9
-     - 1.6 um, in pairs every 25 um
-     - VDD and VSS over the spine and channels, VDD_AGG and VSS over the slices
-     - whole die
-   * - M9 (channels)
-     - 2.4 um, and 0.4 um beside it
-     - VDD, and the VDD_AGG tie
-     - along the channel's middle
+     - 2.0 um every 3.125 um
+     - VDD or VDD_AGG, and VSS
+     - whole die; VDD over the spine and channels, VDD_AGG over the slices
 
-The channels' cells are on VDD but have no VDD bump, so they are fed from the spine over the wide M9
-strap and the extra M7 straps. The four slices' VDD_AGG grids would otherwise be joined only by the
-package, and the grid check needs every net whole in metal, so the narrow VDD_AGG strap ties them
-along the channels' middle and across the spine. It carries only the difference between the slices'
-currents. In the channels, the M8 power straps are VDD, except the lower one of each row of VDD_AGG
-bumps, which carries VDD_AGG from the slices to that tie.
+Every strap of a rail meets every crossing strap of that rail with a via array: cut pitch 0.078 um
+from M6 to M7 and 0.114 um from M8 to M9, because the generator's own arrays break the kit's
+spacing there, and as many cuts as fit from M7 to M8.
+
+The four slices' VDD_AGG grids must be joined in metal for the grid check, although the package
+alone would join their bumps. In each channel every second VDD strap on M8 between the slices'
+rows is given to VDD_AGG without its vias, and joins the slices' straps on either side. A VDD_AGG
+strap on M7 along the channel's middle, with a via to each of those, joins the north and south
+slices across the spine. The tie carries only the difference between the slices' currents.
 
 The grids are built with the trim of unconnected strap ends turned off, and the core grid keeps
 1 um off each slice's grid. Collinear VSS and VDD_AGG straps on M8 and M9 that meet across that gap
-are then joined with a piece of the same strap, which joins the top's VSS to the slices' in metal.
-Until then the grid generator reports parts of VSS and VDD_AGG as cut off, and the floorplan log
-shows those warnings. The stage checks after placement find every shape of the three nets
+are then joined with a piece of the same strap. Until then the grid generator reports parts of VSS
+and VDD_AGG as cut off, and the floorplan log shows those warnings. The outer VSS strap under each
+bump of the channels' column lies in that keep-off at the slices' height, so it is continued from
+the spine to the die's edges. The stage checks after placement find every shape of the three nets
 connected.
 
-The vias from M6 to M7 use a cut pitch of 0.078 um, and those from M8 to M9 0.114 um, because the
-generator's own via arrays break the kit's spacing there. The straps of 0.544 um on M7 and 1.6 um on
-M8 and M9 have passed the kit's rules on a routed ASAP7 block before. The slice's grid passes the
-sign-off's DRC (run 018), and the top's passed in the 120 of its 600 windows that run 019 drew.
+Drop by layer
+-------------
+
+``make drop-parts`` takes a sign-off run's drop apart. It writes the grid's resistors from the
+run's own layout (``power/grid_spice.tcl``) and reads the run's current and voltage files
+(``power/drop_path.py``). For a slice, the power lost in each layer inside its outline, divided by
+its current, adds up to its drop whatever path the current takes. For a cell it follows one current
+path from the worst cell to a bump. Run 019, on the earlier grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail, worst point
+     - drop
+     - M9
+     - M8
+     - M7
+     - M6 (slice pins)
+     - vias M6 to M9
+     - below M6, or outside the slice
+   * - VDD_AGG, ``u_slice1``
+     - 23.2 mV
+     - 3.6
+     - 7.4
+     - 2.8
+     - 7.9
+     - 1.5
+     - 0.0
+   * - VSS, ``u_slice2``
+     - 31.0 mV
+     - 5.0
+     - 4.8
+     - 3.3
+     - 10.7
+     - 1.1
+     - 6.1 (the spine's part, up to the bumps)
+   * - VDD, first bus stage
+     - 14.1 mV
+     - 3.8
+     - 1.2
+     - 0.4
+     - 0.6
+     - 0.2
+     - 7.8 (M1 and M2 5.1, M5 1.7, the rest in M4 and the vias)
+
+The pins' M6 took a third of each slice's drop: a strap of the rail crossed a pin only every 10.8 um,
+so the current ran along the pin's 0.288 um to the points where the sign-off draws it. M8 and M9
+took most of the rest, at 13% of each layer for each rail.
 
 IR drop
 =======

@@ -52,3 +52,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,aqaba_agg,routed and extracted,57.0,0,8.6,not counted,0,44290,3364 hold buffers in place of 3517 and 28 on scan hops in place of 212; no router marker on the abstract of run 028; kept
 028,agg_slice,routed and extracted,72.3,0,9.5,0,0,4497,abstract with its edge metal as drawn and not merged (11193 rectangles in place of 2166); kept
 029,aqaba_agg,router check of run 019's route,not run,not run,not run,not run,0,not counted,no marker against the abstract of run 028 and 4 M3 spacings beside bist_fail[5] against the merged one
+030,aqaba_agg,drop estimate (placed),not run,not run,not run,not run,not run,not counted,earlier grid with each slice at 60.8 mW: VDD 1.84% VDD_AGG 3.29% VSS 4.40% against the sign-off's 2.02% 3.31% 4.43% of run 019
+031,aqaba_agg,drop estimate (placed),not run,not run,not run,not run,not run,not counted,grid A: M8 and M9 2.0 um straps every 3.125 um; M5 every 2.7 um; M7 pairs every 2.7 um over the slices: VDD 0.98% VDD_AGG 1.78% VSS 2.30%
+032,aqaba_agg,drop estimate (placed),not run,not run,not run,not run,not run,not counted,grid B: A with M7 pairs on the slices' pin middles and ends: VDD 0.97% VDD_AGG 1.64% VSS 1.75%
+033,aqaba_agg,drop estimate (placed),not run,not run,not run,not run,not run,not counted,grid C: M7 over the slices alternating every 0.675 um: VDD 0.97% VDD_AGG 1.50% VSS 1.42%; kept
+034,aqaba_agg,drop estimate (placed),not run,not run,not run,not run,not run,not counted,grid D: C with VDD_AGG outermost at the die's edge: VDD 0.97% VDD_AGG 1.43% VSS 1.49%; not kept

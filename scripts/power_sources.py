@@ -6,10 +6,11 @@ import os
 import re
 import sys
 
-# M9 straps under a bump column, as offsets from its centre: the power rail at -7 and +7 um, VSS at
-# -4 and +4 um (flow/aqaba_agg/power_grid.tcl). Each strap takes four points under the 16 um pad.
-STRAP_OFFSETS = {"power": (-7.0, 7.0), "ground": (-4.0, 4.0)}
-POINT_OFFSETS = (-6.5, -2.5, 2.5, 6.5)
+# M9 straps under a bump column, as offsets from its centre: the power rail at -1.56 and +4.69 um,
+# VSS at +1.565 and -4.685 um (flow/aqaba_agg/power_grid.tcl). Each strap takes a point every 2 um
+# along the 16 um pad, since the pad lands on the whole length of the strap under it.
+STRAP_OFFSETS = {"power": (-1.56, 4.69), "ground": (1.565, -4.685)}
+POINT_OFFSETS = (-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0)
 LAYER = "M9"
 RAILS = ("VDD", "VDD_AGG", "VSS")
 DBU = 1000

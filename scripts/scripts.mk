@@ -141,3 +141,35 @@ m6-use:
 	  openroad -no_splash -threads $(FLAT_THREADS) -exit scripts/m6_use.tcl > $(M6_DIR)/m6_use.log 2>&1 \
 	  || { tail -n 20 $(M6_DIR)/m6_use.log; exit 1; }
 	@cat $(M6_DIR)/m6_use.rpt
+
+# DROP PARTS
+# Splits the top's worst static drop of each rail into layers and via stacks, from the current and
+# voltage files of the sign-off's drop check in SIGNOFF_RUN and the grid's resistors in its layout.
+.PHONY: drop-parts
+SIGNOFF_RUN ?= $(BUILD)/signoff/aqaba_agg
+DROP_DIR := $(BUILD)/drop_parts
+
+drop-parts:
+	@mkdir -p $(DROP_DIR)
+	python3 scripts/power_sources.py --map power/bumps.csv --vsrc $(DROP_DIR)/vsrc
+	@for net in VDD VDD_AGG VSS; do \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(BUILD)/agg_slice/agg_slice.lef \
+	    DEF=$(SIGNOFF_RUN)/layout/final.def NET=$$net VSRC_DIR=$(DROP_DIR)/vsrc OUT=$(DROP_DIR)/$$net.sp \
+	    openroad -no_splash -threads $(THREADS) -exit power/grid_spice.tcl > $(DROP_DIR)/$$net.log 2>&1 \
+	    || { tail -n 5 $(DROP_DIR)/$$net.log; exit 1; }; \
+	done
+	python3 power/drop_path.py --spice $(DROP_DIR)/VDD.sp --current $(SIGNOFF_RUN)/ir/VDD.current.csv \
+	  --voltage $(SIGNOFF_RUN)/ir/VDD.voltage.csv --run-script $(SIGNOFF_RUN)/ir/VDD.tcl > $(DROP_DIR)/VDD.txt
+	cat $(DROP_DIR)/VDD.txt
+	@for slice in "0 -1 170 114 248" "1 124 170 239 248" "2 -1 -1 114 76" "3 124 -1 239 76"; do \
+	  set -- $$slice; index=$$1; shift; \
+	  amps=$$(grep -o '"u_slice'$$index'" "[0-9.e-]*"' $(SIGNOFF_RUN)/ir/VDD_AGG.tcl | tr -d '"' | awk '{print $$2 / 0.7}'); \
+	  [ -n "$$amps" ] || { echo "no power of u_slice$$index in $(SIGNOFF_RUN)/ir/VDD_AGG.tcl"; exit 1; }; \
+	  for net in VDD_AGG VSS; do \
+	    ground=; [ $$net = VSS ] && ground=--ground; \
+	    python3 power/drop_path.py --spice $(DROP_DIR)/$$net.sp --current $(SIGNOFF_RUN)/ir/$$net.current.csv \
+	      --voltage $(SIGNOFF_RUN)/ir/$$net.voltage.csv --run-script $(SIGNOFF_RUN)/ir/$$net.tcl $$ground \
+	      --instance u_slice$$index --region $$@ --amps $$amps > $(DROP_DIR)/$$net.u_slice$$index.txt || exit 1; \
+	    cat $(DROP_DIR)/$$net.u_slice$$index.txt; \
+	  done; \
+	done

@@ -25,81 +25,53 @@ set bump_rows [lsort -real -unique $bump_rows]
 if {[llength $bump_columns] < 2 || [llength $bump_rows] < 2} {
   error "no bump array in $bump_file"
 }
-set strap_width 1.6
-set strap_spacing 1.4
+# BUMP STRAPS
+# M8 and M9 carry nothing but supply, so they are filled with straps of 2.0 um (the layers' widest)
+# at 1.125 um spacing (over 1.0 um, the wide-metal rule), alternating the power rail and VSS every
+# 3.125 um. The pattern repeats every 6.25 um, eight times the bump pitch, and stands the same under
+# every bump: the power rail at -1.56 and +4.69 um from a bump line, VSS at +1.565 and -4.685 um
+# (on the 5 nm grid), so each 16 um pad covers two whole straps of whichever rail it carries. Each
+# rail then has 32% of both layers (doc/power.rst, section Grids).
+set strap_width 2.0
+set strap_spacing 1.125
+set pattern_pitch 6.25
 
-# Strap pairs every 25 um, under each bump row (M8) or column (M9) and halfway between them: the
-# power rail 7 um and VSS 4 um before the line, then VSS 4 um and the power rail 7 um after it.
-# The halfway pairs shorten the M7 runs, which limited the drop. A pair goes in wherever it fits
-# within the grid's span from low to high.
-proc strap_lines {centres} {
-  set lines {}
-  set first [expr {[lindex $centres 0] - 25.0}]
-  set last [expr {[lindex $centres end] + 25.0}]
-  for {set line $first} {$line <= $last + 0.001} {set line [expr {$line + 25.0}]} {
-    lappend lines [format %.3f $line]
-  }
-  return $lines
+# Offset of the pattern's first power strap from a grid's low edge, its centre at least a width in
+proc pattern_offset {first_line low} {
+  set centre [expr {$first_line - 1.56}]
+  set centre [expr {$centre - $::pattern_pitch * floor(($centre - $low - $::strap_width) / $::pattern_pitch)}]
+  return [format %.4f [expr {$centre - $low}]]
 }
 
-# The power rail of a pair is power_net, or in the core grid VDD, except the lower pair of each
-# row of VDD_AGG bumps, which carries VDD_AGG across the channels to the tie.
-proc add_bump_straps {grid layer lines low high power_net} {
-  foreach line $lines {
-    foreach {first shift} {POWER -7 GROUND 4} {
-      set middle [expr {$line + $shift}]
-      set last [expr {$middle + $::strap_width + $::strap_spacing}]
-      if {$middle - $::strap_width < $low || $last + $::strap_width > $high} {
-        continue
-      }
-      set net $power_net
-      if {$power_net eq "CORE"} {
-        set net VDD
-        if {$layer eq "M8" && $first eq "POWER" && $line in $::agg_bump_rows} {
-          set net VDD_AGG
-        }
-      }
-      set nets [expr {$first eq "POWER" ? [list $net VSS] : [list VSS $net]}]
-      add_pdn_stripe -grid $grid -layer $layer -width $::strap_width -spacing $::strap_spacing \
-        -pitch 50.0 -offset [format %.3f [expr {$middle - $low}]] -number_of_straps 1 -nets $nets \
-        -extend_to_boundary
-    }
-  }
+proc add_bump_straps {grid layer first_line low high power_net} {
+  add_pdn_stripe -grid $grid -layer $layer -width $::strap_width -spacing $::strap_spacing \
+    -pitch $::pattern_pitch -offset [pattern_offset $first_line $low] -nets [list $power_net VSS] \
+    -extend_to_boundary
 }
-set m8_lines [strap_lines $bump_rows]
-set m9_lines [strap_lines $bump_columns]
-set agg_bump_rows {}
-foreach bump $bumps {
-  lassign $bump name x y rail
-  if {$rail eq "VDD_AGG"} {
-    lappend agg_bump_rows [format %.3f $y]
-  }
-}
+set first_row [lindex $bump_rows 0]
+set first_column [lindex $bump_columns 0]
 
 # CORE GRID
 # VDD and VSS over the spine and the channels. Rails on the rows, then M5 and M6 straps up to M7,
-# which is vertical like M5. The M6 straps are narrow and sparse, because the bus runs on M6 over
-# the tables. The slices' own grids below take the place of M5 to M9 over them.
+# which is vertical like M5. The M5 straps stand every 2.7 um, as in the slices, since the bus
+# stages along the spine's ends draw most of VDD's current through the rails. The M6 straps are
+# narrow and sparse, because the bus runs on M6 over the tables. The slices' own grids below take
+# the place of M7 to M9 over them.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0 -nets {VSS VDD}
-add_bump_straps top M8 $m8_lines 0 $die_height CORE
-add_bump_straps top M9 $m9_lines 0 $die_width CORE
+add_bump_straps top M8 $first_row 0 $die_height VDD
+add_bump_straps top M9 $first_column 0 $die_width VDD
 
 # CHANNELS
-# No VDD bump stands over the channels, so their cells are fed from the spine over a wide VDD strap
-# on M9 between the VSS straps of the bump column there, and over two more VDD straps on M7. Beside
-# it a narrow VDD_AGG strap ties the four slices' grids together, which the grid check needs,
-# although the package alone would join their bumps.
+# The channels' cells are fed from the spine over the M9 straps of the middle bump column and two
+# more VDD straps on M7. The four slices' VDD_AGG grids are tied together along the channels (see
+# VDD_AGG TIE below).
 set channel_middle [expr {($channel_west + $channel_east) / 2}]
-add_pdn_stripe -grid top -layer M9 -width 2.4 -pitch 50.0 -number_of_straps 1 -nets VDD \
-  -offset [format %.3f [expr {$channel_middle - 0.8}]] -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 0.4 -pitch 50.0 -number_of_straps 1 -nets VDD_AGG \
-  -offset [format %.3f [expr {$channel_middle + 1.8}]] -extend_to_boundary
-foreach shift {2.0 4.5} {
+foreach shift {-3.5 3.5} {
   add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -number_of_straps 1 -nets VDD \
     -offset [format %.3f [expr {$channel_middle + $shift}]] -extend_to_boundary
 }
@@ -112,8 +84,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# VDD_AGG and VSS from M9 down to the slices' M6 supply pins, one grid a slice because the bump
-# straps stand at other offsets in each. The cut pitch keeps the V6 cuts 45 nm apart.
+# VDD_AGG and VSS from M9 down to the slices' M6 supply pins, one grid a slice. The sign-off takes a
+# slice's current at the middle and both ends of each supply pin. M7 over a slice carries nothing
+# of the top's but supply, so it alternates VSS and VDD_AGG every 0.675 um (0.544 um straps, 40% of
+# the layer for each rail), with VDD_AGG on the slice's middle line and the outer VSS straps 0.47 um
+# from the pins' ends. The cut pitch keeps the V6 cuts 45 nm apart.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "agg_slice"} {
     continue
@@ -126,10 +101,12 @@ foreach inst [$block getInsts] {
   set y1 [expr {[$box yMax] / 1000.0}]
   define_pdn_grid -name slice_$name -macro -instances $name -voltage_domains CORE \
     -grid_over_boundary -halo {0 0 0 0}
-  add_pdn_stripe -grid slice_$name -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0 \
-    -nets {VSS VDD_AGG}
-  add_bump_straps slice_$name M8 $m8_lines $y0 $y1 VDD_AGG
-  add_bump_straps slice_$name M9 $m9_lines $x0 $x1 VDD_AGG
+  set middle [expr {($x0 + $x1) / 2}]
+  set first [expr {$middle - 0.675 - 1.35 * floor(($middle - 0.675 - $x0 - 0.272) / 1.35)}]
+  add_pdn_stripe -grid slice_$name -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 \
+    -offset [format %.3f [expr {$first - $x0}]] -nets {VSS VDD_AGG}
+  add_bump_straps slice_$name M8 $first_row $y0 $y1 VDD_AGG
+  add_bump_straps slice_$name M9 $first_column $x0 $x1 VDD_AGG
   add_pdn_connect -grid slice_$name -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid slice_$name -layers {M7 M8}
   add_pdn_connect -grid slice_$name -layers {M8 M9} -cut_pitch 0.114
@@ -143,6 +120,83 @@ add_pdn_connect -grid tables -layers {M4 M5}
 # Straps are kept whole to the edges of their grids, so that the bridges below can join them. The
 # supply pins are made at the bumps below, not where straps meet the die's edges.
 pdngen -skip_trim -dont_add_pins
+
+# VDD_AGG TIE
+# The four slices' VDD_AGG grids must be joined in metal for the grid check, although the package
+# alone would join their bumps. Every second VDD strap on M8 in a channel beside the slices is given
+# to VDD_AGG, without its vias, and joins the slices on either side (see BRIDGES). A VDD_AGG strap on
+# M7 along the channel's middle joins those across the spine. It carries only the difference between
+# the slices' currents.
+proc move_box {box net_name} {
+  set wire [odb::dbSWire_create [[ord::get_db_block] findNet $net_name] ROUTED]
+  odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    [$box getWireShapeType]
+  odb::dbSBox_destroy $box
+}
+proc overlaps {box other} {
+  expr {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+        [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]}
+}
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+set vdd [$block findNet VDD]
+set tie_straps {}
+set vdd_vias {}
+foreach wire [$vdd getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia]} {
+      if {"M8" in [via_layers $box]} {
+        lappend vdd_vias $box
+      }
+      continue
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    if {[[$box getTechLayer] getName] eq "M8" && $centre > $channel_west && $centre < $channel_east &&
+        ($middle < $spine_bottom || $middle > $spine_top)} {
+      lappend tie_straps [list $middle $box]
+    }
+  }
+}
+set tie_straps [lsort -real -index 0 $tie_straps]
+set moved {}
+for {set index 0} {$index < [llength $tie_straps]} {incr index 2} {
+  lappend moved [lindex $tie_straps $index 1]
+}
+foreach via $vdd_vias {
+  foreach box $moved {
+    if {[overlaps $via $box]} {
+      odb::dbSBox_destroy $via
+      break
+    }
+  }
+}
+set agg_via ""
+foreach wire [[$block findNet VDD_AGG] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "NULL" && [via_layers $box] eq {M7 M8}} {
+      set agg_via [$box getBlockVia]
+    }
+  }
+}
+if {$agg_via eq ""} {
+  error "no M7 to M8 via of VDD_AGG to copy for the tie"
+}
+set tie [odb::dbSWire_create [$block findNet VDD_AGG] ROUTED]
+set tie_x [expr {round($channel_middle * 1000 / 4) * 4}]
+odb::dbSBox_create $tie [[ord::get_db_tech] findLayer M7] [expr {$tie_x - 272}] 0 [expr {$tie_x + 272}] \
+  [[$block getDieArea] yMax] STRIPE
+foreach box $moved {
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  move_box $box VDD_AGG
+  odb::dbSBox_create $tie $agg_via $tie_x $y STRIPE
+}
+puts "VDD_AGG tie: [llength $moved] channel straps on M8 and one on M7"
 
 # BRIDGES
 # The core grid stops 1 um short of each slice's grid. VSS and VDD_AGG straps on M8 and M9 that
@@ -178,6 +232,27 @@ foreach net_name {VSS VDD_AGG} {
         odb::dbSBox_create $bridges [$low getTechLayer] {*}$corners STRIPE
       }
     }
+  }
+}
+
+# CHANNEL BUMP STRAPS
+# Each bump of the channels' column covers two VSS straps on M9. The outer one lies within the
+# slices' keep-off at their height, so the core grid keeps it only over the spine. Its two ends
+# are continued to the die's edges, so that the bump lands on it there too.
+set vss [$block findNet VSS]
+set ends [odb::dbSWire_create $vss ROUTED]
+set die_box [$block getDieArea]
+foreach wire [$vss getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+      continue
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    if {$centre < $channel_west || $centre > $channel_east || [$box yMin] <= [$die_box yMin]} {
+      continue
+    }
+    odb::dbSBox_create $ends [$box getTechLayer] [$box xMin] [$die_box yMin] [$box xMax] [$box yMin] STRIPE
+    odb::dbSBox_create $ends [$box getTechLayer] [$box xMin] [$box yMax] [$box xMax] [$die_box yMax] STRIPE
   }
 }
 
