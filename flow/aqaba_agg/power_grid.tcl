@@ -239,19 +239,26 @@ foreach net_name {VSS VDD_AGG} {
 # Each bump of the channels' column covers two VSS straps on M9. The outer one lies within the
 # slices' keep-off at their height, so the core grid keeps it only over the spine. Its two ends
 # are continued to the die's edges, so that the bump lands on it there too.
-set vss [$block findNet VSS]
-set ends [odb::dbSWire_create $vss ROUTED]
 set die_box [$block getDieArea]
-foreach wire [$vss getSWires] {
+set cut_straps {}
+foreach wire [[$block findNet VSS] getSWires] {
   foreach box [$wire getWires] {
     if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
       continue
     }
     set centre [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-    if {$centre < $channel_west || $centre > $channel_east || [$box yMin] <= [$die_box yMin]} {
-      continue
+    if {$centre > $channel_west && $centre < $channel_east &&
+        ([$box yMin] > [$die_box yMin] || [$box yMax] < [$die_box yMax])} {
+      lappend cut_straps $box
     }
+  }
+}
+set ends [odb::dbSWire_create [$block findNet VSS] ROUTED]
+foreach box $cut_straps {
+  if {[$box yMin] > [$die_box yMin]} {
     odb::dbSBox_create $ends [$box getTechLayer] [$box xMin] [$die_box yMin] [$box xMax] [$box yMin] STRIPE
+  }
+  if {[$box yMax] < [$die_box yMax]} {
     odb::dbSBox_create $ends [$box getTechLayer] [$box xMin] [$box yMax] [$box xMax] [$die_box yMax] STRIPE
   }
 }
