@@ -54,7 +54,7 @@
       "tests/bench/agg_ref_pkg.sv",
       "tests/bench/aqaba_agg_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tests/common"],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice0",

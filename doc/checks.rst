@@ -349,7 +349,8 @@ Final netlist simulation
 The clamps, the reset and the memory BIST are checked on the routed netlists of both levels in
 four-state simulation, without delays. The cells are the PDK's own Verilog models, and the macros are the
 project's models in ``tests/models``. The PDK models only its RVT cells, so the LVT and SLVT cells
-are run-time copies of the same models under their own names. The benches are in ``tests/netlist``.
+are run-time copies of the same models under their own names. The benches are in ``tests/netlist``,
+and they take the block's pins, the AXI master and the failure count from ``tests/common``.
 
 At the top every ``agg_slice`` instance is a wrapper of the same name around the slice's routed
 netlist, whose module make renames to ``agg_slice_netlist``. The wrapper stands for VDD_AGG. While

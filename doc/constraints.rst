@@ -62,13 +62,9 @@ The slice has only ``core_clk``. Setup uncertainty is 3% of each period and hold
 ``cfg_clk`` is the output of the divider's clock gate, which passes every second ``core_clk`` pulse. The
 generated clock on the gate's output therefore rises at 0 ns, falls at 0.5 ns and rises again at 2 ns,
 and paths between ``core_clk`` and ``cfg_clk`` are timed as ordinary single-cycle paths of 1 ns. In shift
-mode ``test_mode`` holds the gate open and ``cfg_clk`` follows ``core_clk``. Note that the gate also stays
-open while the core reset is asserted, so ``cfg_clk`` then runs at the ``core_clk`` rate. No mode times that
-state. It is harmless while no configuration register loads through a path longer than one
-``core_clk`` period, and the AXI port takes no transfer during a core reset. We timed the synthesized
-top once with ``cfg_clk`` at the core rate (OpenSTA, SS, ideal clocks): the worst path between
-configuration registers had 233 ps of slack. Layout does not hold that margin, since no mode asks
-for it.
+mode ``test_mode`` holds the gate open and ``cfg_clk`` follows ``core_clk``. While both resets are asserted
+the gate is held closed, never open, so ``cfg_clk`` stops low instead of running faster. No mode has to
+cover that state, and the generated clock stands as it is.
 
 ``bus_clk`` is asynchronous to the core clocks, but it clocks only the two bus stages and no path joins
 it to them. We declare no clock group for it, since a group that cuts no path is an exception with

@@ -178,9 +178,13 @@ joins it to the other clocks.
 
 The AXI master must be clocked by ``cfg_clk_out``, or by a clock of the same phase, and must launch
 and capture on its rising edge. The AXI budgets count from ``cfg_clk_out`` at the pin, and the
-insertion delay from the pin to the master's registers is the chip's to balance. How ``cfg_clk`` and
-``cfg_clk_out`` run while the core reset is asserted, and what the AXI master must do then, is given
-in the specification, section Clocks and resets.
+insertion delay from the pin to the master's registers is the chip's to balance.
+
+``cfg_clk_out`` keeps its 2 ns period through a reset of either domain alone. While both resets are
+asserted it stops low, and it restarts with a whole pulse when either is released (specification,
+section Clocks and resets). The AXI master must therefore not depend on ``cfg_clk_out`` while both
+resets are asserted, and a master that shares its clock with other logic needs a clock of the same
+phase that keeps running.
 
 In shift mode the tester drives ``core_clk`` and ``bus_clk`` from one source at 100 MHz, and
 ``cfg_clk_out`` follows ``core_clk``.
@@ -267,10 +271,13 @@ Resets
      -
      - the bus stages carry data only and have no reset
 
-Each reset pin must be held low for at least three rising edges of its own clock while that clock
-runs. ``cfg_rst_n`` should also reset the AXI master, since a configuration reset drops any response
-in flight. How the configuration domain's clock runs while the core reset is asserted, and so how
-the two resets interact, follows the specification, section Clocks and resets.
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer on
+``core_clk`` and then acts as a synchronous reset in its own domain. Each must be held low for at
+least three rising edges of ``core_clk``, and they may be asserted and released together or in any
+order. At power-up both must be asserted together, with ``core_clk`` running, for as long as the
+specification gives in section Clocks and resets, so that the clock divider starts in a known state.
+``cfg_rst_n`` should also reset the AXI master, since a configuration reset drops any response in
+flight.
 
 After a core reset every table entry is invalid. Software writes the table again and waits for
 ``STATUS.ready`` before contributions are expected to complete. The AXI port takes no transfer while
@@ -573,7 +580,7 @@ Not checked, or not met:
 - The top's Liberty and LEF are used by nothing in the project. The hand-off check times the top
   with the slices' Liberty, not the top's own model.
 - Every SS and FF figure through a macro is an estimate, since the macros have typical views only.
-- No timing mode covers the configuration domain during a core reset (specification, section Clocks
-  and resets), and no capture mode is timed.
-- Power-good falling, a second power-up and BIST on the final netlist are covered only by the RTL
-  bench (``+test=power_cycle``, ``+test=bist``), and no run has delays or crosstalk.
+- No capture mode is timed.
+- Power-good falling and a second power-up are covered only by the RTL bench
+  (``+test=power_cycle``). BIST runs on the final netlist (``make netlist-bist``) from an idle block
+  after reset only, and no run has delays or crosstalk.

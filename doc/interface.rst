@@ -91,7 +91,7 @@ marked. Ports without a figure here get theirs in Constraints and budgets.
    * - ``cfg_clk_out``
      - out
      - 1
-     - ``cfg_clk``, forwarded
+     - ``cfg_clk``, forwarded, stopped low while both resets are asserted
      - west
      - 
    * - ``cfg_rst_n``
@@ -533,6 +533,13 @@ registers. They are low while the configuration reset is asserted, while an acce
 the configuration side sees the core reset. The core logic enters and leaves its reset two core
 cycles after the configuration side, so no transfer is taken while the core is in reset.
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low during the configuration reset.
+
+``cfg_clk_out`` keeps its 2 ns period through a reset of either domain alone, so the master can take
+the response to an access that a core reset cut short while that reset is still asserted. While both
+resets are asserted ``cfg_clk_out`` stops low, once the configuration registers have taken their
+reset, and it restarts when either pin is released (specification, section Clocks and resets).
+While it is stopped the AXI port takes no transfer, and its outputs show
+their reset values.
 
 Outcomes where requests meet
 ============================

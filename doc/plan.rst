@@ -544,18 +544,35 @@ between them is a level held for at least one ``cfg_clk`` period, and a table ac
 request and acknowledge. ``bus_clk`` clocks only the two bus stages, and no path joins it to the other
 clocks.
 
-While the core reset is asserted the divider holds its gate open, so ``cfg_clk`` and ``cfg_clk_out`` run
-at the ``core_clk`` rate. The configuration domain can then take its own reset at the same time, and
-both resets are defined in four-state simulation. No timing mode covers this state. It was timed once
-on the synthesized top (see Constraints, section Clocks), and layout holds no margin for it. The AXI
-master must therefore stay idle while the core reset is asserted, and the block takes no AXI transfer
-then.
+A reset of either domain alone leaves ``cfg_clk`` and ``cfg_clk_out`` running with their 2 ns period.
+While both resets are asserted the divider holds its gate closed, so both clocks stop low:
+
+- The gate closes one core cycle after the core logic enters reset or four cycles after the
+  configuration reset reaches the core side, whichever is later. Before the clock stops, the
+  configuration side has therefore seen the core reset on at least one ``cfg_clk`` edge, and its
+  registers have taken their reset.
+- The last pulse before the stop and the first after it are whole ``core_clk`` high phases, and two
+  rises are never less than 2 ns apart.
+- The clock restarts when either reset is released, with its first rise at most 8 ``core_clk`` edges
+  after the pin is released.
+- The two resets pass synchronizers and delays of different lengths, so a configuration reset
+  released up to two core cycles before a core reset is asserted can also pause the clock once.
+
+The stop is needed because the phase flop powers up unknown in four-state simulation, and only a
+constant load while a reset is held makes it known. A gate held open would run the configuration
+domain at the core rate, which no timing mode covers. At power-up both resets must therefore be
+asserted together, with ``core_clk`` running, for at least 8 ``core_clk`` cycles. In a four-state
+simulation the configuration registers are unknown until ``cfg_clk`` restarts, and the AXI outputs
+are known from its second rise after the restart.
 
 Every register has a synchronous reset, since the ASAP7 scan flops have none. The two bus stages are
-the exception and have no reset. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous pins, each
-synchronized into its own domain by ``agg_sync``. The core logic enters and leaves reset two core
-cycles after the configuration side sees the core reset, so the AXI port accepts nothing while the
-core is in reset.
+the exception and have no reset. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous pins, and both are
+synchronized on ``core_clk`` by ``agg_sync``, because ``cfg_clk`` can be stopped. A configuration reset
+is held on the core side until a ``cfg_clk`` edge has taken it into the register that resets the
+configuration side. A configuration reset that is asserted and released while the clock is stopped
+therefore reaches the configuration registers once the clock restarts. The core logic enters and
+leaves reset two core cycles after the configuration side sees the core reset, so the AXI port
+accepts nothing while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +589,7 @@ core is in reset.
        released, the table clear being the longer. A completion in the output register is lost. The
        configuration registers keep their values.
    * - ``cfg_rst_n``
-     - ``cfg_clk``
+     - ``cfg_clk``, synchronized on ``core_clk``
      - Resets the AXI slave and the configuration registers, so ``power_down_request``, ``age_shift``
        and ``age_limit`` return to their reset values. Counters, tables, slots and traffic go on. A
        table access already handed to the core side completes there, and its response is dropped.
@@ -961,7 +978,6 @@ Known risks
 Open items
 ==========
 
-- ``cfg_clk`` at the core rate during a core reset is not timed by any mode.
 - A hold of many ticks, and re-reads after a taken check queue, are not bounded against the stamp's
   wrap (see Bounds).
 
@@ -972,6 +988,9 @@ The RTL is frozen at commit ``a64d1f2``, the last that changed ``rtl/``, after b
 once through layout to GDS and through a whole sign-off run (runs 013 to 016 of the run table). From
 here on coverage runs in CI, and an RTL change needs a reason from a report, a review row or a
 failing test.
+The clock divider and the reset control changed after the freeze, because the divider held its gate
+open during a core reset and ran the configuration clock at the core rate, which no timing mode
+covers.
 
 The slice's routed outline is 113.02 x 75.33 um (279 rows of 2,093 sites), 1.500:1 at 52.8%
 utilization. The cells at each level, against the plan's estimates:
@@ -1028,7 +1047,8 @@ stand. Its runs are these:
    * - ``+test=latency``
      - no contention, prints ``FIGURE latency_cycles``
    * - ``+test=reset_core``
-     - core reset alone in mid-traffic, accesses in the first cycle after it ends
+     - core reset alone in mid-traffic, accesses in the first cycle after it ends, then core and
+       configuration resets overlapping in mid-traffic in both orders of assertion and of release
    * - ``+test=reset_cfg``
      - configuration reset alone in mid-traffic, an AXI access in the first cycle after it ends
    * - ``+test=reset_slice``
@@ -1048,11 +1068,53 @@ stand. Its runs are these:
    * - ``+test=registers``
      - register map, SLVERR cases, field clamping, counters
 
-Every run also checks the period of ``cfg_clk_out``: once ``core_rst_n`` has been steady for 8
-``core_clk`` edges, each rise comes two ``core_clk`` periods after the one before (one while the core
-reset is held), within 1%. With all traffic in one bank a check op waits 64 cycles and enters S0 in
-the cycle before the next forced scan stall, so the lane misses two cycles in a row (gaps of 67 and
-1), which the scrub case of ``+test=scanner`` relies on.
+Every run also checks ``cfg_clk_out`` from its startup reset on, through every reset. Outside the
+resets each rise comes two ``core_clk`` periods after the one before, within 1%, and the clock never
+pauses for more than 2.5 periods. From the fall of either reset pin until both pins have been high
+for 8 ``core_clk`` edges, the clock may keep that period or stop, but only low, so no rise may come
+less than two periods after the one before. Every high time is one ``core_clk`` high phase within
+1%, and from the eighth ``core_clk`` edge of the startup reset on ``cfg_clk_out`` is never unknown.
+When a configuration reset outlasts a core reset, the bench holds ``cfg_rst_n`` low for at least
+three rises of ``cfg_clk_out`` after the core reset ends, because a stopped clock restarts only
+then.
 
-All twelve runs pass in the two-state and in the four-state simulator. Design review lists the cases
-that each run covers.
+With all traffic in one bank a check op waits 64 cycles and enters S0 in the cycle before the next
+forced scan stall, so the lane misses two cycles in a row (gaps of 67 and 1), which the scrub case of
+``+test=scanner`` relies on.
+
+The divider of the RTL freeze held its clock gate open while the core reset was asserted, so
+``cfg_clk_out`` ran at the ``core_clk`` rate there and every run failed the period check in its startup
+reset. The divider and the reset control were changed for that reason (see RTL freeze), and all
+twelve runs pass on them in both simulators. The check also accepts a clock that keeps the 2 ns
+period through every reset, as a copy of the divider showed in the four-state simulator. Design
+review lists the cases that each run covers.
+
+The period check was seen to fail on the following copies of the divider, in the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - The divider of the RTL freeze
+     - every run: ``cfg_clk_out rose 1.000 ns after its last rise, under its 2.000 ns period (core_rst_n
+       0, cfg_rst_n 0)`` at cycle 4 of the startup reset
+   * - The same behaviour from 1,000 ns on only, after the startup reset
+     - the same message with ``core_rst_n 0, cfg_rst_n 1`` in ``+test=reset_core`` (cycle 1,448) and
+       ``+test=table_write`` (cycle 3,316)
+   * - The gate held open while ``cfg_rst_n`` is low, from 1,000 ns on
+     - the same message with ``core_rst_n 1, cfg_rst_n 0`` in ``+test=reset_cfg`` (cycle 1,008), and
+       with both pins low in the first overlap of ``+test=reset_core`` (cycle 5,316)
+   * - The clock stopped high in the core reset
+     - ``cfg_clk_out high for 1.000 ns (core_rst_n 0, cfg_rst_n 0)``
+   * - Pulses of 0.2 ns, 2 ns apart, in the core reset
+     - ``cfg_clk_out high for 0.200 ns, expected 0.500 ns (core_rst_n 0, cfg_rst_n 0)``
+
+The divider and the reset control also have a four-state bench of their own (``make sim-clocks``). It
+drives the two reset pins in every order of assertion and release, with random lengths and overlaps
+at random points of the core cycle, and checks each rule of Clocks and resets above: the pulse
+shape, the period, the stop only while both resets are held, the restart, that the configuration
+side sees the core reset and takes its own before the clock stops, and that ``test_mode`` keeps the
+clock running. Its copy of the configuration reset register loads only on a known ``cfg_clk`` edge,
+as a cell does, so the power-up is judged as the netlist would take it.

@@ -2,16 +2,21 @@
 module agg_reset_control (
   input  logic core_clk,
   input  logic cfg_clk,
+  input  logic cfg_enable,
   input  logic core_rst_n,
   input  logic cfg_rst_n,
   output logic core_reset_early,
   output logic core_reset,
-  output logic cfg_reset
+  output logic cfg_reset,
+  output logic cfg_clock_stop
 );
 
   logic core_released;
   logic cfg_released;
   logic [1:0] core_delay;
+  logic [2:0] cfg_delay;
+  logic cfg_pending;
+  logic cfg_untaken;             // a configuration reset that no cfg_clk edge has taken yet
 
   agg_sync u_core_sync (
     .clk(core_clk),
@@ -19,8 +24,9 @@ module agg_reset_control (
     .sync_out(core_released)
   );
 
+  // Both pins are synchronized on core_clk, because cfg_clk stops while both resets are held.
   agg_sync u_cfg_sync (
-    .clk(cfg_clk),
+    .clk(core_clk),
     .async_in(cfg_rst_n),
     .sync_out(cfg_released)
   );
@@ -33,8 +39,30 @@ module agg_reset_control (
     core_delay <= {core_delay[0], ~core_released};
   end
 
+  // CONFIGURATION RESET
+  // A configuration reset is held on the core side until a cfg_clk edge has taken it. A reset
+  // that starts and ends while cfg_clk is stopped then still reaches the configuration registers
+  // when the clock restarts, and after power-up it is the first known value they see.
+  assign cfg_pending = ~cfg_released | cfg_untaken;
+
+  always_ff @(posedge core_clk) begin
+    cfg_untaken <= cfg_pending & ~cfg_enable;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_reset <= cfg_pending;
+  end
+
+  // CLOCK STOP
+  // cfg_clk stops while both resets are held. The stop follows the configuration reset by three
+  // cycles, which leaves two cfg_clk edges to register it and reset the configuration registers,
+  // and the core reset by two, which leaves at least one edge for the AXI side to see it.
+  always_ff @(posedge core_clk) begin
+    cfg_delay <= {cfg_delay[1:0], ~cfg_released};
+  end
+
   assign core_reset_early = ~core_released;
   assign core_reset = core_delay[1];
-  assign cfg_reset = ~cfg_released;
+  assign cfg_clock_stop = core_delay[1] & cfg_delay[2];
 
 endmodule

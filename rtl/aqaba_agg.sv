@@ -65,6 +65,8 @@ module aqaba_agg
 
   // CLOCKS AND RESETS
   logic cfg_clk;
+  logic cfg_enable;
+  logic cfg_clock_stop;
   logic core_reset_early;
   logic core_reset;
   logic cfg_reset;
@@ -72,9 +74,10 @@ module aqaba_agg
 
   agg_clock_divider u_clock_divider (
     .core_clk(core_clk),
-    .reset(core_reset_early),
+    .reset(cfg_clock_stop),
     .test_mode(test_mode),
-    .cfg_clk(cfg_clk)
+    .cfg_clk(cfg_clk),
+    .cfg_enable(cfg_enable)
   );
 
   assign cfg_clk_out = cfg_clk;
@@ -82,11 +85,13 @@ module aqaba_agg
   agg_reset_control u_reset_control (
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
+    .cfg_enable(cfg_enable),
     .core_rst_n(core_rst_n),
     .cfg_rst_n(cfg_rst_n),
     .core_reset_early(core_reset_early),
     .core_reset(core_reset),
-    .cfg_reset(cfg_reset)
+    .cfg_reset(cfg_reset),
+    .cfg_clock_stop(cfg_clock_stop)
   );
 
   agg_sync u_power_good_sync (

@@ -97,7 +97,7 @@ scheme = "synchroniser"
 modes = ["func"]
 from = ["cfg_rst_n"]
 to = ["u_reset_control.u_cfg_sync.first_stage*"]
-reason = "reset pin from outside, two flops on cfg_clk, used as a synchronous reset"
+reason = "reset pin from outside, two flops on core_clk, used as a synchronous reset of the configuration side"
 
 [[crossing]]
 scheme = "synchroniser"

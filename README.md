@@ -31,7 +31,9 @@ targets, scan shift and the four-state runs of the final netlists) pass on the d
 018 and 019 judged.
 
 The RTL is frozen at commit `a64d1f2` (specification, section RTL freeze). From there on coverage
-runs in CI, and any RTL change needs a reason from a report, a review row or a failing test.
+runs in CI, and any RTL change needs a reason from a report, a review row or a failing test. The
+clock divider and the reset control changed after the freeze, because the divider ran the
+configuration clock at the core rate during a core reset, which no timing mode covered.
 
 Figures come from commit `385981f`: the bench runs (`make sim`), the runs of the run table
 ([runs/](runs/)), the whole sign-off runs of the slice (run 018) and the top (run 019), and the
@@ -84,7 +86,7 @@ Open items:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `agg_pkg.sv` holds the shared constants |
-| `tests/` | the top-level bench and reference model (`bench/`), the macro models (`models/`), the scan benches (`scan/`), the final netlist benches (`netlist/`) |
+| `tests/` | the top-level bench and reference model (`bench/`), the set-up, AXI master and reporting that the benches share (`common/`), the bench's run list (`cases/`), the macro models (`models/`), the scan benches (`scan/`), the final netlist benches (`netlist/`) |
 | `model/` | Murphi models of the slot protocol and the slice pipeline (`make model`) |
 | `constraints/` | SDC for each level in the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts for each level, with the steps both levels share and the GDS merge in `flow/common/` |
@@ -118,7 +120,8 @@ the top, and then the project's own checks: `make check-routed` (routed targets 
 not yet been run as one command from a clean checkout: its parts were run one by one for runs 013,
 018 and 019, and the two sign-off runs alone take about 30 and 60 minutes.
 
-Other targets: `make sim` (every bench run, two-state), `make sim-4state` (four-state), `make synth`,
+Other targets: `make sim` (every bench run, two-state), `make sim-4state` (four-state), `make sim-clocks`
+(the clock divider and reset control against every order of the two resets), `make synth`,
 `make place`, `make final` (both levels to GDS and views), `make scan-sim`, `make ir-estimate`,
 `make layout-pictures`, `make model`, `make m6-use` (M6 over the tables and the tables' read data
 on the routed top), and `make handoff` (the views for chip integration, with stand-alone SDC
