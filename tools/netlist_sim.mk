@@ -38,7 +38,7 @@ $(NETSIM_DIR)/top/slice_loads.svh: $(NETSIM_DIR)/top/inputs.sha $(NETSIM_CELLS) 
 	python3 tests/netlist/slice_loads.py --top $(NETSIM_TOP_NETLIST) --slice $(NETSIM_SLICE_NETLIST) \
 	  --cells $(NETSIM_CELLS) tests/models/fakeram_256x128.v --output $@ | tee $(@D)/slice_loads.log
 
-NETSIM_POPPY = poppy sim --timescale 1ns/1ps -nospecify --seed $(NETSIM_SEED) --threads $(THREADS) -v $(NETSIM_CELLS)
+NETSIM_POPPY = poppy sim --timescale 1ns/1ps -Itests/common -nospecify --seed $(NETSIM_SEED) --threads $(THREADS) -v $(NETSIM_CELLS)
 
 # A run passes only on exit 0 with the bench's own NETLIST PASS line and no failure or error line.
 define netsim_run

@@ -1,12 +1,13 @@
 # BENCH RUNS (Verilator for the two-state runs, poppy for the four-state runs)
 
-.PHONY: sim sim-4state
+.PHONY: sim sim-4state sim-clocks
 FORCE:
 
 SIM_DIR = $(BUILD)/sim
 SIM_RTL = $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),rtl/agg_pkg.sv $(filter-out rtl/agg_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SIM_BENCH = $(shell cat tests/bench/bench.f)
-SIM_RUNS = tests/bench/runs.txt
+SIM_INCLUDE = tests/common
+SIM_RUNS = tests/cases/bench_runs.txt
 SIM_PERIOD ?= 1.0
 SIM_SEED ?= 1
 TEST ?=
@@ -19,11 +20,11 @@ SIM_SELECTED = $(SIM_DIR)/selected_runs.txt
 
 $(SIM_DIR)/inputs.sha: FORCE
 	@test -f "$(SIM_CELLS)" || { echo "kit cell models not found: $(SIM_CELLS)"; exit 1; }
-	@scripts/stamp.sh $@ $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS) tools/sim.mk
+	@scripts/stamp.sh $@ $(SIM_RTL) $(SIM_BENCH) $(wildcard $(SIM_INCLUDE)/*.svh) $(SIM_CELLS) tools/sim.mk
 
 $(SIM_BINARY): $(SIM_DIR)/inputs.sha
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module aqaba_agg_tb --Mdir $(SIM_DIR)/verilator -o Vaqaba_agg_tb \
+	  --top-module aqaba_agg_tb --Mdir $(SIM_DIR)/verilator -o Vaqaba_agg_tb -I$(SIM_INCLUDE) \
 	  $(SIM_RTL) $(SIM_BENCH) -v $(SIM_CELLS) > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(SIM_DIR)/build.log; exit 1; }
 
@@ -41,8 +42,18 @@ sim: $(SIM_BINARY) $(SIM_SELECTED)
 
 # Each four-state run compiles the same files again.
 $(SIM_DIR)/poppy.f: $(SIM_DIR)/inputs.sha
-	@printf '%s\n' --timescale 1ns/1ps $(SIM_RTL) $(SIM_BENCH) -v $(SIM_CELLS) > $@
+	@printf '%s\n' --timescale 1ns/1ps -I$(SIM_INCLUDE) $(SIM_RTL) $(SIM_BENCH) -v $(SIM_CELLS) > $@
 
 sim-4state: $(SIM_DIR)/poppy.f $(SIM_SELECTED)
 	tools/sim_runs.sh $(SIM_DIR)/poppy_runs $(SIM_SELECTED) +period_ns=$(SIM_PERIOD) \
 	  poppy sim -f $(SIM_DIR)/poppy.f --top aqaba_agg_tb --seed $(SIM_SEED) --threads $(THREADS)
+
+# CLOCK AND RESET RUNS (poppy, four-state)
+# The divider and the reset control alone, against the two reset pins in every order, one run a seed.
+CLOCKS_RTL = rtl/agg_sync.sv rtl/agg_clock_gate.sv rtl/agg_clock_divider.sv rtl/agg_reset_control.sv
+CLOCKS_EPISODES ?= 2000
+
+sim-clocks: $(SIM_DIR)/inputs.sha
+	tools/sim_runs.sh $(SIM_DIR)/clock_runs tests/cases/clock_runs.txt +episodes=$(CLOCKS_EPISODES) \
+	  poppy sim --timescale 1ns/1ps $(CLOCKS_RTL) tests/clocks/clock_reset_tb.sv -v $(SIM_CELLS) \
+	  --top clock_reset_tb --threads $(THREADS)
