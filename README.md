@@ -109,7 +109,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the lock check, the bench, mutants and coverage of both levels through `signoff run --only
+It runs the lock check, the clock divider and reset control bench (`make sim-clocks`), the bench,
+mutants and coverage of both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the slice through global placement with its chains stitched,
 equivalence of the placed slice with its RTL, `signoff run --early` on both levels, and the
 floorplan check, and ends with a count of passed and failed steps.
