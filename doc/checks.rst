@@ -387,7 +387,8 @@ show each word one edge after the edge that took it, through the isolation and t
      - check
    * - power-good low, from the reset's release
      - every cell and port driven by a slice output shows 0, ``agg_isolated`` is 1, ``in*_ready`` is 0,
-       and no top output is X except ``scan_out[7:0]``
+       and no top output is X except ``scan_out[7:0]``, the AXI outputs from the second rise of
+       ``cfg_clk_out`` after the release
    * - power-good high
      - ``agg_isolated`` falls within 200 core cycles
    * - power-good high
@@ -399,13 +400,22 @@ show each word one edge after the edge that took it, through the isolation and t
        group, epoch and bitmap
    * - throughout
      - every word on the bus passes, and the top's control outputs are known from the reset's
-       release
+       release, the AXI handshakes from the second rise of ``cfg_clk_out`` after it
 
 The control outputs are ``in*_ready``, ``out_valid``, ``agg_isolated``, ``cfg_clk_out`` and the AXI
 handshakes (``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
 ``s_axi_rvalid``). At the slice they are ``req_credit``, ``cpl_valid``, ``drop_valid``, ``clear_done`` and
 ``bist_done``, and the inputs ``slice_rst_n``, ``req_valid``, ``cpl_credit``, ``bist_start`` and
 ``scan_en``.
+
+Both resets stop ``cfg_clk_out``, and both top runs check its stop and restart as the specification
+gives them (section Clocks and resets):
+
+- From the eighth ``core_clk`` edge of the reset until the release, ``cfg_clk_out`` is 0.
+- Its first rise comes at most 8 ``core_clk`` edges after the release, and the second exactly two
+  edges after the first.
+- The AXI outputs are judged from that second rise on. They come from configuration registers,
+  which in four states take their reset only at that rise, so they are X before it.
 
 Two exceptions follow from the design and are not failures:
 
@@ -432,7 +442,7 @@ unknown after reset:
 - ``netlist-reset-top`` runs the top with powered slices (the wrapper with the rail up from time 0).
   From the release of both resets every top control output, every slice control port and every
   control clamp must be known on every cycle until cycle 400, and STATUS then reads ``isolated`` 0
-  and ``ready`` 1.
+  and ``ready`` 1. The AXI handshakes are judged from the second rise of ``cfg_clk_out``, as above.
 
 BIST runs
 ~~~~~~~~~
@@ -466,6 +476,9 @@ half of slice 1, bank 2, and in table copy 2 at once. The fault package takes a 
 alternatives separated by ``|`` for this. The run expects exactly BIST_FAIL_SLICE bit 12 and
 BIST_FAIL_TABLE bit 2, and the probes must show that the fault reached exactly those two models.
 
+The BIST bench takes the AXI master from ``tests/common`` like the other top runs, so ``bus_in`` also
+takes a random word at every ``bus_clk`` edge and ``bus_out`` must pass each one.
+
 Scan shift on the routed netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -476,7 +489,8 @@ they take the PDK's empty models, copied for each threshold flavour.
 Results
 ~~~~~~~
 
-The figures are from the final netlists that runs 018 and 019 judged. The first run of the
+The first table holds the figures of the final netlists that runs 018 and 019 judged, with the
+benches as they were before the restart checks. The first run of the
 isolation bench, on the top's first route of run 013, failed: placement, timing and hold repair had
 put 132 buffers and inverters (30 ``hold``, 26 ``load_slew``, 23 ``rebuffer`` pairs, 5 ``max_length``)
 on the nets between 84 slice output bits and their clamps, up to three in series, so those cells
@@ -516,6 +530,47 @@ and run on the same netlists:
      - pass
      - slice: 4 chains of 735 flops; top: 24 chains (6 of 901, 2 of 544, 16 of 735)
 
+The BIST bench on the shared AXI master gave the same figures on these netlists and passed 3,482
+bus words in each run (3.8 and 2.6 s). The top runs with the restart checks fail on
+these netlists, since their divider kept ``cfg_clk`` running at the core rate while the core reset
+was held (see Failing inputs).
+
+On the first routed netlists of the changed divider and reset control the top runs failed. Both
+resets were released together there. The core logic left its reset 4 edges after the release, but
+the configuration registers take their reset only at the second rise of ``cfg_clk_out``, 8 edges
+after it. In between, the power sequencer read an unknown ``power_down_request`` and the age timer
+an unknown ``age_shift``, so ``slice_rst_n``, ``data_open``, ``agg_isolated`` and ``age_now`` stayed X
+for the rest of the run, and BIST never started (1,175 failed checks in ``netlist-reset-top``, 96 in
+``netlist-isolation``, 2,615 in each BIST run). The reset control now holds the core logic in reset
+until three core cycles after the configuration side has taken its reset (specification, section
+Clocks and resets). The slices' ``age_limit``, the core side's register copy of AGE_LIMIT, is judged
+from the edge after the second rise of ``cfg_clk_out``, and at any time a slice is out of reset.
+
+On the routed netlists of that change (layout of the commit that made it, not signed off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - figures
+   * - ``netlist-reset-slice``
+     - pass
+     - 196 cycles, controls known from cycle 2 of the reset, ``clear_done`` 130 cycles after the
+       release
+   * - ``netlist-reset-top``
+     - pass
+     - 418 cycles, controls known from cycle 7 of the reset; ``cfg_clk_out`` rises 6 and 8 edges after
+       the release; AXI handshakes known from edge 8; 458 bus words passed
+   * - ``netlist-isolation``
+     - pass
+     - 716 cycles; ``agg_isolated`` low 143 cycles after power-good; every checked signal known from
+       the first edge after power-good; 786 bus words passed; 4 of 4 completions
+   * - ``netlist-bist-pass``, ``netlist-bist-fault``
+     - pass
+     - every fail bit clear; BIST_FAIL_SLICE ``00001000`` and BIST_FAIL_TABLE ``00000004`` in the fault
+       run
+
 Failing inputs
 ~~~~~~~~~~~~~~
 
@@ -541,6 +596,16 @@ and failed:
    * - top reset
      - the same slice in the top
      - fail: ``unknown slice-facing signals after release: u_slice0 control ...``
+   * - top reset
+     - the bench judging the slices' ``age_limit`` from the second rise of ``cfg_clk_out``, one edge
+       early
+     - fail: ``unknown slice-facing signals after release: u_slice0 age_limit ...`` at edge 8
+   * - top reset
+     - the bench treating a slice held in reset as out of it for the ``age_limit`` check
+     - fail: ``a slice is out of reset while its age_limit is unknown`` from the release
+   * - top reset and isolation
+     - the routed top of the divider change without the core's hold
+     - fail, as in the table above
    * - BIST pass
      - a copy of the bench whose pass run places a stuck read bit in slice 3, bank 3, high half
      - fail: ``BIST_FAIL_SLICE bit 31 (slice 3 bank 3 high half) reads 1, 0 expected``
@@ -559,6 +624,25 @@ and failed:
    * - BIST fault
      - a copy of the bench that expects the high half of slice 1, bank 2
      - fail: bit 12 ``reads 1, 0 expected`` and bit 13 ``reads 0, 1 expected``
+   * - BIST fault, shared AXI master
+     - a copy of the bench that expects bit 13 as well as bit 12
+     - fail: ``BIST_FAIL_SLICE bit 13 (slice 1 bank 2 high half) reads 0, 1 expected``
+   * - top reset, restart
+     - the routed top of runs 018 and 019, with the earlier divider
+     - fail: ``cfg_clk_out is 1 at edge 8 of both resets, held low expected`` and ``cfg_clk_out rose
+       again 1 edges after its first rise, 2 expected``
+   * - top reset, restart
+     - a copy of the bench that holds ``cfg_clk_out`` low from edge 3 and its first rise to 5 edges
+     - fail: ``cfg_clk_out is x at edge 3 of both resets, held low expected`` and ``cfg_clk_out has 0
+       rises 5 edges after the release``
+   * - top reset, AXI outputs
+     - a copy of the bench that judges the AXI outputs one edge before the second rise, with
+       ``cfg_rst_n`` released first (the copy that passes above)
+     - fail: ``unknown top control outputs: s_axi_bvalid s_axi_rvalid`` at that edge, and no other
+       failure
+   * - top reset, AXI outputs
+     - the same passing copy with ``s_axi_awready`` forced to X from 300.2 to 302.2 ns
+     - fail: ``unknown top control outputs: s_axi_awready`` at 300.750 and 301.750 ns
    * - scan shift, slice
      - the routed slice with SI of the flop at position 300 of chain 1 tied low
      - fail: chain 1, ``no length and polarity match (chain cut or stuck)``
@@ -587,6 +671,8 @@ Not covered
   RTL bench (``+test=bist``).
 - The wrapper models an unpowered slice by X on its outputs and a stopped clock. It does not model
   a partly powered slice.
+- The restart of ``cfg_clk_out`` is checked on the netlist only with both resets released together.
+  A reset of one domain alone is left to the RTL benches.
 
 Hand-off SDC
 ------------

@@ -76,20 +76,29 @@ Survivors with a new check
        before the first age-out catches it. The sign-off's draw has it on the second held result.
        The count of check ops failed on a copy whose scanner queues none for a code error (0 of 4),
        and the test of the gaps on one that forces a check op after 32 cycles (misses 35 apart).
-   * - ``agg_clock_divider``, line 17: the phase flop holds its value
+   * - ``agg_clock_divider``, line 17 of the earlier divider: the phase flop holds its value
+       (stale, see below)
      - ``cfg_clk`` and ``cfg_clk_out`` follow ``core_clk`` instead of every second edge. The
        configuration logic works at either rate in a simulation without delays.
-     - Every run, ``cfg_clk_out`` period. Once ``core_rst_n`` has been steady for 8 ``core_clk``
-       edges, each rise of ``cfg_clk_out`` must come two ``core_clk`` periods after the one before,
-       or one period while the core reset is held, within 1% of the period, and the clock must not
-       pause for more than 2.5 periods. Caught in all twelve runs: the first rise judged after the
+     - Stale. Every run, ``cfg_clk_out`` period. Once ``core_rst_n`` has been steady for 8
+       ``core_clk`` edges, each rise of ``cfg_clk_out`` must come two ``core_clk`` periods after the
+       one before, or one period while the core reset is held, within 1% of the period, and the
+       clock must not pause for more than 2.5 periods. Caught in all twelve runs: the first rise judged after the
        startup reset came 1.000 ns after the one before. With the change switched on 5,000 ns into
        ``+test=reset_core`` in the four-state simulator, the run failed at that point, with a
        1.000 ns period or, where the flop held 0, no rise for 3 ns.
-   * - ``agg_clock_gate`` in the divider, line 9: the test enable stuck at 1
+   * - ``agg_clock_gate`` in the divider, line 9: the test enable stuck at 1 (stale, see below)
      - The same as above.
-     - The same check. Caught in all twelve runs as above, and 5,000 ns into
+     - Stale. The same check. Caught in all twelve runs as above, and 5,000 ns into
        ``+test=reset_core`` with a 1.000 ns period.
+
+The two rows of the divider are stale. They were drawn and built on the earlier divider, which ran
+``cfg_clk`` at the core rate while the core reset was held, and they quote the period rule of the
+bench of that time. The divider and reset control have changed since (specification, section
+Clocks and resets). The phase flop's toggle is now line 18 of ``agg_clock_divider``, and
+``agg_clock_gate`` is unchanged. The bench now judges the period through every reset. No draw or
+build of either mutant against the new RTL and bench is recorded, so the results in these rows are
+not results of the current design.
 
 Survivors that no port can show
 ===============================
@@ -140,8 +149,9 @@ Latest draw
 ===========
 
 With the checks above, the sign-off's mutant check (``signoff run signoff/agg_slice.toml --only
-mutants`` and the same for ``aqaba_agg``, with the bench as it now stands) gives these figures. Every
-survivor left has its reason in the table above, and no new survivor came up.
+mutants`` and the same for ``aqaba_agg``) gave these figures. Every survivor left has its reason in
+the table above, and no new survivor came up. The draw of ``aqaba_agg`` predates the change of the
+divider and reset control, and no draw on the new RTL is recorded.
 
 .. list-table::
    :header-rows: 1

@@ -565,6 +565,13 @@ asserted together, with ``core_clk`` running, for at least 8 ``core_clk`` cycles
 simulation the configuration registers are unknown until ``cfg_clk`` restarts, and the AXI outputs
 are known from its second rise after the restart.
 
+The core logic reads configuration registers (``power_down_request``, ``age_shift``, ``age_limit``). A
+core reset that ends while a configuration reset is still untaken, as after a reset of both domains,
+is therefore held on the AXI side until three core cycles after the configuration side has taken
+its reset, and the core logic leaves it two cycles after that, as usual. The configuration
+registers are then defined four cycles before the core logic first reads them. The hold does not
+reach the clock stop, which follows the two pins alone, so the clock restarts as above.
+
 Every register has a synchronous reset, since the ASAP7 scan flops have none. The two bus stages are
 the exception and have no reset. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous pins, and both are
 synchronized on ``core_clk`` by ``agg_sync``, because ``cfg_clk`` can be stopped. A configuration reset

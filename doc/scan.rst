@@ -32,10 +32,10 @@ We stitch four chains in each slice and eight in the top, 24 at the top's ports.
      - none
    * - top
      - 0 to 5
-     - 5,406
-     - ``core_clk`` (5,240), ``cfg_clk`` (166)
-     - 901
-     - one, in chain 0 between its 166 ``cfg_clk`` flops and its 735 ``core_clk`` flops
+     - 5,411
+     - ``core_clk`` (5,246), ``cfg_clk`` (165)
+     - 901 (chain 0), 902 (chains 1 to 5)
+     - one, in chain 0 between its 165 ``cfg_clk`` flops and its 736 ``core_clk`` flops
    * - top
      - 6 and 7
      - 1,088
@@ -43,10 +43,13 @@ We stitch four chains in each slice and eight in the top, 24 at the top's ports.
      - 544
      - none
 
-The longest chain at the top is 901 flops, so a full load takes 901 shift cycles, 9.0 us at the
-specification's 100 MHz. The counts and lengths are from the place stage of both levels with the
-stitch, followed by ``make scan-sim``. They follow from the flop counts alone, so they change only
-with the RTL.
+The longest chain at the top is 902 flops, so a full load takes 902 shift cycles, 9.0 us at the
+specification's 100 MHz. The counts and lengths are from the chain lists of the routed netlists
+with the changed divider and reset control, followed by ``make scan-sim-final``. Both reset pins
+are now synchronized on ``core_clk``, which moved the configuration reset's two synchronizer flops
+from ``cfg_clk`` to ``core_clk``. The reset control also gained five flops, three delay flops and a
+flag on ``core_clk`` and the registered configuration reset on ``cfg_clk``. The lengths follow from
+the flop counts alone, so they change only with the RTL.
 
 Order
 =====
@@ -103,9 +106,9 @@ Polarity
 ``SDFH`` has only QN, and each flop's QN drives the next flop's SI, so every flop holds its
 predecessor's value inverted. The lockup latch does not invert. Counting flop positions from 0 at
 the scan input, the flop at position p holds the bit shifted in inverted p times, and a chain of L
-flops gives the bit that entered L cycles earlier inverted L times. All core chains (735 and 901
-flops) therefore invert, and the bus chains (544) do not. Pattern generation must apply the same
-rule to every flop.
+flops gives the bit that entered L cycles earlier inverted L times. The chains of odd length (735
+and 901 flops) therefore invert, and those of even length (902, and the bus chains' 544) do not.
+Pattern generation must apply the same rule to every flop.
 
 Chain list
 ==========

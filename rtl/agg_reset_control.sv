@@ -17,6 +17,9 @@ module agg_reset_control (
   logic [2:0] cfg_delay;
   logic cfg_pending;
   logic cfg_untaken;             // a configuration reset that no cfg_clk edge has taken yet
+  logic [2:0] untaken_history;
+  logic core_held;               // the core kept in reset until its configuration is defined
+  logic [1:0] held_delay;
 
   agg_sync u_core_sync (
     .clk(core_clk),
@@ -37,6 +40,18 @@ module agg_reset_control (
   // without the delay a transfer could be taken in the first reset cycle.
   always_ff @(posedge core_clk) begin
     core_delay <= {core_delay[0], ~core_released};
+  end
+
+  // CORE RESET HOLD
+  // After a reset of both domains the configuration registers take their reset only at the second
+  // cfg_clk rise after the clock restarts, and the core logic reads them. A core reset that ends
+  // while a configuration reset is still untaken is therefore held until three core cycles after
+  // the configuration side has taken it. The hold reaches the AXI side and, two cycles later, the
+  // core logic, but not the clock stop, which follows the pins alone.
+  always_ff @(posedge core_clk) begin
+    untaken_history <= {untaken_history[1:0], cfg_untaken};
+    core_held <= (~core_released | core_held) & (cfg_untaken | (|untaken_history));
+    held_delay <= {held_delay[0], core_held};
   end
 
   // CONFIGURATION RESET
@@ -61,8 +76,8 @@ module agg_reset_control (
     cfg_delay <= {cfg_delay[1:0], ~cfg_released};
   end
 
-  assign core_reset_early = ~core_released;
-  assign core_reset = core_delay[1];
+  assign core_reset_early = ~core_released | core_held;
+  assign core_reset = core_delay[1] | held_delay[1];
   assign cfg_clock_stop = core_delay[1] & cfg_delay[2];
 
 endmodule

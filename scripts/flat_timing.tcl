@@ -118,7 +118,7 @@ foreach slice $slices {
 }
 
 # An unannotated driver is accepted only on a dangling net, such as a full adder's unused carry
-# output or an input port whose bits the design does not read.
+# output or an input port whose bits the design does not read, or on an output pin with no net.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set counts [regexp -all -inline {Found (\d+) (unannotated|partially unannotated) drivers} $annotation]
 if {[llength $counts] != 6} {
@@ -143,7 +143,7 @@ foreach line [split $annotation \n] {
     set net [get_nets -quiet $name]
   }
   set terminals [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
-  if {$terminals == 1} {
+  if {$terminals <= 1} {
     incr dangling
   } else {
     incr unannotated
