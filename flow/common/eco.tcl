@@ -1,4 +1,4 @@
-# HOLD ECO ON EXTRACTED WIRES
+# ECO ON EXTRACTED WIRES
 # Extraction drops the router's patches in this session, so the routed database is never written
 # from here before the closing detailed route has restored them.
 set report_dir $::env(REPORTS)
@@ -10,29 +10,81 @@ read_spef $::env(RESULTS)/5_eco.spef
 set hold_before [worst_slack -min]
 puts "eco: hold WNS before [format %.1f $hold_before]"
 
-# With hold met, the routed database goes on unchanged.
-if {$hold_before >= 0} {
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# SCAN ENABLE DRIVERS
+# Both modes hold scan_en by case analysis, so no repair sees the slews of its tree, while the
+# sign-off times them at the slow corner, where one INVx1 of the repair's drove four scan-enable
+# pins at 0.37 ns against the 0.32 ns limit. Every INVx1 that drives scan-enable pins becomes an
+# INVx3 of its flavor.
+foreach net [$block getNets] {
+  set driver ""
+  set enables 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      incr enables
+    }
+  }
+  if {$enables == 0 || $driver eq "" ||
+      ![regexp {^INVx1_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> flavor]} {
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_$flavor]
+}
+
+# SLEW AND CAPACITANCE
+# The router's detours can push a weak driver's slew over the limit at the slow corner, where the
+# placement's estimate left it just under. Nets within 15% of a limit are repaired on the
+# extracted wires.
+# The modes hold scan_en and test_mode by case analysis, which leaves their nets without slews, so
+# the repair takes them free and the hold repair then takes the mode again.
+set held [get_ports -quiet {scan_en test_mode}]
+foreach port $held {
+  unset_case_analysis $port
+}
+repair_design -slew_margin 15 -cap_margin 15
+foreach port $held {
+  set_case_analysis 0 $port
+}
+if {$hold_before < 0} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# New and resized cells are placed among the routed ones, and the nets at their pins lose their
+# wires.
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend added $inst
+  }
+}
+puts "eco: [llength $added] cells added or resized"
+
+# With nothing to mend, the routed database goes on unchanged.
+if {[llength $added] == 0} {
   file copy -force $::env(RESULTS)/5_route.odb $::env(RESULTS)/5_eco.odb
   file mtime $::env(RESULTS)/5_eco.odb [clock seconds]
   return
 }
-
-set before {}
+# Only the new and resized cells may move in legalization.
+set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-repair_timing -hold -hold_margin $hold_margin
-
-# New cells are placed among the routed ones, and the nets at their pins lose their wires.
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "eco: [llength $added] cells added"
 global_route -start_incremental
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
