@@ -1,6 +1,6 @@
-====================================================
-015 The top's grid sized from the drop's parts
-====================================================
+=====================================================
+030 to 034 The top's grid sized from the drop's parts
+=====================================================
 
 The top's whole run (run 019) failed only its static drop: VDD 2.02%, VDD_AGG 3.31% and VSS 4.43%
 against the top's 1.6%. These runs take that drop apart and try three grid designs on the placed

@@ -1,6 +1,6 @@
-==============================================================
-016 Layout scripts shared and GDS written without time stamps
-==============================================================
+====================================================================
+020 to 024 Layout scripts shared and GDS written without time stamps
+====================================================================
 
 The merged GDS of either level changed with every rebuild, even from the same routed database, so
 the top's check of the slice's sign-off run asked for that run again after each finish stage. The

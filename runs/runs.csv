@@ -12,7 +12,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 005,aqaba_agg,global placement (failed),not run,not run,not run,not run,not run,not run,lanes fenced across the full lane width; detailed placement failed (DPL-0036)
 006,aqaba_agg,global placement,78.7,0,not run,0,not run,41903,placer's buffering left out; 3658 cells added
 006,agg_slice,global placement,115.2,0,not run,not run,not run,3987,placer's buffering left out; 830 cells added; kept
-006,aqaba_agg,global placement,57.8,0,not run,0,not run,41824,placer's buffering left out, on the new slice views; 3760 cells added; kept
+006,aqaba_agg,global placement,57.8,0,not run,0,not run,41824,placer's buffering left out on the new slice views; 3760 cells added; kept
 007,agg_slice,global placement,73.8,0,not run,not run,not run,4445,CQ_DEPTH 16 on the 271 x 2033 outline; placed utilization 55.3%
 007,agg_slice,global placement,109.4,0,not run,not run,not run,4456,CQ_DEPTH 16 on 287 x 2153 sites (116.26 x 77.49 um); placed utilization 49.5%; kept
 007,aqaba_agg,global placement,70.5,0,not run,4.0% of die above 100%,not run,46159,die 244.51 x 251.10 um on the new slice views; kept
@@ -57,3 +57,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 032,aqaba_agg,drop estimate (placed),not run,not run,not run,not run,not run,not counted,grid B: A with M7 pairs on the slices' pin middles and ends: VDD 0.97% VDD_AGG 1.64% VSS 1.75%
 033,aqaba_agg,drop estimate (placed),not run,not run,not run,not run,not run,not counted,grid C: M7 over the slices alternating every 0.675 um: VDD 0.97% VDD_AGG 1.50% VSS 1.42%; kept
 034,aqaba_agg,drop estimate (placed),not run,not run,not run,not run,not run,not counted,grid D: C with VDD_AGG outermost at the die's edge: VDD 0.97% VDD_AGG 1.43% VSS 1.49%; not kept
+035,aqaba_agg,routed and extracted,29.7,0,8.8,not counted,0,not counted,grid C on the RTL of the freeze; 34336 cells; 1766 hold buffers at global route
+036,aqaba_agg,sign-off ir only,not run,not run,not run,not run,not run,not counted,VDD 1.05%; VDD_AGG and VSS not counted because the slices drew no power without a slice run that judged their GDS
+037,aqaba_agg,four-state netlist runs,not run,not run,not run,not run,not run,not counted,divider changed: netlist-reset-top 1175 and netlist-isolation 96 failed checks and BIST never started; configuration registers unknown when the core left reset
+038,aqaba_agg,routed and extracted,62.3,0,7.3,not counted,0,not counted,core held until the configuration reset is taken: netlist runs pass; sign-off equiv and slack pass (+68.8 and +7.4 ps); electrical 5 SE pins at 0.372 ns over 0.32
+039,aqaba_agg,routed and extracted,38.0,0,7.4,not counted,0,not counted,ECO takes 20 INVx1 on the scan-enable tree to INVx3: sign-off electrical 13 of 13 and slack pass (+40.5 and +7.4 ps)
