@@ -220,3 +220,98 @@ netlist-reset``), and the utilization of the routed slice (R11, 52.8%, ``make ch
 first isolation run failed on repair buffers between the slice outputs and their clamps, which the
 layout then kept out (run 013 of the run table).
 
+
+Review of the changed clock plan and top grid
+=============================================
+
+Two later changes of the architecture, ``cfg_clk`` through the resets and the top's grid sized for
+the sign-off's power, were reviewed the same way against the requirements and the changed plan.
+K1 to K6 concern the clocks and resets, G1 to G7 the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The plan said the core logic enters reset two cycles after the configuration side sees it. Read
+       as a ``cfg_clk`` register, that view is unknown in four states while the clock is stopped, so
+       the core's controls would stay unknown through the start-up reset.
+     - high (as read)
+     - The view is ``core_reset_early``, a ``core_clk`` signal from the synchronizer, which needs no
+       ``cfg_clk`` edge. The plan now says so.
+     - ``make netlist-reset`` (top controls known from cycle 7 of the start-up reset)
+   * - K2
+     - A configuration reset released just before a core reset is asserted can pause ``cfg_clk``, and
+       the plan gives that pause no bound once the 8-edge restart bound from the pin has run out.
+     - medium
+     - None yet. The plan and the interface must state the pause's end.
+     - ``make sim-clocks`` accepts the pause; its bound is not checked
+   * - K3
+     - The delay from each reset pin to the ports is not given, so a transfer in the synchronizer's
+       latency after a pin falls reads as one taken in reset.
+     - medium
+     - None yet. The interface must give the cycles from each pin edge to each port.
+     - not covered
+   * - K4
+     - The interface gives the reset pins only as asynchronous and active low. The power-up hold, the
+       minimum pulse and the restart bound are only in the plan and the integration notes.
+     - medium
+     - The integration notes give them (Resets). The interface rows still need them.
+     - not covered
+   * - K5
+     - BIST holds a table write that the configuration side has passed to the core. A configuration
+       reset drops the request while the core keeps the write. A read of the same entry then raises
+       the request again, and the write's acknowledge may be taken as the read's.
+     - medium
+     - None yet. The outcome must be specified and the case added to ``+test=reset_cfg``.
+     - not covered
+   * - K6
+     - The plan and the interface counted the core's hold after a configuration reset differently.
+     - low
+     - The interface now counts as the plan does.
+     - documents
+   * - G1
+     - The plan gave no drop for the new grid, and scaling run 019 by layer leaves VSS at 1.85%.
+     - medium
+     - The estimate of each design on the placed top is given (Power notes, section Drop by layer):
+       VSS 1.42%.
+     - runs 030 to 034, and the closing run's drop check
+   * - G2
+     - The fixed M8 pattern places straps across the edges between the slices and the spine, and past
+       the die.
+     - medium
+     - Each grid keeps only the straps that lie wholly within its area, and straps past the die are
+       cut back to it; the plan now says so.
+     - the stage checks' connectivity, the sign-off's grid, DRC and LVS in the closing run
+   * - G3
+     - The power strap beside the channels' continued VSS strap lies in the same keep-off.
+     - low
+     - It carries VDD, which no bump of the channels feeds, so it stays over the spine; stated.
+     - documents
+   * - G4
+     - The distance from the bumps to the pins' ends beside the channels was given as 12 to 19 um; it
+       is 44 um.
+     - low
+     - Corrected.
+     - documents
+   * - G5
+     - "A strap of its rail within 0.7 um" fails for VDD_AGG at the pins' ends (1.15 um).
+     - low
+     - Corrected.
+     - documents
+   * - G6
+     - "Eight times the bump pitch" for a 6.25 um pattern.
+     - low
+     - Corrected to an eighth.
+     - documents
+   * - G7
+     - No M7 spacing rule was cited for the new straps, and the top's M7 wires over the slices' edges
+       lose their place.
+     - low
+     - The rule (0.072 um) is cited, and those wires move into the channels.
+     - the closing run's routing and DRC

@@ -532,8 +532,9 @@ SLVERR is returned in these cases, and in no others:
 registers. They are low while the configuration reset is asserted, while an access is open, and while
 the configuration side sees the core reset. The core logic enters and leaves its reset two core
 cycles after the configuration side, so no transfer is taken while the core is in reset. A core
-reset that ends before the configuration side has taken a pending configuration reset lasts until
-three core cycles after that (specification, section Clocks and resets).
+reset that ends before the configuration side has taken a pending configuration reset is seen by
+the configuration side until three core cycles after the ``cfg_clk`` edge that takes it, and by the
+core logic two cycles later (specification, section Clocks and resets).
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low during the configuration reset.
 
 ``cfg_clk_out`` keeps its 2 ns period through a reset of either domain alone, so the master can take

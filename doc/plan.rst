@@ -577,9 +577,10 @@ the exception and have no reset. ``core_rst_n`` and ``cfg_rst_n`` are asynchrono
 synchronized on ``core_clk`` by ``agg_sync``, because ``cfg_clk`` can be stopped. A configuration reset
 is held on the core side until a ``cfg_clk`` edge has taken it into the register that resets the
 configuration side. A configuration reset that is asserted and released while the clock is stopped
-therefore reaches the configuration registers once the clock restarts. The core logic enters and
-leaves reset two core cycles after the configuration side sees the core reset, so the AXI port
-accepts nothing while the core is in reset.
+therefore reaches the configuration registers once the clock restarts. The configuration side
+sees the core reset through ``core_reset_early``, the synchronized pin (with the hold below), which
+is a ``core_clk`` signal and needs no ``cfg_clk`` edge. The core logic enters and leaves reset two core
+cycles after it, so the AXI port accepts nothing while the core is in reset.
 
 .. list-table::
    :header-rows: 1

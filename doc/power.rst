@@ -109,16 +109,19 @@ The grid's layers, from the bumps down:
   layers' widest, 1.125 um apart (the wide-metal spacing is 1.0 um), alternating the power rail and
   VSS every 3.125 um. That gives each rail 32% of both layers, an effective 1.25 ohm a square in each
   layer's direction against 3.1 with the earlier 1.6 um pairs every 25 um (13%). The pattern
-  repeats every 6.25 um, eight times the bump pitch, so it stands the same under every bump: the
+  repeats every 6.25 um, an eighth of the bump pitch, so it stands the same under every bump: the
   power rail at -1.56 and +4.69 um from a bump line and VSS at +1.565 and -4.685 um, and each 16 um
   pad covers two whole straps of whichever rail it carries. A slice's 87 mA leaves two bumps, about
-  43 mA a bump, and spreads on M9 along y and on M8 along x to the supply pins' middles and ends,
-  12 to 19 um from the nearest bump column.
+  43 mA a bump, and spreads on M9 along y and on M8 along x to the supply pins' middles and ends.
+  The middles and the ends at the die's edge lie 12 and 19 um in x from the nearest VDD_AGG bump
+  column, the ends beside the channels 44 um, and the pins up to 49 um in y from the bump row.
 - **M7 over the slices** carries none of the top's signals (the routed top of run 019 has 0.4 mm of
   M7 over the four slices, all within 1 um of the channels), so it alternates VSS and VDD_AGG every
-  0.675 um in 0.544 um straps, the layer's widest: 40% of the layer for each rail. VDD_AGG stands on
-  each slice's middle line and VSS is the outer strap at both ends, 0.47 um from the pins' ends, so
-  every point where the sign-off draws a slice's current has a strap of its rail within 0.7 um.
+  0.675 um in 0.544 um straps, the layer's widest, 0.131 um apart (the wide-metal spacing of M7 is
+  0.072 um): 40% of the layer for each rail. VDD_AGG stands on each slice's middle line and VSS is
+  the outer strap at both ends, 0.47 um from the pins' ends, so every point where the sign-off draws
+  a slice's current has a strap of its rail within 0.68 um in the middle and 1.15 um at the ends.
+  The top's few M7 wires that ran over the slices' channel edges move into the channels.
   Each M7 strap crosses every M6 pin of its rail, with a V6 array at each crossing.
 - **M7 in the spine** keeps the 0.544 um pairs every 10.8 um, since the top's routing takes 26 mm of
   M7 there, and VDD's M7 share of its worst drop was 0.4 mV (run 019).
@@ -174,8 +177,11 @@ The grids are built with the trim of unconnected strap ends turned off, and the 
 are then joined with a piece of the same strap. Until then the grid generator reports parts of VSS
 and VDD_AGG as cut off, and the floorplan log shows those warnings. The outer VSS strap under each
 bump of the channels' column lies in that keep-off at the slices' height, so it is continued from
-the spine to the die's edges. The stage checks after placement find every shape of the three nets
-connected.
+the spine to the die's edges. The power strap that mirrors it carries VDD, which no bump of the
+channels feeds, so it stays over the spine. Each grid keeps only the straps that lie wholly within
+its area, so no strap crosses an edge between a slice and the spine, and straps from M5 up that
+reach past the die are cut back to it. The stage checks after placement find every shape of the
+three nets connected.
 
 Drop by layer
 -------------
@@ -225,6 +231,12 @@ path from the worst cell to a bump. Run 019, on the earlier grid:
 The pins' M6 took a third of each slice's drop: a strap of the rail crossed a pin only every 10.8 um,
 so the current ran along the pin's 0.288 um to the points where the sign-off draws it. M8 and M9
 took most of the rest, at 13% of each layer for each rail.
+
+With the grid above, the project's estimate on the placed top, each slice at 60.8 mW, reads VDD
+0.97%, VDD_AGG 1.50% and VSS 1.42% (run 033), where it read the earlier grid at 1.84%, 3.29% and
+4.40% (run 030), within 0.2 points of the sign-off. Of design C's 10.4 mV on VDD_AGG, M8 takes 4.5,
+the pins' M6 2.2, M7 1.3, M9 0.9 and the vias 1.4. The designs tried are runs 031 to 034 of the
+run table.
 
 IR drop
 =======
