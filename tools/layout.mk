@@ -53,10 +53,15 @@ $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v: $(SLICE_DIR)/3_place.odb ;
 # The slice's views for the top come from an SDC without set_driving_cell (see abstract.tcl), one
 # session a corner. The SS session also writes the abstract.
 $(SLICE_DIR)/abstract.sdc: $(SLICE_SDC)
-	grep -v '^ *set_driving_cell' $< > $@
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@.tmp
+	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv $@.tmp $@; fi
 
-SLICE_VIEW_INPUTS = $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/abstract.sdc flow/agg_slice/abstract.tcl \
-  flow/common/libraries.tcl flow/common/design.tcl
+$(SLICE_DIR)/views.sha: FORCE
+	@scripts/stamp.sh $@ flow/agg_slice/abstract.tcl flow/common/views.tcl flow/common/libraries.tcl \
+	  flow/common/design.tcl
+
+SLICE_VIEW_INPUTS = $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/abstract.sdc $(SLICE_DIR)/views.sha
 
 $(SLICE_DIR)/agg_slice.lef $(SLICE_DIR)/agg_slice_ss.lib &: $(SLICE_VIEW_INPUTS)
 	$(call run_stage,$(SLICE_ENV) CORNER=SS ABSTRACT_SDC=$(SLICE_DIR)/abstract.sdc,flow/agg_slice/abstract.tcl,$(SLICE_DIR)/logs/abstract_ss.log,$(SLICE_DIR)/agg_slice_ss.lib)
@@ -161,18 +166,31 @@ define merge_gds
 endef
 
 # SLICE
-$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/agg_slice/cts.tcl flow/common/cts.tcl \
-  flow/common/macro_clocks.tcl $(STAGE_COMMON)
+# Each stage's scripts and settings are stamped by content, as for the floorplan and placement.
+$(SLICE_DIR)/cts.sha: FORCE
+	@scripts/stamp.sh $@ $(SLICE_SDC) flow/agg_slice/cts.tcl flow/common/cts.tcl flow/common/macro_clocks.tcl \
+	  $(STAGE_COMMON)
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/cts.sha
 	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/cts.tcl,$(SLICE_DIR)/logs/4_cts.log)
 
-$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb flow/agg_slice/route.tcl flow/common/route.tcl \
-  flow/common/macro_pins.tcl flow/common/pin_clearance.tcl flow/common/port_buffers.tcl
+$(SLICE_DIR)/route.sha: FORCE
+	@scripts/stamp.sh $@ flow/agg_slice/route.tcl flow/common/route.tcl flow/common/macro_pins.tcl \
+	  flow/common/pin_clearance.tcl flow/common/port_buffers.tcl $(STAGE_COMMON)
+
+$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/route.sha
 	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/route.tcl,$(SLICE_DIR)/logs/5_route.log,$(SLICE_DIR)/5_1_grt.odb)
 
-$(SLICE_DIR)/5_eco.odb: $(SLICE_DIR)/5_route.odb flow/agg_slice/eco.tcl flow/common/eco.tcl
+$(SLICE_DIR)/eco.sha: FORCE
+	@scripts/stamp.sh $@ flow/agg_slice/eco.tcl flow/common/eco.tcl $(STAGE_COMMON)
+
+$(SLICE_DIR)/5_eco.odb: $(SLICE_DIR)/5_route.odb $(SLICE_DIR)/eco.sha
 	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/eco.tcl,$(SLICE_DIR)/logs/5_eco.log)
 
-$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_eco.odb flow/agg_slice/finish.tcl flow/common/finish.tcl
+$(SLICE_DIR)/finish.sha: FORCE
+	@scripts/stamp.sh $@ flow/agg_slice/finish.tcl flow/common/finish.tcl $(STAGE_COMMON)
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_eco.odb $(SLICE_DIR)/finish.sha
 	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/finish.tcl,$(SLICE_DIR)/logs/6_final.log,$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v)
 
 $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v: $(SLICE_DIR)/6_final.odb ;
@@ -180,12 +198,14 @@ $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v: $(SLICE_DIR)/6_final.odb ;
 $(SLICE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(call klayout_tech,$(CELL_LEFS))
 
-$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/klayout.lyt flow/common/merge_gds.py
+$(BUILD)/gds_merge.sha: FORCE
+	@scripts/stamp.sh $@ flow/common/merge_gds.py
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/klayout.lyt $(BUILD)/gds_merge.sha
 	$(call merge_gds,agg_slice,$<,$(CELL_GDS),$(SLICE_DIR)/klayout.lyt,$(SLICE_DIR)/logs/6_gds.log)
 
 # The routed slice's views, one session a corner, as for the placed ones
-SLICE_FINAL_VIEW_INPUTS = $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/abstract.sdc flow/common/views.tcl \
-  flow/common/libraries.tcl flow/common/design.tcl
+SLICE_FINAL_VIEW_INPUTS = $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/abstract.sdc $(SLICE_DIR)/views.sha
 
 # The abstract is written again when its options change.
 $(SLICE_DIR)/abstract_options.txt: FORCE
@@ -210,21 +230,32 @@ finish-slice: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_f
 # TOP
 # The top's tree balances against the routed slice's insertion delay, so it starts from the slice's
 # final views.
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.def $(TOP_SDC) flow/aqaba_agg/cts.tcl flow/aqaba_agg/clamp_nets.tcl \
-  flow/aqaba_agg/supply_nets.tcl flow/common/cts.tcl flow/common/scan_reorder.tcl \
-  flow/common/macro_clocks.tcl $(STAGE_COMMON) $(SLICE_DIR)/6_final.lef $(SLICE_DIR)/6_final_ss.lib \
+$(TOP_DIR)/cts.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_SDC) flow/aqaba_agg/cts.tcl flow/aqaba_agg/clamp_nets.tcl \
+	  flow/aqaba_agg/supply_nets.tcl flow/common/cts.tcl flow/common/scan_reorder.tcl \
+	  flow/common/macro_clocks.tcl $(STAGE_COMMON)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.def $(TOP_DIR)/cts.sha $(SLICE_DIR)/6_final.lef $(SLICE_DIR)/6_final_ss.lib \
   $(SLICE_DIR)/6_final_ff.lib
 	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/aqaba_agg/route.tcl flow/aqaba_agg/clamp_nets.tcl \
-  flow/common/route.tcl flow/common/macro_pins.tcl \
-  flow/common/pin_clearance.tcl flow/common/port_buffers.tcl
+$(TOP_DIR)/route.sha: FORCE
+	@scripts/stamp.sh $@ flow/aqaba_agg/route.tcl flow/aqaba_agg/clamp_nets.tcl flow/common/route.tcl \
+	  flow/common/macro_pins.tcl flow/common/pin_clearance.tcl flow/common/port_buffers.tcl $(STAGE_COMMON)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/route.sha
 	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_DIR)/5_1_grt.odb)
 
-$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb flow/aqaba_agg/eco.tcl flow/aqaba_agg/clamp_nets.tcl flow/common/eco.tcl
+$(TOP_DIR)/eco.sha: FORCE
+	@scripts/stamp.sh $@ flow/aqaba_agg/eco.tcl flow/aqaba_agg/clamp_nets.tcl flow/common/eco.tcl $(STAGE_COMMON)
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/eco.sha
 	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/eco.tcl,$(TOP_DIR)/logs/5_eco.log)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_eco.odb flow/aqaba_agg/finish.tcl flow/common/finish.tcl
+$(TOP_DIR)/finish.sha: FORCE
+	@scripts/stamp.sh $@ flow/aqaba_agg/finish.tcl flow/common/finish.tcl $(STAGE_COMMON)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_eco.odb $(TOP_DIR)/finish.sha
 	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/finish.tcl,$(TOP_DIR)/logs/6_final.log,$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb ;
@@ -233,14 +264,18 @@ $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_DIR)/6_final.l
 	$(call klayout_tech,$(CELL_LEFS) $(SLICE_DIR)/6_final.lef)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(SLICE_DIR)/6_final.gds \
-  flow/common/merge_gds.py
+  $(BUILD)/gds_merge.sha
 	$(call merge_gds,aqaba_agg,$<,$(CELL_GDS) $(SLICE_DIR)/6_final.gds,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/6_gds.log)
 
 $(TOP_DIR)/abstract.sdc: $(TOP_SDC)
-	grep -v '^ *set_driving_cell' $< > $@
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@.tmp
+	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv $@.tmp $@; fi
 
-TOP_FINAL_VIEW_INPUTS = $(TOP_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc flow/common/views.tcl \
-  flow/common/libraries.tcl flow/common/design.tcl
+$(TOP_DIR)/views.sha: FORCE
+	@scripts/stamp.sh $@ flow/common/views.tcl flow/common/libraries.tcl flow/common/design.tcl
+
+TOP_FINAL_VIEW_INPUTS = $(TOP_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc $(TOP_DIR)/views.sha
 
 $(TOP_DIR)/6_final.lef $(TOP_DIR)/6_final_ss.lib &: $(TOP_FINAL_VIEW_INPUTS)
 	$(call run_stage,$(TOP_ENV) $(TOP_ABSTRACT_OPTIONS) CORNER=SS ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc BLOCK_LIB=$(SLICE_DIR)/6_final_ss.lib,flow/common/views.tcl,$(TOP_DIR)/logs/views_ss.log,$(TOP_DIR)/6_final_ss.lib)
