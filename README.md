@@ -127,7 +127,8 @@ Other targets: `make sim` (every bench run, two-state), `make sim-4state` (four-
 `make layout-pictures`, `make model`, `make m6-use` (M6 over the tables and the tables' read data
 on the routed top), and `make handoff` (the views for chip integration, with stand-alone SDC
 checked at every corner, in `build/handoff/`). Make `build/` a link to a folder outside the checkout
-before a long build; stages rerun only when the content of their inputs changes.
+before a long build. A stage reruns only when the content of its scripts and settings changes, or a
+stage before it was redone.
 
 The layout pictures in `doc/` are drawn by `make layout-pictures` from the final databases of run
 013 and copied there.
