@@ -140,10 +140,11 @@ TOP_STAGE_ENV = $(TOP_ENV) TOOL_SETTINGS=tools/layout_settings.tcl SLICE_FINAL_L
   BLOCK_LIB_SS=$(SLICE_DIR)/6_final_ss.lib BLOCK_LIB_FF=$(SLICE_DIR)/6_final_ff.lib
 
 # The routed slice's abstract keeps its real metal within 1 um of the outline, which the top's
-# router needs at the ports. Those shapes are not grown to merge (-bloat_factor 0), since merged
-# edge metal covers the slice's M3 pins and the top's wire onto bist_fail[5] then broke spacing
-# against it. The top's own abstract blocks its layers whole.
-SLICE_ABSTRACT_OPTIONS = ABSTRACT_OPTIONS='-edge_detail 1 -bloat_factor 0'
+# router needs at the ports, merged as the writer grows it. Written as drawn (-bloat_factor 0) it
+# cleared four router markers beside bist_fail[5], but the sign-off's routing check then found 308
+# end-of-line keep-outs on M5 between the top's wires and the slices' edge metal (run 041). The
+# top's own abstract blocks its layers whole.
+SLICE_ABSTRACT_OPTIONS = ABSTRACT_OPTIONS='-edge_detail 1'
 TOP_ABSTRACT_OPTIONS = ABSTRACT_OPTIONS=-bloat_occupied_layers
 
 # The KLayout merge reads the cells' LEFs by absolute paths and streams every level with the
