@@ -546,7 +546,7 @@ until three core cycles after the configuration side has taken its reset (specif
 Clocks and resets). The slices' ``age_limit``, the core side's register copy of AGE_LIMIT, is judged
 from the edge after the second rise of ``cfg_clk_out``, and at any time a slice is out of reset.
 
-On the routed netlists of that change (layout of the commit that made it, not signed off):
+On the routed netlists of that change, the layout that runs 040 and 043 signed off (run 042):
 
 .. list-table::
    :header-rows: 1

@@ -32,13 +32,13 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - the layout, the top's with the four slices merged in. The memories are empty cells, since the
        PDK has no layout of them
      -
-     - DRC and LVS of the sign-off, runs 018 (slice) and 019 (top, DRC in 120 of 600 windows)
+     - DRC and LVS of the sign-off, runs 040 (slice) and 043 (top, DRC in a sample of its windows)
    * - LEF
      - ``.lef``
      - abstract with signal and supply pins. The top's blocks M1 to M9 over its whole outline. The
        slice's keeps its real metal within 1 um of its edge, as drawn and not merged, for the top's router
      -
-     - the slice's by the top's routing and sign-off (run 019), the top's by nothing yet
+     - the slice's by the top's routing and sign-off (run 043), the top's by nothing yet
    * - Liberty
      - ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing model, written one corner a session from the functional SDC without its driving cell
@@ -49,7 +49,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - ``.v``
      - final netlist with scan chains, clamps, taps and fillers
      -
-     - equivalence and gate-level runs of the sign-off (runs 018, 019), ``make netlist-isolation``,
+     - equivalence and gate-level runs of the sign-off (runs 040, 043), ``make netlist-isolation``,
        ``make netlist-reset``, ``make scan-sim-final``
    * - SPEF
      - ``_ss.spef``, ``_tt.spef``, ``_ff.spef``
@@ -62,7 +62,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - plain SDC commands with numbers, in ps and fF, written after the clock tree. The port budgets
        name the register whose clock arrival is nearest the mean at SS and FF (``-reference_pin``)
      - func and shift, every corner
-     - ``make handoff`` (``sdc_checks.txt``), and the project's SDC behind it by runs 018 and 019
+     - ``make handoff`` (``sdc_checks.txt``), and the project's SDC behind it by runs 040 and 043
    * - UPF
      - ``.upf``
      - power domains, supplies, power states of VDD_AGG, and the clamps as isolation
@@ -77,7 +77,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - ``bumps.csv`` (top)
      - the 25 bumps: name, centre, rail and pad size
      -
-     - the sign-off's drop check takes its feed points from it (run 019)
+     - the sign-off's drop check takes its feed points from it (runs 041, 043)
    * - sign-off records
      - ``signoff/`` (both levels)
      - the specification's locked limits (``LEVEL.limits.toml``), the figures of the last whole runs
@@ -107,7 +107,7 @@ and reaches its supplies only through the bumps. The supply pins are the M9 stra
 (below).
 
 The signal pins by edge and layer, as ``scripts/pin_table.py`` reads them from the top's abstract of
-run 019's database:
+run 043's database:
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +376,7 @@ whose drops add. The shares are the locked limits of the sign-off's configuratio
 The package must bring each rail to the bumps of the map (``power/bumps.csv``, and Power notes,
 section Bump array). The bumps stand on a 50 um array centred on the die, with 16 um pads, rows
 lettered A to E from the south and columns numbered 1 to 5 from the west. The currents below follow
-from the sign-off's power of run 019 at 0.70 V. They are estimates, since the macros' power comes
+from the sign-off's power of runs 040 and 041 at 0.70 V. They are estimates, since the macros' power comes
 from their typical views, and they are not shared evenly between a rail's bumps.
 
 .. list-table::
@@ -507,74 +507,80 @@ project's own checks, and they stand in this one table.
      - slice
      - top
      - run
-   * - sign-off verdict
+   * - sign-off verdict, with the release bars
      - SIGNOFF PASS
-     - PASS, 27 checks
-     - FAIL, 28 checks passed, drop failed
-     - 018, 019
+     - PASS, 29 checks
+     - PASS, 30 checks
+     - 040, 043
    * - setup at SS, both modes
      - >= 0
      - +82.8 ps
-     - +45.4 ps
-     - 018, 019
+     - +77.7 ps
+     - 040, 043
    * - hold at FF, both modes
      - >= 0
      - +5.2 ps
-     - +8.2 ps
-     - 018, 019
-   * - flat timing of the whole hierarchy, SS setup and FF hold in func
+     - +12.4 ps
+     - 040, 043
+   * - flat timing of the whole hierarchy, SS setup and FF hold, both modes
      - >= 0
-     - +74.8 ps, +12.5 ps
-     - +54.7 ps, +8.4 ps
-     - ``make check-routed`` on the databases of 018 and 019
+     -
+     - +73.6 ps, +12.5 ps
+     - ``make check-routed`` (042)
    * - static drop at the peak workload
      - 0.8% (slice), 1.6% (top)
      - 0.38% on both rails
-     - VDD 2.02%, VDD_AGG 3.31%, VSS 4.43% (missed)
-     - 018, 019
+     - VDD 1.15%, VDD_AGG 1.50%, VSS 1.56%
+     - 040, 043
    * - power at the peak workload (estimate)
      -
      - 60.8 mW
      - 282.7 mW with the slices
-     - 018, 019
+     - 040, 043
    * - DRC
      - no fault
      - none
      - none in the 120 of 600 windows drawn
-     - 018, 019
+     - 040, 043
    * - LVS, equivalence, routing
      - pass
      - pass
      - pass
-     - 018, 019
+     - 040, 043
    * - clamps and power-up of the final netlist, four-state
      - release within 200 cycles
      -
      - every slice output drives only its clamp, release after 143 cycles
-     - ``make netlist-isolation``
+     - ``make netlist-isolation`` (042)
+   * - control outputs after reset, four-state
+     - known
+     - from cycle 2 of the reset
+     - from cycle 7; AXI handshakes from the second ``cfg_clk_out`` rise
+     - ``make netlist-reset`` (042)
    * - scan shift through every chain of the final netlists
      - every chain
      - 4 of 735
-     - 24 (6 of 901, 2 of 544, 16 of 735)
-     - ``make scan-sim-final``
-   * - memory BIST on the final netlist
+     - 24 (1 of 901, 5 of 902, 2 of 544, 16 of 735)
+     - ``make scan-sim-final`` (042)
+   * - memory BIST over AXI on the final netlist
      - passes
-     - passes
-     - passes
-     - 018, 019 (gate-level runs)
+     - 36 of 36 macros, every fail bit clear; an injected stuck bit in exactly its two macros
+     -
+     - ``make netlist-bist`` (042)
    * - hand-off SDC alone with the views, SS, TT and FF
      - no unconstrained endpoint
      - none in either mode
      - none in either mode
-     - ``make handoff`` on the databases of 018 and 019
+     - ``make handoff`` on the databases of 040 and 043
 
 Not checked, or not met:
 
-- The top misses its drop share on all three rails (run 019), and the slices' bank macros draw four
-  to five times the specification's estimate in the sign-off's power (Power notes, section Sign-off
-  drop).
-- The top's DRC ran in 120 of its 600 windows. The router left four M3 spacings against the slice's
-  abstract beside ``bist_fail[5]`` (run 013), which lie outside those windows.
+- The top's slice rails drop 1.50% and 1.56%, within the top's 1.6% but above the 1.4% the grid
+  aimed at, and the slices' bank macros draw four to five times the specification's estimate in
+  the sign-off's power (Power notes, section Sign-off drop).
+- The top's DRC draws a sample of its windows. The router leaves four M3 spacings against the
+  slices' abstract, one at the same pin of each slice, which the sign-off's routing check and DRC
+  windows do not report (run 043).
 - No tool reads the UPF whole. The clamps rest on the RTL, the four-state runs of the final netlist
   and the equivalence check.
 - The top's Liberty and LEF are used by nothing in the project. The hand-off check times the top

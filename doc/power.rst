@@ -360,7 +360,8 @@ Sign-off drop
 
 The sign-off's own drop check runs on each routed level at the workload's activity, fed at the
 points of the bump map. At the top each slice draws the power of its own sign-off run, and the
-drop of the top's grid is judged against the top's 1.6%.
+drop of the top's grid is judged against the top's 1.6%. The figures are from the closing run
+(runs 040 and 043 of the run table), with run 019 on the earlier grid beside them.
 
 .. list-table::
    :header-rows: 1
@@ -370,53 +371,49 @@ drop of the top's grid is judged against the top's 1.6%.
      - power (mW)
      - worst drop
      - where
-     - run
+     - run 019
    * - slice
      - VDD_AGG
      - 60.8
      - 0.38%
-     - the bank macros
-     - 018
+     - a bank macro
+     - 0.38%
    * - slice
      - VSS
      - 60.8
      - 0.38%
-     - the bank macros
-     - 018
+     - a bank macro
+     - 0.38%
    * - top
      - VDD
-     - 39.4
+     - 39.3
+     - 1.15%
+     - a bus stage in the spine's north-west corner
      - 2.02%
-     - the first bus stage, north-west corner of the spine
-     - 019
    * - top
      - VDD_AGG
      - 243
+     - 1.50%
+     - ``u_slice0``
      - 3.31%
-     - ``u_slice1``
-     - 019
    * - top
      - VSS
      - 283
+     - 1.56%
+     - ``u_slice0``
      - 4.43%
-     - ``u_slice2``
-     - 019
 
-The slices meet their share and the top misses it on every rail. VDD drops 8 to 10 mV along the
-spine's north and south edges, about 50 um from the row of VDD bumps, and 12 to 14 mV at the four
-corners where the bus stages stand. Of a slice's 60.8 mW, 43 mW is the eight bank macros' power as
-their Liberty gives it (5.5 mW each), where the specification takes 1.2 mW a macro. The flat
-estimate of run 010 had 17 mW a slice.
+Every rail meets its level's share, so each drops less than 3% end to end (the slice's 0.38% and
+the top's worst 1.56% add to 1.94%). The top's slice rails stay above the 1.4% that the grid was
+aimed at: each slice has two VDD_AGG bumps, and its current runs on M8 across 12 to 44 um to the
+points where the sign-off draws it, on a layer that is already filled. At the specification's
+macro estimates a slice draws 16.6 mW in place of 60.8 mW, about a quarter of the current, so the
+slices' rails would drop about a quarter as much.
 
 Open points
 ===========
 
-- The top's grid misses its 1.6% on all three rails at the sign-off's power. VDD needs more strap
-  width on M8 and M9 between row C and the spine's edges, or feed points nearer them. VDD_AGG and
-  VSS need more of the slices' current to reach their bumps without crossing the top's straps.
-  Any change of the bump map also changes the specification's rule that VDD is fed only by the
-  spine.
-- The sign-off takes the bank macros' power from their Liberty, four to five times the
-  specification's estimate, so the slices' share of the top's drop is larger than the
-  specification's budget assumes.
-- VDD's worst drop in the flat estimate was in the channels, which no VDD bump can reach.
+- The sign-off takes the bank macros' power from their Liberty (5.5 mW each, with the limits' 1.2
+  mW), four to five times the specification's estimate, so the slices' share of the top's drop is
+  larger than the specification's budget assumes. The grid meets it at the sign-off's figure.
+- VDD_AGG and VSS at the top (1.50% and 1.56%) leave less than 0.1 point to the top's share.

@@ -62,3 +62,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 037,aqaba_agg,four-state netlist runs,not run,not run,not run,not run,not run,not counted,divider changed: netlist-reset-top 1175 and netlist-isolation 96 failed checks and BIST never started; configuration registers unknown when the core left reset
 038,aqaba_agg,routed and extracted,62.3,0,7.3,not counted,0,not counted,core held until the configuration reset is taken: netlist runs pass; sign-off equiv and slack pass (+68.8 and +7.4 ps); electrical 5 SE pins at 0.372 ns over 0.32
 039,aqaba_agg,routed and extracted,38.0,0,7.4,not counted,0,not counted,ECO takes 20 INVx1 on the scan-enable tree to INVx3: sign-off electrical 13 of 13 and slack pass (+40.5 and +7.4 ps)
+040,agg_slice,whole sign-off (release),82.8,0,5.2,0,0,8514,make signoff from a clean clone of 065dc17 with --release: SIGNOFF PASS with 29 checks; drop 0.38% on both rails at 60.85 mW
+041,aqaba_agg,whole sign-off (release; stopped),not counted,not counted,not counted,0,not counted,not counted,same make signoff: every check that ran passed but routing (308 M5 end-of-line keep-outs against the as-drawn slice abstract); drop VDD 1.13% VDD_AGG 1.50% VSS 1.56%; stopped in drc
+042,aqaba_agg,project checks after layout,73.6,0,12.5,not run,not run,not counted,top rebuilt with the merged abstract (slice byte-identical): check-routed; scan-sim-final; netlist-reset; netlist-isolation; netlist-bist all pass
+043,aqaba_agg,whole sign-off (release),77.7,0,12.4,0,0,58702,SIGNOFF PASS with 30 checks on the top of 50bcb31; drop VDD 1.15% VDD_AGG 1.50% VSS 1.56%; drc on 120 of 600 windows; mutants 100%
+044,aqaba_agg,sign-off record,77.7,0,12.4,not run,not run,58702,--record on the layout of 043 for placement routing slack and exceptions: the top's rows of runs/signoff.csv rewritten
