@@ -249,8 +249,11 @@ K1 to K6 concern the clocks and resets, G1 to G7 the grid.
      - A configuration reset released just before a core reset is asserted can pause ``cfg_clk``, and
        the plan gives that pause no bound once the 8-edge restart bound from the pin has run out.
      - medium
-     - None yet. The plan and the interface must state the pause's end.
-     - ``make sim-clocks`` accepts the pause; its bound is not checked
+     - The pause ends as a restart does, with the first rise at most 8 ``core_clk`` edges after
+       ``cfg_rst_n`` rises and at most 4 periods after the rise before it. The opposite order never
+       pauses the clock. The plan derives both bounds from the RTL, and the interface states them.
+     - ``make sim-clocks``, 8 seeds x 2000 episodes, pass, with both bounds reached under late
+       synchronizer resolution. Each bound set one short fails in every seed
    * - K3
      - The delay from each reset pin to the ports is not given, so a transfer in the synchronizer's
        latency after a pin falls reads as one taken in reset.
@@ -261,8 +264,10 @@ K1 to K6 concern the clocks and resets, G1 to G7 the grid.
      - The interface gives the reset pins only as asynchronous and active low. The power-up hold, the
        minimum pulse and the restart bound are only in the plan and the integration notes.
      - medium
-     - The integration notes give them (Resets). The interface rows still need them.
-     - not covered
+     - The interface rows of both pins now give the minimum pulse of 3 edges, the power-up hold of 8
+       cycles and the restart bound of 8 edges.
+     - ``make sim-clocks``, 8 seeds x 2000 episodes, pass. Every pulse of the minimum width must
+       reach its reset, and odd seeds hold the power-up reset for exactly 8 edges
    * - K5
      - BIST holds a table write that the configuration side has passed to the core. A configuration
        reset drops the request while the core keeps the write. A read of the same entry then raises

@@ -31,7 +31,10 @@ marked. Ports without a figure here get theirs in Constraints and budgets.
    * - ``core_rst_n``
      - in
      - 1
-     - asynchronous, active low
+     - asynchronous, active low. It must be held low for at least 3 rising ``core_clk`` edges, and
+       a shorter pulse may be missed. At power-up it is asserted together with ``cfg_rst_n``, with
+       ``core_clk`` running, for at least 8 ``core_clk`` cycles. Released while ``cfg_rst_n`` is also
+       asserted, it restarts ``cfg_clk_out``, which rises at most 8 ``core_clk`` edges later.
      - west
      - 
    * - ``in0_valid`` to ``in3_valid``
@@ -97,7 +100,10 @@ marked. Ports without a figure here get theirs in Constraints and budgets.
    * - ``cfg_rst_n``
      - in
      - 1
-     - asynchronous, active low
+     - asynchronous, active low. It must be held low for at least 3 rising ``core_clk`` edges, and
+       a shorter pulse may be missed. At power-up it is asserted together with ``core_rst_n``, with
+       ``core_clk`` running, for at least 8 ``core_clk`` cycles. Released while ``core_rst_n`` is also
+       asserted, it restarts ``cfg_clk_out``, which rises at most 8 ``core_clk`` edges later.
      - west
      - 
    * - ``s_axi_*`` (see below)
@@ -540,9 +546,12 @@ core logic two cycles later (specification, section Clocks and resets).
 ``cfg_clk_out`` keeps its 2 ns period through a reset of either domain alone, so the master can take
 the response to an access that a core reset cut short while that reset is still asserted. While both
 resets are asserted ``cfg_clk_out`` stops low, once the configuration registers have taken their
-reset, and it restarts when either pin is released (specification, section Clocks and resets).
-While it is stopped the AXI port takes no transfer, and its outputs show
-their reset values.
+reset, and it rises again at most 8 ``core_clk`` edges after either pin is released. A ``cfg_rst_n``
+release less than two core cycles before a ``core_rst_n`` fall can also pause it once, although the
+pins are never low together. It then rises again at most 8 ``core_clk`` edges after ``cfg_rst_n``
+rose and at most 4 ``core_clk`` periods after its last rise. The opposite order never pauses it
+(specification, section Clocks and resets). While it is stopped the AXI port takes no transfer, and
+its outputs show their reset values.
 
 Outcomes where requests meet
 ============================

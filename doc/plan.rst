@@ -556,7 +556,22 @@ While both resets are asserted the divider holds its gate closed, so both clocks
 - The clock restarts when either reset is released, with its first rise at most 8 ``core_clk`` edges
   after the pin is released.
 - The two resets pass synchronizers and delays of different lengths, so a configuration reset
-  released up to two core cycles before a core reset is asserted can also pause the clock once.
+  released less than two core cycles before a core reset is asserted can also pause the clock once,
+  although the pins are never low together. The pause ends as a restart does, with the first rise
+  at most 8 ``core_clk`` edges after ``cfg_rst_n`` rises, and at most 4 ``core_clk`` periods after the
+  rise before it. A core reset released before a configuration reset is asserted never pauses the
+  clock.
+
+These bounds count from the pin. A synchronizer takes a change at the first ``core_clk`` edge after
+it or, when the change comes close to that edge, at the second. The stop follows the core pin from
+the third edge after the edge that takes it and the configuration pin from the fourth, and the first
+rise comes two edges after the stop ends. A released ``cfg_rst_n`` therefore restarts the clock at
+the sixth edge after the edge that takes it, the seventh or eighth after the pin, and a released
+``core_rst_n`` one edge sooner. In the pause, the stop lasts one cycle when the ``cfg_rst_n`` release
+and the ``core_rst_n`` fall are taken at the same edge, and two when the release is taken one edge
+later. The last rise before it comes at the edge where the stop begins or at the next, so two rises
+are at most 4 periods apart, and 3 when both changes are taken at the same edge. In the other
+order the core pin has left the stop before the configuration pin can enter it.
 
 The stop is needed because the phase flop powers up unknown in four-state simulation, and only a
 constant load while a reset is held makes it known. A gate held open would run the configuration
@@ -1122,7 +1137,39 @@ simulator.
 The divider and the reset control also have a four-state bench of their own (``make sim-clocks``). It
 drives the two reset pins in every order of assertion and release, with random lengths and overlaps
 at random points of the core cycle, and checks each rule of Clocks and resets above: the pulse
-shape, the period, the stop only while both resets are held, the restart, that the configuration
-side sees the core reset and takes its own before the clock stops, and that ``test_mode`` keeps the
-clock running. Its copy of the configuration reset register loads only on a known ``cfg_clk`` edge,
-as a cell does, so the power-up is judged as the netlist would take it.
+shape, the period, the stop only while both resets are held, the restart and the end of a pause,
+that the configuration side sees the core reset and takes its own before the clock stops, and that
+``test_mode`` keeps the clock running. One episode in five releases one pin less than two core
+cycles before the other falls, in either order. A pin change in the last 0.3 core periods before an
+edge reaches the synchronizer only after that edge in half the cases, as a late resolution would,
+so the bench reaches both bounds of the pause (8 edges and 4 periods). Without it every such pause
+lasts 3 periods and ends at the seventh edge. Every pulse of the minimum width must reach its reset,
+and odd seeds hold the power-up reset for exactly its minimum. Its copy of the configuration reset
+register loads only on a known ``cfg_clk`` edge, as a cell does, so the power-up is judged as the
+netlist would take it.
+
+The checks of the pause and of the minimum pulse were seen to fail on these inputs, in seed 1 where
+one run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - The bench's restart bound at 7 edges
+     - every seed, 52 to 80 errors: ``cfg_clk rose at core edge 8 after cfg_rst_n rose, later than edge
+       7``, first at 59.5 ns in seed 1
+   * - The bench's pause bound at 3 periods
+     - every seed, 1 to 6 errors: ``cfg_clk paused for 4.000 ns with the resets never held together,
+       over 3 periods``
+   * - A copy of the reset control that stops the clock two edges after the configuration pin's
+       synchronizer, not four
+     - 33 pauses in the reverse order, ``cfg_clk paused for 3.000 ns, but cfg_rst_n did not rise just
+       before core_rst_n fell``, besides 291 ``cfg_clk stopped before a cfg_clk edge took the
+       configuration reset``
+   * - Core resets alone shorter than the minimum, within one core cycle
+     - ``core_rst_n held for 0 core edges, and core_reset did not follow``, and ``core reset ended
+       without a cfg_clk edge that saw it`` where the pulse was taken for one cycle only
+   * - The bench without late resolution
+     - pauses of 3.000 ns at most and first rises by edge 7, and ``no pause with the resets apart, no
+       pulse of the minimum width or no late change judged``
