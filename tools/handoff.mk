@@ -12,7 +12,7 @@ HANDOFF_CORNERS := ss tt ff
 # ROUTED VIEWS
 # The top's views read the slice's view of the same corner, so they follow it.
 $(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(BUILD)/$(TOP)/6_final_$(corner).lib: $(BUILD)/$(SLICE)/6_final_$(corner).lib))
+  $(eval $(TOP_FINAL_DIR)/6_final_$(corner).lib: $(BUILD)/$(SLICE)/6_final_$(corner).lib))
 
 # COPIES
 define handoff_copy
@@ -24,21 +24,21 @@ endef
 # views.tcl writes each corner's SPEF before its Liberty, in the same session, so the Liberty
 # stands for both.
 define handoff_spef
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/6_final_$(2).lib
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(call final_dir,$(1))/6_final_$(2).lib
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/6_final_$(2).spef $$@
+	cp $(call final_dir,$(1))/6_final_$(2).spef $$@
 endef
 
 define handoff_level
-$(call handoff_copy,$(1)/$(1).gds,$(BUILD)/$(1)/6_final.gds)
-$(call handoff_copy,$(1)/$(1).lef,$(BUILD)/$(1)/6_final.lef)
-$(call handoff_copy,$(1)/$(1).v,$(BUILD)/$(1)/6_final.v)
+$(call handoff_copy,$(1)/$(1).gds,$(call final_dir,$(1))/6_final.gds)
+$(call handoff_copy,$(1)/$(1).lef,$(call final_dir,$(1))/6_final.lef)
+$(call handoff_copy,$(1)/$(1).v,$(call final_dir,$(1))/6_final.v)
 $(call handoff_copy,$(1)/$(1).upf,power/$(1).upf)
 $(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_copy,$(1)/$(1)_$(corner).lib,$(BUILD)/$(1)/6_final_$(corner).lib)
+$(call handoff_copy,$(1)/$(1)_$(corner).lib,$(call final_dir,$(1))/6_final_$(corner).lib)
 $(call handoff_spef,$(1),$(corner)))
 
-$(HANDOFF_DIR)/$(1)/$(1).pins.txt: $(BUILD)/$(1)/6_final.lef scripts/pin_table.py
+$(HANDOFF_DIR)/$(1)/$(1).pins.txt: $(call final_dir,$(1))/6_final.lef scripts/pin_table.py
 	@mkdir -p $$(@D)
 	python3 scripts/pin_table.py $$< > $$@
 endef
@@ -57,10 +57,10 @@ HANDOFF_SDC_INPUTS = flow/common/handoff_sdc.tcl flow/common/corners.tcl
 HANDOFF_BLOCK_ENV = BLOCK_LIB_SS=$(BUILD)/$(SLICE)/6_final_ss.lib BLOCK_LIB_FF=$(BUILD)/$(SLICE)/6_final_ff.lib
 
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(BUILD)/$(1) \
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(call final_dir,$(1)) \
   SDC=constraints/$(1).$(2).sdc MODE=$(2) OUT=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc $(4)
-$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final_ss.lib \
-  $(BUILD)/$(1)/6_final_ff.lib constraints/$(1).$(2).sdc $(HANDOFF_SDC_INPUTS) $(3)
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $(call final_dir,$(1))/6_final.odb $(call final_dir,$(1))/6_final_ss.lib \
+  $(call final_dir,$(1))/6_final_ff.lib constraints/$(1).$(2).sdc $(HANDOFF_SDC_INPUTS) $(3)
 	@mkdir -p $$(@D)
 	$$(call run_stage,$$(HANDOFF_ENV),flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/$(1).$(2).sdc.log)
 endef

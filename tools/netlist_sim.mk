@@ -5,7 +5,7 @@
 FORCE:
 
 NETSIM_DIR = $(BUILD)/netlist_sim
-NETSIM_TOP_NETLIST ?= $(BUILD)/aqaba_agg/6_final.v
+NETSIM_TOP_NETLIST ?= $(TOP_FINAL_DIR)/6_final.v
 NETSIM_SLICE_NETLIST ?= $(BUILD)/agg_slice/6_final.v
 NETSIM_SEED ?= 1
 
