@@ -606,7 +606,8 @@ cycles after it, so the AXI port accepts nothing while the core is in reset.
    * - ``core_rst_n``
      - ``core_clk``
      - Resets all core logic of the top: lanes, steering, merge, counters, tick counter, the tables'
-       controller and the sequencer. The sequencer closes both clamp groups and resets the slices. Once
+       controller and the sequencer. The core side's copy of AGE_LIMIT, which the slices read, holds
+       AGE_LIMIT's reset value (192) during the reset and follows the register after it. The sequencer closes both clamp groups and resets the slices. Once
        the reset ends, the tables and the slots are cleared again, so every table entry is lost.
        ``in*_ready`` stays low until both clears are done, about 261 cycles after ``core_rst_n`` is
        released, the table clear being the longer. A completion in the output register is lost. The
@@ -1013,7 +1014,9 @@ here on coverage runs in CI, and an RTL change needs a reason from a report, a r
 failing test.
 The clock divider and the reset control changed after the freeze, because the divider held its gate
 open during a core reset and ran the configuration clock at the core rate, which no timing mode
-covers.
+covers. For release 1.1 the core side's copy of AGE_LIMIT gained a reset, because the four-state
+netlist runs found the slices' ``age_limit`` unknown until the second ``cfg_clk`` rise after a reset
+of both domains (see Functional ECO of release 1.1).
 
 The slice's routed outline is 113.02 x 75.33 um (279 rows of 2,093 sites), 1.500:1 at 52.8%
 utilization. The cells at each level, against the plan's estimates:
@@ -1048,6 +1051,37 @@ data from the slices, and 28 on scan hops. The slices' counts include their cloc
 hold buffers on the macro inputs. The slice is smaller than planned even with the largest
 completion queue that the specification allows (Constraints, section Synthesis and the completion
 queue depth).
+
+Functional ECO of release 1.1
+=============================
+
+Release 1.1 changes one group of registers of the top after release 1.0 was signed off. The core
+side's copy of AGE_LIMIT (``age_limit_core`` in ``agg_age_timer``, eight flops on ``core_clk``) had no
+reset, so in a four-state simulation the slices' ``age_limit`` was unknown until the second
+``cfg_clk`` rise after a reset of both domains. The copy now takes AGE_LIMIT's reset value (192)
+during the core reset, so the slices see a known limit from the core reset's release on. The
+slices do not change.
+
+The change goes into the signed-off top as a functional ECO, as it would on a block in this state:
+
+- The start is the routed top of release 1.0, rebuilt from release 1.0's RTL. That RTL is the
+  current one with the files of ``rtl/release-1.0`` in place of those of the same name, and its
+  layout is identical to the released one, byte for byte in its DEF and GDS.
+- The current RTL is synthesized as usual. The patch takes the fan-in cones of the changed
+  registers' data pins from that netlist, each cone down to the registers and ports that feed it,
+  whose names both netlists share. Synthesis of the changed RTL restructures much of the rest as
+  well, so the changed registers are named rather than found by comparing the two netlists.
+- The patch's cells are added, the changed pins are connected to them, and every gate that is left
+  driving nothing goes, with the gates behind it. Only new cells are placed, with every other cell
+  locked, and only the nets whose pins changed lose their wires and are routed again.
+- The top's ECO and finish stages then run as they did for release 1.0: extraction, the slew and
+  capacitance repair, hold repair where a path misses, fill, and the views.
+- The patch is generated (``make eco-patch``) and committed, and the stage stops if the committed
+  patch no longer follows from the two netlists.
+
+The sign-off of the top compares the final layout with release 1.0's (``[frozen]``): the pins, their
+order, the outline and the clock tree are unchanged, and no start cell moves except those listed
+with their reason. Equivalence compares the final netlist with the synthesis of the current RTL.
 
 Verification
 ============

@@ -28,9 +28,13 @@ module agg_age_timer
     end
   end
 
-  // The limit is a quasi-static level from the configuration domain.
+  // The limit is a quasi-static level from the configuration domain. The copy takes the
+  // register's reset value in the core reset, so the slices see a known limit from its release.
   always_ff @(posedge clk) begin
-    age_limit_core <= age_limit;
+    if (reset)
+      age_limit_core <= AGE_LIMIT_MAX;
+    else
+      age_limit_core <= age_limit;
   end
 
 endmodule

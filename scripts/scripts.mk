@@ -58,8 +58,8 @@ ir-estimate: $(IR_DIR)/agg_slice/ir_summary.txt $(IR_DIR)/aqaba_agg/ir_summary.t
 
 CHECKS_DIR := $(BUILD)/checks
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
-FLAT_TOP_NETLIST ?= $(BUILD)/aqaba_agg/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD)/aqaba_agg/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_DIR)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_FINAL_DIR)/6_final.spef
 FLAT_SLICE_NETLIST ?= $(BUILD)/agg_slice/6_final.v
 FLAT_SLICE_SPEF ?= $(BUILD)/agg_slice/6_final.spef
 FLAT_SDC_DIR ?= constraints
@@ -103,7 +103,7 @@ flat-timing:
 
 ROUTED_SLICE_DEF ?= $(BUILD)/agg_slice/6_final.def
 ROUTED_SLICE_LEF ?= $(BUILD)/agg_slice/6_final.lef
-ROUTED_TOP_DEF ?= $(BUILD)/aqaba_agg/6_final.def
+ROUTED_TOP_DEF ?= $(TOP_FINAL_DIR)/6_final.def
 
 # The routed targets of both levels and the flat timing. Every miss is written to pending.txt as a
 # line 'KEY  reason', ready for signoff/pending.
@@ -130,7 +130,7 @@ check-routed:
 
 M6_DIR := $(CHECKS_DIR)/m6_use
 ROUTED_SLICE_LIB ?= $(BUILD)/agg_slice/6_final_ss.lib
-ROUTED_TOP_SPEF ?= $(BUILD)/aqaba_agg/6_final.spef
+ROUTED_TOP_SPEF ?= $(TOP_FINAL_DIR)/6_final.spef
 
 # Signal wire on M6 over each table and each gap between tables of the routed top, and the length
 # and setup slack of the tables' read data at SS, with the slices as their timing views
