@@ -305,7 +305,7 @@ ECO_PATCH_ARGS = --start $(TOP_NETLIST) --new $(ECO_NEW_NETLIST) --registers '$(
   $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(SLICE_DIR)/agg_slice.lef)
 ECO_ENV = $(TOP_STAGE_ENV) RESULTS=$(ECO_DIR) REPORTS=$(ECO_DIR)/reports
 
-.PHONY: eco-patch check-eco-patch eco-top
+.PHONY: eco-patch check-eco-patch check-release-start eco-top
 check-eco-patch: $(ECO_DIR)/patch.tcl
 
 eco-patch: $(TOP_NETLIST) $(ECO_NEW_NETLIST) $(SLICE_DIR)/agg_slice.lef
@@ -317,10 +317,23 @@ $(ECO_DIR)/patch.tcl: $(TOP_NETLIST) $(ECO_NEW_NETLIST) $(SLICE_DIR)/agg_slice.l
 	@cmp -s $@ $(ECO_PATCH) || { diff $(ECO_PATCH) $@ | head -n 20; \
 	  echo "$(ECO_PATCH) is not the patch of the current netlists (make eco-patch)"; rm -f $@; exit 1; }
 
+# The start must be release 1.0's layout, byte for byte, and the slices stay as released.
+RELEASE_SUMS := flow/aqaba_agg/release-1.0.sha256
+
+$(ECO_DIR)/start.txt: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.gds \
+  $(RELEASE_SUMS)
+	@mkdir -p $(@D)
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(RELEASE_SUMS)) > $(abspath $@).tmp 2>&1 \
+	  || { cat $(abspath $@).tmp; echo "the rebuilt start is not release 1.0's layout"; rm -f $(abspath $@).tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+
+check-release-start: $(ECO_DIR)/start.txt
+
 $(ECO_DIR)/functional.sha: FORCE
 	@scripts/stamp.sh $@ flow/aqaba_agg/eco_functional.tcl flow/aqaba_agg/clamp_nets.tcl $(STAGE_COMMON)
 
-$(ECO_DIR)/5_route.odb: $(TOP_DIR)/6_final.odb $(ECO_DIR)/patch.tcl $(ECO_DIR)/functional.sha
+$(ECO_DIR)/5_route.odb: $(TOP_DIR)/6_final.odb $(ECO_DIR)/start.txt $(ECO_DIR)/patch.tcl $(ECO_DIR)/functional.sha
 	$(call run_stage,$(ECO_ENV) START_ODB=$(TOP_DIR)/6_final.odb ECO_PATCH=$(ECO_PATCH),flow/aqaba_agg/eco_functional.tcl,$(ECO_DIR)/logs/5_route.log)
 
 $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/5_route.odb $(TOP_DIR)/eco.sha
