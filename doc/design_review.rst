@@ -320,3 +320,105 @@ K1 to K6 concern the clocks and resets, G1 to G7 the grid.
      - low
      - The rule (0.072 um) is cited, and those wires move into the channels.
      - the closing run's routing and DRC
+
+Functional ECO of release 1.1
+=============================
+
+The reset of the core side's AGE_LIMIT copy, finding K5 and the plan and scripts of the functional
+ECO were reviewed against the specification before the release run, by a reviewer who had no part
+in them. The reviewer worked the table handshake through a cycle model (11,880 cases of BIST end,
+reset timing and the master's next read), compared the start and ECO layouts and timed the new
+paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan read as if release 1.0's slices saw an unknown limit. They did not: the pins were
+       unknown only while the slices were held in reset, and nothing a slice computes changes.
+     - low
+     - The plan now says so and gives the margin (the copy is reloaded ten core cycles before a slice
+       first reads it).
+     - documents; ``make netlist-reset-top``
+   * - E2
+     - The tightened netlist check was seen failing only in a commit message.
+     - low
+     - The failure on release 1.0's netlist is recorded in the run record and in Project checks.
+     - ``make netlist-reset-top`` on release 1.0's netlist (8 failed checks)
+   * - E3
+     - Ageing and the scanner did not say that the copy holds 192 in the core reset.
+     - low
+     - Stated.
+     - documents
+   * - E4
+     - The new paths from the AGE_LIMIT register to its copy are the top's worst hold paths (+10.5 ps
+       at FF), since the 45 hold buffers of the old paths went.
+     - low
+     - Recorded with release 1.0's worst (+12.1 ps). The sign-off's slack check judges them.
+     - the release run's slack check
+   * - E5
+     - K5's failing case cannot occur: the core takes no access while BIST runs, a begun access ends
+       two core cycles after it is taken, and a new request rises four core cycles after the old one
+       dropped at the earliest. No assertion states that margin.
+     - medium
+     - K5 closes with its test in ``+test=reset_cfg``. A bench assertion states the margin (no
+       acknowledge of the core rises for a request that dropped during the access).
+     - ``+test=reset_cfg``
+   * - E6
+     - The specification said an access already handed to the core side completes there. An access
+       still waiting behind the table clear or BIST is never made.
+     - medium
+     - The interface and the plan now say which accesses are made and which are not.
+     - ``+test=reset_cfg``
+   * - E7
+     - Nothing showed the rebuilt start to be the released layout.
+     - medium
+     - The sha256 of release 1.0's DEF and GDS of both levels are committed, and the ECO stops on a
+       rebuild that differs (seen failing on one changed digit).
+     - ``make check-release-start``, part of the ECO
+   * - E8
+     - The patch generator walked a multi-output cell's other output as an input and would stop on a
+       false loop behind a full adder.
+     - low
+     - It walks input pins only. The committed patch is unchanged.
+     - ``make check-eco-patch`` in CI
+   * - E9
+     - The dead-gate sweep could remove a cell with one live output and read a net it had destroyed.
+     - low
+     - A cell goes only when none of its outputs drives anything, and destroyed nets are skipped.
+     - the ECO stage's report (45 hold buffers removed, as before)
+   * - E10
+     - The ECO stage measures hold before the slew repair and repairs it only below 0 ps, not below
+       its 4 ps margin.
+     - low
+     - Left as it is, since the ECO runs release 1.0's own repair stage and a change there would
+       change the rebuilt start. Here the repair changed nothing and hold was +10.5 ps.
+     - the release run's slack check
+   * - E11
+     - The leaves' polarity rests on both syntheses keeping register polarity.
+     - low
+     - Stated in the plan. The equivalence check proves it.
+     - the sign-off's equiv
+   * - E12
+     - No check holds the top's other wires, and the stage counts 37 rerouted nets where the sign-off
+       counts 82.
+     - low
+     - The run record gives the comparison of the start and ECO DEFs (18 nets changed, 19 added, 45
+       removed with their buffers, no other net's wiring changed) and explains both counts.
+     - run record of the ECO
+   * - E13
+     - The ECO leaves the scan chains and the four-state behaviour to the project's runs.
+     - low
+     - ``make scan-sim-final`` and ``make netlist-reset`` run on the ECO'd netlists in the release run.
+     - the release run's project checks
+   * - E14
+     - Dead code in the ECO stage.
+     - low
+     - Removed.
+     - documents

@@ -228,7 +228,8 @@ Ageing and the scanner
 ----------------------
 
 ``age_now`` is an 8-bit tick counter in the top, advanced every ``2^age_shift`` core cycles and sent to
-all four slices, so every slice ages alike. The top registers ``age_limit`` once on the core side. A
+all four slices, so every slice ages alike. The top registers ``age_limit`` once on the core side,
+and that copy holds 192 during the core reset. A
 slice registers both at its pins and then registers the current tick together with its threshold, so
 both take effect two cycles after the slice's pins, and every stamp takes the same delayed tick. The
 age of a slot is (tick - stamp) mod 256, and a slot is aged when its age is at least ``age_limit``.
@@ -607,7 +608,8 @@ cycles after it, so the AXI port accepts nothing while the core is in reset.
      - ``core_clk``
      - Resets all core logic of the top: lanes, steering, merge, counters, tick counter, the tables'
        controller and the sequencer. The core side's copy of AGE_LIMIT, which the slices read, holds
-       AGE_LIMIT's reset value (192) during the reset and follows the register after it. The sequencer closes both clamp groups and resets the slices. Once
+       AGE_LIMIT's reset value (192) during the reset and follows the register after it. The
+       sequencer closes both clamp groups and resets the slices. Once
        the reset ends, the tables and the slots are cleared again, so every table entry is lost.
        ``in*_ready`` stays low until both clears are done, about 261 cycles after ``core_rst_n`` is
        released, the table clear being the longer. A completion in the output register is lost. The
@@ -1014,9 +1016,9 @@ here on coverage runs in CI, and an RTL change needs a reason from a report, a r
 failing test.
 The clock divider and the reset control changed after the freeze, because the divider held its gate
 open during a core reset and ran the configuration clock at the core rate, which no timing mode
-covers. For release 1.1 the core side's copy of AGE_LIMIT gained a reset, because the four-state
-netlist runs found the slices' ``age_limit`` unknown until the second ``cfg_clk`` rise after a reset
-of both domains (see Functional ECO of release 1.1).
+covers. For release 1.1 the core side's copy of AGE_LIMIT gained a reset, so that the four-state
+netlist runs can require the slices' ``age_limit`` known from the release of the reset pins (see
+Functional ECO of release 1.1).
 
 The slice's routed outline is 113.02 x 75.33 um (279 rows of 2,093 sites), 1.500:1 at 52.8%
 utilization. The cells at each level, against the plan's estimates:
@@ -1057,20 +1059,27 @@ Functional ECO of release 1.1
 
 Release 1.1 changes one group of registers of the top after release 1.0 was signed off. The core
 side's copy of AGE_LIMIT (``age_limit_core`` in ``agg_age_timer``, eight flops on ``core_clk``) had no
-reset, so in a four-state simulation the slices' ``age_limit`` was unknown until the second
-``cfg_clk`` rise after a reset of both domains. The copy now takes AGE_LIMIT's reset value (192)
-during the core reset, so the slices see a known limit from the core reset's release on. The
-slices do not change.
+reset. After a reset of both domains the slices' ``age_limit`` pins were therefore unknown in a
+four-state simulation until the configuration side had taken its reset, while the slices were
+still held in reset, so the netlist runs could judge them only from the edge after the second
+``cfg_clk`` rise. The copy now takes AGE_LIMIT's reset value (192) during the core reset, so the pins
+are known from about the fifth ``core_clk`` edge of the reset, and the netlist runs require them
+known from the release of the pins. Nothing that a slice computes changes: after a core reset alone
+the copy has taken AGE_LIMIT again ten core cycles before a slice first reads it, and after a reset
+of both domains the copy and the register agree. The slices do not change.
 
 The change goes into the signed-off top as a functional ECO, as it would on a block in this state:
 
 - The start is the routed top of release 1.0, rebuilt from release 1.0's RTL. That RTL is the
-  current one with the files of ``rtl/release-1.0`` in place of those of the same name, and its
-  layout is identical to the released one, byte for byte in its DEF and GDS.
+  current one with the files of ``rtl/release-1.0`` in place of those of the same name. The ECO
+  stops unless the rebuilt top and slices have the sha256 of release 1.0's DEF and GDS, which
+  ``flow/aqaba_agg/release-1.0.sha256`` records.
 - The current RTL is synthesized as usual. The patch takes the fan-in cones of the changed
   registers' data pins from that netlist, each cone down to the registers and ports that feed it,
   whose names both netlists share. Synthesis of the changed RTL restructures much of the rest as
-  well, so the changed registers are named rather than found by comparing the two netlists.
+  well (5,438 of 15,021 endpoints differ in structure), so the changed registers are named rather
+  than found by comparing the two netlists. The leaves are the registers' QN pins, whose polarity
+  both syntheses keep, and the equivalence check proves the result.
 - The patch's cells are added, the changed pins are connected to them, and every gate that is left
   driving nothing goes, with the gates behind it. Only new cells are placed, with every other cell
   locked, and only the nets whose pins changed lose their wires and are routed again.

@@ -16,11 +16,7 @@ set block [ord::get_db_block]
 set report_dir $::env(REPORTS)
 file mkdir $report_dir
 
-# START
-set start_insts {}
-foreach inst [$block getInsts] {
-  dict set start_insts [$inst getName] [[$inst getMaster] getName]
-}
+# FILL
 remove_fillers
 
 # PATCH
@@ -121,18 +117,29 @@ proc has_sinks {net} {
 }
 
 set removed {}
+set destroyed {}
 set queue $freed_nets
 while {[llength $queue] > 0} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
-  if {[has_sinks $net]} {
+  if {[lsearch -exact $destroyed $net] >= 0 || [has_sinks $net]} {
     continue
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {![$iterm isOutputSignal] || [$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]] ||
-        [lsearch -exact $removed [$inst getName]] >= 0} {
+    if {![$iterm isOutputSignal] || [$master isBlock] ||
+        [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+      continue
+    }
+    # A cell goes only when none of its outputs drives anything.
+    set live 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [has_sinks [$output getNet]]} {
+        set live 1
+      }
+    }
+    if {$live} {
       continue
     }
     foreach input [$inst getITerms] {
@@ -147,6 +154,8 @@ while {[llength $queue] > 0} {
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     set freed_nets [lsearch -all -inline -not -exact $freed_nets $net]
+    set queue [lsearch -all -inline -not -exact $queue $net]
+    lappend destroyed $net
     odb::dbNet_destroy $net
   }
 }
