@@ -258,8 +258,12 @@ K1 to K6 concern the clocks and resets, G1 to G7 the grid.
      - The delay from each reset pin to the ports is not given, so a transfer in the synchronizer's
        latency after a pin falls reads as one taken in reset.
      - medium
-     - None yet. The interface must give the cycles from each pin edge to each port.
-     - not covered
+     - The interface gives the cycles from each pin edge to each port (Interface, section Reset
+       pins at the ports), and the AXI master waits for the third ``cfg_clk_out`` rise after
+       ``cfg_rst_n`` rises before its next transfer.
+     - ``+test=reset_core`` and ``+test=reset_cfg`` check every count at both phases of
+       ``cfg_clk_out`` (seen failing on a count one short). ``+test=reset_cfg +access_at_release``,
+       which ignores the master's wait, fails and stays a listed miss
    * - K4
      - The interface gives the reset pins only as asynchronous and active low. The power-up hold, the
        minimum pulse and the restart bound are only in the plan and the integration notes.
@@ -273,8 +277,12 @@ K1 to K6 concern the clocks and resets, G1 to G7 the grid.
        reset drops the request while the core keeps the write. A read of the same entry then raises
        the request again, and the write's acknowledge may be taken as the read's.
      - medium
-     - None yet. The outcome must be specified and the case added to ``+test=reset_cfg``.
-     - not covered
+     - Not a fault of the RTL: the core takes no access while BIST runs, so a write that waits behind
+       BIST is withdrawn by the reset and never made, and a begun access ends before a new request
+       can rise. The interface and the plan state the outcome (review E5, E6).
+     - ``+test=reset_cfg``: a write held by BIST, cut at 24 offsets by pulses of 12 and 3 cycles,
+       passes on release 1.0's RTL and on release 1.1's in both simulators. A table that carries a
+       dropped write out after BIST fails it
    * - K6
      - The plan and the interface counted the core's hold after a configuration reset differently.
      - low

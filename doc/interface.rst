@@ -553,6 +553,116 @@ rose and at most 4 ``core_clk`` periods after its last rise. The opposite order 
 (specification, section Clocks and resets). While it is stopped the AXI port takes no transfer, and
 its outputs show their reset values.
 
+Reset pins at the ports
+=======================
+
+Both reset pins pass a two-flop synchronizer on ``core_clk``, so a port shows a pin's edge some
+cycles later. The table counts the rising ``core_clk`` edges from a pin edge to the first edge after
+which the port shows it. The counts hold for a pin edge away from a ``core_clk`` edge, and one that
+falls within the synchronizer's sampling window can take one edge more. The AXI ports change only on
+rises of ``cfg_clk_out``, so their counts are given in those rises, with the ``core_clk`` edges that
+the phase of ``cfg_clk_out`` allows in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - port
+     - cycles
+     - clock counted
+   * - ``core_rst_n``
+     - fall
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (the AXI readys) low
+     - 2 (3 or 4)
+     - ``cfg_clk_out``
+   * - ``core_rst_n``
+     - fall
+     - ``in*_ready`` and ``out_valid`` low, ``agg_isolated`` high
+     - 5
+     - ``core_clk``
+   * - ``core_rst_n``
+     - rise
+     - AXI readys high
+     - 2 (3 or 4)
+     - ``cfg_clk_out``
+   * - ``core_rst_n``
+     - rise
+     - ``agg_isolated`` low
+     - 145
+     - ``core_clk``
+   * - ``core_rst_n``
+     - rise
+     - ``in*_ready`` high
+     - 262
+     - ``core_clk``
+   * - ``cfg_rst_n``
+     - fall
+     - AXI readys low
+     - 2 (3 or 4)
+     - ``cfg_clk_out``
+   * - ``cfg_rst_n``
+     - fall
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` low
+     - 3 (5 or 6)
+     - ``cfg_clk_out``
+   * - ``cfg_rst_n``
+     - rise
+     - AXI readys high
+     - 2 or 3 (4 or 5)
+     - ``cfg_clk_out``
+   * - both
+     - fall
+     - AXI readys low
+     - 2 (3 or 4)
+     - ``cfg_clk_out``
+   * - both
+     - fall
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` low
+     - 3 (5 or 6)
+     - ``cfg_clk_out``
+   * - both
+     - fall
+     - ``in*_ready`` and ``out_valid`` low, ``agg_isolated`` high
+     - 5
+     - ``core_clk``
+   * - both
+     - fall
+     - last rise of ``cfg_clk_out``, which then stays low
+     - 3 (5 or 6)
+     - ``cfg_clk_out``
+   * - both
+     - rise
+     - first rise of ``cfg_clk_out``
+     - 6
+     - ``core_clk``
+   * - both
+     - rise
+     - AXI readys high
+     - 4 (12)
+     - ``cfg_clk_out``
+   * - both
+     - rise
+     - ``agg_isolated`` low
+     - 153
+     - ``core_clk``
+   * - both
+     - rise
+     - ``in*_ready`` high
+     - 270
+     - ``core_clk``
+
+The rises of ``agg_isolated`` and ``in*_ready`` after a release assume ``agg_power_good`` high, no
+power-down request and no BIST start, and they include the slot clear and the table clear. A core
+reset alone keeps a response that the AXI port already offers, and the master can take it during the
+reset. A configuration reset alone leaves ``in*_ready``, ``out_valid`` and ``agg_isolated`` as they were.
+
+A transfer offered within these counts after a pin falls can still be taken, and it then meets the
+reset as an access in flight. A pulse of the minimum length reaches the configuration side only after
+the pin has risen, and an access taken in between is cut by that reset and gets no response. The AXI
+master therefore offers no transfer and takes no response from the fall of ``cfg_rst_n`` until the
+third rise of ``cfg_clk_out`` after the pin rises.
+
 Outcomes where requests meet
 ============================
 
@@ -629,7 +739,12 @@ Core reset against an accepted table access
    answered SLVERR and not made. The tables are cleared anyway.
 
 Configuration reset against an accepted table access
-   An access already handed to the core side completes there, and its response is dropped.
+   An access that the core side has started completes there, and its response is dropped. An access
+   that still waits for the table clear or BIST when the reset reaches the configuration side is
+   withdrawn and not made. After a cut write the entry therefore holds either its value from before
+   the write, which is the cleared entry once BIST has run, or the whole written one. The next access
+   is carried out on its own, so a read after the reset returns the entry as it then stands and never
+   takes the cut write's acknowledge.
 
 Accounting
 ----------

@@ -165,6 +165,7 @@ every copy, with k = g mod 4.
   four copies at the next, so it takes two lookup cycles from every lane.
 - An AXI table read reads copy 0 and takes one lookup cycle from every lane.
 - Table accesses wait while the table clear or BIST runs, and BIST goes ahead of a waiting access.
+  A configuration reset withdraws a waiting access, which is then not made.
 - After a core reset and after BIST the controller writes zeros to all 256 words of every copy in
   parallel, which takes 256 cycles and marks every group invalid. ``STATUS.table_clear_busy`` covers
   this clear only.
@@ -618,7 +619,8 @@ cycles after it, so the AXI port accepts nothing while the core is in reset.
      - ``cfg_clk``, synchronized on ``core_clk``
      - Resets the AXI slave and the configuration registers, so ``power_down_request``, ``age_shift``
        and ``age_limit`` return to their reset values. Counters, tables, slots and traffic go on. A
-       table access already handed to the core side completes there, and its response is dropped.
+       table access that the core side has started completes there, and its response is dropped. One
+       that still waits for the table clear or BIST is withdrawn and not made.
    * - slice reset
      - the slices, from the sequencer
      - Asserted by ``power_down_request`` (or a power-good loss) and released by the sequencer. The
@@ -631,6 +633,10 @@ cycles after it, so the AXI port accepts nothing while the core is in reset.
 No port accepts a transfer while the logic behind it is in reset. ``in*_ready`` is low during the core
 reset, the clears and BIST, and while the data clamps are closed. ``out_valid`` is low during the core
 reset. The AXI port accepts nothing while either domain is in reset.
+The cycles from each pin edge to each port are given in Interface, section Reset pins at the ports.
+A configuration reset pulse of the minimum length reaches the AXI side only after the pin has risen,
+so the AXI master waits for the third rise of ``cfg_clk_out`` after the pin rises before its next
+transfer.
 
 Power domains and the sequencer
 ===============================
@@ -1113,10 +1119,18 @@ stand. Its runs are these:
    * - ``+test=latency``
      - no contention, prints ``FIGURE latency_cycles``
    * - ``+test=reset_core``
-     - core reset alone in mid-traffic, accesses in the first cycle after it ends, then core and
-       configuration resets overlapping in mid-traffic in both orders of assertion and of release
+     - core reset alone in mid-traffic, accesses in the first cycle after it ends, the cycles from
+       each edge of the core pin alone and of both pins together to each port, at both phases of
+       ``cfg_clk_out``, then core and configuration resets overlapping in mid-traffic in both orders
+       of assertion and of release
    * - ``+test=reset_cfg``
-     - configuration reset alone in mid-traffic, an AXI access in the first cycle after it ends
+     - configuration reset alone in mid-traffic, an AXI access in the first cycle after it ends, the
+       cycles from each edge of the pin to the AXI port, and a table write held by BIST and cut by a
+       configuration reset of 12 or 3 cycles at 24 offsets from its response, from deep in the test
+       to after the core has made it, with a read of the entry at once and one after BIST
+   * - ``+test=reset_cfg +access_at_release``
+     - the same, with the master starting its read as soon as the AXI readys rise after the pin. It
+       fails, because after a 3-cycle pulse the port takes the read before the delayed reset clears it
    * - ``+test=reset_slice``
      - slice reset through ``power_down_request`` in mid-traffic, an access in the first cycle after it
    * - ``+test=power_cycle``
@@ -1176,6 +1190,39 @@ simulator.
      - ``cfg_clk_out high for 1.000 ns (core_rst_n 0, cfg_rst_n 0)``
    * - Pulses of 0.2 ns, 2 ns apart, in the core reset
      - ``cfg_clk_out high for 0.200 ns, expected 0.500 ns (core_rst_n 0, cfg_rst_n 0)``
+
+The reset reach checks of ``+test=reset_core`` and ``+test=reset_cfg`` assert the counts of Interface,
+section Reset pins at the ports, exactly where the phase of ``cfg_clk_out`` leaves one value and
+within the two values where it does not, and both phases are run. The held-write case judges every
+AXI response and requires the read at once and the read after BIST to agree. Both kinds were seen to
+fail in the four-state simulator on these inputs, made outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - A group table that takes an access's fields as soon as its request rises and carries the
+       access out after BIST even when the request has dropped
+     - ``+test=reset_cfg``: ``entry 1018 reads 00000000 after a cfg reset -2400 cycles from the held
+       write's response and 83a94400 after BIST`` (cycle 8,897)
+   * - ``in_ready`` low expected 4 edges after ``core_rst_n`` falls
+     - ``+test=reset_core``: ``core_rst_n fell: in_ready low after 5 core_clk edges, expected 4 to 4``
+       (cycle 5,368)
+   * - AXI readys high expected 3 edges after ``cfg_rst_n`` rises
+     - ``+test=reset_cfg``: ``cfg_rst_n rose, AXI port free: AXI readys high after 4 core_clk edges,
+       expected 3 to 3`` (cycle 2,193)
+
+``+test=reset_cfg +access_at_release`` fails on the RTL as it stands, in both simulators, at the cut
+2 cycles before the held write's response with a 3-cycle pulse: ``AXI access 339 got no response in
+6000 cycles`` (cycle 120,475 two-state, 120,649 four-state). The pin has risen before the reset
+reaches the configuration side, so the readys are still high, and the port takes the read at the
+edge at which the reset arrives. The next ``cfg_clk`` edge clears it, and no response follows. The
+interface now forbids that access (the master waits for the third rise of ``cfg_clk_out`` after the
+pin rises, Interface, section Reset pins at the ports), and the RTL does not hold the port idle
+through a short pulse. The run stays in the run list as a listed miss, so ``make sim`` and ``make
+sim-4state`` end with one failed run. The sign-off's bench runs the runs of the design file, which
+leave it out.
 
 The divider and the reset control also have a four-state bench of their own (``make sim-clocks``). It
 drives the two reset pins in every order of assertion and release, with random lengths and overlaps
