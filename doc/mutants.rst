@@ -4,13 +4,20 @@ Surviving mutants
 
 The sign-off's mutant check changes one bit of one operator, condition, constant or register in
 the RTL and runs every bench run against the change. The RTL's assertions are left out there, so a
-mutant counts as caught only when the bench sees a difference at the block's ports. The bench tests
-the slices where they stand, inside the top. A change that stays on a slice port which the top never
-passes on therefore cannot be caught, and it gets a written reason here instead of a test.
+mutant counts as caught only when the bench sees a difference. The bench tests the slices where they
+stand, inside the top, and the module ``agg_slice_checks`` is bound to every slice to check the
+slice's own ports as well. The slice's draw keeps the slice's ports, so these checks take part in
+it. The top's draw flattens the slices into the top, where the bound checks find no slice and drop
+out, so there only the top's ports count. A change that no stimulus brings to a checked port cannot
+be caught, and it gets a bench assertion here that states the condition under which it cannot
+show, with the reason.
 
 We built each survivor into a copy of the RTL outside the repository, with the assertions switched
 off, and ran all twelve runs against it in the two-state simulator. A survivor is listed as caught
-only where a run was seen to fail on that copy, and the unchanged RTL passes all twelve runs.
+only where a run was seen to fail on that copy, and the unchanged RTL passes all twelve runs. The
+survivors of the earlier draw on the RTL of version 1.0 were instead built into the RTL of a working
+copy for one build, each switched on by a plusarg of its own, and ``+test=bist`` was run with the
+RTL's assertions off (``+verilator+noassert``). The RTL was restored afterwards.
 
 Survivors with a new check
 ==========================
@@ -76,6 +83,35 @@ Survivors with a new check
        before the first age-out catches it. The sign-off's draw has it on the second held result.
        The count of check ops failed on a copy whose scanner queues none for a code error (0 of 4),
        and the test of the gaps on one that forces a check op after 32 cycles (misses 35 apart).
+   * - ``agg_completion_queue``, line 115: ``send`` stuck at 1 as the load enable of ``cpl_data``
+     - ``cpl_data`` follows the queue's head while ``cpl_valid`` is low.
+     - ``a_cpl_data_held`` in ``agg_slice_checks``: a slice's ``cpl_data`` changes only in a cycle
+       with ``cpl_valid`` high. Caught in ``+test=bist`` at 396 ns, in slice 0: cpl_data changed from
+       ``000000000000000000000001`` to ``0000c8020000000000000001`` with cpl_valid low. The mutants
+       draw of 2026-12-21 13:54 UTC catches it in ``+test=latency``.
+   * - ``agg_slice_bist``, line 68: gap flag set at the start of the March
+     - Slice BIST ends one cycle later.
+     - ``a_bist_length_empty`` in ``agg_slice_checks``: ``bist_done`` rises exactly 778 cycles after
+       ``bist_start`` when the slots are as the last clear left them (no request has entered S0 since
+       and no macro fault is set), so the pipeline is empty at the start (specification, section
+       Test). ``a_bist_length_least`` holds every run to at least 778 cycles. Caught in
+       ``+test=bist`` at 9,603 ns, in slice 1, which had taken no request since its clear:
+       bist_done 779 cycles after bist_start with the pipeline empty, expected 778. The mutants draw
+       of 2026-12-21 13:54 UTC catches it in ``+test=bist`` the same way.
+   * - ``agg_scanner``, line 126: ``!enable`` stuck at 0 in the reset of ``blocked_cycles``
+     - The counter keeps counting while the slice drains, tests and clears, and when bit 6 is set
+       in the first running cycle the scan stall keeps S0 empty there.
+     - ``+test=bist``, BIST with requests waiting. Lane 0 feeds size-1 groups in bank 0 of slice 0
+       only, with ``out_ready`` high, so the scanner waits at that bank and forces a scan stall once
+       in 68 cycles. The start is swept over that period in steps of 4 cycles. Contributions on their
+       way to slice 0 at each start wait in its request FIFO through the test and the clear, and
+       ``a_waiting_request_first`` requires the first of them to enter S0 in the first running
+       cycle. Caught in the start 44 cycles after a stall, whose counter stood at 64 in that cycle,
+       at 45,356 ns: a request waited through the clear, but none entered S0 in the first running
+       cycle. The mutants draw of 2026-12-21 13:54 UTC catches it in ``+test=bist`` the same way.
+       Up to two contributions taken just before each start are still in the lane's skid buffer when
+       the test claims the table, so they are looked up after the table clear and count as unknown
+       groups. The case counts them in the reference model, and ``check_counters`` must agree.
    * - ``agg_clock_divider``, line 17 of the earlier divider: the phase flop holds its value
        (stale, see below)
      - ``cfg_clk`` and ``cfg_clk_out`` follow ``core_clk`` instead of every second edge. The
@@ -100,72 +136,102 @@ Clocks and resets). The phase flop's toggle is now line 18 of ``agg_clock_divide
 build of either mutant against the new RTL and bench is recorded, so the results in these rows are
 not results of the current design.
 
-Survivors that no port can show
-===============================
+Survivors that no stimulus reaches
+==================================
+
+The rows of the current draws name the bench assertion in ``agg_slice_checks`` that holds the
+condition. Each holds on all twelve runs, and none can catch its mutant, since the case never arises.
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
      - what it changes
-     - reason
+     - condition and assertion
    * - ``agg_slice``, line 79: reset value of ``age_threshold`` bit 0 set
      - The threshold during the slice's reset.
      - The threshold is loaded from the slice's port registers at the first edge after the reset,
-       and only a running slice reads it. A slice runs only after its slot clear of 128 cycles, so
-       the reset value never reaches a decision.
-   * - ``agg_scanner``, line 126: ``!enable`` stuck at 0 in the reset of ``blocked_cycles``
-     - The counter keeps counting while the slice clears or runs BIST.
-     - The first running cycle after a clear always finds S0 empty, because the pipeline is empty
-       after a reset and drained for BIST. The scanner reads in that cycle and the counter starts
-       again from 0. The only trace is a forced stall in that cycle when bit 6 happens to be set,
-       which delays by one cycle a request that waited in the request FIFO through a BIST run. The
-       length of a BIST run is not fixed at the ports to the cycle, since the table test ends later,
-       so no run can show it. The RTL's assertion ``a_blocked_bound`` fires on this mutant.
+       and only a running slice reads it. ``a_run_after_clear``: a slice raises ``clear_done`` no
+       sooner than 128 cycles after ``slice_rst_n`` rises, so the reset value never reaches a
+       decision.
    * - ``agg_scanner``, line 126: reset value of ``flight_valid`` set
-     - In the first running cycle the scanner judges a stale raw word.
-     - A stale flag can only queue a check op on a real slot, which writes back that slot's own
-       corrected word. The row pointers end where they would have. At most a request that waited
-       through a BIST run is delayed by one cycle, which no run can show, as above.
-   * - ``agg_slice_bist``, line 68: gap flag set at the start of the March
-     - Slice BIST ends one cycle later.
-     - The slices finish their March and clear long before the table test and its clear, which
-       decide when the run is done. A slice's own ``bist_done`` and ``clear_done`` never reach a port,
-       and the slice sequence's length is given only up to its drain, so no run can tell the cycle.
-   * - ``agg_slice``, line 110: ``bist_pending`` stuck at 0 in slice 2
+     - In the second running cycle the scanner judges a stale raw word, which can queue a check op
+       on a real slot.
+     - That check op writes back the slot's own corrected word, and the row pointers end where they
+       would have. It costs a request a cycle only if it waits 64 cycles behind requests.
+       ``a_free_s0_at_start``: in at least one of the first 64 running cycles after a clear, S0 takes
+       no request. In practice the requests that waited through a BIST run are at most four, and no
+       new one arrives until the table test ends.
+   * - ``agg_slice``, line 110: ``bist_pending`` stuck at 0 in slice 2 (top's draw)
      - A ``bist_start`` that reaches the slice during its slot clear is lost.
-     - The top never sends one then. A start is taken only with the data clamps open and no test
-       running. The clamps open only after all four slices show ``clear_done`` after a reset, and a
-       BIST run is not done until every slice shows ``clear_done`` again after its own clear.
-   * - ``agg_completion_queue``, line 115: ``send`` stuck at 1 as the load enable of ``cpl_data``
-     - ``cpl_data`` follows the queue's head while ``cpl_valid`` is low. At every send it holds the
-       same value as before.
-     - The top takes ``cpl_data`` only with ``cpl_valid``, so ``out_data`` never shows the change.
+     - A start is taken only with the data clamps open and no test running. The clamps open only
+       after all four slices show ``clear_done`` after a reset, and a BIST run is not done until
+       every slice shows ``clear_done`` again after its own clear. ``a_start_while_running``: a
+       slice sees ``bist_start`` only while ``clear_done`` is high.
    * - ``agg_secded_dec``, line 60, with k in the padding bits [56:42] of the high word
      - A padding bit is flipped on a corrected read.
      - The padding bits hold no field and are written back as 0, so nothing downstream reads them.
+       No assertion, since this mutant is not in the current draws.
 
 Latest draw
 ===========
 
-With the checks above, the sign-off's mutant check (``signoff run signoff/agg_slice.toml --only
-mutants`` and the same for ``aqaba_agg``) gave these figures. Every survivor left has its reason in
-the table above, and no new survivor came up. The draw of ``aqaba_agg`` predates the change of the
-divider and reset control, and no draw on the new RTL is recorded.
+With the checks above, we ran the mutants draw of 2026-12-21 13:54 UTC on the slice
+(``signoff run signoff/agg_slice.toml --only mutants -j 3 --out build/signoff-mutants-slice``) and
+the mutants draw of 2026-12-21 14:02 UTC on the top (``signoff run signoff/aqaba_agg.toml --only
+mutants -j 3 --out build/signoff-mutants-top``), one after the other, on the RTL of version 1.0. Both
+passed, and no new survivor came up. The top's run needed no built views of the slice. The figures
+before are the slice's draw on the unchanged bench, run the same way just before, and the top's
+record of run 043, which was not repeated.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - all modules
-     - control logic
-     - survivors
+     - all modules, before
+     - all modules, now
+     - control logic, before
+     - control logic, now
+     - survivors now
    * - ``agg_slice``
-     - 29 of 30 caught, 1 more proved equivalent
-     - 16 of 20 caught
-     - ``agg_slice`` line 79, ``agg_scanner`` line 126 (two), ``agg_slice_bist`` line 68,
-       ``agg_completion_queue`` line 115
+     - 29 of 30 (96.7%), 1 more proved equivalent
+     - 29 of 30 (96.7%), 1 more proved equivalent
+     - 16 of 20 (80%)
+     - 19 of 20 (95%)
+     - ``agg_slice`` line 79, ``agg_scanner`` line 126 (``flight_valid``)
    * - ``aqaba_agg``
-     - 30 of 30 caught
-     - 19 of 20 caught
+     - 30 of 30 (100%)
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
      - ``agg_slice`` line 110 in slice 2
+
+The three survivors of the slice's draw that now have a check are caught there (``+test=bist`` for
+``agg_scanner`` line 126 and ``agg_slice_bist`` line 68, ``+test=latency`` for
+``agg_completion_queue`` line 115). The three left each have their assertion in the table above.
+All twelve bench runs pass on the unchanged RTL with the new checks (16.2 s in all).
+
+Every new check was seen to fail once on a bad input, built into the RTL in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - message
+   * - ``a_start_while_running``
+     - the top takes a BIST start with the data clamps closed
+     - bist_start while the slice is clearing its slots or testing, in ``+test=bist`` at 74,022 ns
+   * - ``a_run_after_clear``
+     - the slot clear after a reset starts at row 64
+     - clear_done 66 cycles after the reset ended, before the slot clear, at 102 ns
+   * - ``a_bist_length_least``
+     - the March ends after its fifth element
+     - bist_done 649 cycles after bist_start, under 778, at 1,763 ns
+   * - ``a_free_s0_at_start``
+     - a bound of 2 cycles in place of 64
+     - S0 took a request in each of the first 2 running cycles, at 6,197 ns
+
+The bound checks were not run at gate level or in the four-state simulator. The top's draw drops
+them, so ``a_start_while_running`` holds only in the bench runs and the slice's draw, and
+``agg_slice`` line 110 stays a survivor of the top's draw.

@@ -1106,7 +1106,9 @@ pipeline's RTL. Protocol models describes them, what they leave out and what the
 model of the whole block at transaction level serves as the bench's scoreboard.
 
 One self-checking top-level bench, written from this specification, tests the slices where they
-stand. Its runs are these:
+stand. A checker bound to every slice judges the slice's ports in every run as well: the hold of
+``cpl_data``, the length of a slice's BIST run, the first running cycle after a clear, and when a
+``bist_start`` may arrive. The bench's runs are these:
 
 .. list-table::
    :header-rows: 1
@@ -1136,7 +1138,8 @@ stand. Its runs are these:
    * - ``+test=power_cycle``
      - power-good loss in mid-traffic, power-down and power-up of VDD_AGG, release within 200 cycles
    * - ``+test=bist``
-     - BIST of all 36 macros over AXI, clean and with a stuck bit in one macro
+     - BIST of all 36 macros over AXI, clean and with a stuck bit in one macro, and started while
+       contributions are on their way to slice 0
    * - ``+test=boundary``
      - slice boundary under hold, back-pressure and age-out
    * - ``+test=slot_rules``
