@@ -67,3 +67,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 042,aqaba_agg,project checks after layout,73.6,0,12.5,not run,not run,not counted,top rebuilt with the merged abstract (slice byte-identical): check-routed; scan-sim-final; netlist-reset; netlist-isolation; netlist-bist all pass
 043,aqaba_agg,whole sign-off (release),77.7,0,12.4,0,0,58702,SIGNOFF PASS with 30 checks on the top of 50bcb31; drop VDD 1.15% VDD_AGG 1.50% VSS 1.56%; drc on 120 of 600 windows; mutants 100%
 044,aqaba_agg,sign-off record,77.7,0,12.4,not run,not run,58702,--record on the layout of 043 for placement routing slack and exceptions: the top's rows of runs/signoff.csv rewritten
+045,both,release 1.0 rebuilt (make final),not counted,not counted,not counted,not counted,not run,not counted,clean checkout of 83fcebf at six threads: top DEF 37af3ac5 and GDS ae8e31a2; slice DEF a78db076 and GDS 42319e16; the release's sums
+046,aqaba_agg,release 1.0 top from rtl/release-1.0,not counted,not counted,not counted,not counted,not run,not counted,release 1.0's netlist synthesized from rtl/release-1.0 is byte-identical to the release's; the top rebuilt through the new rules has the same four sums
+047,aqaba_agg,functional ECO (extracted),74.9,0,10.5,not counted,not run,58702,19 cells added; 45 hold buffers removed; 37 nets routed again; sign-off equiv rtl frozen structure crossings and timing pass; netlist-reset-top fails on release 1.0's netlist (8 checks) and passes on the ECO'd one
+048,aqaba_agg,router markers at bist_fail[5],not counted,not counted,not counted,not counted,not run,not counted,four M3 spacings against the merged slice abstract; no top-side change clears them; a grown abstract strip does (slice change); sign-off routing 6 of 6 with them

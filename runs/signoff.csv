@@ -15,16 +15,16 @@ agg_slice,timed_endpoints,13264
 agg_slice,wire_length_um,112279
 aqaba_agg,bench_latency_cycles,13
 aqaba_agg,bench_slice_rate_permille,1000
-aqaba_agg,cell_area_um2,4592.6
+aqaba_agg,cell_area_um2,4590.08
 aqaba_agg,core_area_um2,58701.6
 aqaba_agg,die_area_um2,58701.6
 aqaba_agg,excepted_endpoints,1868
 aqaba_agg,exceptions,9
-aqaba_agg,hold_slack_ns,0.012401
+aqaba_agg,hold_slack_ns,0.009342
 aqaba_agg,max_delays_ns,11
 aqaba_agg,period_ns,1
 aqaba_agg,power_mw,282.731
-aqaba_agg,setup_slack_ns,0.077733
-aqaba_agg,synth_cells,19164
+aqaba_agg,setup_slack_ns,0.077947
+aqaba_agg,synth_cells,19916
 aqaba_agg,timed_endpoints,29014
-aqaba_agg,wire_length_um,441043
+aqaba_agg,wire_length_um,441141
