@@ -375,8 +375,11 @@ paths.
        two core cycles after it is taken, and a new request rises four core cycles after the old one
        dropped at the earliest. No assertion states that margin.
      - medium
-     - K5 closes with its test in ``+test=reset_cfg``. A bench assertion states the margin (no
-       acknowledge of the core rises for a request that dropped during the access).
+     - K5 closes with its test in ``+test=reset_cfg``, whose sweep covers the cuts before, during
+       and after the core's access. The assertion proposed for the margin (no acknowledge rises for a
+       request that dropped during the access) is not in place: it needs the table controller's
+       state, which the bench does not read, and an assertion in the RTL would change release 1.1's
+       RTL once more. It stays open.
      - ``+test=reset_cfg``
    * - E6
      - The specification said an access already handed to the core side completes there. An access

@@ -9,6 +9,31 @@ that run no reduction. VSS is common to both. The switch carries two of these bl
 a neighbour's 544-bit bus from its west edge to its east edge. The ports are specified in Interface,
 section Top ports, and the design in the specification.
 
+Changes in release 1.1
+======================
+
+Release 1.1 is release 1.0's block with one functional ECO in the top. For integration:
+
+- Pins, their order and layers, the outline and the bump map are those of release 1.0. The sign-off
+  holds them against release 1.0's layout (``[frozen]``). The LEF of both levels is unchanged in
+  content.
+- The slices' GDS, DEF and views are release 1.0's, byte for byte (sha256 in
+  ``flow/aqaba_agg/release-1.0.sha256``).
+- The top's netlist, SPEF, Liberty and GDS are new. The ECO added 19 cells and removed 45 hold
+  buffers, and only the 37 nets whose pins changed were routed again. Setup at SS and hold at FF
+  stay met in both modes. The top's worst hold path is now the one from the AGE_LIMIT register to
+  its core-side copy.
+- Reset behaviour: the core-side copy of AGE_LIMIT holds its reset value (192) during a core reset,
+  so the slices' ``age_limit`` is known from the reset's release in a four-state simulation. Nothing
+  a slice computes changes.
+- The interface now gives the cycles from each reset pin's edge to each port, the reset pins'
+  minimum pulse (3 ``core_clk`` edges), power-up hold (8 cycles) and restart bound (8 edges), and the
+  bound of a ``cfg_clk_out`` pause (Interface, sections Top ports and Reset pins at the ports). The
+  AXI master must wait for the third rise of ``cfg_clk_out`` after ``cfg_rst_n`` rises before its
+  next transfer, since a short configuration reset reaches the AXI side only after the pin rises.
+- A table access that waits behind the table clear or BIST when a configuration reset comes is
+  withdrawn and not made. One that the core has begun is made, and its response is dropped.
+
 Hand-off views
 ==============
 
@@ -260,7 +285,8 @@ Resets
        cleared after the release, and ``in*_ready`` stays low for about 261 cycles
    * - ``cfg_rst_n``, active low
      - ``cfg_clk``
-     - as ``core_rst_n``, on ``cfg_clk``
+     - synchronized by two flops on ``core_clk``, then taken by a ``cfg_clk`` edge, so the AXI side
+       sees it two or three ``cfg_clk_out`` rises later
      - the AXI slave and the configuration registers
    * - slice reset
      - ``core_clk``
