@@ -543,8 +543,11 @@ an unknown ``age_shift``, so ``slice_rst_n``, ``data_open``, ``agg_isolated`` an
 for the rest of the run, and BIST never started (1,175 failed checks in ``netlist-reset-top``, 96 in
 ``netlist-isolation``, 2,615 in each BIST run). The reset control now holds the core logic in reset
 until three core cycles after the configuration side has taken its reset (specification, section
-Clocks and resets). The slices' ``age_limit``, the core side's register copy of AGE_LIMIT, is judged
-from the edge after the second rise of ``cfg_clk_out``, and at any time a slice is out of reset.
+Clocks and resets). The slices' ``age_limit``, the core side's register copy of AGE_LIMIT, was then
+judged from the edge after the second rise of ``cfg_clk_out``, and at any time a slice is out of
+reset. In release 1.1 the copy takes AGE_LIMIT's reset value in the core reset, and the bench again
+requires it known from the release of the reset pins, with the check on a slice out of reset kept
+(run 047).
 
 On the routed netlists of that change, the layout that runs 040 and 043 signed off (run 042):
 
@@ -603,6 +606,11 @@ and failed:
    * - top reset
      - the bench treating a slice held in reset as out of it for the ``age_limit`` check
      - fail: ``a slice is out of reset while its age_limit is unknown`` from the release
+   * - top reset
+     - release 1.0's routed top, whose copy of AGE_LIMIT has no reset, with the slices' ``age_limit``
+       judged from the release (run 047)
+     - fail: ``unknown slice-facing signals after release: u_slice0 age_limit u_slice1 age_limit
+       u_slice2 age_limit u_slice3 age_limit`` at 20.750 ns, 8 failed checks
    * - top reset and isolation
      - the routed top of the divider change without the core's hold
      - fail, as in the table above

@@ -1010,6 +1010,14 @@ Known risks
 Open items
 ==========
 
+- A BIST start while contributions flow loses up to two contributions that a lane took in the
+  cycles before the start: they wait in the lane's skid buffer while BIST holds the table, are looked
+  up after the table clear and count as unknown groups. The bench allows for at most two
+  (``+test=bist``), and this specification does not yet say what a BIST start does to contributions
+  in flight.
+- The bench asserts no margin between a table access that a configuration reset drops and the next
+  request (review finding E5). The margin rests on the table controller as reviewed.
+
 - A hold of many ticks, and re-reads after a taken check queue, are not bounded against the stamp's
   wrap (see Bounds).
 
