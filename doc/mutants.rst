@@ -4,13 +4,14 @@ Surviving mutants
 
 The sign-off's mutant check changes one bit of one operator, condition, constant or register in
 the RTL and runs every bench run against the change. The RTL's assertions are left out there, so a
-mutant counts as caught only when the bench sees a difference. The bench tests the slices where they
-stand, inside the top, and the module ``agg_slice_checks`` is bound to every slice to check the
-slice's own ports as well. The slice's draw keeps the slice's ports, so these checks take part in
-it. The top's draw flattens the slices into the top, where the bound checks find no slice and drop
-out, so there only the top's ports count. A change that no stimulus brings to a checked port cannot
-be caught, and it gets a bench assertion here that states the condition under which it cannot
-show, with the reason.
+mutant counts as caught only when the bench sees a difference at the block's ports. The bench tests
+the slices where they stand, inside the top. The sign-off's bench may not reach inside the design
+(its design check fails on a ``bind``), so the module ``agg_slice_checks``, which checks each slice's
+own ports, is bound to every slice only in the project's own runs (``make sim``, ``make sim-4state``,
+through ``tests/bench/bench.f``) and is left out of the design files that the sign-off reads. In the
+sign-off's draws only the top's ports count. A survivor that a slice port check catches is therefore
+caught in the project's runs but stays a survivor of the draws, and one that no stimulus reaches
+gets a bench assertion here that states the condition under which it cannot show.
 
 We built each survivor into a copy of the RTL outside the repository, with the assertions switched
 off, and ran all twelve runs against it in the two-state simulator. A survivor is listed as caught
@@ -176,40 +177,36 @@ condition. Each holds on all twelve runs, and none can catch its mutant, since t
 Latest draw
 ===========
 
-With the checks above, we ran the mutants draw of 2026-12-21 13:54 UTC on the slice
-(``signoff run signoff/agg_slice.toml --only mutants -j 3 --out build/signoff-mutants-slice``) and
-the mutants draw of 2026-12-21 14:02 UTC on the top (``signoff run signoff/aqaba_agg.toml --only
-mutants -j 3 --out build/signoff-mutants-top``), one after the other, on the RTL of version 1.0. Both
-passed, and no new survivor came up. The top's run needed no built views of the slice. The figures
-before are the slice's draw on the unchanged bench, run the same way just before, and the top's
-record of run 043, which was not repeated.
+The mutants draws of 2026-12-21 13:54 UTC on the slice and 14:02 UTC on the top (``signoff run
+signoff/agg_slice.toml --only mutants -j 3 --out build/signoff-mutants-slice``, and the same for the
+top) had the slice port checks in the sign-off's bench, which the sign-off's design check then failed
+(``bench/inside: ... bind agg_slice``). With them the slice's draw caught 29 of 30 (96.7%) and 19 of
+20 control mutants (95%, 80% before), and the top's 30 of 30 and 19 of 20. Those figures do not
+stand. The draws of record are those of the release run, without the checks, on the RTL of
+release 1.1 (run 050 for the slice, 051 for the top, in the run table).
+
+The three survivors of the slice's draw that have a check (``agg_scanner`` line 126 ``!enable`` and
+``agg_slice_bist`` line 68 in ``+test=bist``, ``agg_completion_queue`` line 115 in ``+test=latency``)
+are caught by the project's runs with the checks bound, each seen failing when built in by hand
+(above). The sign-off's draw cannot see them, since the sign-off's bench reads the top's ports only.
+
+The top's draw of the release 1.1 RTL (CI run of the release commit) has a new survivor:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - all modules, before
-     - all modules, now
-     - control logic, before
-     - control logic, now
-     - survivors now
-   * - ``agg_slice``
-     - 29 of 30 (96.7%), 1 more proved equivalent
-     - 29 of 30 (96.7%), 1 more proved equivalent
-     - 16 of 20 (80%)
-     - 19 of 20 (95%)
-     - ``agg_slice`` line 79, ``agg_scanner`` line 126 (``flight_valid``)
-   * - ``aqaba_agg``
-     - 30 of 30 (100%)
-     - 30 of 30 (100%)
-     - 19 of 20 (95%)
-     - 19 of 20 (95%)
-     - ``agg_slice`` line 110 in slice 2
-
-The three survivors of the slice's draw that now have a check are caught there (``+test=bist`` for
-``agg_scanner`` line 126 and ``agg_slice_bist`` line 68, ``+test=latency`` for
-``agg_completion_queue`` line 115). The three left each have their assertion in the table above.
-All twelve bench runs pass on the unchanged RTL with the new checks (16.2 s in all).
+   * - survivor
+     - what it changes
+     - condition and assertion
+   * - ``agg_age_timer``, line 35: bit 1 of the reset value of ``age_limit_core`` stuck at 1
+     - The core side's copy of AGE_LIMIT holds 194 instead of 192 during the core reset.
+     - The copy holds its reset value only in the core reset, and it has taken AGE_LIMIT again
+       before any slice leaves its reset (specification, section Functional ECO of release 1.1).
+       ``a_slice_reset_in_core_reset`` in ``agg_slice_checks``: every slice is held in reset from the
+       7th ``core_clk`` edge after ``core_rst_n`` falls through the 8th edge after it rises. It holds
+       on all twelve runs in both simulators, and failed with the second bound set to 200 edges
+       (``slice_rst_n is 1 0 edges after core_rst_n fell or 21 after it rose``, ``+test=reset_core``
+       in the four-state simulator).
 
 Every new check was seen to fail once on a bad input, built into the RTL in the same way:
 
@@ -231,7 +228,10 @@ Every new check was seen to fail once on a bad input, built into the RTL in the 
    * - ``a_free_s0_at_start``
      - a bound of 2 cycles in place of 64
      - S0 took a request in each of the first 2 running cycles, at 6,197 ns
+   * - ``a_slice_reset_in_core_reset``
+     - a bound of 200 edges after the release in place of 8
+     - slice_rst_n is 1 0 edges after core_rst_n fell or 21 after it rose, in ``+test=reset_core``
 
-The bound checks were not run at gate level or in the four-state simulator. The top's draw drops
-them, so ``a_start_while_running`` holds only in the bench runs and the slice's draw, and
-``agg_slice`` line 110 stays a survivor of the top's draw.
+With the checks bound, all twelve bench runs pass in the two-state simulator and in the four-state
+one (``make sim-4state``, 53.6 s), apart from the listed miss ``+test=reset_cfg +access_at_release``
+(specification, section Verification). The checks were not run at gate level.

@@ -71,3 +71,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 046,aqaba_agg,release 1.0 top from rtl/release-1.0,not counted,not counted,not counted,not counted,not run,not counted,release 1.0's netlist synthesized from rtl/release-1.0 is byte-identical to the release's; the top rebuilt through the new rules has the same four sums
 047,aqaba_agg,functional ECO (extracted),74.9,0,10.5,not counted,not run,58702,19 cells added; 45 hold buffers removed; 37 nets routed again; sign-off equiv rtl frozen structure crossings and timing pass; netlist-reset-top fails on release 1.0's netlist (8 checks) and passes on the ECO'd one
 048,aqaba_agg,router markers at bist_fail[5],not counted,not counted,not counted,not counted,not run,not counted,four M3 spacings against the merged slice abstract; no top-side change clears them; a grown abstract strip does (slice change); sign-off routing 6 of 6 with them
+049,both,mutants draws after the bench changes,not run,not run,not run,not run,not run,not counted,slice 29 of 30 (96.7%) and control 19 of 20 (95%; was 80%) with survivors agg_slice line 79 and agg_scanner line 126 flight_valid; top 30 of 30 and control 19 of 20 with survivor u_slice2.bist_pending; each named by its assertion
