@@ -20,98 +20,116 @@ in [doc/design_review.rst](doc/design_review.rst), the project's own checks afte
 
 ## Targets and results
 
-Figures come from commit `50bcb31` (the slice from `065dc17`, byte for byte the same layout): the closing `make signoff` from a clean checkout (runs 040 to
-042 of the run table, [runs/019-closing-run.rst](runs/019-closing-run.rst)), the top signed off
-again after one flow fix (runs 043 and 044), and the bench runs (`make sim`).
+Figures come from release 1.1, commit `83c061c`: the closing `make signoff THREADS=6
+SIGNOFF_OPTIONS=--release` from a clean checkout with an empty build folder (runs 050 to 052 of the
+run table, [runs/021-release-1.1.rst](runs/021-release-1.1.rst)), and the bench runs (`make sim`).
+The slices are release 1.0's layout, byte for byte, and the top is release 1.0's routed top with a
+functional ECO.
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
-| core_clk 1.0 GHz at SS, 0.63 V, 100 C, 3% setup uncertainty | WNS >= 0 | slice +82.8 ps; top +77.7 ps; flat +73.6 ps | runs 040, 043; flat timing (042) |
-| hold with 8 ps uncertainty, at FF too | >= 0 | slice +5.2 ps; top +12.4 ps; flat +12.5 ps | runs 040, 043; flat timing (042) |
-| cfg_clk 500 MHz, bus_clk 1.1 GHz, scan shift 100 MHz | every clock closes in func and shift | both levels, both modes, every corner | runs 040, 043 |
-| port budgets: contributions 500 ps, completions 450 ps, bus 360 ps, AXI 1.0 ns | met | met in both modes | runs 040, 043 |
-| contribution to completion, no contention | at most 13 cycles | 13 cycles | `+test=latency` in runs 040 and 043 |
-| contributions per slice per cycle, every slice offered one each cycle | 1000 per thousand | 1000 | `+test=workload` in runs 040 and 043 |
-| SLVT share of cells | at most 28% per level | slice 0.6%, top 3.6% | `make check-routed` (042) |
-| slice aspect and utilization | 1.5:1 at 53% (routed) | 1.500:1 at 52.8% (113.02 x 75.33 um) | run 040, `make check-routed` |
+| core_clk 1.0 GHz at SS, 0.63 V, 100 C, 3% setup uncertainty | WNS >= 0 | slice +82.8 ps; top +77.9 ps; flat +73.6 ps | runs 050, 051; flat timing (052) |
+| hold with 8 ps uncertainty, at FF too | >= 0 | slice +5.2 ps; top +9.3 ps; flat +10.6 ps in func; **-9.7 ps in shift (a listed miss, see Status)** | runs 050, 051; flat timing (052) |
+| cfg_clk 500 MHz, bus_clk 1.1 GHz, scan shift 100 MHz | every clock closes in func and shift | both levels, both modes, every corner | runs 050, 051 |
+| port budgets: contributions 500 ps, completions 450 ps, bus 360 ps, AXI 1.0 ns | met | met in both modes | runs 050, 051 |
+| contribution to completion, no contention | at most 13 cycles | 13 cycles | `+test=latency` in runs 050 and 051 |
+| contributions per slice per cycle, every slice offered one each cycle | 1000 per thousand | 1000 | `+test=workload` in runs 050 and 051 |
+| SLVT share of cells | at most 28% per level | slice 0.6%, top 3.6% | `make check-routed` (052) |
+| slice aspect and utilization | 1.5:1 at 53% (routed) | 1.500:1 at 52.8% (113.02 x 75.33 um) | run 050, `make check-routed` |
 | channel between the slices of a row | at most 12 um | 11.826 um | `make check-routed` |
-| routing layers | slices to M6, top to M7, M8 and M9 power | as specified | runs 040, 043, `make check-routed` |
-| static IR drop at 1.25 x peak power | 3% per rail (0.8% slice, 1.6% top) | slice 0.38% on both rails at 60.8 mW; top VDD 1.15%, VDD_AGG 1.50%, VSS 1.56% at 282.7 mW | runs 040, 043 |
-| clamps and four-state simulation of the final netlist | no unclamped slice output, release within 200 cycles | every slice output drives only its clamp; release 143 cycles after power-good | `make netlist-isolation` (042) |
-| memory BIST of all 36 macros over AXI | passes on the final netlist | 36 of 36 macros tested, every fail bit clear; an injected stuck bit reported in exactly its two macros | `make netlist-bist` (042) |
-| scan chains | about 4 a slice, 8 in the top | 4 of 735 in each slice, 8 in the top, all 24 shifted through on the routed netlists | `make scan-sim-final` (042) |
-| coverage | 90% of lines and branches | slice 99.5% and 99.4%; top 99.4% and 98.8% | runs 040, 043 |
-| mutants | the limits' share caught | slice 96.7%; top 100% (95% of control mutants) | runs 040, 043 |
-| placed cells | about 97,000 | 84,296 without taps or fillers (4 x 13,773 in the slices, 29,204 in the top) | runs 040, 043 |
-| sign-off with the release bars | SIGNOFF PASS | slice PASS (29 checks); top PASS (30 checks) | runs 040, 043 |
+| routing layers | slices to M6, top to M7, M8 and M9 power | as specified | runs 050, 051, `make check-routed` |
+| static IR drop at 1.25 x peak power | 3% per rail (0.8% slice, 1.6% top) | slice 0.38% on both rails at 60.8 mW; top VDD 1.15%, VDD_AGG 1.50%, VSS 1.56% at 282.7 mW | runs 050, 051 |
+| clamps and four-state simulation of the final netlist | no unclamped slice output, release within 200 cycles | every slice output drives only its clamp; release 143 cycles after power-good | `make netlist-isolation` (052) |
+| memory BIST of all 36 macros over AXI | passes on the final netlist | 36 of 36 macros tested, every fail bit clear; an injected stuck bit reported in exactly its two macros | `make netlist-bist` (052) |
+| scan chains | about 4 a slice, 8 in the top | 4 of 735 in each slice, 8 in the top, all 24 shifted through on the routed netlists | `make scan-sim-final` (052) |
+| coverage | 90% of lines and branches | slice 99.5% and 99.4%; top 99.4% and 98.8% | runs 050, 051 |
+| mutants | the limits' share caught | slice 96.7% (80% of control mutants); top 96.7% (95%) | runs 050, 051 |
+| placed cells | about 97,000 | 84,270 without taps or fillers (4 x 13,773 in the slices, 29,178 in the top) | runs 050, 051 |
+| sign-off with the release bars | SIGNOFF PASS | slice PASS (28 checks); top PASS (30 checks, the ECO's `frozen` among them) | runs 050, 051 |
 
 ## Status
 
-Both levels are signed off with the release bars: the slice's whole run ends `SIGNOFF PASS` with 29
-checks (run 040), and the top's with 30 checks (run 043), timing in both modes at every
-corner, equivalence, LVS, DRC in the windows it drew, routing, the grid, the static drop, the
-bench, coverage, mutants, the gate-level runs and the levels check among them. The pending list is
-empty. The project's own checks after layout pass on the same databases (run 042).
+Release 1.1 is signed off with the release bars at both levels: the slice's whole run ends
+`SIGNOFF PASS` with 28 checks (run 050) and the top's with 30 checks, the `frozen` check of the ECO among them (run 051). In the clean checkout
+the lock check had no `../shared/lock` beside it and counted as not applicable; `signoff lock` in
+the working checkout passes. The pending list is empty. The project's own checks after layout
+pass, but for one figure of the flat timing (run 052).
 
 The RTL was frozen at commit `a64d1f2` (specification, section RTL freeze). After the freeze the
-clock divider and the reset control changed for one finding: `cfg_clk` and `cfg_clk_out` ran at the
-core rate while the core reset was asserted, which no mode timed. They now keep their 2 ns period
-through either reset alone, stop low while both are held, and the core logic waits until its
-configuration registers are defined (specification, section Clocks and resets).
+clock divider and the reset control changed for one finding (release 1.0), and the core side's copy
+of AGE_LIMIT gained a reset (release 1.1), so that the four-state netlist runs can require the
+slices' `age_limit` known from the release of the reset pins.
 
-Closed since the earlier whole runs (018 and 019):
+Closed in release 1.1:
 
-- The top's static drop, 2.02%, 3.31% and 4.43% on its three rails, is now 1.13%, 1.50% and 1.56%
-  against its 1.6%, with M8 and M9 filled and dense M7 over the slices (runs 030 to 034,
-  [doc/power.rst](doc/power.rst)).
-- Scan hops at the top are grouped by clock leaf, and the hold buffers on them fell from 212 to 28
-  (run 027).
-- The same database gives the same GDS bytes (runs 020 and 021, and the slice of runs 040 and 043).
-- The layout stages share their steps in `flow/common/`, and the final netlist benches share the
-  RTL bench's code in `tests/common/`.
-- Flat timing counts the port budgets from the top's own registers, as the specification now says,
-  and review finding R13 is met with its reason.
-- Memory BIST over AXI runs on the whole final netlist, the hand-off views build with `make
-  handoff`, and the integration notes cover the block's placement, power, clocks, resets and test.
+- The copy's reset goes into release 1.0's routed top as a functional ECO (runs 045 to 047,
+  [runs/020-functional-eco.rst](runs/020-functional-eco.rst)). The start is rebuilt from release
+  1.0's RTL and checked against its recorded sha256; the sign-off holds pins, pin order, outline,
+  placement and clock tree against it (`[frozen]`: 19 cells added, 45 removed, none moved or
+  resized); equivalence proves the ECO'd netlist equal to the synthesis of the current RTL; the
+  slices keep release 1.0's GDS byte for byte.
+- `netlist-reset-top` requires the slices' `age_limit` known from the release again, and fails on
+  release 1.0's netlist (run 047).
+- Review findings K2 to K5 ([doc/design_review.rst](doc/design_review.rst)): the end of a `cfg_clk`
+  pause is stated and checked by `make sim-clocks`; the interface gives the cycles from each reset
+  pin to each port, checked in `+test=reset_core` and `+test=reset_cfg`; the reset pins' minimum
+  pulse, power-up hold and restart bound stand in the interface; K5 is no fault of the RTL, and
+  `+test=reset_cfg` cuts a table write held by BIST at 24 offsets. The review of the ECO itself is
+  E1 to E14.
+- The survivors of release 1.0's draws each have a test or an assertion
+  ([doc/mutants.rst](doc/mutants.rst)).
 
 Open items:
 
-- The router leaves four M3 spacings against the slices' abstract, one at the same pin of each
-  slice (`bist_fail[5]` in run 013). Written as drawn, the abstract cleared them but gave 308 M5
-  end-of-line keep-outs in the sign-off's routing check (run 041), so it stays merged. Neither the
-  sign-off's routing check nor its DRC windows report them.
+- The flat timing of the whole hierarchy (`make check-routed`) reads -9.7 ps of hold at FF in shift
+  mode on `u_age_timer.age_limit_core[0]/D`, the path from the AGE_LIMIT register that the ECO
+  rebuilt without release 1.0's 45 hold buffers (run 052). The sign-off times the same path at
+  +9.3 ps in shift mode. The flat model starts `cfg_clk` at the clock gate's input and leaves out the
+  gate's delay, and in shift mode the flop takes SI, but the check of our own stays failed: the
+  mend is hold buffers on these eight paths in the ECO and another release run.
+- The router leaves four M3 spacings against the slices' merged abstract, one at `bist_fail[5]` of
+  each slice (run 048). No real metal is that close, and the sign-off's routing check passes. No
+  change on the top's side clears them; growing two strips of the slice's abstract does, which is a
+  change to the slice and a new top layout, so they stay a listed miss.
+- `+test=reset_cfg +access_at_release` fails and stays in the run list: after a 3-cycle
+  configuration reset the AXI port takes a read before the delayed reset cuts it. The interface
+  forbids that access (the master waits for the third `cfg_clk_out` rise after `cfg_rst_n` rises).
+- The slice port checks that catch three of the slice's survivors run only in the project's bench
+  runs, since the sign-off's bench may not reach inside the design. The sign-off's draws of release
+  1.1 leave five survivors in the slice and two in the top, within the limits' bars; the top's new
+  one (the copy's reset value) reaches no running slice, which an assertion states.
+- A BIST start while contributions flow loses up to two contributions in a lane's skid buffer; the
+  bench allows for them, and the specification does not yet say so. The assertion proposed for the
+  margin of review finding E5 is not in place.
 - The top's slice rails drop 1.50% and 1.56%, within the top's 1.6% but above the 1.4% the grid
-  aimed at. Each slice has two VDD_AGG bumps, and the sign-off takes the bank macros' Liberty power,
-  four to five times the specification's estimate ([doc/power.rst](doc/power.rst)).
-- Hold repair at the top's global route adds about 1,800 buffers (1,795 in run 043), most at ends
-  that already meet the repair's margin, on the completion data and the passing bus's inputs; only
-  a few stand on scan hops since the chains are grouped by clock leaf (runs 025, 027 and 035).
-- The review of the changed clock plan left K2 to K5 open: the bound of a pause of `cfg_clk`, the
-  latency from each reset pin to the ports, the reset pins' rules in the interface, and a table
-  access after a configuration reset while the core holds an earlier one
-  ([doc/design_review.rst](doc/design_review.rst)).
-- One mutant survives in the top's run: `u_slice2.bist_pending` stuck at 0 (run 043).
+  aimed at ([doc/power.rst](doc/power.rst)).
+- Hold repair at the top's global route left about 1,800 buffers at ends that already meet the
+  repair's margin; recovering them is for a later release. The ECO removed 45 of them with the old
+  paths, and the new paths from AGE_LIMIT to its copy are now the top's worst hold paths.
 - The top's DRC draws a sample of its windows each run.
 
-## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its RTL, constraints and flow are those of commit `50bcb31`, on which
-both levels were signed off with `signoff run --release`, and it adds the sign-off record of that
-top (`runs/signoff.csv`) and these documents. Its figures are those of the table above.
+## Releases
 
-| level | verdict with `--release` | run |
-|---|---|---|
-| `agg_slice` | SIGNOFF PASS, 29 checks | 040 |
-| `aqaba_agg` | SIGNOFF PASS, 30 checks | 043 |
+Each release is named by its commit. The repository carries no tags.
 
-The hand-off views build from it with `make final handoff` ([doc/integration.rst](doc/integration.rst)).
-The items still open are listed under Status above, each with its figure and cause.
+| release | commit | runs | what changed |
+|---|---|---|---|
+| 1.0 | `83fcebf` | 040 to 044 | first release: both levels signed off with the release bars (slice 29 checks, top 30), the hand-off views and these documents. The layout is that of `50bcb31`; `83fcebf` adds the sign-off record and the documents. A clean checkout rebuilds it byte for byte (run 045) |
+| 1.1 | `83c061c` | 045 to 052 | the core side's copy of AGE_LIMIT gets a reset, brought into release 1.0's routed top as a functional ECO (19 cells added, 45 hold buffers removed, 37 nets routed again, every other cell and wire held); the slices unchanged; the reset pins' rules and latencies, the end of a `cfg_clk` pause and the outcome of a table access cut by a configuration reset in the interface; new bench cases for review findings K2 to K5 and for the surviving mutants |
+
+Release 1.1 starts from release 1.0's top, which `make final` rebuilds from release 1.0's RTL
+(`rtl/release-1.0` in place of the changed file) and checks against the recorded sha256 of its DEF
+and GDS (`flow/aqaba_agg/release-1.0.sha256`) before the ECO. The ECO's patch
+(`flow/aqaba_agg/eco_patch.tcl`) is generated from the two syntheses (`make eco-patch`) and checked
+in CI. What changes for the integrator is listed in [doc/integration.rst](doc/integration.rst),
+section Changes in release 1.1. The hand-off views build with `make final handoff`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `agg_pkg.sv` holds the shared constants |
+| `rtl/` | SystemVerilog, one module per file; `agg_pkg.sv` holds the shared constants, and `release-1.0/` release 1.0's copy of the file that release 1.1 changed, from which the ECO's start is rebuilt |
 | `tests/` | the top-level bench and reference model (`bench/`), the set-up, AXI master and reporting that the benches share (`common/`), the bench's run list (`cases/`), the macro models (`models/`), the scan benches (`scan/`), the final netlist benches (`netlist/`) |
 | `model/` | Murphi models of the slot protocol and the slice pipeline (`make model`) |
 | `constraints/` | SDC for each level in the `func` and `shift` modes |
@@ -138,19 +156,21 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the lock check, the clock divider and reset control bench (`make sim-clocks`), the bench,
 mutants and coverage of both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the slice through global placement with its chains stitched,
-equivalence of the placed slice with its RTL, `signoff run --early` on both levels, and the
-floorplan check, and ends with a count of passed and failed steps.
+equivalence of the placed slice with its RTL, the check of the ECO's patch against both
+syntheses of the top, `signoff run --early` on both levels, and the floorplan check, and ends with a
+count of passed and failed steps.
 
-`make signoff` builds both levels from the sources to GDS, runs `signoff` on the slice and then on
-the top, and then the project's own checks: `make check-routed` (routed targets and flat timing),
+`make signoff` builds both levels from the sources to GDS (the top as release 1.0, then the
+functional ECO), runs `signoff` on the slice and then on the top, and then the project's own checks: `make check-routed` (routed targets and flat timing),
 `make scan-sim-final`, `make netlist-reset`, `make netlist-isolation` and `make netlist-bist`. It
 runs outside CI and takes about two hours on six threads (`make signoff THREADS=6`;
 `SIGNOFF_OPTIONS=--release` applies the release bars). It ran as one command from a clean checkout
-for runs 040 to 042.
+for runs 050 to 052.
 
 Other targets: `make sim` (every bench run, two-state), `make sim-4state` (four-state), `make sim-clocks`
 (the clock divider and reset control against every order of the two resets), `make synth`,
-`make place`, `make final` (both levels to GDS and views), `make scan-sim`, `make ir-estimate`,
+`make place`, `make final` (both levels to GDS and views, with the top's ECO), `make eco-top`,
+`make eco-patch` (writes the ECO's patch again), `make scan-sim`, `make ir-estimate`,
 `make layout-pictures`, `make model`, `make m6-use` (M6 over the tables and the tables' read data
 on the routed top), and `make handoff` (the views for chip integration, with stand-alone SDC
 checked at every corner, in `build/handoff/`). Make `build/` a link to a folder outside the checkout
@@ -158,4 +178,4 @@ before a long build. A stage reruns only when the content of its scripts and set
 stage before it was redone.
 
 The layout pictures in `doc/` are drawn by `make layout-pictures` from the final databases of runs
-040 (slice) and 043 (top) and copied there.
+050 (slice) and 051 (top, after the ECO) and copied there.
