@@ -116,7 +116,7 @@ Each release is named by its commit. The repository carries no tags.
 | release | commit | runs | what changed |
 |---|---|---|---|
 | 1.0 | `83fcebf` | 040 to 044 | first release: both levels signed off with the release bars (slice 29 checks, top 30), the hand-off views and these documents. The layout is that of `50bcb31`; `83fcebf` adds the sign-off record and the documents. A clean checkout rebuilds it byte for byte (run 045) |
-| 1.1 | `83c061c` | 045 to 052 | the core side's copy of AGE_LIMIT gets a reset, brought into release 1.0's routed top as a functional ECO (19 cells added, 45 hold buffers removed, 37 nets routed again, every other cell and wire held); the slices unchanged; the reset pins' rules and latencies, the end of a `cfg_clk` pause and the outcome of a table access cut by a configuration reset in the interface; new bench cases for review findings K2 to K5 and for the surviving mutants |
+| 1.1 | `83c061c` | 045 to 053 | the core side's copy of AGE_LIMIT gets a reset, brought into release 1.0's routed top as a functional ECO (19 cells added, 45 hold buffers removed, 37 nets routed again, every other cell and wire held); the slices unchanged; the reset pins' rules and latencies, the end of a `cfg_clk` pause and the outcome of a table access cut by a configuration reset in the interface; new bench cases for review findings K2 to K5 and for the surviving mutants |
 
 Release 1.1 starts from release 1.0's top, which `make final` rebuilds from release 1.0's RTL
 (`rtl/release-1.0` in place of the changed file) and checks against the recorded sha256 of its DEF
