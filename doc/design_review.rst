@@ -333,8 +333,8 @@ Functional ECO of release 1.1
 =============================
 
 The reset of the core side's AGE_LIMIT copy, finding K5 and the plan and scripts of the functional
-ECO were reviewed against the specification before the release run, by a reviewer who had no part
-in them. The reviewer worked the table handshake through a cycle model (11,880 cases of BIST end,
+ECO were reviewed against the specification before the release run, independently of their
+writing. The review worked the table handshake through a cycle model (11,880 cases of BIST end,
 reset timing and the master's next read), compared the start and ECO layouts and timed the new
 paths.
 

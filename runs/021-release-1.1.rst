@@ -28,7 +28,7 @@ modes, drop 0.38% on both rails at 60.85 mW, coverage 99.5% of lines and 99.4% o
 29 of 30 (96.7%) and 16 of 20 control mutants (80%). The draw's survivors are ``agg_slice`` line 79,
 ``agg_scanner`` line 126 (two), ``agg_slice_bist`` line 68 and ``agg_completion_queue`` line 115; the
 project's runs catch three of them with the slice port checks, and the other two have their
-assertions. The lock check found no ``../shared/lock`` beside the clean clone and counted as not
+assertions. The lock check found no locked limits beside the clean clone and counted as not
 applicable; ``signoff lock`` in the working checkout passed (``LOCK PASS``).
 
 Top (run 051)

@@ -72,7 +72,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 047,aqaba_agg,functional ECO (extracted),74.9,0,10.5,not counted,not run,58702,19 cells added; 45 hold buffers removed; 37 nets routed again; sign-off equiv rtl frozen structure crossings and timing pass; netlist-reset-top fails on release 1.0's netlist (8 checks) and passes on the ECO'd one
 048,aqaba_agg,router markers at bist_fail[5],not counted,not counted,not counted,not counted,not run,not counted,four M3 spacings against the merged slice abstract; no top-side change clears them; a grown abstract strip does (slice change); sign-off routing 6 of 6 with them
 049,both,mutants draws after the bench changes,not run,not run,not run,not run,not run,not counted,slice 29 of 30 (96.7%) and control 19 of 20 (95%; was 80%) with survivors agg_slice line 79 and agg_scanner line 126 flight_valid; top 30 of 30 and control 19 of 20 with survivor u_slice2.bist_pending; each named by its assertion
-050,agg_slice,whole sign-off (release 1.1),82.8,0,5.2,0,0,8514,make signoff from a clean clone of 83c061c with --release: SIGNOFF PASS with 28 checks (lock not applicable without ../shared beside the clone); layout byte for byte release 1.0's; mutants 96.7% and 80% of control
+050,agg_slice,whole sign-off (release 1.1),82.8,0,5.2,0,0,8514,make signoff from a clean clone of 83c061c with --release: SIGNOFF PASS with 28 checks (lock not applicable: no locked limits beside the clone); layout byte for byte release 1.0's; mutants 96.7% and 80% of control
 051,aqaba_agg,whole sign-off (release 1.1),77.9,0,9.3,0,0,58702,same make signoff: SIGNOFF PASS with 30 checks; frozen 6 of 6 with 19 cells added and 45 removed; equiv against the new synthesis; drop VDD 1.15% VDD_AGG 1.50% VSS 1.56%; mutants 96.7% and 95% of control
 052,aqaba_agg,project checks after layout,73.6,0,-9.7,not run,not run,not counted,check-routed fails on flat FF hold in shift mode at u_age_timer.age_limit_core[0]/D (sign-off +9.3 ps on the same path); scan-sim-final; netlist-reset; netlist-isolation; netlist-bist pass
 053,both,hand-off views,not run,not run,not run,not run,not run,not counted,make handoff in 52 s; SDC checks of both levels in both modes at three corners find no unconstrained endpoint

@@ -51,7 +51,7 @@ functional ECO.
 
 Release 1.1 is signed off with the release bars at both levels: the slice's whole run ends
 `SIGNOFF PASS` with 28 checks (run 050) and the top's with 30 checks, the `frozen` check of the ECO among them (run 051). In the clean checkout
-the lock check had no `../shared/lock` beside it and counted as not applicable; `signoff lock` in
+the lock check found no locked limits beside it and counted as not applicable; `signoff lock` in
 the working checkout passes. The pending list is empty. The project's own checks after layout
 pass, but for one figure of the flat timing (run 052).
 
