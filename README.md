@@ -52,7 +52,8 @@ functional ECO.
 Release 1.1 is signed off with the release bars at both levels: the slice's whole run ends
 `SIGNOFF PASS` with 28 checks (run 050) and the top's with 30 checks, the `frozen` check of the ECO among them (run 051). In the clean checkout
 the lock check found no locked limits beside it and counted as not applicable; `signoff lock` in
-the working checkout passes. The pending list is empty. The project's own checks after layout
+the working checkout passes. No sign-off check is pending; `signoff/pending` lists the project's
+three own misses below with their figures. The project's own checks after layout
 pass, but for one figure of the flat timing (run 052).
 
 The RTL was frozen at commit `a64d1f2` (specification, section RTL freeze). After the freeze the
