@@ -11,7 +11,7 @@ PNR = laypnr -threads $(THREADS) -exit
 SLICE_DIR := $(BUILD)/agg_slice
 TOP_DIR := $(BUILD)/aqaba_agg
 SLICE_NETLIST := $(SLICE_DIR)/synth/agg_slice.v
-TOP_NETLIST := $(TOP_DIR)/release-1.0/synth/aqaba_agg.v
+TOP_NETLIST := $(TOP_DIR)/synth/aqaba_agg.v
 SLICE_SDC := constraints/agg_slice.func.sdc
 TOP_SDC := constraints/aqaba_agg.func.sdc
 LAYOUT_COMMON := flow/common/technology.tcl flow/common/libraries.tcl flow/common/design.tcl \
@@ -292,74 +292,4 @@ route-top: $(TOP_DIR)/5_route.odb
 finish-top: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.lef \
   $(TOP_DIR)/6_final_tt.lib $(TOP_DIR)/6_final_ff.lib
 
-# FUNCTIONAL ECO
-# The routed top of release 1.0 takes the fan-in cones of the registers whose RTL changed from the
-# synthesis of the current RTL. The patch is committed, and the stage stops when it no longer follows
-# from the two netlists. The ECO's repairs and the finish are the top's own stages, run on its
-# folder.
-ECO_DIR := $(TOP_FINAL_DIR)
-ECO_PATCH := flow/aqaba_agg/eco_patch.tcl
-ECO_REGISTERS := u_age_timer.age_limit_core*
-ECO_NEW_NETLIST := $(TOP_DIR)/synth/aqaba_agg.v
-ECO_PATCH_ARGS = --start $(TOP_NETLIST) --new $(ECO_NEW_NETLIST) --registers '$(ECO_REGISTERS)' \
-  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(SLICE_DIR)/agg_slice.lef)
-ECO_ENV = $(TOP_STAGE_ENV) RESULTS=$(ECO_DIR) REPORTS=$(ECO_DIR)/reports
-
-.PHONY: eco-patch check-eco-patch check-release-start eco-top
-check-eco-patch: $(ECO_DIR)/patch.tcl
-
-eco-patch: $(TOP_NETLIST) $(ECO_NEW_NETLIST) $(SLICE_DIR)/agg_slice.lef
-	python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --out $(ECO_PATCH)
-
-$(ECO_DIR)/patch.tcl: $(TOP_NETLIST) $(ECO_NEW_NETLIST) $(SLICE_DIR)/agg_slice.lef scripts/eco_patch.py $(ECO_PATCH)
-	@mkdir -p $(@D)
-	python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --out $@
-	@cmp -s $@ $(ECO_PATCH) || { diff $(ECO_PATCH) $@ | head -n 20; \
-	  echo "$(ECO_PATCH) is not the patch of the current netlists (make eco-patch)"; rm -f $@; exit 1; }
-
-# The start must be release 1.0's layout, byte for byte, and the slices stay as released.
-RELEASE_SUMS := flow/aqaba_agg/release-1.0.sha256
-
-$(ECO_DIR)/start.txt: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.gds \
-  $(RELEASE_SUMS)
-	@mkdir -p $(@D)
-	cd $(BUILD) && sha256sum --strict -c $(abspath $(RELEASE_SUMS)) > $(abspath $@).tmp 2>&1 \
-	  || { cat $(abspath $@).tmp; echo "the rebuilt start is not release 1.0's layout"; rm -f $(abspath $@).tmp; exit 1; }
-	@mv $@.tmp $@
-	@cat $@
-
-check-release-start: $(ECO_DIR)/start.txt
-
-$(ECO_DIR)/functional.sha: FORCE
-	@scripts/stamp.sh $@ flow/aqaba_agg/eco_functional.tcl flow/aqaba_agg/clamp_nets.tcl $(STAGE_COMMON)
-
-$(ECO_DIR)/5_route.odb: $(TOP_DIR)/6_final.odb $(ECO_DIR)/start.txt $(ECO_DIR)/patch.tcl $(ECO_DIR)/functional.sha
-	$(call run_stage,$(ECO_ENV) START_ODB=$(TOP_DIR)/6_final.odb ECO_PATCH=$(ECO_PATCH),flow/aqaba_agg/eco_functional.tcl,$(ECO_DIR)/logs/5_route.log)
-
-$(ECO_DIR)/5_eco.odb: $(ECO_DIR)/5_route.odb $(TOP_DIR)/eco.sha
-	$(call run_stage,$(ECO_ENV),flow/aqaba_agg/eco.tcl,$(ECO_DIR)/logs/5_eco.log)
-
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_eco.odb $(TOP_DIR)/finish.sha
-	$(call run_stage,$(ECO_ENV),flow/aqaba_agg/finish.tcl,$(ECO_DIR)/logs/6_final.log,$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v)
-
-$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb ;
-
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(SLICE_DIR)/6_final.gds \
-  $(BUILD)/gds_merge.sha
-	$(call merge_gds,aqaba_agg,$<,$(CELL_GDS) $(SLICE_DIR)/6_final.gds,$(TOP_DIR)/klayout.lyt,$(ECO_DIR)/logs/6_gds.log)
-
-ECO_FINAL_VIEW_INPUTS = $(ECO_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc $(TOP_DIR)/views.sha
-
-$(ECO_DIR)/6_final.lef $(ECO_DIR)/6_final_ss.lib &: $(ECO_FINAL_VIEW_INPUTS)
-	$(call run_stage,$(ECO_ENV) $(TOP_ABSTRACT_OPTIONS) CORNER=SS ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc BLOCK_LIB=$(SLICE_DIR)/6_final_ss.lib,flow/common/views.tcl,$(ECO_DIR)/logs/views_ss.log,$(ECO_DIR)/6_final_ss.lib)
-
-$(ECO_DIR)/6_final_tt.lib: $(ECO_FINAL_VIEW_INPUTS)
-	$(call run_stage,$(ECO_ENV) CORNER=TT ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc BLOCK_LIB=$(SLICE_DIR)/6_final_tt.lib,flow/common/views.tcl,$(ECO_DIR)/logs/views_tt.log)
-
-$(ECO_DIR)/6_final_ff.lib: $(ECO_FINAL_VIEW_INPUTS)
-	$(call run_stage,$(ECO_ENV) CORNER=FF ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc BLOCK_LIB=$(SLICE_DIR)/6_final_ff.lib,flow/common/views.tcl,$(ECO_DIR)/logs/views_ff.log)
-
-eco-top: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.lef $(ECO_DIR)/6_final_tt.lib \
-  $(ECO_DIR)/6_final_ff.lib
-
-final: finish-slice finish-top eco-top
+final: finish-slice finish-top

@@ -1,6 +1,6 @@
 # SYNTHESIS AND EQUIVALENCE (gatesyn, eqcheck)
 
-.PHONY: synth-slice synth-top synth-release equiv
+.PHONY: synth-slice synth-top equiv
 FORCE:
 
 synth_comma := ,
@@ -54,23 +54,6 @@ endef
 
 $(BUILD)/aqaba_agg/synth/aqaba_agg.v: $(BUILD)/aqaba_agg/synth/inputs.sha
 	$(call synth_top,$(call design_files,aqaba_agg))
-
-# RELEASE 1.0
-# The layout of the top starts from release 1.0's netlist, and the functional ECO then brings it to
-# the current RTL. Release 1.0's RTL is the current one with the files of rtl/release-1.0 in place
-# of those of the same name.
-RELEASE_RTL := $(wildcard rtl/release-1.0/*.sv)
-RELEASE_FILES := $(foreach file,$(call design_files,aqaba_agg),$(or $(filter %/$(notdir $(file)),$(RELEASE_RTL)),$(file)))
-RELEASE_SYNTH_DIR := $(BUILD)/aqaba_agg/release-1.0/synth
-
-synth-release: $(RELEASE_SYNTH_DIR)/aqaba_agg.v
-
-$(RELEASE_SYNTH_DIR)/inputs.sha: $(SYNTH_SLICE_VIEW) FORCE
-	@scripts/stamp.sh $@ $(RELEASE_FILES) designs/aqaba_agg.json constraints/aqaba_agg.func.sdc \
-	  tools/synth.tcl $(SYNTH_SLICE_VIEW)
-
-$(RELEASE_SYNTH_DIR)/aqaba_agg.v: $(RELEASE_SYNTH_DIR)/inputs.sha
-	$(call synth_top,$(RELEASE_FILES))
 
 # EQUIVALENCE
 # The slice's last netlist, from global placement, against its RTL; EQUIV_NETLIST names another,
