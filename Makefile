@@ -7,9 +7,8 @@ TOP ?= aqaba_agg
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
-# The top's final layout is the routed top of release 1.0 with the functional ECO of the current RTL.
-TOP_FINAL_DIR = $(BUILD)/$(TOP)/eco
-final_dir = $(if $(filter $(TOP),$(1)),$(TOP_FINAL_DIR),$(BUILD)/$(1))
+TOP_FINAL_DIR = $(BUILD)/$(TOP)
+final_dir = $(BUILD)/$(1)
 
 .PHONY: all lint model sim synth place ci-flow equiv early signoff clean ci
 

@@ -29,7 +29,6 @@ verdict() {
 layout_chain() {
   step slice-place make ci-flow || return 1
   step top-synth make synth-top abstract-slice || return 1
-  step eco-patch make check-eco-patch
   step slice-equiv make equiv
   step slice-early verdict slice-early signoff/agg_slice.toml --early build/agg_slice/3_place.def
   step top-early verdict top-early signoff/aqaba_agg.toml -D slice_views=agg_slice --early build/aqaba_agg/synth/aqaba_agg.v
@@ -50,7 +49,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in lock clocks slice-function top-function slice-place top-synth eco-patch slice-equiv slice-early top-early floorplan; do
+for name in lock clocks slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan; do
   if [ ! -f "build/ci/$name.status" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (not run: an earlier step of its chain failed)"

@@ -8,25 +8,8 @@ slice_views = "6_final"
 
 [files]
 synth = "build/aqaba_agg/synth/aqaba_agg.v"
-def = "build/aqaba_agg/eco/6_final.def"
-gds = "build/aqaba_agg/eco/6_final.gds"
-
-# FUNCTIONAL ECO
-# The top is release 1.0's routed top with the patch of release 1.1. Pins, their order, the outline,
-# the placement and the clock tree are held.
-[frozen]
-start = "build/aqaba_agg/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-# The hold buffers of release 1.0 on the old data paths of u_age_timer.age_limit_core, which the
-# patch leaves driving nothing, so they go as dead gates
-except = ["hold1040", "hold3404", "hold3405", "hold3433", "hold3434", "hold3447", "hold3448",
-          "hold3457", "hold3458", "hold3459", "hold3460", "hold3479", "hold3480", "hold3549",
-          "hold3550", "hold3617", "hold3998", "hold4026", "hold4027", "hold4060", "hold4086",
-          "hold4091", "hold4103", "hold4126", "hold4499", "hold4507", "hold4549", "hold4574",
-          "hold4590", "hold4646", "hold4659", "hold4670", "hold880", "hold881", "hold907",
-          "hold960", "hold961", "hold962", "hold963", "hold964", "hold965", "hold966", "hold967",
-          "hold968", "hold969"]
-reason = "release 1.0's hold buffers between the AGE_LIMIT register and its core-side copy, removed with the copy's old data paths, since the patch gives the copy new ones"
+def = "build/aqaba_agg/6_final.def"
+gds = "build/aqaba_agg/6_final.gds"
 
 [[mode]]
 name = "func"
