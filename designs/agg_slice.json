@@ -4,6 +4,7 @@
     "rtl/agg_pkg.sv",
     "rtl/agg_secded_enc.sv",
     "rtl/agg_secded_dec.sv",
+    "rtl/agg_clock_gate.sv",
     "rtl/agg_sram_1r1w_128x64.sv",
     "rtl/agg_slot_banks.sv",
     "rtl/agg_slot_pipe.sv",

@@ -24,9 +24,9 @@ module agg_slice
   output logic                          bist_done,
   output logic [2*BANKS-1:0]            bist_fail,
 
-  // Scan chains are stitched after placement. Until then the inputs are left open.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan chains are stitched after placement. Until then scan_in is left open.
   input  logic                          scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_SLICE_CHAINS-1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_SLICE_CHAINS-1:0]  scan_out
@@ -209,6 +209,7 @@ module agg_slice
 
   agg_slot_banks u_banks (
     .clk               (core_clk),
+    .scan_en           (scan_en),
     .pipe_read_valid   (issue_valid),
     .pipe_read_bank    (issue_request.bank),
     .pipe_read_row     (issue_request.row),

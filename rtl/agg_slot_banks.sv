@@ -3,6 +3,7 @@ module agg_slot_banks
   import agg_pkg::*;
 (
   input  logic                                  clk,
+  input  logic                                  scan_en,
 
   input  logic                                  pipe_read_valid,
   input  logic [BANK_W-1:0]                     pipe_read_bank,
@@ -72,13 +73,49 @@ module agg_slot_banks
       end
     end
 
+    // CLOCK GATES
+    // Each macro clock pin pulses only in a cycle that uses its port. The gates open in scan
+    // shift, and the port enables stay on the macros, so a pulse without a use is harmless.
+    logic read_clk_lo;
+    logic read_clk_hi;
+    logic write_clk_lo;
+    logic write_clk_hi;
+
+    agg_clock_gate u_read_gate_lo (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk_lo)
+    );
+
+    agg_clock_gate u_read_gate_hi (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk_hi)
+    );
+
+    agg_clock_gate u_write_gate_lo (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk_lo)
+    );
+
+    agg_clock_gate u_write_gate_hi (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk_hi)
+    );
+
     // MACROS
     agg_sram_1r1w_128x64 u_ram_lo (
-      .rclk      (clk),
+      .rclk      (read_clk_lo),
       .ren_in    (read_enable),
       .raddr_in  (read_row),
       .rdata_out (read_data[b][HALF_CODE_W-1:0]),
-      .wclk      (clk),
+      .wclk      (write_clk_lo),
       .wen_in    (write_enable),
       .waddr_in  (write_row),
       .wdata_in  (write_data[HALF_CODE_W-1:0]),
@@ -86,11 +123,11 @@ module agg_slot_banks
     );
 
     agg_sram_1r1w_128x64 u_ram_hi (
-      .rclk      (clk),
+      .rclk      (read_clk_hi),
       .ren_in    (read_enable),
       .raddr_in  (read_row),
       .rdata_out (read_data[b][2*HALF_CODE_W-1:HALF_CODE_W]),
-      .wclk      (clk),
+      .wclk      (write_clk_hi),
       .wen_in    (write_enable),
       .waddr_in  (write_row),
       .wdata_in  (write_data[2*HALF_CODE_W-1:HALF_CODE_W]),
