@@ -498,6 +498,12 @@ every bit of BIST_FAIL_SLICE reads 1 at its end.
 
 A write of 1 to ``start`` while ``bist_busy`` is 1 has no effect and is answered OKAY.
 
+BIST clears the group table and every slot. Before a start, software stops the contribution streams
+and waits until the open slots have completed or aged out, and after ``bist_done`` it writes the
+table again. A start while contributions flow loses up to two contributions in each lane, the ones
+held in the lane's skid buffer when ``in*_ready`` fell. They are counted as unknown-group drops, and
+no completion comes for them.
+
 Counters are 32 bits wide and wrap. Only the core reset clears them. A counter read returns the value
 that the counter held in one cycle between the read's address handshake and its response. Each
 counter takes up to four events a cycle.

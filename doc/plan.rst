@@ -394,6 +394,31 @@ The hold is a registered copy of the completion queue's full flag. In every cycl
 data holds, and the completion or drop event in S4 waits. Requests still enter the request FIFO, and
 the queue keeps sending to the top. Ops keep their distances, so forwarding is unchanged.
 
+Bank macro clocks
+-----------------
+
+Each of the 16 clock pins of a slice's bank macros (``rclk`` and ``wclk`` of eight macros) has a clock
+gate of its own (``agg_clock_gate``, the kit's ICG) beside the pin. A read gate opens for a cycle in
+which its bank is read by the pipeline (S0 with its bank select), by the scanner or by BIST. A write
+gate opens for a pipeline write to its bank (S4), a row of the slot clear or a BIST write. The gates'
+enables are the same signals that drive the macros' ``ren_in`` and ``wen_in``, which stay connected,
+so a gate that opens without a use changes nothing. Every gate's test enable is ``scan_en``, so the
+gates are open in scan shift. In a held cycle no port is used and no macro pin is clocked.
+
+Both clock pins of every macro used to toggle every cycle. In run 050 a slice drew 60.85 mW at the
+workload, 53.8 mW of it in the macros: 5.5 mW of Liberty clock power each (1.345 pJ on each edge of
+each clock pin) and the limits' 1.2 mW each. In a cycle of the workload at most six of the sixteen
+pins are clocked: the pipeline's read bank, the scanner's read bank and the write bank, two macros
+each. We therefore expect at most 6 x 2.69 = 16.1 mW of macro clock power, 25.7 mW in the macros
+with the limits' share, and about 33 mW for the slice with the rest of its logic unchanged.
+
+The enables are timed as clock gating checks at the gates, which are clocked ahead of the macros by
+the gate's own delay. The pipeline's enable comes from the S0 register through the bank decode, and
+the scanner's from its bank choice, which depends on S0's bank, so the scanner's enable is the longer
+one. The clock tree builds the gated branches so that the macro pins stay balanced with the S1
+registers that take the read data, which keeps both setup of the read path and hold at the macro
+inputs as they were.
+
 Slice boundary
 --------------
 
@@ -736,6 +761,14 @@ and ``clear_done``.
        cycle. The table clear follows.
      - ``STATUS.bist_done`` after 2,816
 
+BIST takes the tables and clears them and the slots, so it ends every reduction in progress. A start
+while contributions flow loses up to two contributions in each lane, eight in all: those that the
+lane took in the cycles before ``in*_ready`` fell still wait in its two-entry skid buffer while BIST
+holds the table. They are looked up after the table clear, find no group and are counted as
+unknown-group drops, and no completion comes for them. Software therefore stops the contribution
+streams and lets the open slots complete or age out before it starts BIST, and writes the table again
+after the run (see Interface, section Register map).
+
 A slice's fail bits are sticky through a run and cleared at its start. A ``bist_start`` that reaches a
 slice during its clear is remembered and run after the clear, and one during the drain or the March
 is ignored. What the fail registers read after an isolation or a core reset is given in Interface,
@@ -1010,11 +1043,6 @@ Known risks
 Open items
 ==========
 
-- A BIST start while contributions flow loses up to two contributions that a lane took in the
-  cycles before the start: they wait in the lane's skid buffer while BIST holds the table, are looked
-  up after the table clear and count as unknown groups. The bench allows for at most two
-  (``+test=bist``), and this specification does not yet say what a BIST start does to contributions
-  in flight.
 - The bench asserts no margin between a table access that a configuration reset drops and the next
   request (review finding E5). The margin rests on the table controller as reviewed.
 
