@@ -4,6 +4,7 @@ module agg_axi_regs
 (
   input  logic                     cfg_clk,
   input  logic                     cfg_reset,
+  input  logic                     cfg_pending,        // cfg_reset after the coming edge
   input  logic                     core_reset_early,
 
   // AXI4-LITE
@@ -130,12 +131,18 @@ module agg_axi_regs
                            : (write_data[7:0] > AGE_LIMIT_MAX) ? AGE_LIMIT_MAX : write_data[7:0];
 
   // ACCESS
+  // The readys fall at the edge at which the configuration reset arrives, so an access can still be
+  // taken there, and after a short pulse the master may offer one as soon as the pin has risen. That
+  // edge drops the accesses taken before it, and the one taken at it waits through the reset. Only a
+  // core reset clears it, which also gives the flags a known value after power-up.
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       op <= OP_IDLE;
-      aw_taken <= 1'b0;
-      w_taken <= 1'b0;
-      ar_taken <= 1'b0;
+      if (core_busy) begin
+        aw_taken <= 1'b0;
+        w_taken <= 1'b0;
+        ar_taken <= 1'b0;
+      end
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
       s_axi_rvalid <= 1'b0;
@@ -149,6 +156,11 @@ module agg_axi_regs
       age_limit <= AGE_LIMIT_MAX;
     end
     else begin
+      if (cfg_pending) begin
+        aw_taken <= 1'b0;
+        w_taken <= 1'b0;
+        ar_taken <= 1'b0;
+      end
       if (s_axi_awvalid && s_axi_awready) begin
         aw_taken <= 1'b1;
         write_address <= s_axi_awaddr;

@@ -276,4 +276,11 @@ module agg_group_table
   test_engine_in_test_state: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     engine_active |-> state == STATE_TEST);
 
+  // An access is taken in STATE_IDLE and answered from STATE_WRITE or STATE_CAPTURE two cycles
+  // later. A configuration reset can drop its request meanwhile, and the acknowledge must then not
+  // rise for a new request of the configuration side, which would take it as its own.
+  access_ack_for_held_request: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    $rose(access_ack) && $past(state == STATE_WRITE || state == STATE_CAPTURE)
+      |-> $past(access_request) && $past(access_request, 2));
+
 endmodule

@@ -8,6 +8,7 @@ module agg_reset_control (
   output logic core_reset_early,
   output logic core_reset,
   output logic cfg_reset,
+  output logic cfg_pending,      // cfg_reset after the coming cfg_clk edge
   output logic cfg_clock_stop
 );
 
@@ -15,7 +16,6 @@ module agg_reset_control (
   logic cfg_released;
   logic [1:0] core_delay;
   logic [2:0] cfg_delay;
-  logic cfg_pending;
   logic cfg_untaken;             // a configuration reset that no cfg_clk edge has taken yet
   logic [2:0] untaken_history;
   logic core_held;               // the core kept in reset until its configuration is defined

@@ -70,6 +70,7 @@ module aqaba_agg
   logic core_reset_early;
   logic core_reset;
   logic cfg_reset;
+  logic cfg_pending;
   logic power_good;
 
   agg_clock_divider u_clock_divider (
@@ -91,6 +92,7 @@ module aqaba_agg
     .core_reset_early(core_reset_early),
     .core_reset(core_reset),
     .cfg_reset(cfg_reset),
+    .cfg_pending(cfg_pending),
     .cfg_clock_stop(cfg_clock_stop)
   );
 
@@ -136,6 +138,7 @@ module aqaba_agg
   agg_axi_regs u_axi_regs (
     .cfg_clk(cfg_clk),
     .cfg_reset(cfg_reset),
+    .cfg_pending(cfg_pending),
     .core_reset_early(core_reset_early),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
