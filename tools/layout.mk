@@ -140,10 +140,14 @@ TOP_STAGE_ENV = $(TOP_ENV) TOOL_SETTINGS=tools/layout_settings.tcl SLICE_FINAL_L
   BLOCK_LIB_SS=$(SLICE_DIR)/6_final_ss.lib BLOCK_LIB_FF=$(SLICE_DIR)/6_final_ff.lib
 
 # The routed slice's abstract keeps its real metal within 1 um of the outline, which the top's
-# router needs at the ports, merged as the writer grows it. Written as drawn (-bloat_factor 0) it
-# cleared four router markers beside bist_fail[5], but the sign-off's routing check then found 308
-# end-of-line keep-outs on M5 between the top's wires and the slices' edge metal (run 041). The
-# top's own abstract blocks its layers whole.
+# router needs at the ports, merged as the writer grows it. The merged metal also covers each pin
+# and the empty tracks beside it, and the router measured one of its pieces 3 nm from bist_fail[5]
+# (run 048). Written as drawn (-bloat_factor 0) it cleared those markers, but the sign-off's routing
+# check then found 308 end-of-line keep-outs on M5 at the inner corners of the slices' M5 pins, where
+# the obstruction drawn over each pin ends and counts as another net (run 041). Around each signal
+# pin, out to the layer's widest spacing, the abstract is therefore redrawn from the slice's metal:
+# the pin's own net joins the pin, other metal stays obstruction and the rest is cleared. The top's
+# own abstract blocks its layers whole.
 SLICE_ABSTRACT_OPTIONS = ABSTRACT_OPTIONS='-edge_detail 1'
 TOP_ABSTRACT_OPTIONS = ABSTRACT_OPTIONS=-bloat_occupied_layers
 
@@ -214,8 +218,17 @@ $(SLICE_DIR)/abstract_options.txt: FORCE
 	@echo "$(SLICE_ABSTRACT_OPTIONS)" > $@.tmp
 	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv $@.tmp $@; fi
 
-$(SLICE_DIR)/6_final.lef $(SLICE_DIR)/6_final_ss.lib &: $(SLICE_FINAL_VIEW_INPUTS) $(SLICE_DIR)/abstract_options.txt
-	$(call run_stage,$(SLICE_ENV) $(SLICE_ABSTRACT_OPTIONS) CORNER=SS ABSTRACT_SDC=$(SLICE_DIR)/abstract.sdc,flow/common/views.tcl,$(SLICE_DIR)/logs/views_ss.log,$(SLICE_DIR)/6_final_ss.lib)
+SLICE_EDGE_METAL := $(SLICE_DIR)/6_final_edge_metal.txt
+
+$(SLICE_DIR)/6_final_written.lef $(SLICE_EDGE_METAL) $(SLICE_DIR)/6_final_ss.lib &: $(SLICE_FINAL_VIEW_INPUTS) \
+  $(SLICE_DIR)/abstract_options.txt
+	$(call run_stage,$(SLICE_ENV) $(SLICE_ABSTRACT_OPTIONS) ABSTRACT_LEF=$(SLICE_DIR)/6_final_written.lef EDGE_METAL=$(SLICE_EDGE_METAL) CORNER=SS ABSTRACT_SDC=$(SLICE_DIR)/abstract.sdc,flow/common/views.tcl,$(SLICE_DIR)/logs/views_ss.log,$(SLICE_DIR)/6_final_ss.lib $(SLICE_EDGE_METAL))
+
+$(SLICE_DIR)/6_final.lef: $(SLICE_DIR)/6_final_written.lef $(SLICE_EDGE_METAL) scripts/abstract_clearance.py
+	@echo "abstract_clearance.py $< -> $@"
+	@python3 scripts/abstract_clearance.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --edge-metal $(SLICE_EDGE_METAL) --out $@ $< > $(SLICE_DIR)/logs/abstract_clearance.log 2>&1 \
+	  || { tail -n 20 $(SLICE_DIR)/logs/abstract_clearance.log; exit 1; }
 
 $(SLICE_DIR)/6_final_tt.lib: $(SLICE_FINAL_VIEW_INPUTS)
 	$(call run_stage,$(SLICE_ENV) CORNER=TT ABSTRACT_SDC=$(SLICE_DIR)/abstract.sdc,flow/common/views.tcl,$(SLICE_DIR)/logs/views_tt.log)
