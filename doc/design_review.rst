@@ -259,11 +259,11 @@ K1 to K6 concern the clocks and resets, G1 to G7 the grid.
        latency after a pin falls reads as one taken in reset.
      - medium
      - The interface gives the cycles from each pin edge to each port (Interface, section Reset
-       pins at the ports), and the AXI master waits for the third ``cfg_clk_out`` rise after
-       ``cfg_rst_n`` rises before its next transfer.
+       pins at the ports). An access taken at the edge at which a configuration reset arrives is
+       carried out after the reset (release 1.2).
      - ``+test=reset_core`` and ``+test=reset_cfg`` check every count at both phases of
        ``cfg_clk_out`` (seen failing on a count one short). ``+test=reset_cfg +access_at_release``,
-       which ignores the master's wait, fails and stays a listed miss
+       with an access at once after a 3-cycle pulse, passes (run 056)
    * - K4
      - The interface gives the reset pins only as asynchronous and active low. The power-up hold, the
        minimum pulse and the restart bound are only in the plan and the integration notes.
@@ -376,11 +376,11 @@ paths.
        dropped at the earliest. No assertion states that margin.
      - medium
      - K5 closes with its test in ``+test=reset_cfg``, whose sweep covers the cuts before, during
-       and after the core's access. The assertion proposed for the margin (no acknowledge rises for a
-       request that dropped during the access) is not in place: it needs the table controller's
-       state, which the bench does not read, and an assertion in the RTL would change release 1.1's
-       RTL once more. It stays open.
-     - ``+test=reset_cfg``
+       and after the core's access. In release 1.2 the margin is stated in the RTL by the table
+       controller's assertion ``access_ack_for_held_request``: an acknowledge from the access's last
+       state rises only for a request that was high through the access. It was seen failing on an
+       access held eight cycles, in ``+test=reset_cfg`` and ``+test=reset_cfg +access_at_release``.
+     - ``+test=reset_cfg``; the assertion in every bench run (run 056)
    * - E6
      - The specification said an access already handed to the core side completes there. An access
        still waiting behind the table clear or BIST is never made.

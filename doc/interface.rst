@@ -664,10 +664,13 @@ reset alone keeps a response that the AXI port already offers, and the master ca
 reset. A configuration reset alone leaves ``in*_ready``, ``out_valid`` and ``agg_isolated`` as they were.
 
 A transfer offered within these counts after a pin falls can still be taken, and it then meets the
-reset as an access in flight. A pulse of the minimum length reaches the configuration side only after
-the pin has risen, and an access taken in between is cut by that reset and gets no response. The AXI
-master therefore offers no transfer and takes no response from the fall of ``cfg_rst_n`` until the
-third rise of ``cfg_clk_out`` after the pin rises.
+reset as an access in flight. The readys fall at the ``cfg_clk_out`` rise at which the configuration
+reset arrives, and an access can still be taken at that rise. A pulse of the minimum length arrives
+only after the pin has risen, so a master that offers a transfer at once may meet it there. The port
+then keeps that access through the reset and carries it out afterwards, with its response, while
+accesses taken before that rise are dropped without a response. A core reset during the
+configuration reset drops the kept access too. We advise the master to offer no transfer and take no
+response from the fall of ``cfg_rst_n`` until the third rise of ``cfg_clk_out`` after the pin rises.
 
 Outcomes where requests meet
 ============================

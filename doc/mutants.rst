@@ -234,4 +234,4 @@ Every new check was seen to fail once on a bad input, built into the RTL in the 
 
 With the checks bound, all twelve bench runs pass in the two-state simulator and in the four-state
 one (``make sim-4state``, 53.6 s), apart from the listed miss ``+test=reset_cfg +access_at_release``
-(specification, section Verification). The checks were not run at gate level.
+(specification, section Verification), which passes from release 1.2 on (run 056). The checks were not run at gate level.

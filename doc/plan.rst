@@ -659,9 +659,9 @@ No port accepts a transfer while the logic behind it is in reset. ``in*_ready`` 
 reset, the clears and BIST, and while the data clamps are closed. ``out_valid`` is low during the core
 reset. The AXI port accepts nothing while either domain is in reset.
 The cycles from each pin edge to each port are given in Interface, section Reset pins at the ports.
-A configuration reset pulse of the minimum length reaches the AXI side only after the pin has risen,
-so the AXI master waits for the third rise of ``cfg_clk_out`` after the pin rises before its next
-transfer.
+A configuration reset pulse of the minimum length reaches the AXI side only after the pin has risen.
+An access taken at the edge at which it arrives waits through the reset and is carried out after it,
+so the port takes no access that it cannot complete.
 
 Power domains and the sequencer
 ===============================
@@ -1043,9 +1043,6 @@ Known risks
 Open items
 ==========
 
-- The bench asserts no margin between a table access that a configuration reset drops and the next
-  request (review finding E5). The margin rests on the table controller as reviewed.
-
 - A hold of many ticks, and re-reads after a taken check queue, are not bounded against the stamp's
   wrap (see Bounds).
 
@@ -1167,8 +1164,8 @@ stand. A checker bound to every slice judges the slice's ports in every run as w
        configuration reset of 12 or 3 cycles at 24 offsets from its response, from deep in the test
        to after the core has made it, with a read of the entry at once and one after BIST
    * - ``+test=reset_cfg +access_at_release``
-     - the same, with the master starting its read as soon as the AXI readys rise after the pin. It
-       fails, because after a 3-cycle pulse the port takes the read before the delayed reset clears it
+     - the same, with the master starting its read as soon as the AXI readys rise after the pin, so
+       that after a 3-cycle pulse the port takes the read at the edge at which the reset arrives
    * - ``+test=reset_slice``
      - slice reset through ``power_down_request`` in mid-traffic, an access in the first cycle after it
    * - ``+test=power_cycle``
@@ -1252,16 +1249,16 @@ fail in the four-state simulator on these inputs, made outside the repository.
      - ``+test=reset_cfg``: ``cfg_rst_n rose, AXI port free: AXI readys high after 4 core_clk edges,
        expected 3 to 3`` (cycle 2,193)
 
-``+test=reset_cfg +access_at_release`` fails on the RTL as it stands, in both simulators, at the cut
+``+test=reset_cfg +access_at_release`` failed on release 1.1's RTL, in both simulators, at the cut
 2 cycles before the held write's response with a 3-cycle pulse: ``AXI access 339 got no response in
-6000 cycles`` (cycle 120,475 two-state, 120,649 four-state). The pin has risen before the reset
-reaches the configuration side, so the readys are still high, and the port takes the read at the
-edge at which the reset arrives. The next ``cfg_clk`` edge clears it, and no response follows. The
-interface now forbids that access (the master waits for the third rise of ``cfg_clk_out`` after the
-pin rises, Interface, section Reset pins at the ports), and the RTL does not hold the port idle
-through a short pulse. The run stays in the run list as a listed miss, so ``make sim`` and ``make
-sim-4state`` end with one failed run. The sign-off's bench runs the runs of the design file, which
-leave it out.
+6000 cycles`` (cycle 120,475 two-state, 120,649 four-state). The pin had risen before the reset
+reached the configuration side, so the readys were still high, and the port took the read at the
+edge at which the reset arrives. The next ``cfg_clk`` edge cleared it, and no response followed. The
+readys cannot fall earlier, since only ``cfg_reset`` itself knows of the reset at a ``cfg_clk`` edge
+and the ports change only on those edges. That edge now drops the accesses taken before it and
+keeps the one taken at it, which is carried out after the reset (``aw_taken``, ``w_taken`` and
+``ar_taken`` in ``agg_axi_regs``), and the run passes (run 056). The sign-off's bench runs the runs
+of the design file, which leave it out.
 
 The divider and the reset control also have a four-state bench of their own (``make sim-clocks``). It
 drives the two reset pins in every order of assertion and release, with random lengths and overlaps
