@@ -235,3 +235,29 @@ Every new check was seen to fail once on a bad input, built into the RTL in the 
 With the checks bound, all twelve bench runs pass in the two-state simulator and in the four-state
 one (``make sim-4state``, 53.6 s), apart from the listed miss ``+test=reset_cfg +access_at_release``
 (specification, section Verification), which passes from release 1.2 on (run 056). The checks were not run at gate level.
+
+Release 1.2
+===========
+
+The draws on the RTL with the bank macros' clock gates and the AXI change (run 058, commit
+``be82587``) catch 28 of 30 mutants at each level, with 16 of 20 control mutants in the slice and 19 of
+20 in the top. Beside the survivors above, each level has one new survivor of the same kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - check
+   * - ``agg_clock_gate``, line 9: ``ren_in`` stuck at 1 at pin ENA of a read gate's cell
+       (``u_banks.g_bank[3].u_read_gate_hi`` in the slice's draw, ``u_slice0``'s
+       ``g_bank[2].u_read_gate_hi`` in the top's)
+     - The macro's read clock pulses in every cycle. Without ``ren_in`` the macro does nothing on a
+       pulse, so only the power changes, and no port shows it.
+     - ``pulse_needs_enable`` in ``agg_clock_gate``: a gate pulses only with its enable or test
+       enable high. With the read gates' cells' enable tied to 1 it failed at once in
+       ``+test=workload`` (``Assertion failed in
+       aqaba_agg_tb.dut.u_slice0.u_banks.g_bank[0].u_read_gate_hi.pulse_needs_enable``, 1,000 ps),
+       and all thirteen runs of ``make sim`` pass with it (run 058). The sign-off's draws leave the
+       RTL's assertions out, so the mutant stays a survivor there.
+

@@ -13,4 +13,7 @@ module agg_clock_gate (
     .CLK(clk)
   );
 
+  // A pulse without an enable costs only power, so no port of the design shows it.
+  pulse_needs_enable: assert property (@(posedge gated_clk) (enable | test_enable) !== 1'b0);
+
 endmodule
