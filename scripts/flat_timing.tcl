@@ -93,6 +93,7 @@ foreach slice $slices {
 # without a view would hide its paths, so it is a miss.
 set empty {}
 set macros {}
+set gates {}
 foreach cell [get_cells -hierarchical *] {
   if {![$cell is_leaf]} {
     continue
@@ -100,6 +101,9 @@ foreach cell [get_cells -hierarchical *] {
   set reference [[$cell cell] name]
   if {[string match fake* $reference]} {
     lappend macros $cell
+  }
+  if {[string match ICG* $reference]} {
+    lappend gates $cell
   }
   if {[$cell liberty_cell] eq "NULL" && ![regexp {^(FILLER|TAPCELL|DECAP)} $reference]} {
     dict incr empty $reference
@@ -159,6 +163,21 @@ if {$unannotated || $partial} {
   lappend misses "$unannotated unannotated drivers (first $first) and $partial partly annotated"
 }
 
+# CLOCK GATES
+# In shift mode scan_en and test_mode hold every clock gate open through its test enable. The gate's
+# conditional clock arc has a falling edge only, and the timer disables the full arc while that
+# condition is true, so no rising edge passes the gate. cfg_clk would then start at the divider's gate
+# without the gate and the tree ahead of it, and the registers and macros behind a bank's gate would
+# have no rising clock. The test enables are therefore held at 0 in both modes, before the
+# constraints are read: the full arc stays on and the enable is timed as in functional mode. The
+# timer warns on each test enable that the mode holds at 1 (1521).
+set gate_tests [get_pins -of_objects $gates -filter "name == SE"]
+if {[llength $gate_tests] != [llength $gates]} {
+  lappend misses "[llength $gates] clock gates, [llength $gate_tests] test enables found"
+  finish
+}
+set_case_analysis 0 $gate_tests
+
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival at the top's own registers, as in the top's
 # sign-off, where the slices are timing views. The slices' clock pins and the tables' clock pins are
@@ -186,21 +205,25 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# In shift mode test_mode holds the divider's clock gate open through its test enable, and the timer
-# passes no edge through a clock gate whose enable is held at 1. cfg_clk would then start at the
-# gate with none of core_clk's tree ahead of it, so its source latency is set to core_clk's own
-# arrival at the gate.
-if {$mode eq "shift"} {
-  set gate_clock [get_pins u_clock_divider.u_gate.u_cell/CLK]
-  set early [get_property $gate_clock arrival_min_rise]
-  set late [get_property $gate_clock arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late] || $late <= 0} {
-    error "no core_clk arrival at the divider's clock gate: '$early' '$late'"
+# Every gate must pass a rising edge after its clock pin, and the notes give the gates that the mode
+# holds open and cfg_clk's arrival at the divider's gate.
+set held_open 0
+foreach gate $gates {
+  set test [get_pins -of_objects $gate -filter "name == SE"]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $test] -filter "direction == output"]
+  if {[llength $driver] == 1 && [sta::pin_sim_logic_value $driver] eq "1"} {
+    incr held_open
   }
-  set_clock_latency -source -early $early [get_clocks cfg_clk]
-  set_clock_latency -source -late $late [get_clocks cfg_clk]
-  set latency_note "cfg_clk source latency set to core_clk's arrival at the divider's gate, $early to $late ps"
+  set clock_in [get_property [get_pins -of_objects $gate -filter "name == CLK"] arrival_max_rise]
+  set clock_out [get_property [get_pins -of_objects $gate -filter "name == GCLK"] arrival_max_rise]
+  if {![string is double -strict $clock_out] || ![string is double -strict $clock_in] || $clock_out <= $clock_in} {
+    lappend misses "clock gate [get_full_name $gate] passes no rising edge ($clock_in ps in, $clock_out ps out)"
+  }
 }
+set divider_out [get_pins u_clock_divider.u_gate.u_cell/GCLK]
+set gate_note [format "%d clock gates timed with the test enable at 0, %d of them held open by the mode;\
+  cfg_clk leaves the divider's gate at %.1f to %.1f ps" [llength $gates] $held_open \
+  [get_property $divider_out arrival_min_rise] [get_property $divider_out arrival_max_rise]]
 
 # SLACK BY LEVEL
 # Endpoints are grouped by the level that holds them: registers, the macros' inputs and the ports.
@@ -317,13 +340,71 @@ set paths $reports/${run}_paths.rpt
 report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap input_pins} -digits 1 > $paths
 report_worst_slack -$delay -digits 1 >> $paths
+
+# WORST ENDPOINTS
+# The worst endpoints of the check for the table beside the sign-off's level runs
+# (scripts/flat_compare.py): those in the top, those reached from a slice's output or through a
+# slice's input, and those in the slices. Each comes with the slice pins that its path crosses. A path's pins run back from the
+# endpoint through the launching clock, so they are taken up to the startpoint. A level changes only
+# on a wire, and the pin on the slice's side of it sits on the slice's port net, which has the port's
+# name.
+set slice_pins [lmap slice $slices {format %s/* $slice}]
+set slice_inputs [get_pins -filter "direction == input" $slice_pins]
+set slice_outputs [get_pins -filter "direction == output" $slice_pins]
+set slice_ends {}
+foreach slice $slices {
+  if {[dict exists $groups $slice]} {
+    set slice_ends [concat $slice_ends [dict get $groups $slice]]
+  }
+}
+set worst [open $reports/${run}_worst.tsv w]
+puts $worst "set\tslack_ps\tendpoint\tstartpoint\tclock\tcrossings"
+# A search frees the paths of the one before, so each set is written before the next is searched.
+foreach {set through to} [list top {} [dict get $groups aqaba_agg] from_slice $slice_outputs [dict get $groups aqaba_agg] \
+  into_slice $slice_inputs $slice_ends slice {} $slice_ends] {
+  set options [list -to $to -path_delay $delay -group_path_count 60 -endpoint_path_count 1]
+  if {[llength $through]} {
+    lappend options -through $through
+  }
+  foreach end [find_timing_paths {*}$options] {
+    set path [$end path]
+    set start [[$path start_path] pin]
+    set pins {}
+    foreach pin [$path pins] {
+      set pins [linsert $pins 0 $pin]
+      if {$pin eq $start} {
+        break
+      }
+    }
+    set crossings {}
+    set previous ""
+    set previous_level ""
+    foreach pin $pins {
+      set level top
+      regexp {^(u_slice[0-3])/} [get_full_name $pin] -> level
+      if {$previous ne "" && $level ne $previous_level} {
+        foreach side [list $previous $pin] {
+          set net [get_full_name [get_nets -of_objects $side]]
+          if {[regexp {^u_slice[0-3]/[^/]+$} $net] && [get_pins -quiet $net] ne ""} {
+            lappend crossings $net
+          }
+        }
+      }
+      set previous $pin
+      set previous_level $level
+    }
+    set clock [expr {[$end target_clk] eq "NULL" ? "none" : [get_name [$end target_clk]]}]
+    puts $worst [format "%s\t%.2f\t%s\t%s\t%s\t%s" $set [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] \
+      [get_full_name [lindex $pins 0]] $clock [join [lsort -unique $crossings] ,]]
+  }
+}
+close $worst
+
 set notes [open $reports/${run}_notes.txt w]
 puts $notes "$run: worst $check slack [format %.1f $total] ps with $parasitics parasitics,\
   $dangling unannotated drivers on dangling nets, $unannotated elsewhere,\
   $unconstrained unconstrained endpoints ($in_slices in the slices)"
-if {[info exists latency_note]} {
-  puts $notes "$run: $latency_note"
-}
+puts $notes "$run: $gate_note"
 foreach line $budget_notes {
   puts $notes "$run: $line"
 }

@@ -54,7 +54,7 @@ ir-estimate: $(IR_DIR)/agg_slice/ir_summary.txt $(IR_DIR)/aqaba_agg/ir_summary.t
 
 # FLAT TIMING AND ROUTED TARGETS
 
-.PHONY: flat-timing check-routed
+.PHONY: flat-timing flat-compare check-routed
 
 CHECKS_DIR := $(BUILD)/checks
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
@@ -100,6 +100,22 @@ flat-timing:
 	@cat $(FLAT_DIR)/summary.txt
 	@if [ -s $(FLAT_DIR)/pending.txt ]; then echo "flat timing failed:"; cat $(FLAT_DIR)/pending.txt; exit 1; fi
 	@echo "flat timing passed"
+
+# The worst endpoints of the flat runs beside the sign-off's level runs of the same build, a table a
+# run in compare.rst. The flat runs read the layout's own extraction, and the sign-off extracts afresh,
+# so the flat timing is run a second time on the sign-off's parasitics (one set of rules, so its SS
+# file serves both corners). Fails where a pair differs by more than 2 ps for no stated reason, or
+# lacks a sign-off figure. The two flat runs' own misses are in their summaries.
+FLAT_SIGNOFF_TOP ?= $(BUILD)/signoff/aqaba_agg
+FLAT_SIGNOFF_SLICE ?= $(BUILD)/signoff/agg_slice
+FLAT_RC_DIR := $(CHECKS_DIR)/flat_timing_signoff_rc
+
+flat-compare:
+	-$(MAKE) --no-print-directory flat-timing
+	-$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_RC_DIR) \
+	  FLAT_TOP_SPEF=$(FLAT_SIGNOFF_TOP)/parasitics/SS.spef FLAT_SLICE_SPEF=$(FLAT_SIGNOFF_SLICE)/parasitics/SS.spef
+	python3 scripts/flat_compare.py --flat $(FLAT_DIR) --flat-signoff-rc $(FLAT_RC_DIR) --top $(FLAT_SIGNOFF_TOP) \
+	  --slice $(FLAT_SIGNOFF_SLICE) --out $(FLAT_DIR)/compare.rst
 
 ROUTED_SLICE_DEF ?= $(BUILD)/agg_slice/6_final.def
 ROUTED_SLICE_LEF ?= $(BUILD)/agg_slice/6_final.lef
@@ -173,3 +189,15 @@ drop-parts:
 	    cat $(DROP_DIR)/$$net.u_slice$$index.txt; \
 	  done; \
 	done
+
+# HOLD BUFFERS
+# The hold repair's buffers in the final layouts of both levels, counted by the repair's instance
+# names. HOLD_COUNT_DEFS names other layouts, such as an earlier release's, and HOLD_COUNT_LIMIT
+# fails a count over it.
+.PHONY: count-hold-buffers
+
+HOLD_COUNT_DEFS ?= $(call final_dir,$(TOP))/6_final.def $(call final_dir,$(SLICE))/6_final.def
+HOLD_COUNT_LIMIT ?=
+
+count-hold-buffers:
+	python3 scripts/count_hold_buffers.py $(if $(HOLD_COUNT_LIMIT),--limit $(HOLD_COUNT_LIMIT)) $(HOLD_COUNT_DEFS)
