@@ -32,11 +32,22 @@ must be a register of the top, and its clock arrival must lie within 2 ps of the
 register nearest the mean lies within 0.1 ps of it, and the slices moved the mean by 12.3 ps at SS
 (run 019), so 2 ps tells the two apart.
 
-In shift mode ``test_mode`` holds the divider's clock gate open through its test enable, and the
-timer passes no edge through a clock gate whose enable is held at 1. ``cfg_clk`` would then start at
-the gate without the part of ``core_clk``'s tree ahead of it, and the paths from ``cfg_clk`` to
-``core_clk`` read -64.9 ps of hold. The script therefore gives ``cfg_clk`` a source latency equal to
-``core_clk``'s own arrival at the gate (83 to 96 ps at FF), and says so in the summary.
+In shift mode ``test_mode`` holds the divider's clock gate open, and ``scan_en`` the bank macros'
+gates. The timer's model of the gate cell has a clock arc whose condition is the test enable high,
+and with that condition true it passes no rising edge through the gate. The script therefore holds
+every clock gate's test enable at 0 for the timer before it reads the constraints, so that each gate
+takes its full arc as in the functional mode. ``cfg_clk`` then arrives through the gate with its
+delay, and the gated macro clocks are timed. A gate that still passes no rising edge is a miss of
+the run. Release 1.1's script gave ``cfg_clk`` a source latency at the gate's input instead, which
+left out the gate's 13.7 ps and the common path of launch and capture, and read -9.7 ps of hold in
+shift mode where the sign-off reads +9.3 ps. On release 1.1's layout the script now reads +10.6 ps
+there, and +9.3 ps on the sign-off's parasitics (run 059).
+
+``make flat-compare`` sets the 20 worst endpoints of each run, and the worst paths each way across
+a slice's boundary, beside the sign-off's level runs of the same build (``compare.rst``). It runs
+the flat timing twice, on the layout's own SPEF and on the sign-off's extraction. A pair that
+differs by more than 2 ps is a miss unless its difference is explained by the parasitics (the pair
+on the sign-off's extraction agrees within 2 ps) or by a slice's timing view at the boundary.
 
 There are four runs, each a timer session of its own, two side by side:
 
