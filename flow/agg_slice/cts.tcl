@@ -12,8 +12,4 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set macro_masters fakeregfile_128x64
 set max_skew 25
 
-# Hold is repaired at FF with 6 ps in hand, which flat timing of both levels reads worse than the
-# slice alone.
-set hold_margin 6
-
 source $flow_dir/common/cts.tcl

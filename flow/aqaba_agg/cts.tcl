@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/technology.tcl
+set hold_modes {func shift}
 source $flow_dir/common/corners.tcl
 
 # The placement is read from its DEF with the routed slice's abstract, whose metal at the ports is
@@ -8,7 +9,7 @@ read_lef $::env(SLICE_FINAL_LEF)
 read_def $::env(RESULTS)/3_place.def
 source $flow_dir/aqaba_agg/supply_nets.tcl
 global_connect
-read_sdc $::env(SDC)
+read_modes
 source $flow_dir/common/design.tcl
 source $flow_dir/aqaba_agg/clamp_nets.tcl
 if {[info exists ::env(TOOL_SETTINGS)]} {
@@ -23,7 +24,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # serves the two bus stages.
 set macro_masters fakeram_256x128
 set max_skew 30
-set hold_margin 4
 
 # SCAN ORDER
 # Once the tree stands, each chain is regrouped by clock leaf (see scan_reorder.tcl).

@@ -1,9 +1,8 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set hold_modes {func shift}
 source $flow_dir/common/corners.tcl
 read_db $::env(RESULTS)/5_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $flow_dir/common/design.tcl
 source $flow_dir/aqaba_agg/clamp_nets.tcl
 if {[info exists ::env(TOOL_SETTINGS)]} {

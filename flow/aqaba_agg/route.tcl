@@ -1,14 +1,15 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set hold_modes {func shift}
 source $flow_dir/common/corners.tcl
 read_db $::env(RESULTS)/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $flow_dir/common/design.tcl
 source $flow_dir/aqaba_agg/clamp_nets.tcl
 if {[info exists ::env(TOOL_SETTINGS)]} {
   source $::env(TOOL_SETTINGS)
 }
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_modes
 
 source $flow_dir/common/macro_pins.tcl
 block_macro_pin_edges fakeram_256x128

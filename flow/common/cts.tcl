@@ -12,14 +12,15 @@ if {[info procs after_clock_tree] ne ""} {
 
 # The port budgets count from the registers' mean clock arrival, which exists only behind the tree.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_modes
 
 # REPAIR
-estimate_parasitics -placement
+# Hold is left to the global routes. Here the forwarded clock still leaves the divider's gate
+# without its port buffer, and the input ports have none yet, so hold read 30 to 45 ps short at
+# the AXI inputs, where the repair put some 430 buffers that the sign-off did not need.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement
 check_placement -verbose

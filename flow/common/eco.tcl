@@ -3,10 +3,12 @@
 # from here before the closing detailed route has restored them.
 set report_dir $::env(REPORTS)
 set block [ord::get_db_block]
-# The timer and the repair read the extraction only through SPEF.
+# The timer and the repair read the extraction only through SPEF, and the constraints after it
+# (see read_modes).
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS)/5_eco.spef
 read_spef $::env(RESULTS)/5_eco.spef
+read_modes
 set hold_before [worst_slack -min]
 puts "eco: hold WNS before [format %.1f $hold_before]"
 
@@ -41,18 +43,33 @@ foreach net [$block getNets] {
 # The router's detours can push a weak driver's slew over the limit at the slow corner, where the
 # placement's estimate left it just under. Nets within 15% of a limit are repaired on the
 # extracted wires.
-# The modes hold scan_en and test_mode by case analysis, which leaves their nets without slews, so
-# the repair takes them free and the hold repair then takes the mode again.
+# The modes hold scan_en and test_mode by case analysis (low in func, high in shift), which leaves
+# their nets without slews, so the repair takes them free in every mode, and each mode gets its
+# values back before the hold repair.
 set held [get_ports -quiet {scan_en test_mode}]
-foreach port $held {
-  unset_case_analysis $port
+set modes [lmap mode [get_modes] { get_name $mode }]
+foreach mode $modes {
+  set_mode $mode
+  foreach port $held {
+    unset_case_analysis $port
+  }
 }
 repair_design -slew_margin 15 -cap_margin 15
-foreach port $held {
-  set_case_analysis 0 $port
+foreach mode $modes {
+  set_mode $mode
+  foreach port $held {
+    set_case_analysis [string match shift* $mode] $port
+  }
 }
-if {$hold_before < 0} {
-  repair_timing -hold -hold_margin $hold_margin
+set_mode [lindex $modes end]
+
+# Hold is repaired up to hold_margin in every scene, and no further (see route.tcl). It is measured
+# again here, since the slew repair can take some of it.
+if {[worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+}
+foreach scene [get_scenes] {
+  puts "eco: hold wns [format %.1f [worst_slack -min -scene $scene]] at scene [get_name $scene]"
 }
 
 # New and resized cells are placed among the routed ones, and the nets at their pins lose their

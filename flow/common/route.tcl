@@ -8,8 +8,18 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 source $flow_dir/common/port_buffers.tcl
 estimate_parasitics -global_routing
 repair_design
+
+# Hold is repaired up to hold_margin in every scene, and no further. Left to its default, the
+# router's repair also pads ends that already meet the margin, some 1,700 buffers at the top; the
+# option that stops it comes with the tool's settings (hold_repair_options). Setup is
+# repaired behind the hold buffers, which took up to 35 ps of it at the top's input ports, and hold
+# once more behind setup.
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+foreach scene [get_scenes] {
+  puts "groute hold wns [format %.1f [worst_slack -min -scene $scene]] at scene [get_name $scene]"
+}
 buffer_bare_inputs BUFx4_ASAP7_75t_R
 global_route -start_incremental
 detailed_placement
