@@ -14,6 +14,9 @@ SLICE_NETLIST := $(SLICE_DIR)/synth/agg_slice.v
 TOP_NETLIST := $(TOP_DIR)/synth/aqaba_agg.v
 SLICE_SDC := constraints/agg_slice.func.sdc
 TOP_SDC := constraints/aqaba_agg.func.sdc
+# The stages behind the tree read each mode's constraints from beside the functional ones.
+SLICE_SHIFT_SDC := constraints/agg_slice.shift.sdc
+TOP_SHIFT_SDC := constraints/aqaba_agg.shift.sdc
 LAYOUT_COMMON := flow/common/technology.tcl flow/common/libraries.tcl flow/common/design.tcl \
   flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/place_report.tcl
 
@@ -131,7 +134,8 @@ $(TOP_DIR)/final.png: $(TOP_FINAL_DIR)/6_final.def $(SLICE_DIR)/6_final.lef flow
 layout-pictures: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png $(SLICE_DIR)/final.png $(TOP_DIR)/final.png
 
 # CLOCK TREE, ROUTING AND FINISH
-# These stages load SS and FF in one session. laypnr's own settings for them are in
+# These stages load SS and FF in one session, the tree, route and ECO stages one mode a scene.
+# laypnr's own settings for them are in
 # layout_settings.tcl, which the scripts source through TOOL_SETTINGS.
 STAGE_COMMON := flow/common/corners.tcl flow/common/design.tcl flow/common/stage_report.tcl \
   tools/layout_settings.tcl
@@ -173,21 +177,21 @@ endef
 # SLICE
 # Each stage's scripts and settings are stamped by content, as for the floorplan and placement.
 $(SLICE_DIR)/cts.sha: FORCE
-	@scripts/stamp.sh $@ $(SLICE_SDC) flow/agg_slice/cts.tcl flow/common/cts.tcl flow/common/macro_clocks.tcl \
+	@scripts/stamp.sh $@ $(SLICE_SDC) $(SLICE_SHIFT_SDC) flow/agg_slice/cts.tcl flow/common/cts.tcl flow/common/macro_clocks.tcl \
 	  $(STAGE_COMMON)
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/cts.sha
 	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/cts.tcl,$(SLICE_DIR)/logs/4_cts.log)
 
 $(SLICE_DIR)/route.sha: FORCE
-	@scripts/stamp.sh $@ flow/agg_slice/route.tcl flow/common/route.tcl flow/common/macro_pins.tcl \
+	@scripts/stamp.sh $@ $(SLICE_SDC) $(SLICE_SHIFT_SDC) flow/agg_slice/route.tcl flow/common/route.tcl flow/common/macro_pins.tcl \
 	  flow/common/pin_clearance.tcl flow/common/port_buffers.tcl $(STAGE_COMMON)
 
 $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/route.sha
 	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/route.tcl,$(SLICE_DIR)/logs/5_route.log,$(SLICE_DIR)/5_1_grt.odb)
 
 $(SLICE_DIR)/eco.sha: FORCE
-	@scripts/stamp.sh $@ flow/agg_slice/eco.tcl flow/common/eco.tcl $(STAGE_COMMON)
+	@scripts/stamp.sh $@ $(SLICE_SDC) $(SLICE_SHIFT_SDC) flow/agg_slice/eco.tcl flow/common/eco.tcl $(STAGE_COMMON)
 
 $(SLICE_DIR)/5_eco.odb: $(SLICE_DIR)/5_route.odb $(SLICE_DIR)/eco.sha
 	$(call run_stage,$(SLICE_STAGE_ENV),flow/agg_slice/eco.tcl,$(SLICE_DIR)/logs/5_eco.log)
@@ -245,7 +249,7 @@ finish-slice: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_f
 # The top's tree balances against the routed slice's insertion delay, so it starts from the slice's
 # final views.
 $(TOP_DIR)/cts.sha: FORCE
-	@scripts/stamp.sh $@ $(TOP_SDC) flow/aqaba_agg/cts.tcl flow/aqaba_agg/clamp_nets.tcl \
+	@scripts/stamp.sh $@ $(TOP_SDC) $(TOP_SHIFT_SDC) flow/aqaba_agg/cts.tcl flow/aqaba_agg/clamp_nets.tcl \
 	  flow/aqaba_agg/supply_nets.tcl flow/common/cts.tcl flow/common/scan_reorder.tcl \
 	  flow/common/macro_clocks.tcl $(STAGE_COMMON)
 
@@ -254,14 +258,14 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.def $(TOP_DIR)/cts.sha $(SLICE_DIR)/6_f
 	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
 
 $(TOP_DIR)/route.sha: FORCE
-	@scripts/stamp.sh $@ flow/aqaba_agg/route.tcl flow/aqaba_agg/clamp_nets.tcl flow/common/route.tcl \
+	@scripts/stamp.sh $@ $(TOP_SDC) $(TOP_SHIFT_SDC) flow/aqaba_agg/route.tcl flow/aqaba_agg/clamp_nets.tcl flow/common/route.tcl \
 	  flow/common/macro_pins.tcl flow/common/pin_clearance.tcl flow/common/port_buffers.tcl $(STAGE_COMMON)
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/route.sha
 	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_DIR)/5_1_grt.odb)
 
 $(TOP_DIR)/eco.sha: FORCE
-	@scripts/stamp.sh $@ flow/aqaba_agg/eco.tcl flow/aqaba_agg/clamp_nets.tcl flow/common/eco.tcl $(STAGE_COMMON)
+	@scripts/stamp.sh $@ $(TOP_SDC) $(TOP_SHIFT_SDC) flow/aqaba_agg/eco.tcl flow/aqaba_agg/clamp_nets.tcl flow/common/eco.tcl $(STAGE_COMMON)
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/eco.sha
 	$(call run_stage,$(TOP_STAGE_ENV),flow/aqaba_agg/eco.tcl,$(TOP_DIR)/logs/5_eco.log)
