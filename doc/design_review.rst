@@ -373,7 +373,8 @@ paths.
    * - E5
      - K5's failing case cannot occur: the core takes no access while BIST runs, a begun access ends
        two core cycles after it is taken, and a new request rises four core cycles after the old one
-       dropped at the earliest. No assertion states that margin.
+       dropped at the earliest (two with an access kept through a configuration reset, see M2). No
+       assertion states that margin.
      - medium
      - K5 closes with its test in ``+test=reset_cfg``, whose sweep covers the cuts before, during
        and after the core's access. In release 1.2 the margin is stated in the RTL by the table
@@ -408,8 +409,10 @@ paths.
      - The ECO stage measures hold before the slew repair and repairs it only below 0 ps, not below
        its 4 ps margin.
      - low
-     - Left as it is, since the ECO runs release 1.0's own repair stage and a change there would
-       change the rebuilt start. Here the repair changed nothing and hold was +10.5 ps.
+     - Left as it was in release 1.1, since the ECO ran release 1.0's own repair stage and a change
+       there would have changed the rebuilt start. Here the repair changed nothing and hold was
+       +10.5 ps. In release 1.2 the ECO stage measures hold after the slew repair and repairs it
+       below the margin.
      - the release run's slack check
    * - E11
      - The leaves' polarity rests on both syntheses keeping register polarity.
@@ -433,3 +436,70 @@ paths.
      - low
      - Removed.
      - documents
+
+Release 1.2
+===========
+
+The clock gates of the bank macros, the hold repair in both modes and the AXI port's behaviour after
+a short configuration reset were reviewed in the same way, independently of their writing. The
+review came after the development layouts of runs 054 to 060 and before the release layout. It
+worked the AXI port through a unit bench of the divider, the reset control and the slave, timed the
+gates' enables and the macros' read data on the final databases of the development build, and ran
+the equivalence check on the placed slice with one gate's enable tied high (not equivalent).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A write whose address is taken before the configuration reset arrives and whose data is taken
+       at the arrival edge leaves only the data in the port. Reads are then refused, and the next
+       write's address is paired with the old data. The master that does this keeps driving its
+       transfer while ``cfg_rst_n`` is low, which the integration notes only advised against.
+     - serious
+     - The interface now requires the master to be reset by ``cfg_rst_n``. For such a master every
+       part taken before the arrival edge belongs to an access that it abandoned, since a pulse of
+       the minimum length holds the pin low at the edge before, so the port's rule is exact. The
+       proposed change to the RTL, which keeps the earlier half when the other half is taken at the
+       arrival edge, was not made: it pairs an address taken before the reset with data taken after
+       it.
+     - ``make sim-axi-reset``, seen failing on the proposed change
+   * - M2
+     - The interface said that accesses taken before the arrival edge are dropped without a
+       response. A read taken at the edge before is answered at the arrival edge, and the response
+       is offered until the next edge. With an access kept through the reset, a new table request
+       can rise two core cycles after the old one dropped, where E5 said four.
+     - low
+     - Both texts are corrected. ``access_ack_for_held_request`` still holds, since an acknowledge
+       needs the request high on the two samples after the access starts.
+     - ``make sim-axi-reset``; the assertion in every bench run
+   * - M3
+     - The top's tree stage reads the mode constraints before the tree and again after it, so at the
+       second read the FF modes' port budgets count from a register chosen over both corners. The
+       stage's setup repair also inserted 4 hold buffers at the top and 1 in the slice, although the
+       stage repairs no hold.
+     - low
+     - None. The tree stage repairs setup at SS, whose reference is chosen over both corners in every
+       stage. The FF modes reach only the repair's own hold check there, and the routing and ECO
+       stages read the modes afresh in sessions of their own.
+     - the release run's slack check; ``make count-hold-buffers``
+   * - M4
+     - ``pulse_needs_enable`` in ``agg_clock_gate`` passes when the enable is unknown, so a four-state
+       run with an unknown enable is not flagged there.
+     - low
+     - None. The assertion is for the two-state bench runs, where it catches an enable stuck at 1.
+     - ``make sim``
+
+The review found no fault in the gates themselves. Each enable is the macro's own port enable of
+the same cycle, from registers, and every use is covered (the pipeline's read with its bank select,
+the scanner's read, the pipeline's write, every bank in the slot clear, BIST reads and writes). On
+the development build's final slice the enables had +134.9 ps of setup at SS and +134.5 ps of hold
+at FF, and the macros' read data +207 ps of hold at FF into the scanner's register. The hold repair
+worked both FF modes at global route in the order hold, setup, hold, and the ECO stage's check
+covered every scene, with one margin for each level in both stages (4 ps at the top, 6 ps in the
+slice).

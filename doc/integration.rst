@@ -9,6 +9,36 @@ that run no reduction. VSS is common to both. The switch carries two of these bl
 a neighbour's 544-bit bus from its west edge to its east edge. The ports are specified in Interface,
 section Top ports, and the design in the specification.
 
+Changes in release 1.2
+======================
+
+Release 1.2 is a new layout of both levels from the current RTL. Pins, their order and layers, the
+outlines, the bump map and the power grid are those of release 1.1. For integration:
+
+- Each slice clocks its bank macros through clock gates, one for each of the 16 clock pins, opened
+  only in a cycle in which that port is used and always in scan shift (``scan_en``). A slice draws
+  about half the power of release 1.1 at the workload, and the top's power and the static drop on
+  VDD_AGG and VSS fall with it (Release figures in the README give the values and their runs).
+- The slice's Liberty views are new, written one corner a session as before. Its arcs and pin
+  capacitances are those of the new layout, and its power at the workload is the figure above.
+- The slice's LEF abstract is redrawn around its signal pins. Out to the layer's widest spacing
+  from each pin, the abstract holds the slice's real metal: metal of the pin's own net is part of the
+  pin, other metal stays obstruction, and tracks with no metal are left open. No obstruction then
+  stands closer to a pin than the layer's spacing where the slice has no metal, and the top's router
+  leaves no marker at the slice's pins (release 1.1 had four M3 spacings at ``bist_fail[5]``).
+- The top's netlist, SPEF, Liberty and GDS are new, and it carries about 1,800 fewer hold buffers,
+  since hold is now repaired only up to its margin, in both modes at FF.
+- AXI port after a configuration reset: the readys fall, as before, at the ``cfg_clk_out`` rise at
+  which the reset arrives. An access taken at that same rise is now kept through the reset and
+  carried out after it, with its response, where release 1.1 dropped it without one. Accesses taken
+  before that rise are dropped as before. The master's wait for the third rise of ``cfg_clk_out``
+  after ``cfg_rst_n`` rises is now advice (Interface, section Reset pins at the ports).
+- BIST: a start while contributions flow loses up to two contributions in each lane, counted as
+  unknown-group drops. Software stops the contribution streams and lets the open slots complete or
+  age out before it starts BIST (Interface, section Register map).
+- The functional ECO of release 1.1 is not part of this release. Release 1.1 rebuilds from its own
+  commit.
+
 Changes in release 1.1
 ======================
 
@@ -302,8 +332,9 @@ Resets
 least three rising edges of ``core_clk``, and they may be asserted and released together or in any
 order. At power-up both must be asserted together, with ``core_clk`` running, for as long as the
 specification gives in section Clocks and resets, so that the clock divider starts in a known state.
-``cfg_rst_n`` should also reset the AXI master, since a configuration reset drops any response in
-flight.
+``cfg_rst_n`` must also reset the AXI master, so that it offers no transfer while the pin is low
+(Interface, section Reset pins at the ports). A configuration reset drops the accesses in flight,
+except one taken at the ``cfg_clk_out`` rise at which the reset arrives.
 
 After a core reset every table entry is invalid. Software writes the table again and waits for
 ``STATUS.ready`` before contributions are expected to complete. The AXI port takes no transfer while

@@ -663,14 +663,20 @@ power-down request and no BIST start, and they include the slot clear and the ta
 reset alone keeps a response that the AXI port already offers, and the master can take it during the
 reset. A configuration reset alone leaves ``in*_ready``, ``out_valid`` and ``agg_isolated`` as they were.
 
-A transfer offered within these counts after a pin falls can still be taken, and it then meets the
-reset as an access in flight. The readys fall at the ``cfg_clk_out`` rise at which the configuration
-reset arrives, and an access can still be taken at that rise. A pulse of the minimum length arrives
-only after the pin has risen, so a master that offers a transfer at once may meet it there. The port
-then keeps that access through the reset and carries it out afterwards, with its response, while
-accesses taken before that rise are dropped without a response. A core reset during the
-configuration reset drops the kept access too. We advise the master to offer no transfer and take no
-response from the fall of ``cfg_rst_n`` until the third rise of ``cfg_clk_out`` after the pin rises.
+The AXI master must be reset by ``cfg_rst_n``: while the pin is low it offers no transfer, and it
+abandons any access that it had open. The readys fall at the ``cfg_clk_out`` rise at which the
+configuration reset arrives, and an access can still be taken at that rise. A pulse of the minimum
+length arrives only after the pin has risen, so a master that offers a transfer at once may meet it
+there. The port then keeps the parts of an access taken at that rise through the reset and carries
+the access out afterwards, with its response. A write whose address or data comes after the reset
+is completed by it. The parts taken at earlier rises belong to accesses that the master abandoned,
+and they are dropped. A response to one of them can still be offered from the rise at which the
+reset arrives until the next rise, and a master that follows the advice below does not take it. A core reset during the configuration reset
+drops the kept access too. Because the port cannot tell a part taken before the pin fell from one
+taken after it rose except by that rise, a master that keeps driving a transfer while the pin is low
+can leave half a write in the port, which waits for its other half. We advise the master to offer
+no transfer and take no response from the fall of ``cfg_rst_n`` until the third rise of
+``cfg_clk_out`` after the pin rises.
 
 Outcomes where requests meet
 ============================

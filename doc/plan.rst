@@ -419,6 +419,15 @@ one. The clock tree builds the gated branches so that the macro pins stay balanc
 registers that take the read data, which keeps both setup of the read path and hold at the macro
 inputs as they were.
 
+The tree is built without the gates. Each gate then stands beside its macro pin behind a buffer of
+its own, since a gate cell alone drives the pin's 25 fF with 190 ps of slew at SS, near the macro's
+limit. The gates of a bank share a feed buffer beside the tree three levels above the nearest
+register leaf, so the gate and the pin buffer take the place of the levels they skip, and the macro
+pins are clocked about 10 ps after the S1 registers. In run 055 the enables had +117.3 ps of setup
+at SS and +119.8 ps of hold at FF (+130.3 ps of setup after placement), the slice had +69.6 ps of
+setup and +8.7 ps of hold in both modes, and it drew 29.75 mW at the workload. That is below the
+33 mW expected, because the scanner and the write do not use their ports in every cycle.
+
 Slice boundary
 --------------
 
@@ -1057,7 +1066,10 @@ The clock divider and the reset control changed after the freeze, because the di
 open during a core reset and ran the configuration clock at the core rate, which no timing mode
 covers. For release 1.1 the core side's copy of AGE_LIMIT gained a reset, so that the four-state
 netlist runs can require the slices' ``age_limit`` known from the release of the reset pins (see
-Functional ECO of release 1.1).
+Functional ECO of release 1.1). For release 1.2 the slice gained the clock gates of its bank macros
+(see Bank macro clocks), and the AXI port keeps an access taken at the edge at which a configuration
+reset arrives and carries it out after the reset (see Clocks and resets). Both were asked for by
+release 1.1's figures: 53.8 mW of a slice's 60.85 mW in the macros, and a failing bench run.
 
 The slice's routed outline is 113.02 x 75.33 um (279 rows of 2,093 sites), 1.500:1 at 52.8%
 utilization. The cells at each level, against the plan's estimates:
@@ -1095,6 +1107,10 @@ queue depth).
 
 Functional ECO of release 1.1
 =============================
+
+This section describes release 1.1, which rebuilds from its own commit (``83c061c``). Release 1.2
+lays the top out afresh from the current RTL, so the ECO, its patch and its ``[frozen]`` check are
+not part of the default build.
 
 Release 1.1 changes one group of registers of the top after release 1.0 was signed off. The core
 side's copy of AGE_LIMIT (``age_limit_core`` in ``agg_age_timer``, eight flops on ``core_clk``) had no
