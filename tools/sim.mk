@@ -1,6 +1,6 @@
 # BENCH RUNS (Verilator for the two-state runs, poppy for the four-state runs)
 
-.PHONY: sim sim-4state sim-clocks
+.PHONY: sim sim-4state sim-clocks sim-axi-reset
 FORCE:
 
 SIM_DIR = $(BUILD)/sim
@@ -57,3 +57,14 @@ sim-clocks: $(SIM_DIR)/inputs.sha
 	tools/sim_runs.sh $(SIM_DIR)/clock_runs tests/cases/clock_runs.txt +episodes=$(CLOCKS_EPISODES) \
 	  poppy sim --timescale 1ns/1ps $(CLOCKS_RTL) tests/clocks/clock_reset_tb.sv -v $(SIM_CELLS) \
 	  --top clock_reset_tb --threads $(THREADS)
+
+# AXI PORT ACROSS A CONFIGURATION RESET (poppy, four-state)
+# The divider, the reset control and the AXI slave, with short cfg_rst_n pulses met by a master that
+# starts again at once, one run a seed.
+AXI_RESET_RTL = rtl/agg_pkg.sv $(CLOCKS_RTL) rtl/agg_axi_regs.sv
+AXI_RESET_EPISODES ?= 5000
+
+sim-axi-reset: $(SIM_DIR)/inputs.sha
+	tools/sim_runs.sh $(SIM_DIR)/axi_reset_runs tests/cases/axi_reset_runs.txt +episodes=$(AXI_RESET_EPISODES) \
+	  poppy sim --timescale 1ns/1ps $(AXI_RESET_RTL) tests/axi/axi_reset_tb.sv -v $(SIM_CELLS) \
+	  --top axi_reset_tb --threads $(THREADS)
