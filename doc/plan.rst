@@ -1315,3 +1315,31 @@ one run is named.
    * - The bench without late resolution
      - pauses of 3.000 ns at most and first rises by edge 7, and ``no pause with the resets apart, no
        pulse of the minimum width or no late change judged``
+
+The AXI slave has a four-state bench of its own as well (``make sim-axi-reset``), with the divider
+and the reset control, against a master that ``cfg_rst_n`` resets. Each episode pulses the pin for 3
+to 8 core cycles, half of them the minimum, at a random point of the core cycle, with the same late
+resolution as above. The master abandons what it had open and, after the pin rises, at once starts
+one of these: a read; a write with address and data together; a write whose data comes first after
+an address taken before the pulse; a write whose address comes first after data taken before the
+pulse; or nothing, with a response pending at the pulse, which it takes only from the third rise of
+``cfg_clk_out`` after the pin rises. Each access must be made exactly once, with its own address and
+data, and answered. After each episode both registers are written and read back in either order, and
+every part must be taken at the first rise at which it is offered. Four seeds run 5,000 episodes
+each, and in about a fifth of the episodes of the first four cases a part is taken at the rise at
+which the reset arrives. It was seen to fail on these copies of the slave, made outside the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - At the arrival edge the slave keeps an address or data taken before it when the other half
+       is taken at the edge (review finding M1's proposed change)
+     - 896 to 910 errors a seed, first ``B taken with no write open whose address and data were both
+       taken``
+   * - A copy of the slave that drops at the next edge the access taken at the arrival edge, as
+       release 1.1's slave did
+     - 869 to 919 errors a seed, first ``write of 0x008 after a 3-edge pulse not answered within 30
+       rises``
