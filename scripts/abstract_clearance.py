@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 from collections import defaultdict
 
@@ -37,6 +38,20 @@ def read_spacing(path):
             elif words[0] == "END" and len(words) == 2 and words[1] == layer:
                 layer = None
     return spacing
+
+
+def read_keepout(path):
+    """The farthest reach of each layer's end-of-line keep-out (LEF58_EOLKEEPOUT), in microns."""
+    reach = {}
+    layer = None
+    pattern = re.compile(r"EOLKEEPOUT\s+[\d.]+\s+EXTENSION\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)")
+    with open(path) as lef:
+        text = lef.read()
+    for block in re.finditer(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        layer = block.group(1)
+        for match in pattern.finditer(block.group(2)):
+            reach[layer] = max([float(value) for value in match.groups()] + [reach.get(layer, 0.0)])
+    return reach
 
 
 def spacing_values(statement, path):
@@ -170,18 +185,30 @@ def distance(a, b):
 
 
 class Halo:
-    """A signal port grown by its layer's widest spacing, and the block's metal within it."""
+    """A signal port grown by its layer's widest spacing and end-of-line keep-out, and the block's metal
+    within it.
 
-    def __init__(self, port, net, layer, rect, grow, metal):
+    A wire that the top ends inside a pin keeps other shapes out of the corners beyond its end, so the
+    halo reaches that far as well. Grown by the spacing alone, it left a coarse obstruction of the
+    written abstract, with no metal under it, in the keep-out of such a wire end.
+
+    The pin's own wires that reach into the halo join the pin out to the inner edge of the band, not
+    only within the halo. Cut at the halo, the rest of such a wire stayed obstruction that abutted the
+    pin's end, and the end-of-line keep-out of a wire that the top ends on the pin reached it.
+    """
+
+    def __init__(self, port, net, layer, rect, grow, metal, inner):
         self.port, self.net, self.layer, self.rect = port, net, layer, rect
         self.box = (rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow)
         near = [(owner, intersection(shape, self.box)) for owner, shape in metal if overlaps(shape, self.box)]
         self.own = union([shape for owner, shape in near if owner == net])
         self.other = union([shape for owner, shape in near if owner != net])
         self.empty = subtract(self.box, self.own + self.other)
+        wires = [shape for owner, shape in metal if owner == net and overlaps(shape, self.box)]
+        self.own_wires = union(self.own + subtract_all(wires, [inner]))
 
 
-def halos(abstract, spacing, edge):
+def halos(abstract, spacing, keepout, edge):
     outline, band = edge.outline, edge.band
     inner = (outline[0] + band, outline[1] + band, outline[2] - band, outline[3] - band)
     result = []
@@ -197,7 +224,8 @@ def halos(abstract, spacing, edge):
         if rect not in [shape for _, shape in abstract.pins[port, layer]]:
             sys.exit(f"{abstract.path}: pin {port} has no shape {abstract.format(rect)} on {layer}, "
                      f"so the edge metal is of another layout")
-        halo = Halo(port, net, layer, rect, round(spacing[layer] * abstract.units), edge.metal[layer])
+        grow = round((spacing[layer] + keepout.get(layer, 0.0)) * abstract.units)
+        halo = Halo(port, net, layer, rect, grow, edge.metal[layer], inner)
         if overlaps(halo.box, inner):
             sys.exit(f"pin {port} on {layer} lies deeper than the edge metal's band")
         result.append(halo)
@@ -238,7 +266,7 @@ def clear(abstract, pin_halos):
     """Obstruction off each halo but for other nets' metal, and the pin's own metal there added to the pin."""
     cuts = defaultdict(list)
     for halo in pin_halos:
-        cuts[halo.layer] += halo.empty + halo.own
+        cuts[halo.layer] += halo.empty + halo.own_wires
     replaced = {}
     for layer, blocks in abstract.obstructions.items():
         for index, block in blocks:
@@ -248,7 +276,7 @@ def clear(abstract, pin_halos):
     added = 0
     for halo in pin_halos:
         shapes = abstract.pins[halo.port, halo.layer]
-        extension = subtract_all(halo.own, [rect for _, rect in shapes])
+        extension = subtract_all(halo.own_wires, [rect for _, rect in shapes])
         if extension:
             index = next(index for index, rect in shapes if rect == halo.rect)
             replaced[index] = replaced.get(index, abstract.lines[index]) + abstract.rect_lines(index, extension)
@@ -267,7 +295,7 @@ def main():
     args = parser.parse_args()
 
     abstract = Abstract(args.lef)
-    pin_halos = halos(abstract, read_spacing(args.tech), EdgeMetal(args.edge_metal))
+    pin_halos = halos(abstract, read_spacing(args.tech), read_keepout(args.tech), EdgeMetal(args.edge_metal))
     if args.out:
         lines, added = clear(abstract, pin_halos)
         redrawn = args.out + ".tmp"
