@@ -321,6 +321,51 @@ Every check was run once on a bad input, made from a copy of a routed database o
    * - ``make check-routed`` with the widened slice, the moved bus register and the missing SPEF
      - ``pending.txt`` holds the aspect, utilization, bus stage and four flat timing rows
 
+The checks added or changed in release 1.2 were run once on bad inputs made from copies of the
+final layouts of run 060, with the same make targets and variables pointed at the copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - The hold buffer ``hold3642`` removed from the top's netlist on the path from ``bus_in[78]``
+       (+6.4 ps at FF), its load moved to the buffer's input net, and the two nets joined in the
+       SPEF
+     - ``flat_timing_hold_ff_func  aqaba_agg -8.1 ps at u_bus_pipe.stage[78]$_DFF_P_/D``, and the
+       same in shift mode
+   * - The same netlist with the SPEF left as it was
+     - ``flat_timing_hold_ff_func  0 unannotated drivers (first ) and 1 partly annotated, aqaba_agg
+       -14.4 ps at u_bus_pipe.stage[78]$_DFF_P_/D``
+   * - A copy of the flat timing script that does not hold the gates' test enables low
+     - 65 misses in each shift run, first ``clock gate u_clock_divider.u_gate.u_cell passes no rising
+       edge (175.627136 ps in, 0.000000 ps out)``, then every bank gate of the four slices, and at FF
+       also ``aqaba_agg -103.8 ps at u_group_table.access_wdata_q[6]$_DFFE_PP_/D``
+   * - The sign-off's setup slack at ``g_lane[1].u_ingress.skid_main[44]`` changed by 5 ps in a
+       copy of the top's level run
+     - ``flat_compare: 1 pairs differ by more than 2.0 ps without a reason, or lack a sign-off
+       figure``, the pair marked UNEXPLAINED at -5.3 ps
+   * - ``make count-hold-buffers`` with ``HOLD_COUNT_LIMIT=2400`` on the top of 2,437
+     - ``FAIL  build/aqaba_agg/6_final.def: 2437 hold buffers, over the limit of 2400``
+   * - One hold buffer's master changed to a NAND2 gate in a copy of the top's DEF
+     - ``hold-named cells that are no buffers: hold1399 (NAND2xp33_ASAP7_75t_R)``
+   * - The top's DEF cut off inside COMPONENTS
+     - ``297733 components read, 478023 declared``
+
+On the good copies the four flat runs passed, ``make flat-compare`` set 88 pairs side by side (47
+within 2 ps, 39 explained by the extraction, 2 by the slice's timing view at the boundary, the
+largest difference 5.6 ps and explained), and the count read 2,437 hold buffers in the top and 163
+in the slice.
+
+Hold buffer count
+-----------------
+
+``make count-hold-buffers`` counts the hold repair's buffers in the final DEFs of both levels by the
+repair's instance names (``holdN``), and fails when a cell of such a name is no buffer or delay cell,
+when the COMPONENTS section is missing or cut off, or when a count is over ``HOLD_COUNT_LIMIT``.
+``HOLD_COUNT_DEFS`` points it at other layouts, such as an earlier release's build, so that both
+releases are counted by the same script.
+
 Not checked
 -----------
 

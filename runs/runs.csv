@@ -76,3 +76,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 051,aqaba_agg,whole sign-off (release 1.1),77.9,0,9.3,0,0,58702,same make signoff: SIGNOFF PASS with 30 checks; frozen 6 of 6 with 19 cells added and 45 removed; equiv against the new synthesis; drop VDD 1.15% VDD_AGG 1.50% VSS 1.56%; mutants 96.7% and 95% of control
 052,aqaba_agg,project checks after layout,73.6,0,-9.7,not run,not run,not counted,check-routed fails on flat FF hold in shift mode at u_age_timer.age_limit_core[0]/D (sign-off +9.3 ps on the same path); scan-sim-final; netlist-reset; netlist-isolation; netlist-bist pass
 053,both,hand-off views,not run,not run,not run,not run,not run,not counted,make handoff in 52 s; SDC checks of both levels in both modes at three corners find no unconstrained endpoint
+054,agg_slice,sign-off slack and power (bank macro clock gates),72.0,0,4.8,not run,not run,8514,first layout with the 16 gates on the macro tree: 29.76 mW at the workload (was 60.85 in run 050; about 33 expected from the count of clocked pins)
+055,agg_slice,sign-off slack and power (gated branches after the tree),69.6,0,8.7,not run,not run,8514,gates hung after the tree on a feed buffer per bank and a pin buffer per gate: 29.75 mW; enables +117.3 ps setup at SS and +119.8 ps hold at FF (+130.3 ps after placement)
+056,both,bench runs (AXI access at the reset's edge),not run,not run,not run,not run,not run,not counted,make sim 13 of 13 including +test=reset_cfg +access_at_release (failed in release 1.1); sim-4state 13 of 13; sim-clocks 8 of 8
+057,aqaba_agg,route with the slice abstract redrawn at its pins,not counted,not counted,not counted,0,0,58702,release 1.1's top routed again on the new abstract: no router marker at bist_fail[5] (was 4); the sign-off's routing check passes at both levels
+058,both,function draws with the clock gates,not run,not run,not run,not run,not run,not counted,slice mutants 28 of 30 and control 16 of 20; top 28 of 30 and 19 of 20; new survivor at both levels: a read gate's enable stuck at 1 (power only); coverage unchanged
+059,aqaba_agg,flat timing with the gates' test enables held low,73.6,0,10.6,not run,not run,not counted,release 1.1's layout: shift FF hold +10.6 ps at u_age_timer.age_limit_core[0]/D (was -9.7 in run 052) and +9.3 ps on the sign-off's parasitics (sign-off +9.3); a hold buffer removed by hand reads -0.1 ps and fails
+060,both,layout with the hold repair in both modes at FF,57.8,0,5.3,0,0,58702,the top from the current RTL: 2437 hold buffers (release 1.1: 4231); flow setup/hold slice +68.9/+8.0 and top +57.8/+5.3; sign-off slack top +59.9/+4.5 and slice +76.3/+7.3; flat +59.5/+5.3
+061,agg_slice,sign-off record,76.3,0,7.3,not run,0,8514,--record with bench size placement slack exceptions power and routing on the development build: 29.75 mW; synthesized cells 12347; the slice's rows of runs/signoff.csv rewritten
+062,aqaba_agg,sign-off record (failed),not counted,not counted,not counted,0,8,58702,same on the top laid out on the abstract of run 057: routing fails with 8 M5 end-of-line keep-outs at cpl_data[71] of each slice where the pin's own wire beyond its halo stayed obstruction against the pin's end
+063,aqaba_agg,sign-off record (failed),11.5,0,5.0,0,4,58702,abstract with the pin's own wires joined to the band's edge: the M5 markers are gone; 4 M3 keep-outs at scan_in[2] against a coarse obstruction of the written abstract; 2792 hold buffers (302 on the lanes' inputs at 20 to 55 ps of final hold)
+064,both,experiment: constraints read after the global routes,9.5,0,-1.2,0,not run,58702,route stages read the modes after the global routes' parasitics: 2548 hold buffers at the top (286 on the lanes) and the flow's final setup +9.5 ps and hold -1.2 ps; not taken
+065,aqaba_agg,sign-off record,70.2,0,5.0,0,0,58702,abstract with the halo grown by the end-of-line keep-out: routing passes; 2429 hold buffers; the top's rows of runs/signoff.csv rewritten with power set to the top's 39.08 mW plus four slices of 29.75 mW (158.06 mW)

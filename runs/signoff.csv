@@ -1,30 +1,30 @@
 name,figure,value
 agg_slice,bench_latency_cycles,13
 agg_slice,bench_slice_rate_permille,1000
-agg_slice,cell_area_um2,2194.48
+agg_slice,cell_area_um2,2210.11
 agg_slice,core_area_um2,8513.95
 agg_slice,die_area_um2,8513.95
 agg_slice,excepted_endpoints,0
 agg_slice,exceptions,2
-agg_slice,hold_slack_ns,0.005237
+agg_slice,hold_slack_ns,0.007324
 agg_slice,period_ns,1
-agg_slice,power_mw,60.8248
-agg_slice,setup_slack_ns,0.08279
-agg_slice,synth_cells,12393
+agg_slice,power_mw,29.7453
+agg_slice,setup_slack_ns,0.076284
+agg_slice,synth_cells,12347
 agg_slice,timed_endpoints,13264
-agg_slice,wire_length_um,112279
+agg_slice,wire_length_um,116521
 aqaba_agg,bench_latency_cycles,13
 aqaba_agg,bench_slice_rate_permille,1000
-aqaba_agg,cell_area_um2,4590.08
+aqaba_agg,cell_area_um2,4366.1
 aqaba_agg,core_area_um2,58701.6
 aqaba_agg,die_area_um2,58701.6
 aqaba_agg,excepted_endpoints,1868
 aqaba_agg,exceptions,9
-aqaba_agg,hold_slack_ns,0.009342
+aqaba_agg,hold_slack_ns,0.00502
 aqaba_agg,max_delays_ns,11
 aqaba_agg,period_ns,1
-aqaba_agg,power_mw,282.731
-aqaba_agg,setup_slack_ns,0.077947
-aqaba_agg,synth_cells,19916
+aqaba_agg,power_mw,158.057
+aqaba_agg,setup_slack_ns,0.070198
+aqaba_agg,synth_cells,19707
 aqaba_agg,timed_endpoints,29014
-aqaba_agg,wire_length_um,441141
+aqaba_agg,wire_length_um,423660
