@@ -336,7 +336,8 @@ The reset of the core side's AGE_LIMIT copy, finding K5 and the plan and scripts
 ECO were reviewed against the specification before the release run, independently of their
 writing. The review worked the table handshake through a cycle model (11,880 cases of BIST end,
 reset timing and the master's next read), compared the start and ECO layouts and timed the new
-paths.
+paths. The ECO's targets named below are those of release 1.1's commit (``83c061c``), and release
+1.2, which lays the top out afresh, no longer has them.
 
 .. list-table::
    :header-rows: 1

@@ -48,7 +48,7 @@ Release 1.1 is release 1.0's block with one functional ECO in the top. For integ
   holds them against release 1.0's layout (``[frozen]``). The LEF of both levels is unchanged in
   content.
 - The slices' GDS, DEF and views are release 1.0's, byte for byte (sha256 in
-  ``flow/aqaba_agg/release-1.0.sha256``).
+  ``flow/aqaba_agg/release-1.0.sha256`` at that commit).
 - The top's netlist, SPEF, Liberty and GDS are new. The ECO added 19 cells and removed 45 hold
   buffers, and only the 37 nets whose pins changed were routed again. Setup at SS and hold at FF
   stay met in both modes. The top's worst hold path is now the one from the AGE_LIMIT register to
