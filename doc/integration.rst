@@ -87,13 +87,15 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - the layout, the top's with the four slices merged in. The memories are empty cells, since the
        PDK has no layout of them
      -
-     - DRC and LVS of the sign-off, runs 050 (slice) and 051 (top, DRC in a sample of its windows)
+     - DRC and LVS of the sign-off, runs 066 (slice) and 067 (top, DRC in a sample of its windows)
    * - LEF
      - ``.lef``
      - abstract with signal and supply pins. The top's blocks M1 to M9 over its whole outline. The
-       slice's keeps its real metal within 1 um of its edge, as drawn and not merged, for the top's router
+       slice's keeps its real metal within 1 um of its edge for the top's router, and around each
+       signal pin it is redrawn from that metal: the pin's own wires are part of the pin out to the
+       band's inner edge, other metal is obstruction, and empty tracks are open
      -
-     - the slice's by the top's routing and sign-off (run 051), the top's by nothing yet
+     - the slice's by the top's routing and sign-off (run 067), the top's by nothing yet
    * - Liberty
      - ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing model, written one corner a session from the functional SDC without its driving cell
@@ -104,7 +106,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - ``.v``
      - final netlist with scan chains, clamps, taps and fillers
      -
-     - equivalence and gate-level runs of the sign-off (runs 050, 051), ``make netlist-isolation``,
+     - equivalence and gate-level runs of the sign-off (runs 066, 067), ``make netlist-isolation``,
        ``make netlist-reset``, ``make scan-sim-final``
    * - SPEF
      - ``_ss.spef``, ``_tt.spef``, ``_ff.spef``
@@ -117,7 +119,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - plain SDC commands with numbers, in ps and fF, written after the clock tree. The port budgets
        name the register whose clock arrival is nearest the mean at SS and FF (``-reference_pin``)
      - func and shift, every corner
-     - ``make handoff`` (``sdc_checks.txt``), and the project's SDC behind it by runs 050 and 051
+     - ``make handoff`` (``sdc_checks.txt``), and the project's SDC behind it by runs 066 and 067
    * - UPF
      - ``.upf``
      - power domains, supplies, power states of VDD_AGG, and the clamps as isolation
@@ -132,7 +134,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - ``bumps.csv`` (top)
      - the 25 bumps: name, centre, rail and pad size
      -
-     - the sign-off's drop check takes its feed points from it (runs 041, 043, 051)
+     - the sign-off's drop check takes its feed points from it (runs 041, 043, 051, 067)
    * - sign-off records
      - ``signoff/`` (both levels)
      - the specification's locked limits (``LEVEL.limits.toml``), the figures of the last whole runs
@@ -566,82 +568,75 @@ project's own checks, and they stand in this one table.
      - run
    * - sign-off verdict, with the release bars
      - SIGNOFF PASS
-     - PASS, 28 checks (lock not applicable in the clean clone)
-     - PASS, 30 checks, the ECO's ``frozen`` among them
-     - 050, 051
+     - PASS, 29 checks, the lock check among them
+     - PASS, 30 checks, the lock check among them
+     - 066, 067
    * - setup at SS, both modes
      - >= 0
-     - +82.8 ps
-     - +77.9 ps
-     - 050, 051
+     - +76.3 ps
+     - +70.2 ps
+     - 066, 067
    * - hold at FF, both modes
      - >= 0
-     - +5.2 ps
-     - +9.3 ps
-     - 050, 051
+     - +7.3 ps
+     - +5.0 ps
+     - 066, 067
    * - flat timing of the whole hierarchy, SS setup and FF hold, both modes
      - >= 0
-     -
-     - +73.6 ps setup; hold +10.6 ps in func, -9.7 ps in shift (not met, see below)
-     - ``make check-routed`` (052)
+     - +70.0 ps setup, +8.0 ps hold
+     - +67.6 ps setup, +5.3 ps hold
+     - ``make check-routed`` (068)
    * - static drop at the peak workload
      - 0.8% (slice), 1.6% (top)
-     - 0.38% on both rails
-     - VDD 1.15%, VDD_AGG 1.50%, VSS 1.56%
-     - 050, 051
+     - VDD_AGG 0.21%, VSS 0.18%
+     - VDD 1.47%, VDD_AGG 0.73%, VSS 0.89%
+     - 066, 067
    * - power at the peak workload (estimate)
      -
-     - 60.8 mW
-     - 282.7 mW with the slices
-     - 050, 051
+     - 29.75 mW
+     - 158.1 mW with the slices
+     - 066, 067
    * - DRC
      - no fault
      - none
      - none in the 120 of 600 windows drawn
-     - 050, 051
+     - 066, 067
    * - LVS, equivalence, routing
      - pass
      - pass
      - pass
-     - 050, 051
+     - 066, 067
    * - clamps and power-up of the final netlist, four-state
      - release within 200 cycles
      -
      - every slice output drives only its clamp, release after 143 cycles
-     - ``make netlist-isolation`` (052)
+     - ``make netlist-isolation`` (068)
    * - control outputs after reset, four-state
      - known
      - from cycle 2 of the reset
      - from cycle 7; AXI handshakes from the second ``cfg_clk_out`` rise
-     - ``make netlist-reset`` (052)
+     - ``make netlist-reset`` (068)
    * - scan shift through every chain of the final netlists
      - every chain
      - 4 of 735
      - 24 (1 of 901, 5 of 902, 2 of 544, 16 of 735)
-     - ``make scan-sim-final`` (052)
+     - ``make scan-sim-final`` (068)
    * - memory BIST over AXI on the final netlist
      - passes
      - 36 of 36 macros, every fail bit clear; an injected stuck bit in exactly its two macros
      -
-     - ``make netlist-bist`` (052)
+     - ``make netlist-bist`` (068)
    * - hand-off SDC alone with the views, SS, TT and FF
      - no unconstrained endpoint
      - none in either mode
      - none in either mode
-     - ``make handoff`` on the databases of 050 and 051
+     - ``make handoff`` on the databases of 066 and 067 (069)
 
 Not checked, or not met:
 
-- The flat timing reads -9.7 ps of hold at FF in shift mode on the path from the AGE_LIMIT register
-  to its core-side copy, which the sign-off times at +9.3 ps. Its model of ``cfg_clk`` in shift mode
-  leaves out the clock gate's delay, and in shift mode the flop takes SI, but the check stays failed
-  until the ECO puts hold buffers on those paths (run 052).
-- The top's slice rails drop 1.50% and 1.56%, within the top's 1.6% but above the 1.4% the grid
-  aimed at, and the slices' bank macros draw four to five times the specification's estimate in
-  the sign-off's power (Power notes, section Sign-off drop).
-- The top's DRC draws a sample of its windows. The router leaves four M3 spacings against the
-  slices' abstract, one at the same pin of each slice, which the sign-off's routing check and DRC
-  windows do not report (runs 048, 051). They come from the merged abstract, and only a change to the slice clears them.
+- VDD at the top drops 1.47%, within the top's 1.6% but above the 1.4% the grid aimed at, at the
+  north end of the channel between the northern slices (Power notes, section Sign-off drop).
+- The top's DRC draws a sample of its windows.
 - No tool reads the UPF whole. The clamps rest on the RTL, the four-state runs of the final netlist
   and the equivalence check.
 - The top's Liberty and LEF are used by nothing in the project. The hand-off check times the top

@@ -261,3 +261,6 @@ The draws on the RTL with the bank macros' clock gates and the AXI change (run 0
        and all thirteen runs of ``make sim`` pass with it (run 058). The sign-off's draws leave the
        RTL's assertions out, so the mutant stays a survivor there.
 
+
+The release run's draws (runs 066 and 067) gave the same figures and the same survivors at both
+levels.

@@ -426,7 +426,9 @@ register leaf, so the gate and the pin buffer take the place of the levels they 
 pins are clocked about 10 ps after the S1 registers. In run 055 the enables had +117.3 ps of setup
 at SS and +119.8 ps of hold at FF (+130.3 ps of setup after placement), the slice had +69.6 ps of
 setup and +8.7 ps of hold in both modes, and it drew 29.75 mW at the workload. That is below the
-33 mW expected, because the scanner and the write do not use their ports in every cycle.
+33 mW expected, because the scanner and the write do not use their ports in every cycle. The
+release run gave the same 29.75 mW, 22.72 mW of it in the macros, with +76.3 ps of setup and
++7.3 ps of hold (run 066).
 
 Slice boundary
 --------------
@@ -1071,8 +1073,9 @@ Functional ECO of release 1.1). For release 1.2 the slice gained the clock gates
 reset arrives and carries it out after the reset (see Clocks and resets). Both were asked for by
 release 1.1's figures: 53.8 mW of a slice's 60.85 mW in the macros, and a failing bench run.
 
-The slice's routed outline is 113.02 x 75.33 um (279 rows of 2,093 sites), 1.500:1 at 52.8%
-utilization. The cells at each level, against the plan's estimates:
+The slice's routed outline is 113.02 x 75.33 um (279 rows of 2,093 sites), 1.500:1 at 53.0%
+utilization in release 1.2. The cells at each level, against the plan's estimates, from release
+1.2's sign-off (runs 066 and 067):
 
 .. list-table::
    :header-rows: 1
@@ -1084,26 +1087,25 @@ utilization. The cells at each level, against the plan's estimates:
      - taps
    * - slice (each of four)
      - 20,000
-     - 12,393
-     - 13,773
+     - 12,347
+     - 13,674
      - 1,882
    * - top
      - 17,000
-     - 19,172
-     - 28,336
+     - 19,707
+     - 27,303
      - 5,172
    * - whole design
      - about 97,000
-     - 68,744
-     - 83,428
+     - 69,095
+     - 81,999
      - 12,700
 
-The top's routed count includes about 3,400 hold buffers, 2,260 from the clock tree stage and
-1,100 from global routing (run 027). Most stand on the passing bus's inputs and on the completion
-data from the slices, and 28 on scan hops. The slices' counts include their clock trees and the
-hold buffers on the macro inputs. The slice is smaller than planned even with the largest
-completion queue that the specification allows (Constraints, section Synthesis and the completion
-queue depth).
+The top's routed count includes 2,429 hold buffers (run 069), all from the repair at global route
+and on the routed database, about 1,800 of them on the passing bus's inputs. The slices' counts
+include their clock trees, the 16 clock gates of the bank macros with their pin buffers, and 163
+hold buffers each. The slice is smaller than planned even with the largest completion queue that
+the specification allows (Constraints, section Synthesis and the completion queue depth).
 
 Functional ECO of release 1.1
 =============================

@@ -360,8 +360,10 @@ Sign-off drop
 
 The sign-off's own drop check runs on each routed level at the workload's activity, fed at the
 points of the bump map. At the top each slice draws the power of its own sign-off run, and the
-drop of the top's grid is judged against the top's 1.6%. The figures are from the closing run
-(runs 040 and 043 of the run table), with run 019 on the earlier grid beside them.
+drop of the top's grid is judged against the top's 1.6%. The figures are from release 1.2's run
+(runs 066 and 067 of the run table), with release 1.1's (runs 050 and 051) beside them. The grid
+is unchanged, and the slices draw half the power they did, since their bank macros' clocks are
+gated.
 
 .. list-table::
    :header-rows: 1
@@ -371,49 +373,50 @@ drop of the top's grid is judged against the top's 1.6%. The figures are from th
      - power (mW)
      - worst drop
      - where
-     - run 019
+     - release 1.1
    * - slice
      - VDD_AGG
-     - 60.8
-     - 0.38%
+     - 29.7
+     - 0.21%
      - a bank macro
-     - 0.38%
+     - 0.38% at 60.8 mW
    * - slice
      - VSS
-     - 60.8
-     - 0.38%
+     - 29.7
+     - 0.18%
      - a bank macro
-     - 0.38%
+     - 0.38% at 60.8 mW
    * - top
      - VDD
-     - 39.3
-     - 1.15%
-     - a bus stage in the spine's north-west corner
-     - 2.02%
+     - 39.1
+     - 1.47%
+     - a hold buffer at the north end of the channel between ``u_slice0`` and ``u_slice1``
+     - 1.15% at 39.3 mW, a bus stage in the spine's north-west corner
    * - top
      - VDD_AGG
-     - 243
-     - 1.50%
+     - 119
+     - 0.73%
      - ``u_slice0``
-     - 3.31%
+     - 1.50% at 243 mW
    * - top
      - VSS
-     - 283
-     - 1.56%
-     - ``u_slice0``
-     - 4.43%
+     - 158
+     - 0.89%
+     - a bus stage at the spine's north-east corner
+     - 1.56% at 283 mW
 
-Every rail meets its level's share, so each drops less than 3% end to end (the slice's 0.38% and
-the top's worst 1.56% add to 1.94%). The top's slice rails stay above the 1.4% that the grid was
-aimed at: each slice has two VDD_AGG bumps, and its current runs on M8 across 12 to 44 um to the
-points where the sign-off draws it, on a layer that is already filled. At the specification's
-macro estimates a slice draws 16.6 mW in place of 60.8 mW, about a quarter of the current, so the
-slices' rails would drop about a quarter as much.
+Every rail meets its level's share, so each drops less than 3% end to end (the slice's 0.21% and
+the top's worst 1.47% add to 1.68%). The slices' rails at the top now drop less than the 1.4% that
+the grid was aimed at. VDD, whose power did not change, drops more than in release 1.1, because the
+new layout put cells at the north end of the channel between the two northern slices, the point of
+the VDD grid farthest from the spine's bumps. It stays within the top's 1.6% and above the 1.4% aim.
 
 Open points
 ===========
 
-- The sign-off takes the bank macros' power from their Liberty (5.5 mW each, with the limits' 1.2
-  mW), four to five times the specification's estimate, so the slices' share of the top's drop is
-  larger than the specification's budget assumes. The grid meets it at the sign-off's figure.
-- VDD_AGG and VSS at the top (1.50% and 1.56%) leave less than 0.1 point to the top's share.
+- The sign-off takes the bank macros' power from their Liberty (1.345 pJ on each edge of each clock
+  pin, with the limits' 1.2 mW), so a macro whose clocks are gated draws that energy only in the
+  cycles in which its port is used. The slices' share of the top's drop depends on the workload's
+  use of the banks.
+- VDD at the top (1.47%) leaves 0.13 point to the top's share, at the north end of the channel
+  between the northern slices.

@@ -1,11 +1,12 @@
-====================================
-054 to 066 Release 1.2
-====================================
+======================
+054 to 069 Release 1.2
+======================
 
 Release 1.2 lays out both levels afresh from the current RTL. It gates the bank macros' clocks for
 power, repairs hold only up to its margin for area, corrects the flat timing's model of the clock
 gates, and closes release 1.1's three listed misses. Runs 054 to 060 were development runs on the
-working checkout, run 061 renewed the sign-off record, and runs 063 to 066 are the release run.
+working checkout, runs 061 to 065 renewed the sign-off record and mended the slice's abstract, and
+runs 066 to 069 are the release run.
 
 Bank macro clocks (runs 054 and 055)
 ====================================
@@ -193,3 +194,91 @@ about 15 ps, and an input port has no common clock path to credit.
 The top's record (run 065) took every figure from its own run, but for power: a run of selected
 checks gives the slices no power, so the top's ``power_mw`` is set to that run's figure for the top
 alone plus four times the slice's 29.75 mW from run 061. The release run's record check compares it.
+
+Release run (runs 066 to 069)
+=============================
+
+``make signoff THREADS=6 SIGNOFF_OPTIONS=--release`` ran as one command in a clean clone of commit
+``6b8e463`` beside the locked limits, with an empty build folder, and took 104 minutes. Its DEFs and
+GDS of both levels have the sha256 of the development build of run 065 (top DEF ``cd3e3c86...``,
+slice DEF ``f6f1b47c...``).
+
+::
+
+    pass  agg_slice: SIGNOFF PASS agg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass  aqaba_agg: SIGNOFF PASS aqaba_agg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    pass  check-routed
+    pass  flat-compare
+    pass  scan-sim-final
+    pass  netlist-reset
+    pass  netlist-isolation
+    pass  netlist-bist
+
+The lock check passed at both levels (3 of 3), where release 1.1's clean clone had found no locked
+limits and counted it as not applicable. The record check passed 16 of 16 in the slice and 17 of 17
+at the top, the top's power among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (runs 050 to 052)
+     - release 1.2 (runs 066 to 069)
+   * - slice power at the workload
+     - 60.85 mW
+     - 29.75 mW (macros 22.72 mW)
+   * - top power, slices included
+     - 282.7 mW
+     - 158.1 mW
+   * - setup at SS: slice, top, flat
+     - +82.8, +77.9, +73.6 ps
+     - +76.3, +70.2, +67.6 ps (slices +70.0 in the flat timing)
+   * - hold at FF in both modes: slice, top, flat
+     - +5.2, +9.3, -9.7 ps (flat, shift mode)
+     - +7.3, +5.0, +5.3 ps (slices +8.0 in the flat timing)
+   * - drop: slice; top VDD, VDD_AGG, VSS
+     - 0.38%; 1.15%, 1.50%, 1.56%
+     - 0.21%; 1.47%, 0.73%, 0.89%
+   * - placed cells without taps and fillers: slice, top
+     - 13,773 and 29,178
+     - 13,674 and 27,303
+   * - synthesized cells: slice, top
+     - 12,393 and 19,916
+     - 12,347 and 19,707
+   * - hold buffers: top, slice
+     - 4,231 and 190
+     - 2,429 and 163
+   * - slice utilization
+     - 52.8%
+     - 53.0%
+   * - coverage, lines and branches: slice, top
+     - 99.5% and 99.4%; 99.4% and 98.8%
+     - 99.5% and 99.4%; 99.4% and 98.8%
+   * - mutants, all and control: slice, top
+     - 96.7% and 80%; 96.7% and 95%
+     - 93.3% and 80%; 93.3% and 95%
+   * - DRC
+     - none in 120 of 600 windows
+     - none in 120 of 600 windows
+
+The draws' survivors are a read gate's enable stuck at 1 at both levels, ``agg_slice`` line 79,
+``agg_scanner`` line 126 (two), ``agg_slice_bist`` line 68 and ``agg_completion_queue`` line 115 in
+the slice, and the reset value of ``age_limit_core`` and ``u_slice2.bist_pending`` at the top, each
+with its test or assertion in the project's bench runs.
+
+VDD at the top drops more than in release 1.1 (1.47% against 1.15%), at the same power. Its worst
+point is a hold buffer at the north end of the channel between ``u_slice0`` and ``u_slice1``, the
+point of the VDD grid farthest from the spine's bumps, where the new layout placed cells. It is
+within the top's 1.6% and above the grid's 1.4% aim.
+
+The flat timing agrees with the sign-off on the paths that both time (``runs/022-flat-compare.rst``,
+written by ``make flat-compare``): of 88 pairs, 50 agree within 2 ps, 36 differ by up to 11.3 ps and
+agree within 2 ps on the sign-off's parasitics, and 2 cross a slice's boundary, where the top reads
+the slice's timing view. The flat timing's own extraction reads every one of them worse than the
+sign-off.
+
+``make handoff`` took 41 s, and every SDC check of both levels, both modes and three corners found no
+unconstrained endpoint. ``make count-hold-buffers`` read 2,429 hold buffers in the top and 163 in the
+slice, and ``make sim`` on the release's checkout passed all 13 runs, ``+test=reset_cfg
++access_at_release`` among them (run 069).
+
