@@ -279,6 +279,6 @@ sign-off.
 
 ``make handoff`` took 41 s, and every SDC check of both levels, both modes and three corners found no
 unconstrained endpoint. ``make count-hold-buffers`` read 2,429 hold buffers in the top and 163 in the
-slice, and ``make sim`` on the release's checkout passed all 13 runs, ``+test=reset_cfg
-+access_at_release`` among them (run 069).
+slice, and ``make sim`` and ``make sim-4state`` on the release's checkout passed all 13 runs each,
+``+test=reset_cfg +access_at_release`` among them (run 069).
 

@@ -91,4 +91,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 066,agg_slice,whole sign-off (release 1.2),76.3,0,7.3,0,0,8514,make signoff from a clean clone of 6b8e463 beside the locked limits with --release: SIGNOFF PASS with 29 checks and the lock check passing; 29.75 mW; drop 0.21% VDD_AGG and 0.18% VSS; mutants 93.3% and 80% of control; layout byte for byte the development build's
 067,aqaba_agg,whole sign-off (release 1.2),70.2,0,5.0,0,0,58702,same make signoff: SIGNOFF PASS with 30 checks and the lock check passing; 158.1 mW; drop VDD 1.47% VDD_AGG 0.73% VSS 0.89%; record 17 of 17; mutants 93.3% and 95% of control; drc on 120 of 600 windows
 068,aqaba_agg,project checks after layout (release 1.2),67.6,0,5.3,not run,not run,not counted,check-routed (flat setup +67.6 ps top and +70.0 ps slices; hold +5.3 and +8.0 ps in both modes); flat-compare 88 pairs (50 within 2 ps; 36 explained by extraction; 2 by the boundary); scan-sim-final; netlist-reset; netlist-isolation; netlist-bist pass; 104 minutes for the whole make signoff
-069,both,hand-off views; hold buffer count; bench runs (release 1.2),not run,not run,not run,not run,not run,not counted,make handoff in 41 s with no unconstrained endpoint in the SDC checks; make count-hold-buffers: top 2429 and slice 163 (release 1.1: 4231 and 190); make sim 13 of 13 including +test=reset_cfg +access_at_release
+069,both,hand-off views; hold buffer count; bench runs (release 1.2),not run,not run,not run,not run,not run,not counted,make handoff in 41 s with no unconstrained endpoint in the SDC checks; make count-hold-buffers: top 2429 and slice 163 (release 1.1: 4231 and 190); make sim 13 of 13 and make sim-4state 13 of 13 including +test=reset_cfg +access_at_release
