@@ -422,8 +422,9 @@ inputs as they were.
 The tree is built without the gates. Each gate then stands beside its macro pin behind a buffer of
 its own, since a gate cell alone drives the pin's 25 fF with 190 ps of slew at SS, near the macro's
 limit. The gates of a bank share a feed buffer beside the tree three levels above the nearest
-register leaf, so the gate and the pin buffer take the place of the levels they skip, and the macro
-pins are clocked about 10 ps after the S1 registers. In run 055 the enables had +117.3 ps of setup
+register leaf, so the gate and the pin buffer take the place of the levels they skip. In the
+release layout the macro pins are clocked 5 to 17 ps (11 ps on average) after the S1 registers at
+SS (186 ps against 197 ps). In run 055 the enables had +117.3 ps of setup
 at SS and +119.8 ps of hold at FF (+130.3 ps of setup after placement), the slice had +69.6 ps of
 setup and +8.7 ps of hold in both modes, and it drew 29.75 mW at the workload. That is below the
 33 mW expected, because the scanner and the write do not use their ports in every cycle. The

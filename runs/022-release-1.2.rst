@@ -17,8 +17,8 @@ clock gate now stands on each of the 16 pins, enabled by that port's use in the 
 specification, section Bank macro clocks). From the count of clocked pins we expected about 33 mW.
 
 The first layout (run 054) left the gates on the clock net, so the tree builder put them on the
-register tree. The slice drew 29.76 mW, with +72.0 ps of setup, but the gated branches set the
-tree's latency, every register came 45 ps later at SS, and hold fell to +4.8 ps. In run 055 the
+register tree, where the gated branches set the tree's latency and every register was clocked
+45 ps later at SS. The slice drew 29.76 mW, with +72.0 ps of setup and +4.8 ps of hold. In run 055 the
 gates are taken off before the tree and hung after it, each beside its macro pin behind a buffer of
 its own, the gates of a bank on a feed buffer three levels above the nearest register leaf.
 
@@ -154,7 +154,11 @@ inside ``scan_in[2]``, and a coarse obstruction of the written abstract, with no
 in the corner keep-out of that end, just beyond the halo, which was grown by the spacing alone. The
 halo now also reaches the layer's end-of-line keep-out (0.031 um on M3, 0.048 um on M4 to M7).
 The top's routing check then passed (run 065). The router's own final check had found no marker in
-any of these layouts.
+these layouts. The script now also stops when a layer's end-of-line keep-out cannot be read (seen
+with the extension taken out of M2's rule in a copy of the technology LEF), and its check of the
+redrawn abstract covers the pin's own wires out to the band (seen failing with the last rectangle of
+``cpl_data[71]``'s extension removed by hand); the redrawn abstract of the release is unchanged by
+either.
 
 The hold buffers of the top moved with the abstract, though the scripts did not:
 

@@ -43,13 +43,16 @@ def read_spacing(path):
 def read_keepout(path):
     """The farthest reach of each layer's end-of-line keep-out (LEF58_EOLKEEPOUT), in microns."""
     reach = {}
-    layer = None
     pattern = re.compile(r"EOLKEEPOUT\s+[\d.]+\s+EXTENSION\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)")
     with open(path) as lef:
         text = lef.read()
     for block in re.finditer(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         layer = block.group(1)
-        for match in pattern.finditer(block.group(2)):
+        rules = block.group(2).count("EOLKEEPOUT") - block.group(2).count("LEF58_EOLKEEPOUT")
+        matches = list(pattern.finditer(block.group(2)))
+        if len(matches) != rules:
+            sys.exit(f"{path}: layer {layer} has {rules} EOLKEEPOUT rules, of which {len(matches)} could be read")
+        for match in matches:
             reach[layer] = max([float(value) for value in match.groups()] + [reach.get(layer, 0.0)])
     return reach
 
@@ -247,7 +250,7 @@ def check(abstract, pin_halos):
             ("obstruction where nothing is drawn", subtract_all(blocks, halo.own + halo.other)),
             ("obstruction over the pin's own metal", [intersection(block, shape) for block in blocks
                                                       for shape in halo.own if overlaps(block, shape)]),
-            ("the pin's own metal outside the pin", subtract_all(halo.own, own_pin)),
+            ("the pin's own metal outside the pin", subtract_all(halo.own_wires, own_pin)),
             ("other metal neither obstruction nor pin", subtract_all(halo.other, blocks + other_pins)),
         )
         for what, pieces in kinds:
