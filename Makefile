@@ -7,10 +7,18 @@ TOP ?= aqaba_agg
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
+# The speed grade: core_clk's period in ps, from constraints/grade.tcl (see there)
+CORE_PERIOD := $(shell sed -n 's/^set core_period \([0-9][0-9]*\) *$$/\1/p' constraints/grade.tcl)
+ifeq ($(words $(CORE_PERIOD)),1)
+CORE_PERIOD_NS := $(shell awk 'BEGIN { print $(CORE_PERIOD) / 1000 }')
+else
+$(error constraints/grade.tcl must hold one line 'set core_period PS')
+endif
+
 TOP_FINAL_DIR = $(BUILD)/$(TOP)
 final_dir = $(BUILD)/$(1)
 
-.PHONY: all lint model sim synth place ci-flow equiv early signoff clean ci
+.PHONY: all lint model sim synth place ci-flow equiv early signoff clean ci check-grade
 
 all: place
 
@@ -25,6 +33,10 @@ signoff: final
 
 clean:
 	rm -rf $(BUILD)/*
+
+# The design files' core_clk period against the grade (python3 scripts/grade.py --write sets them)
+check-grade:
+	python3 scripts/grade.py
 
 ci:
 	scripts/ci.sh

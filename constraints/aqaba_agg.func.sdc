@@ -1,12 +1,14 @@
 # CORE CLOCK
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The speed grade sets the period (core_period, in ps).
+source [file join [file dirname [file normalize [info script]]] grade.tcl]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # CONFIGURATION CLOCK
 set divider_gate [get_pins u_clock_divider.u_gate.u_cell/GCLK]
 # cfg_clk is the divider's clock gate output, which passes every second core_clk pulse, so the
-# timer sees it rise at 0 ns, fall at 0.5 ns and rise again at 2 ns.
+# timer sees it rise at 0, fall after half a core period and rise again after two core periods.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} $divider_gate
 set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
@@ -46,7 +48,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set asynchronous [get_ports {agg_power_good core_rst_n cfg_rst_n}]
 # Power-good and the resets are synchronized inside, and power-good also closes the clamps at once.
 # Their paths are held to one core period from the pin, whatever the clock trees' latency.
-set_max_delay 1000 -ignore_clock_latency -from $asynchronous
+set_max_delay $core_period -ignore_clock_latency -from $asynchronous
 # An asynchronous pin has no hold relation to any clock edge.
 set_false_path -hold -from $asynchronous
 

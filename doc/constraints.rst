@@ -34,19 +34,19 @@ Clocks
      - hold uncertainty
    * - ``core_clk``
      - port ``core_clk``
-     - 1000 ps
+     - 909 ps (the grade's ``core_period``)
      - 10000 ps
      - 30 ps, 300 ps
      - 8 ps
    * - ``cfg_clk``
      - ``u_clock_divider.u_gate.u_cell/GCLK``, generated from ``core_clk``
-     - 2000 ps (edges 1, 2 and 5 of ``core_clk``)
+     - 1818 ps (edges 1, 2 and 5 of ``core_clk``)
      - 10000 ps (divided by 1)
      - 60 ps, 300 ps
      - 8 ps
    * - ``cfg_clk_out``
      - port ``cfg_clk_out``, generated from ``cfg_clk``
-     - 2000 ps
+     - 1818 ps
      - 10000 ps
      - 60 ps, 300 ps
      - 8 ps
@@ -57,11 +57,18 @@ Clocks
      - 27.3 ps, 300 ps
      - 8 ps
 
-The slice has only ``core_clk``. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+The slice has only ``core_clk``. The setup uncertainty of ``core_clk`` and ``cfg_clk`` stays at the
+specification's least values, 30 ps and 60 ps, which is 3.3% of their periods in the 1.1 GHz grade.
+``bus_clk`` has 3% and every clock has 8 ps of hold uncertainty.
+
+The period of ``core_clk`` is the speed grade's one setting, ``core_period`` in ``constraints/grade.tcl``,
+which both levels' functional SDC files source. It is 909 ps for the 1.1 GHz grade. Release 1.2, the
+1.0 GHz grade, rebuilds from its own commit.
 
 ``cfg_clk`` is the output of the divider's clock gate, which passes every second ``core_clk`` pulse. The
-generated clock on the gate's output therefore rises at 0 ns, falls at 0.5 ns and rises again at 2 ns,
-and paths between ``core_clk`` and ``cfg_clk`` are timed as ordinary single-cycle paths of 1 ns. In shift
+generated clock on the gate's output therefore rises at 0, falls after half a core period and rises
+again after two, and paths between ``core_clk`` and ``cfg_clk`` are timed as ordinary single-cycle
+paths of one core period. In shift
 mode ``test_mode`` holds the gate open and ``cfg_clk`` follows ``core_clk``. While both resets are asserted
 the gate is held closed, never open, so ``cfg_clk`` stops low instead of running faster. No mode has to
 cover that state, and the generated clock stands as it is.
@@ -142,6 +149,12 @@ contributions' 500 ps, so that every port is timed in every mode without an exce
 mode the scan outputs show the last flop of each chain. ``scan_en`` and ``test_mode`` are held by case
 analysis and get no delay.
 
+The budgets keep the specification's absolute values in the 1.1 GHz grade, so a core port path keeps
+91 ps less inside the block than at 1.0 GHz: 379 ps after a contribution port (409 ps less the 30 ps
+of uncertainty) and 429 ps after a completion port, counted from the mean clock arrival. The AXI
+ports keep 1000 ps of the 1818 ps ``cfg_clk_out`` period outside, and the bus, whose clock did not
+change, its 360 ps.
+
 ``agg_power_good``, ``core_rst_n`` and ``cfg_rst_n`` are asynchronous. Each is bounded by a
 ``set_max_delay`` of one ``core_clk`` period (10000 ps in shift) from its pin, with the clock latency
 ignored and hold cut. The bound covers the paths from ``agg_power_good`` through the clamps, which close
@@ -184,16 +197,20 @@ capacitance as a load on the driver, and the wire's own delay was added by hand 
      - 
      - 271 ps
 
-A register path has 970 ps, the period less 30 ps of uncertainty. The top's share (179 ps, 188 ps
-derated) holds the two things that only the top's layout settles: how far its register stands from
-the slice's pin, and the skew between its own clock tree and the slice's tree as the slice's timing
-view presents it. The slice's share (79 ps, 83 ps derated) is settled by the slice's own placement.
-We therefore give the top the larger part of the period:
+A register path has 879 ps in the 1.1 GHz grade, the period less 30 ps of uncertainty. The top's
+share (179 ps, 188 ps derated) holds the two things that only the top's layout settles: how far its
+register stands from the slice's pin, and the skew between its own clock tree and the slice's tree as
+the slice's timing view presents it. The slice's share (79 ps, 83 ps derated) is settled by the
+slice's own placement. We therefore give the top the larger part of the period, about the same part
+as release 1.2 gave it at 1.0 GHz (600 of 970 ps):
 
-- inputs: 600 ps outside the slice, which leaves 370 ps from the pin to the slice's register;
-- outputs: 600 ps outside the slice, which leaves 370 ps from the slice's register to its pin.
+- inputs: 550 ps outside the slice, which leaves 329 ps from the pin to the slice's register;
+- outputs: 550 ps outside the slice, which leaves 329 ps from the slice's register to its pin.
 
-That keeps about 410 ps of margin on the top's side and about 290 ps on the slice's. The outputs
+That keeps about 360 ps of margin on the top's side and about 245 ps on the slice's. The laid-out
+paths bear the split out: on release 1.2's layouts timed at 909 ps the slice's worst port path had
++71 ps with 600 ps outside (run 070), and the flat timing's worst path from a slice register to a
+top register had +414 ps. The outputs
 split alike, since the slice's part (clock to output and a buffer, about 130 ps) and the top's part
 (wire, buffer and setup, about 190 ps) are of the same size as for an input. In shift mode every
 slice port has 4000 ps outside, as at the top. The slice's ports take the top's driver and load

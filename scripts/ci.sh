@@ -39,6 +39,7 @@ layout_chain() {
 # The bench builds take most of the time, so the two levels' function checks and the layout chain
 # run side by side, four threads each. Coverage runs since the RTL freeze.
 step lock signoff lock
+step grade make check-grade
 step clocks make sim-clocks
 step axi-reset make sim-axi-reset
 step slice-function verdict slice-function signoff/agg_slice.toml --only lock,design,bench,mutants,coverage -j 4 &
@@ -50,7 +51,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in lock clocks axi-reset slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan; do
+for name in lock grade clocks axi-reset slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan; do
   if [ ! -f "build/ci/$name.status" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (not run: an earlier step of its chain failed)"
