@@ -60,7 +60,7 @@ define handoff_sdc
 $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(call final_dir,$(1)) \
   SDC=constraints/$(1).$(2).sdc MODE=$(2) OUT=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc $(4)
 $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $(call final_dir,$(1))/6_final.odb $(call final_dir,$(1))/6_final_ss.lib \
-  $(call final_dir,$(1))/6_final_ff.lib constraints/$(1).$(2).sdc $(HANDOFF_SDC_INPUTS) $(3)
+  $(call final_dir,$(1))/6_final_ff.lib constraints/$(1).$(2).sdc constraints/grade.tcl $(HANDOFF_SDC_INPUTS) $(3)
 	@mkdir -p $$(@D)
 	$$(call run_stage,$$(HANDOFF_ENV),flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/$(1).$(2).sdc.log)
 endef

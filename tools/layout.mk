@@ -18,7 +18,7 @@ TOP_SDC := constraints/aqaba_agg.func.sdc
 SLICE_SHIFT_SDC := constraints/agg_slice.shift.sdc
 TOP_SHIFT_SDC := constraints/aqaba_agg.shift.sdc
 LAYOUT_COMMON := flow/common/technology.tcl flow/common/libraries.tcl flow/common/design.tcl \
-  flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/place_report.tcl
+  flow/common/scan_swap.tcl flow/common/checks.tcl flow/common/place_report.tcl constraints/grade.tcl
 
 SLICE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC) \
   RESULTS=$(SLICE_DIR) REPORTS=$(SLICE_DIR)/reports
@@ -55,10 +55,11 @@ $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v: $(SLICE_DIR)/3_place.odb ;
 
 # The slice's views for the top come from an SDC without set_driving_cell (see abstract.tcl), one
 # session a corner. The SS session also writes the abstract.
-$(SLICE_DIR)/abstract.sdc: $(SLICE_SDC)
+$(SLICE_DIR)/abstract.sdc: $(SLICE_SDC) constraints/grade.tcl
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@.tmp
 	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv $@.tmp $@; fi
+	@cmp -s constraints/grade.tcl $(@D)/grade.tcl || cp constraints/grade.tcl $(@D)/grade.tcl
 
 $(SLICE_DIR)/views.sha: FORCE
 	@scripts/stamp.sh $@ flow/agg_slice/abstract.tcl flow/common/views.tcl flow/common/libraries.tcl \
@@ -138,7 +139,7 @@ layout-pictures: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png $(SLICE_DIR)/final.
 # laypnr's own settings for them are in
 # layout_settings.tcl, which the scripts source through TOOL_SETTINGS.
 STAGE_COMMON := flow/common/corners.tcl flow/common/design.tcl flow/common/stage_report.tcl \
-  tools/layout_settings.tcl
+  tools/layout_settings.tcl constraints/grade.tcl
 SLICE_STAGE_ENV = $(SLICE_ENV) TOOL_SETTINGS=tools/layout_settings.tcl
 TOP_STAGE_ENV = $(TOP_ENV) TOOL_SETTINGS=tools/layout_settings.tcl SLICE_FINAL_LEF=$(SLICE_DIR)/6_final.lef \
   BLOCK_LIB_SS=$(SLICE_DIR)/6_final_ss.lib BLOCK_LIB_FF=$(SLICE_DIR)/6_final_ff.lib
@@ -285,10 +286,11 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(SLICE_DI
   $(BUILD)/gds_merge.sha
 	$(call merge_gds,aqaba_agg,$<,$(CELL_GDS) $(SLICE_DIR)/6_final.gds,$(TOP_DIR)/klayout.lyt,$(TOP_DIR)/logs/6_gds.log)
 
-$(TOP_DIR)/abstract.sdc: $(TOP_SDC)
+$(TOP_DIR)/abstract.sdc: $(TOP_SDC) constraints/grade.tcl
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@.tmp
 	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv $@.tmp $@; fi
+	@cmp -s constraints/grade.tcl $(@D)/grade.tcl || cp constraints/grade.tcl $(@D)/grade.tcl
 
 $(TOP_DIR)/views.sha: FORCE
 	@scripts/stamp.sh $@ flow/common/views.tcl flow/common/libraries.tcl flow/common/design.tcl

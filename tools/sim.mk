@@ -8,7 +8,7 @@ SIM_RTL = $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),rtl/agg_pkg.sv $
 SIM_BENCH = $(shell cat tests/bench/bench.f)
 SIM_INCLUDE = tests/common
 SIM_RUNS = tests/cases/bench_runs.txt
-SIM_PERIOD ?= 1.0
+SIM_PERIOD ?= $(CORE_PERIOD_NS)
 SIM_SEED ?= 1
 TEST ?=
 

@@ -24,11 +24,11 @@ SYNTH_SLICE_VIEW ?= $(BUILD)/agg_slice/agg_slice_ss.lib
 
 $(BUILD)/agg_slice/synth/inputs.sha: FORCE
 	@scripts/stamp.sh $@ $(call design_files,agg_slice) designs/agg_slice.json \
-	  constraints/agg_slice.func.sdc tools/synth.tcl
+	  constraints/agg_slice.func.sdc constraints/grade.tcl tools/synth.tcl
 
 $(BUILD)/aqaba_agg/synth/inputs.sha: $(SYNTH_SLICE_VIEW) FORCE
 	@scripts/stamp.sh $@ $(call design_files,aqaba_agg) designs/aqaba_agg.json \
-	  constraints/aqaba_agg.func.sdc tools/synth.tcl $(SYNTH_SLICE_VIEW)
+	  constraints/aqaba_agg.func.sdc constraints/grade.tcl tools/synth.tcl $(SYNTH_SLICE_VIEW)
 
 # The slice alone, with its register files by their Liberty views
 $(BUILD)/agg_slice/synth/agg_slice.v: $(BUILD)/agg_slice/synth/inputs.sha
