@@ -1150,6 +1150,163 @@ The sign-off of the top compares the final layout with release 1.0's (``[frozen]
 order, the outline and the clock tree are unchanged, and no start cell moves except those listed
 with their reason. Equivalence compares the final netlist with the synthesis of the current RTL.
 
+Speed grade of 1.1 GHz
+======================
+
+Release 1.3 is the 1.1 GHz grade of the same design: the same function, memories, outlines and
+pipeline, with ``core_clk`` at 909 ps at SS (0.63 V, 100 C). ``cfg_clk`` stays ``core_clk`` divided by
+two (1818 ps), ``bus_clk`` stays at 909 ps and asynchronous, and scan shift stays at 100 MHz. The
+setup uncertainty stays 30 ps on ``core_clk`` and 60 ps on ``cfg_clk``, 3.3% of the new periods, and
+the hold uncertainty 8 ps. The port budgets keep their absolute values, so the internal share of
+every core port path loses 91 ps. Release 1.2 is the 1.0 GHz part and rebuilds from its own commit.
+
+The period is one setting, ``core_period`` in ``constraints/grade.tcl``. Both levels' constraints
+source it, make passes it to the layout and the bench runs, and ``scripts/grade.py`` writes it into
+the design files (``make check-grade`` compares them).
+
+Where the time comes from
+-------------------------
+
+We timed release 1.2's routed layouts at 909 ps before any change (run 070): the sign-off's timing
+at both levels and the flat timing, with release 1.2's views of the slice. Setup failed by 14.7 ps in
+the slice, 20.8 ps at the top and 23.4 ps flat (21.0 ps in the slices). Hold does not depend on the
+period and read as before, +7.3 ps in the slice and +5.0 ps at the top at FF. Grouped by class, with
+the slack at SS on release 1.2's layout and the count of endpoints below +20 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst path
+     - slack
+     - below +20
+   * - slice execute loop (S3 to S4)
+     - ``u_pipe.held_slot[2]`` to ``u_pipe.s4_slot``
+     - -14.7 ps (flat -21.0)
+     - 8
+   * - slice correction (S2 to S3)
+     - ``u_pipe.s2_word`` to ``u_pipe.s3_slot``
+     - +5.0 ps
+     - 12
+   * - slice scanner, bank reads, read gate enables
+     - ``u_scanner.row_pointer``; the macros' address; ``u_read_gate``
+     - +23.6, +47.8, +55.7 ps
+     - 0
+   * - top table read to the lanes' lookup registers
+     - ``g_copy[2].u_ram.u_macro/rd_out`` to ``g_lane[2].u_ingress.lookup_main``
+     - -20.8 ps (flat -23.4)
+     - 9
+   * - top contributions to the skid registers
+     - ``in1_valid`` to ``g_lane[1].u_ingress.skid_extra``
+     - -2.5 ps
+     - 163
+   * - top completion output register
+     - ``u_power_good_sync.sync_out`` to ``u_completion_merge.out_data``
+     - +13.5 ps
+     - 4
+   * - top counters and merge entries
+     - ``u_counters.event_q`` to ``u_counters.counts``
+     - +21.6 ps
+     - 0
+   * - slice ports (with release 1.2's 600 ps outside), the channel crossings, ``cfg_clk`` and
+       ``bus_clk`` paths
+     - the slice's ``age_now_port`` from its pin; flat, slice to top
+     - +71 ps; +414 ps
+     - 0
+
+The slice's views at the top also fail their minimum period (-22.1 ps), which is the slice's own
+worst path as the view carries it and closes with the slice.
+
+Causes and fixes
+----------------
+
+Execute loop and correction (slice)
+   Both paths are built almost wholly of RVT cells: release 1.2 met 1.0 GHz with 0.7% of the
+   slice's cells SLVT. The loop runs from the held results through the source tests, the one-hot
+   select and the rule decode to the result mux, whose three controls each drive about 90 bits. The
+   correction runs through the syndrome's XOR tree. Synthesis at the new period, with SLVT allowed
+   and a 10% late derate, maps both for speed, and the layout's repair sizes and swaps flavours on
+   what stays critical. In the loop's path the two SLVT cells (AO331x1, AO332x1) took 39 and 42 ps
+   where the RVT AO332x1 cells before them took 60 and 68 ps, and the loop's logic is about 840 ps,
+   so we expect at least +40 ps on the loop and +30 ps on the correction.
+   Synthesis of the new RTL at 909 ps estimates both met with the slice's worst path at 0 ps under
+   its 10% derate (against 5% at sign-off), with 2.5% SLVT. The loop's RTL stays as it is unless the
+   first layout shows that sizing alone falls short.
+
+Table read (top)
+   The tables are clocked 18 ps after the lookup registers that take their read data (324.8 ps
+   against 306.6 ps at SS). The read data goes through the entry's 4:1 select, the window mask and an
+   11-bit adder built as a ripple of full adders (about 250 ps), then the lookup buffer's mux. Two
+   fixes: the tables' clock buffers hang one level higher in the register tree, which clocks the
+   tables about 40 ps earlier (useful skew, below), and synthesis at the new period replaces the
+   ripple with a faster adder on what the layout shows critical. Expected gain: about +40 ps from
+   the skew and +30 ps from synthesis.
+
+Contributions to the skid registers (top)
+   ``in*_valid`` steers the load enable of both skid registers, about 60 flops each, so the
+   port's internal share (about 310 ps after the clock's latency and the uncertainty) passes the
+   port buffer, two hold buffers, the enable decode and a fan-out tree. The RTL change below takes
+   ``in*_valid`` off those enables. The data registers' paths then run from ``in*_data`` through one
+   mux (about 60 ps), and ``in*_valid`` reaches three flops. Expected gain: over +100 ps.
+
+Completion output register (top)
+   The synchronized power-good opens the output stage and drives all 96 data bits. Resynthesis
+   and the layout's buffering are expected to give +20 ps. If not, the register is duplicated.
+
+Placement of the lanes (top)
+   In release 1.2 the lanes' skid registers stood at the north end of the channel between the
+   northern slices beside the contribution ports, and part of the lookup registers in the southern
+   channel, so the table read crossed up to 75 um. Standard cells are now kept to the 25 um of each
+   channel next to the spine (see the drop below), which puts the lanes' registers between their
+   tables. The table read to the lookup registers shortens, and the contributions cross the channel
+   as wires before their port buffers, which fits in the internal share of their budget.
+
+Useful skew and its hold cost
+-----------------------------
+
+Only the tables' clocks move. Their clock buffers are fed three levels above the nearest register
+leaf, where release 1.2 used two, which puts the table clock pins about 40 ps ahead of the spine's
+registers at SS. The address, write data and enables into the tables then have 40 ps less setup: they
+had +74.4 ps at 909 ps, so about +34 ps remains. Hold at the tables' inputs gains the same 40 ps, and
+no hold buffer is needed there. The read data's hold at the lookup registers loses it, against the
+tables' clock-to-output of about 200 ps at FF (the typical view's 218 ps with the 10% early derate),
+so no hold buffer is needed there either. The first
+layout states the measured arrivals and both hold figures in both modes at FF. The slices' macro
+clocks and the registers' tree do not change.
+
+SLVT budget and leakage
+-----------------------
+
+At most 28% of a level's cells may be SLVT, counted by ``make check-routed``. In release 1.2 the slice
+drew 1.3 uW of leakage in 524 SLVT cells at TT (2.5 nW a cell), against under 0.05 nW for an RVT
+or LVT cell, out of 29.75 mW (run 066). At the limit's 28% (about 3,800 cells) SLVT would add about
+10 uW, so leakage sets no bound here. The power follows the clock: about 32.7 mW at the workload for
+the slice at 1.1 GHz with the logic unchanged, against the limit of 40 mW.
+
+RTL change
+----------
+
+One RTL change, in ``agg_ingress``: an entry of the skid buffer that will be free at the edge loads
+``in_data`` whether or not a contribution arrives, and the valid flags alone record whether it
+holds one. Before, each entry loaded only on a push (``in_valid & in_ready``), which put ``in_valid``
+into 120 load enables a lane. A push never meets a full extra entry, since ``in_ready`` is low while
+that entry is full, so the valid flags, ``in_ready``, the table reads and every output are unchanged
+cycle for cycle. No register is added and the latency stays 13 cycles (``+test=latency``). The
+bench's runs and the equivalence of the synthesized and routed netlists with the new RTL show it.
+
+Drop on VDD
+-----------
+
+VDD dropped 1.47% in release 1.2 (run 067) at the north end of the channel between ``u_slice0`` and
+``u_slice1``, the point of the VDD grid farthest from the spine's bumps, where the lanes' skid
+registers and their hold buffers stood. It rises with the clock, to about 1.6% at 1.1 GHz on that
+layout. The channels are fed only along their length from the spine. The drop at a channel's far
+end grows with the current drawn there and with its distance from the spine, so the fix is in what
+is placed there: standard cells are kept to the 25 um of each channel next to the spine, and the
+outer 50 um of each channel carry only wires. The channel's part of the drop then falls to about a
+third, and we expect VDD at or below about 1.2%, with the bus stages at the spine's ends as the
+next hot spot (1.15% in release 1.1).
+
 Verification
 ============
 
