@@ -57,6 +57,9 @@ module agg_ingress
   logic skid_main_valid_next;
   logic skid_extra_valid_next;
 
+  // An entry that will be free loads in_data whether or not a contribution arrives, so in_valid
+  // reaches only the valid flags and in_ready, not the enables of the data registers. A push never
+  // meets a full extra entry, since in_ready is low while it is full.
   always_comb begin
     main_from_extra = 1'b0;
     main_from_input = 1'b0;
@@ -66,18 +69,18 @@ module agg_ingress
     if (!skid_main_valid || table_read) begin
       if (skid_extra_valid) begin
         main_from_extra = 1'b1;
-        extra_from_input = push;
+        extra_from_input = 1'b1;
         skid_main_valid_next = 1'b1;
         skid_extra_valid_next = push;
       end
       else begin
-        main_from_input = push;
+        main_from_input = 1'b1;
         skid_main_valid_next = push;
       end
     end
-    else if (push) begin
+    else if (!skid_extra_valid) begin
       extra_from_input = 1'b1;
-      skid_extra_valid_next = 1'b1;
+      skid_extra_valid_next = push;
     end
   end
 

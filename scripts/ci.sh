@@ -42,6 +42,7 @@ step lock signoff lock
 step grade make check-grade
 step clocks make sim-clocks
 step axi-reset make sim-axi-reset
+step ingress make sim-ingress
 step slice-function verdict slice-function signoff/agg_slice.toml --only lock,design,bench,mutants,coverage -j 4 &
 step top-function verdict top-function signoff/aqaba_agg.toml -D slice_views=agg_slice \
   --only lock,design,bench,mutants,coverage -j 4 &
@@ -51,7 +52,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in lock grade clocks axi-reset slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan; do
+for name in lock grade clocks axi-reset ingress slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan; do
   if [ ! -f "build/ci/$name.status" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (not run: an earlier step of its chain failed)"
