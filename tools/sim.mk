@@ -1,6 +1,6 @@
 # BENCH RUNS (Verilator for the two-state runs, poppy for the four-state runs)
 
-.PHONY: sim sim-4state sim-clocks sim-axi-reset
+.PHONY: sim sim-4state sim-clocks sim-axi-reset sim-ingress
 FORCE:
 
 SIM_DIR = $(BUILD)/sim
@@ -68,3 +68,13 @@ sim-axi-reset: $(SIM_DIR)/inputs.sha
 	tools/sim_runs.sh $(SIM_DIR)/axi_reset_runs tests/cases/axi_reset_runs.txt +episodes=$(AXI_RESET_EPISODES) \
 	  poppy sim --timescale 1ns/1ps $(AXI_RESET_RTL) tests/axi/axi_reset_tb.sv -v $(SIM_CELLS) \
 	  --top axi_reset_tb --threads $(THREADS)
+
+# INGRESS AGAINST RELEASE 1.2 (poppy, four-state)
+# The lane and release 1.2's under one random stimulus, every output compared each cycle, one run a seed.
+INGRESS_RTL = rtl/agg_pkg.sv rtl/agg_ingress.sv tests/ingress/agg_ingress_release_1_2.sv
+INGRESS_CYCLES ?= 500000
+
+sim-ingress: $(SIM_DIR)/inputs.sha
+	tools/sim_runs.sh $(SIM_DIR)/ingress_runs tests/cases/ingress_runs.txt +cycles=$(INGRESS_CYCLES) \
+	  poppy sim --timescale 1ns/1ps $(INGRESS_RTL) tests/ingress/ingress_compare_tb.sv \
+	  --top ingress_compare_tb --threads $(THREADS)
