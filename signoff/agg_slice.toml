@@ -24,8 +24,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.60]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "*"
