@@ -129,6 +129,24 @@ foreach {name cells area} $stage_regions {
   puts "$name: [llength $cells] registers in $area"
 }
 
+# CHANNEL ENDS
+# VDD reaches the channels only from the spine's bumps, so a cell at a channel's far end sees the
+# grid's worst drop: 1.47% at the north end in release 1.2, where the lanes' skid registers stood
+# beside the contribution ports. The rows beyond 25 um from the spine are removed before the taps,
+# so the rest of each channel carries only wires.
+set channel_reach 25.0
+set kept_below [expr {round(($spine_top + $channel_reach) * 1000)}]
+set kept_above [expr {round(($spine_bottom - $channel_reach) * 1000)}]
+set removed 0
+foreach row [$block getRows] {
+  set row_y [[$row getBBox] yMin]
+  if {$row_y >= $kept_below || [[$row getBBox] yMax] <= $kept_above} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "channel ends: $removed rows removed"
+
 # TAPS
 # Taps 25 um apart in a checkerboard keep every cell within the kit's 30 um of one.
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \

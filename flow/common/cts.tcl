@@ -4,7 +4,10 @@ set detached [detach_macro_clocks $macro_masters]
 set detached_gates [detach_macro_clock_gates $macro_masters]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew $max_skew
-attach_macro_clocks $detached BUFx12f_ASAP7_75t_R
+if {![info exists macro_clock_levels]} {
+  set macro_clock_levels 2
+}
+attach_macro_clocks $detached $macro_clock_levels BUFx12f_ASAP7_75t_R
 attach_macro_clock_gates $detached_gates 3 BUFx12f_ASAP7_75t_R
 if {[info procs after_clock_tree] ne ""} {
   after_clock_tree

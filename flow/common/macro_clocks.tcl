@@ -164,13 +164,14 @@ proc nearest_feed {leaves source x y} {
   return [list $best $best_distance]
 }
 
-# The pins of each macro get a buffer of their own beside them, fed from two levels above the
-# nearest leaf of their clock. Its long feed and its own delay then stand in for the two levels it
-# skips, so the macros are clocked about when the registers are.
-proc attach_macro_clocks {detached buffer_master} {
+# The pins of each macro get a buffer of their own beside them, fed from the given number of levels
+# above the nearest leaf of their clock. With two, its long feed and its own delay stand in for the
+# two levels it skips, so the macros are clocked about when the registers are; each level more
+# clocks them earlier.
+proc attach_macro_clocks {detached levels buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
-  set leaves [register_clock_leaves 2]
+  set leaves [register_clock_leaves $levels]
 
   # Groups of pins by place and clock
   set groups {}
