@@ -1239,27 +1239,36 @@ Table read (top)
    11-bit adder built as a ripple of full adders (about 250 ps), then the lookup buffer's mux. Two
    fixes: the tables' clock buffers hang one level higher in the register tree, which clocks the
    tables about 40 ps earlier (useful skew, below), and synthesis at the new period replaces the
-   ripple with a faster adder on what the layout shows critical. Expected gain: about +40 ps from
-   the skew and +30 ps from synthesis.
+   ripple with a faster adder on what the layout shows critical. Expected gain: 25 to 40 ps from the
+   skew, since the new feed point is a lightly loaded buffer that the macro's feed will slow and the
+   common point of the two clock paths rises a level, and +30 ps from synthesis. The same registers
+   are also reached from the lanes' ``pending`` registers through the entry select and the adder
+   (-1.4 ps at worst, 8 endpoints below +20 ps), which the skew does not help, so these rest on the
+   adder alone. If the first layout leaves this class short, the four entries' slots are computed
+   side by side and chosen by the group's low bits last.
 
 Contributions to the skid registers (top)
-   ``in*_valid`` steers the load enable of both skid registers, about 60 flops each, so the
-   port's internal share (about 310 ps after the clock's latency and the uncertainty) passes the
-   port buffer, two hold buffers, the enable decode and a fan-out tree. The RTL change below takes
-   ``in*_valid`` off those enables. The data registers' paths then run from ``in*_data`` through one
-   mux (about 60 ps), and ``in*_valid`` reaches three flops. Expected gain: over +100 ps.
+   ``in*_valid`` steers the load enable of both skid registers (48 bits each in the RTL, 35 flops
+   each after synthesis), so the port's internal share (about 310 ps after the clock's latency and
+   the uncertainty) passes the port buffer, two hold buffers, the enable decode and a fan-out tree.
+   The RTL change below takes ``in*_valid`` off those enables. The data registers' paths then run
+   from ``in*_data`` through one mux (about 60 ps), and ``in*_valid`` reaches four flops a lane (the
+   two valid flags, ``in_ready`` and the counters' event register). The enables still depend on the
+   lane's table read and so on the steering's grant, a path from registers. Expected gain: over
+   +100 ps on the data registers. The first layout times the ports' paths to the four flops and the
+   grant's path to the enables.
 
 Completion output register (top)
    The synchronized power-good opens the output stage and drives all 96 data bits. Resynthesis
    and the layout's buffering are expected to give +20 ps. If not, the register is duplicated.
 
 Placement of the lanes (top)
-   In release 1.2 the lanes' skid registers stood at the north end of the channel between the
-   northern slices beside the contribution ports, and part of the lookup registers in the southern
-   channel, so the table read crossed up to 75 um. Standard cells are now kept to the 25 um of each
-   channel next to the spine (see the drop below), which puts the lanes' registers between their
-   tables. The table read to the lookup registers shortens, and the contributions cross the channel
-   as wires before their port buffers, which fits in the internal share of their budget.
+   In release 1.2 the lanes' skid registers and their hold buffers stood at the north end of the
+   channel between the northern slices, beside the contribution ports. Their lookup and pending
+   registers were already in the spine, 25 to 30 um from their tables' pin edges, so the placement
+   gives the table read nothing. Standard cells are now kept to the 25 um of each channel next to
+   the spine (see the drop below), and the contributions cross the rest of the channel as wires
+   before their port buffers, which fits in the internal share of their budget.
 
 Useful skew and its hold cost
 -----------------------------
@@ -1271,17 +1280,22 @@ had +74.4 ps at 909 ps, so about +34 ps remains. Hold at the tables' inputs gain
 no hold buffer is needed there. The read data's hold at the lookup registers loses it, against the
 tables' clock-to-output of about 200 ps at FF (the typical view's 218 ps with the 10% early derate),
 so no hold buffer is needed there either. The first
-layout states the measured arrivals and both hold figures in both modes at FF. The slices' macro
-clocks and the registers' tree do not change.
+layout states the measured arrivals and both hold figures in both modes at FF, and the skew stands
+if the tables are clocked 25 to 50 ps ahead of the lookup registers at SS, the tables' inputs keep at
+least +20 ps of setup, and hold at the tables' inputs and outputs needs no buffer in either mode.
+Otherwise the tables go back to two levels. The slices' macro clocks and the registers' tree do not
+change.
 
 SLVT budget and leakage
 -----------------------
 
-At most 28% of a level's cells may be SLVT, counted by ``make check-routed``. In release 1.2 the slice
-drew 1.3 uW of leakage in 524 SLVT cells at TT (2.5 nW a cell), against under 0.05 nW for an RVT
-or LVT cell, out of 29.75 mW (run 066). At the limit's 28% (about 3,800 cells) SLVT would add about
-10 uW, so leakage sets no bound here. The power follows the clock: about 32.7 mW at the workload for
-the slice at 1.1 GHz with the logic unchanged, against the limit of 40 mW.
+At most 28% of a level's cells may be SLVT, counted by ``make check-routed``. Release 1.2 had 89 SLVT
+cells in the slice (0.7%) and 647 at the top (2.4%) (run 068). The slice leaked 1.035 mW at TT (run
+066), almost all of it in the eight register files (128.9 uW each). The Liberty's TT leakage of an
+AO332x1 is 0.089 nW in RVT, 0.77 nW in LVT and 7.6 nW in SLVT. At the limit's 28% (about 3,800 cells)
+and 2.5 to 10 nW a cell, SLVT would add 10 to 40 uW, so leakage sets no bound here. The power follows
+the clock: about 32.7 mW at the workload for the slice at 1.1 GHz with the logic unchanged, against
+the limit of 40 mW.
 
 RTL change
 ----------
@@ -1289,10 +1303,24 @@ RTL change
 One RTL change, in ``agg_ingress``: an entry of the skid buffer that will be free at the edge loads
 ``in_data`` whether or not a contribution arrives, and the valid flags alone record whether it
 holds one. Before, each entry loaded only on a push (``in_valid & in_ready``), which put ``in_valid``
-into 120 load enables a lane. A push never meets a full extra entry, since ``in_ready`` is low while
-that entry is full, so the valid flags, ``in_ready``, the table reads and every output are unchanged
-cycle for cycle. No register is added and the latency stays 13 cycles (``+test=latency``). The
-bench's runs and the equivalence of the synthesized and routed netlists with the new RTL show it.
+into the load enables of both entries. ``in_ready`` is registered as the inverse of the extra entry's
+next valid flag (with ``accept_enable``), so from the first reset on a push never meets a full extra
+entry. The valid flags, ``in_ready``, ``pending`` and every output are therefore unchanged cycle for
+cycle, with one exception: ``table_address`` now follows the idle data in cycles without a table
+read, when the table takes no address (its port is enabled only by the read). No register is added
+and the latency stays 13 cycles (``+test=latency``).
+
+Equivalence of the synthesized and routed netlists is proved against the new RTL, so it cannot show
+the change itself. ``make sim-ingress`` runs release 1.2's module and the new one side by side on the
+same random inputs, idle data changing as well as held, and compares every output in every cycle,
+``table_address`` only in cycles of a table read. The locked bench holds ``in_data`` while
+``in_valid`` is low, so the sign-off's draws cannot see a mutant that reloads a full entry with the
+same data; such survivors are listed in Mutants.
+
+The idle loads toggle the tables' address pins more often: 12% more address changes with held idle
+data and 2.4 times as many with random idle data in a side-by-side run of 200,000 cycles. Each change
+costs 0.013 pJ in the table's Liberty, so less than 0.3 mW for the four lanes at 1.1 GHz, and the
+sign-off's workload, whose idle data is held, shows only the first figure.
 
 Drop on VDD
 -----------
@@ -1303,9 +1331,12 @@ registers and their hold buffers stood. It rises with the clock, to about 1.6% a
 layout. The channels are fed only along their length from the spine. The drop at a channel's far
 end grows with the current drawn there and with its distance from the spine, so the fix is in what
 is placed there: standard cells are kept to the 25 um of each channel next to the spine, and the
-outer 50 um of each channel carry only wires. The channel's part of the drop then falls to about a
-third, and we expect VDD at or below about 1.2%, with the bus stages at the spine's ends as the
-next hot spot (1.15% in release 1.1).
+outer 50 um of each channel carry only wires. In release 1.2 the north channel's outer 50 um held
+1,309 cells (263 of the lanes' registers and 408 hold buffers), the south channel's 104. The band
+left open next to the spine cannot take them all, so most move into the spine between the inner
+tables, which had room. The first placement is judged on the band's density, the global route's
+congestion and the drop on the placed top before the layout goes on, and the drop is measured on
+the routed top with the sign-off's power.
 
 Verification
 ============
