@@ -30,12 +30,20 @@ $(BUILD)/aqaba_agg/synth/inputs.sha: $(SYNTH_SLICE_VIEW) FORCE
 	@scripts/stamp.sh $@ $(call design_files,aqaba_agg) designs/aqaba_agg.json \
 	  constraints/aqaba_agg.func.sdc constraints/grade.tcl tools/synth.tcl $(SYNTH_SLICE_VIEW)
 
+# gatesyn only warns (SDC-002) on a constraint line that it cannot run, such as a clock whose period
+# names a missing variable, and then synthesizes without it.
+define synth_sdc_check
+	@if grep -h "SDC-002" $(@D)/synth.log; then \
+	  echo "synthesis could not run the constraint lines above"; rm -f $@; exit 1; fi
+endef
+
 # The slice alone, with its register files by their Liberty views
 $(BUILD)/agg_slice/synth/agg_slice.v: $(BUILD)/agg_slice/synth/inputs.sha
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	gatesyn tools/synth.tcl -top agg_slice -out $(@D) -threads $(THREADS) \
 	  -sdc constraints/agg_slice.func.sdc $(call design_files,agg_slice) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $(@D)/synth.log; exit 1; }
+	$(synth_sdc_check)
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/flavours.txt
 
@@ -48,6 +56,7 @@ define synth_top
 	  -keep agg_clamp \
 	  $(1) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $(@D)/synth.log; exit 1; }
+	$(synth_sdc_check)
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/flavours.txt
 endef
