@@ -357,6 +357,30 @@ within 2 ps, 39 explained by the extraction, 2 by the slice's timing view at the
 largest difference 5.6 ps and explained), and the count read 2,437 hold buffers in the top and 163
 in the slice.
 
+The checks added in release 1.3 were run once on bad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - ``make check-grade`` with the design files' ``core_clk`` still at 1.0 ns and the grade at
+       909 ps
+     - ``FAIL designs/agg_slice.json: core_clk period and target 1.0 and 1.0 ns, the grade's 0.909
+       ns``, and the same for the top's file
+   * - A copy of the slice constraints whose clock names an undefined period variable
+     - the synthesis step stops: ``[SDC-002] constraints/agg_slice.func.sdc:33: set_input_delay:
+       -clock must name one clock``, 15 more like it, ``synthesis could not run the constraint lines
+       above``
+   * - ``make sim-ingress`` on a copy of the lane whose extra entry reloads while it holds a
+       contribution
+     - 4 of 4 runs fail, first ``BENCH FAIL cycle 414: skid_extra is 75dc8a26fb79 in release 1.2 and
+       c7c756af09b in the new lane``
+   * - ``make sim-ingress`` on a copy of the lane whose ``in_ready`` follows the extra entry's
+       present valid flag instead of its next one
+     - 4 of 4 runs fail, first ``BENCH FAIL cycle 338: in_ready is 0 in release 1.2 and 1 in the new
+       lane``
+
 Hold buffer count
 -----------------
 

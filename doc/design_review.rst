@@ -504,3 +504,102 @@ at FF, and the macros' read data +207 ps of hold at FF into the scanner's regist
 worked both FF modes at global route in the order hold, setup, hold, and the ECO stage's check
 covered every scene, with one margin for each level in both stages (4 ps at the top, 6 ps in the
 slice).
+
+Release 1.3
+===========
+
+The plan of the 1.1 GHz grade (the specification, section Speed grade of 1.1 GHz) and the changes of
+the constraints, the flow and the RTL were reviewed before the first layout of the grade, after run
+070 had timed release 1.2's layouts at 909 ps. The review read the plan, the constraints and their
+derivation, the flow and RTL changes and run 070's reports. It ran release 1.2's lane and the changed
+one side by side in a bench of its own (1.4 million random cycles), counted release 1.2's top cells
+by region, and ran synthesis and the grade script on bad inputs. It ran no layout, timing or power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The slice's sign-off configuration still asked for 600 ps outside the slice, so the
+       constraints' 550 ps would have failed its port budget check.
+     - serious
+     - The configuration asks for 550 ps, the value derived in Constraints, section Slice port
+       budgets.
+     - run 071, the slice's ``sdc`` and ``slack`` checks
+   * - S2
+     - The plan called every output of the changed lane unchanged, but ``table_address`` follows the
+       idle data when no read is issued (88,693 of 200,000 cycles in the review's run), and the
+       evidence it named (the bench, and equivalence against the new RTL) cannot show the change.
+     - serious
+     - The plan states the exception and the invariant that carries the rest (``in_ready`` high only
+       while the extra entry is empty). ``make sim-ingress`` runs release 1.2's lane beside the new
+       one and compares every output each cycle, the address only in a read.
+     - ``make sim-ingress`` (a CI step), seen failing on a reload of a full entry and on a dropped
+       ``in_ready`` rule
+   * - S3
+     - The idle loads toggle the tables' address pins: 12% more changes with held idle data, 2.4
+       times as many with random idle data, which the sign-off's workload does not show.
+     - minor
+     - Stated in the plan with its bound (under 0.3 mW for four lanes). The loads are not gated.
+     - the plan's figure; run 071's power
+   * - S4
+     - The locked bench holds ``in_data`` while ``in_valid`` is low, so a mutant that reloads a full
+       entry with the same data survives the sign-off's draws.
+     - minor
+     - None in the RTL or the bench. Such a survivor is listed in Mutants with this reason.
+     - ``make sim-ingress`` catches the reload
+   * - S5
+     - The plan said part of the lookup registers stood in the southern channel, but in release 1.2
+       all of them stood in the spine, so the channel rows gain nothing on the table read. The paths
+       from the lanes' ``pending`` registers into the lookup registers (-1.4 ps, 8 endpoints below
+       +20 ps at 909 ps) get nothing from the skew.
+     - serious
+     - The placement argument is dropped, and the ``pending`` paths are listed with synthesis of the
+       adder as their fix.
+     - run 071: the table read at +102.6 ps, the top's worst path +41.7 ps
+   * - S6
+     - The skew's expected 40 ps was not founded: the new feed is a lightly loaded buffer, and the
+       common point of the two clock paths rises a level. Hold was argued for the functional mode
+       only.
+     - minor
+     - The plan gives a pass bound (25 to 50 ps ahead, +20 ps of setup at the tables' inputs, no hold
+       buffer in either mode) and a fallback to two levels.
+     - run 071: tables 23 ps ahead of the lookup registers at SS, 41 ps moved; inputs +80.1 ps of
+       setup; hold +48.5 ps into and +174.3 ps out of the tables at FF in both modes
+   * - S7
+     - The channel rows move 1,309 cells of the north channel's outer 50 um (408 of them hold
+       buffers) into a band that they would fill to 93%, and the expected drop had no run behind it.
+     - serious
+     - The first layout was judged on its placement, routing and drop before the sign-off. The cells
+       moved into the spine, which had room.
+     - run 071: VDD 1.06%, routing and hold passing, 2,206 hold buffers at the top
+   * - S8
+     - The SLVT count and leakage figures were wrong (89 SLVT cells in the slice, not 524, and LVT
+       leaks 0.77 nW a cell).
+     - minor
+     - Corrected from run 068 and the Liberty. The conclusion stands: SLVT at 28% would add 10 to
+       40 uW.
+     - run 071's SLVT shares
+   * - S9
+     - The skid registers hold 35 flops each after synthesis, not about 60, ``in_valid`` reaches four
+       flops a lane, not three, and the enables still depend on the steering's grant.
+     - minor
+     - The counts are corrected, and the ports' and the grant's paths are timed on the first layout.
+     - run 071's slack check
+   * - S10
+     - Synthesis only warns (SDC-002) when a constraint line cannot run, such as a clock whose period
+       names a missing variable, and then times nothing.
+     - low
+     - The synthesis step stops on that warning.
+     - seen failing on a copy whose slice constraints named an undefined period variable
+   * - S11
+     - Checked and found consistent: the port shares, the split margins, ``cfg_clk``'s edges, the
+       asynchronous bound, the locked period as a longest period, and run 070's figures.
+     - note
+     - None.
+     -

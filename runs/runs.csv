@@ -93,3 +93,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 068,aqaba_agg,project checks after layout (release 1.2),67.6,0,5.3,not run,not run,not counted,check-routed (flat setup +67.6 ps top and +70.0 ps slices; hold +5.3 and +8.0 ps in both modes); flat-compare 88 pairs (50 within 2 ps; 36 explained by extraction; 2 by the boundary); scan-sim-final; netlist-reset; netlist-isolation; netlist-bist pass; 104 minutes for the whole make signoff
 069,both,hand-off views; hold buffer count; bench runs (release 1.2),not run,not run,not run,not run,not run,not counted,make handoff in 41 s with no unconstrained endpoint in the SDC checks; make count-hold-buffers: top 2429 and slice 163 (release 1.1: 4231 and 190); make sim 13 of 13 and make sim-4state 13 of 13 including +test=reset_cfg +access_at_release
 070,both,release 1.2's layouts timed at 909 ps,-20.8,not counted,5.0,not run,not run,not counted,signoff --only timing at both levels and make flat-timing with the period alone changed: slice -14.7 ps (held_slot to s4_slot); top -20.8 ps (table read to lookup_main) and -2.5 ps (in1_valid to the skid registers); flat -23.4 ps top and -21.0 ps slices; hold unchanged
+071,both,first layout of the 1.1 GHz grade,41.7,0,4.2,not run,not run,not counted,synthesis at 909 ps; ingress change; tables one tree level higher; channel rows kept to 25 um of the spine (071a: a blockage left 748 end caps under it and placement failed); signoff --only timing power ir: slice +63.1/+6.0 ps 31.57 mW; top +41.7/+4.2 ps; flat +33.0/+50.5 and +4.4/+8.0 ps; VDD 1.06%; 2206 hold buffers
