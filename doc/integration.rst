@@ -9,6 +9,32 @@ that run no reduction. VSS is common to both. The switch carries two of these bl
 a neighbour's 544-bit bus from its west edge to its east edge. The ports are specified in Interface,
 section Top ports, and the design in the specification.
 
+Changes in release 1.3
+======================
+
+Release 1.3 is the 1.1 GHz grade of the block: the same function, ports, pin order and layers,
+outlines, bump map and power grid as release 1.2, laid out afresh at ``core_clk`` 909 ps. Release 1.2
+remains the 1.0 GHz grade and rebuilds from its own commit. For integration:
+
+- Clock periods: ``core_clk`` 0.909 ns at SS and ``cfg_clk_out`` 1.818 ns (still ``core_clk`` divided
+  by two). ``bus_clk`` (0.909 ns) and scan shift (10 ns) do not change. The setup uncertainty stays
+  30 ps on ``core_clk`` and 60 ps on ``cfg_clk_out``, and the hold uncertainty 8 ps.
+- Port budgets: the time outside the block is unchanged at every port (contributions 500 ps,
+  completions 450 ps, bus 360 ps, AXI 1000 ps). The block's own share of a core port path is 91 ps
+  shorter than in release 1.2: 379 ps after a contribution port and 429 ps after a completion port,
+  counted from the mean clock arrival. The AXI ports keep 818 ps of the
+  ``cfg_clk_out`` period inside.
+- The slice's Liberty views are new, from the new layout, written one corner a session. Its arcs
+  and pin capacitances have changed, and its minimum period is that of the 909 ps layout. Its
+  power at the workload rises with the clock (Release figures in the README).
+- The top's netlist, SPEF, Liberty and GDS are new. The tables are clocked about 23 ps ahead of the
+  registers that take their read data, which the top's Liberty view carries in its arcs. The
+  channels between the slices hold only wires beyond 25 um from the spine, so the contributions
+  and completions cross them unbuffered.
+- Contributions: a lane's skid registers load ``in*_data`` in every cycle in which their entry is
+  free, whether or not ``in*_valid`` is high. Nothing seen at the ports changes, but ``in*_data``
+  toggling while ``in*_valid`` is low now reaches registers and the tables' address pins.
+
 Changes in release 1.2
 ======================
 
@@ -213,7 +239,7 @@ Clocks
      - source
    * - ``core_clk``
      - in, west
-     - 1.000 ns
+     - 0.909 ns
      - 10 ns
      - 30 ps
      - the chip's clock tree
@@ -225,7 +251,7 @@ Clocks
      - the neighbour's clock, asynchronous to ``core_clk``
    * - ``cfg_clk_out``
      - out, west
-     - 2.000 ns
+     - 1.818 ns
      - 10 ns, follows ``core_clk``
      - 60 ps
      - forwarded from the block's ``cfg_clk``, a clock gate on ``core_clk`` that passes every second pulse
@@ -237,7 +263,7 @@ The AXI master must be clocked by ``cfg_clk_out``, or by a clock of the same pha
 and capture on its rising edge. The AXI budgets count from ``cfg_clk_out`` at the pin, and the
 insertion delay from the pin to the master's registers is the chip's to balance.
 
-``cfg_clk_out`` keeps its 2 ns period through a reset of either domain alone. While both resets are
+``cfg_clk_out`` keeps its period of two ``core_clk`` cycles through a reset of either domain alone. While both resets are
 asserted it stops low, and it restarts with a whole pulse when either is released (specification,
 section Clocks and resets). The AXI master must therefore not depend on ``cfg_clk_out`` while both
 resets are asserted, and a master that shares its clock with other logic needs a clock of the same

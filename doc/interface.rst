@@ -549,7 +549,7 @@ the configuration side until three core cycles after the ``cfg_clk`` edge that t
 core logic two cycles later (specification, section Clocks and resets).
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low during the configuration reset.
 
-``cfg_clk_out`` keeps its 2 ns period through a reset of either domain alone, so the master can take
+``cfg_clk_out`` keeps its period of two ``core_clk`` cycles through a reset of either domain alone, so the master can take
 the response to an access that a core reset cut short while that reset is still asserted. While both
 resets are asserted ``cfg_clk_out`` stops low, once the configuration registers have taken their
 reset, and it rises again at most 8 ``core_clk`` edges after either pin is released. A ``cfg_rst_n``

@@ -9,7 +9,7 @@ by slot to one of four identical slices. A slice keeps a contributor bitmap for 
 and posts a completion when a slot has heard from every member of its group. The top merges the
 completions onto one 96-bit valid/ready stream and counts drops in AXI4-Lite registers.
 
-The block is built in ASAP7 for 1.0 GHz. The four slices are hardened partitions on the switchable
+The block is built in ASAP7 for 1.1 GHz (release 1.3); release 1.2 is the 1.0 GHz grade. The four slices are hardened partitions on the switchable
 rail VDD_AGG, which the board turns off in products that run no reduction. The top, its four group
 tables and a 544-bit bus that passes through the block stay on VDD.
 
@@ -583,7 +583,7 @@ between them is a level held for at least one ``cfg_clk`` period, and a table ac
 request and acknowledge. ``bus_clk`` clocks only the two bus stages, and no path joins it to the other
 clocks.
 
-A reset of either domain alone leaves ``cfg_clk`` and ``cfg_clk_out`` running with their 2 ns period.
+A reset of either domain alone leaves ``cfg_clk`` and ``cfg_clk_out`` running with their period of two ``core_clk`` cycles.
 While both resets are asserted the divider holds its gate closed, so both clocks stop low:
 
 - The gate closes one core cycle after the core logic enters reset or four cycles after the
@@ -591,7 +591,7 @@ While both resets are asserted the divider holds its gate closed, so both clocks
   configuration side has therefore seen the core reset on at least one ``cfg_clk`` edge, and its
   registers have taken their reset.
 - The last pulse before the stop and the first after it are whole ``core_clk`` high phases, and two
-  rises are never less than 2 ns apart.
+  rises are never less than two ``core_clk`` periods apart.
 - The clock restarts when either reset is released, with its first rise at most 8 ``core_clk`` edges
   after the pin is released.
 - The two resets pass synchronizers and delays of different lengths, so a configuration reset
@@ -995,7 +995,7 @@ Sizes and margins
 =================
 
 Both macro models are typical only, so their paths carry a 10% derate, and every figure that rests
-on them is an estimate. A register path has 970 ps, the period less its 3% uncertainty. The placed
+on them is an estimate. A register path had 970 ps at 1.0 GHz, the period less its 3% uncertainty (879 ps in the 1.1 GHz grade, section Speed grade of 1.1 GHz). The placed
 figures are at SS with 5% on-chip variation and ideal clocks, after placement repair, on the
 netlists with ``CQ_DEPTH`` = 16 (run 007).
 
