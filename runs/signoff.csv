@@ -1,18 +1,18 @@
 name,figure,value
 agg_slice,bench_latency_cycles,13
 agg_slice,bench_slice_rate_permille,1000
-agg_slice,cell_area_um2,2210.11
+agg_slice,cell_area_um2,2199.99
 agg_slice,core_area_um2,8513.95
 agg_slice,die_area_um2,8513.95
 agg_slice,excepted_endpoints,0
 agg_slice,exceptions,2
-agg_slice,hold_slack_ns,0.007324
-agg_slice,period_ns,1
-agg_slice,power_mw,29.7453
-agg_slice,setup_slack_ns,0.076284
-agg_slice,synth_cells,12347
-agg_slice,timed_endpoints,13264
-agg_slice,wire_length_um,116521
+agg_slice,hold_slack_ns,0.005999
+agg_slice,period_ns,0.909
+agg_slice,power_mw,31.5673
+agg_slice,setup_slack_ns,0.063075
+agg_slice,synth_cells,12525
+agg_slice,timed_endpoints,13296
+agg_slice,wire_length_um,117840
 aqaba_agg,bench_latency_cycles,13
 aqaba_agg,bench_slice_rate_permille,1000
 aqaba_agg,cell_area_um2,4366.1
