@@ -15,16 +15,16 @@ agg_slice,timed_endpoints,13296
 agg_slice,wire_length_um,117840
 aqaba_agg,bench_latency_cycles,13
 aqaba_agg,bench_slice_rate_permille,1000
-aqaba_agg,cell_area_um2,4366.1
-aqaba_agg,core_area_um2,58701.6
+aqaba_agg,cell_area_um2,4383.51
+aqaba_agg,core_area_um2,34809.9
 aqaba_agg,die_area_um2,58701.6
-aqaba_agg,excepted_endpoints,1868
+aqaba_agg,excepted_endpoints,1876
 aqaba_agg,exceptions,9
-aqaba_agg,hold_slack_ns,0.00502
-aqaba_agg,max_delays_ns,11
-aqaba_agg,period_ns,1
-aqaba_agg,power_mw,158.057
-aqaba_agg,setup_slack_ns,0.070198
-aqaba_agg,synth_cells,19707
-aqaba_agg,timed_endpoints,29014
-aqaba_agg,wire_length_um,423660
+aqaba_agg,hold_slack_ns,0.004175
+aqaba_agg,max_delays_ns,10.909
+aqaba_agg,period_ns,0.909
+aqaba_agg,power_mw,167.158
+aqaba_agg,setup_slack_ns,0.041662
+aqaba_agg,synth_cells,19522
+aqaba_agg,timed_endpoints,29061
+aqaba_agg,wire_length_um,426081
