@@ -105,3 +105,146 @@ behind. Their inputs keep +80.1 ps of setup at SS, and hold is +48.5 ps into the
 +174.3 ps out of them at FF in both modes, with no hold buffer on either side. The top's worst
 paths now end at the scan outputs of the slices' chains through the clamps, and the flow's own
 report gives the skid registers +35.1 ps. The slice's worst path is still the execute loop.
+
+Whole sign-offs of the development build (runs 072 and 073)
+===========================================================
+
+``signoff run signoff/agg_slice.toml -j 6 --record`` on the development build of run 071 ended
+``SIGNOFF PASS`` (run 072) and wrote the slice's figures into ``runs/signoff.csv``: the period
+0.909 ns, setup +63.1 ps, hold +6.0 ps, 31.57 mW, 12,525 synthesized cells and 117,840 um of wire.
+Its mutants caught 28 of 30 (16 of 20 control), with the survivors of release 1.2, and its drop was
+0.18% on VDD_AGG and 0.19% on VSS.
+
+The top's whole run with ``--record`` (run 073) had passed lock, size, structure, design,
+placement, equiv, parasitics, grid, electrical, slack, crossings, corners and lvs when the machine
+stopped, and ended without a verdict. The build folder did not survive the stop, so the top's
+record was not written.
+
+First release run (runs 074 and 075)
+====================================
+
+``make signoff THREADS=6 SIGNOFF_OPTIONS=--release`` ran in a clean clone of commit ``4f32f1e``
+beside the locked limits, with an empty build folder, in 59 minutes (run 074). The slice ended
+``SIGNOFF PASS`` with 29 checks and the figures of run 072. The top passed 29 checks and failed
+one, ``record``: the record still held release 1.2's top figures, since run 073 had not written
+them::
+
+    fail core_area_um2: 34810, recorded as 58702 (within 1.17e+03)
+    fail excepted_endpoints: 1876, recorded as 1868 (within 0.02)
+    fail period_ns: 0.909, recorded as 1 (within 0.02)
+    fail power_mw: 167.16, recorded as 158.06 (within 3.16)
+    fail setup_slack_ns: 0.041662, recorded as 0.070198 (within 0.0182)
+
+Every project check of the run passed. The core area is the bounding box of the top's rows: with
+the channels' rows beyond 25 um from the spine removed, the rows span y = 50.22 to 196.56 um over the
+die's full width (237.87 x 146.34 um), where release 1.2's rows spanned the die. The die is
+unchanged (58,702 um2).
+
+``signoff run signoff/aqaba_agg.toml -j 6 --record`` on that run's build, in a folder of its own,
+wrote the top's figures (run 075). The release run was then made again from the commit that holds
+them.
+
+Release run (runs 076 to 079)
+=============================
+
+``make signoff THREADS=6 SIGNOFF_OPTIONS=--release`` ran as one command in a clean clone of commit
+``2a06646`` beside the locked limits, with an empty build folder, and took 62 minutes (04:37 to
+05:39 UTC). Its DEFs, GDS, netlists and the slice's Liberty views have the sha256 of the first
+release run's build (run 074): top DEF ``899d9c9b...``, slice DEF ``5aada98f...``, top GDS
+``28b2f4dd...``, slice GDS ``289fb9cf...``.
+
+::
+
+    pass  agg_slice: SIGNOFF PASS agg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass  aqaba_agg: SIGNOFF PASS aqaba_agg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    pass  check-routed
+    pass  flat-compare
+    pass  scan-sim-final
+    pass  netlist-reset
+    pass  netlist-isolation
+    pass  netlist-bist
+
+The lock check passed at both levels (3 of 3), and the record check passed 16 of 16 in the slice
+and 17 of 17 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 at 1.0 GHz (runs 066 to 069)
+     - release 1.3 at 1.1 GHz (runs 076 to 079)
+   * - setup at SS in func mode: slice, top, flat
+     - +76.3, +70.2, +67.6 ps (slices +70.0 in the flat timing)
+     - +63.1, +41.7, +33.0 ps (slices +50.5 in the flat timing)
+   * - hold at FF in both modes: slice, top, flat
+     - +7.3, +5.0, +5.3 ps (slices +8.0)
+     - +6.0, +4.2, +4.4 ps (slices +8.0)
+   * - slice power at the workload
+     - 29.75 mW (macros 22.72 mW)
+     - 31.57 mW (macros 23.92 mW, leakage 1.04 mW)
+   * - top power, slices included
+     - 158.1 mW
+     - 167.2 mW
+   * - drop: slice VDD_AGG, VSS; top VDD, VDD_AGG, VSS
+     - 0.21%, 0.18%; 1.47%, 0.73%, 0.89%
+     - 0.18%, 0.19%; 1.06%, 0.78%, 0.88%
+   * - placed cells without taps and fillers: slice, top
+     - 13,674 and 27,303
+     - 13,938 and 27,125
+   * - synthesized cells: slice, top
+     - 12,347 and 19,707
+     - 12,525 and 19,522
+   * - SLVT share: slice, top
+     - 0.7% and 2.4%
+     - 1.7% (237 of 13,938) and 4.4% (1,184 of 27,125)
+   * - hold buffers: top, slice
+     - 2,429 and 163
+     - 2,206 and 160
+   * - slice utilization (routed)
+     - 53.0%
+     - 52.9%
+   * - coverage, lines and branches: slice, top
+     - 99.5% and 99.4%; 99.4% and 98.8%
+     - 99.5% and 99.4%; 99.4% and 98.8%
+   * - mutants, all and control: slice, top
+     - 93.3% and 80%; 93.3% and 95%
+     - 93.3% and 80%; 93.3% and 95%
+   * - DRC
+     - none in 120 of 600 windows
+     - none in 36 of 96 windows (slice) and 120 of 600 (top)
+
+The worst paths at SS in func mode are the slice's correction (``u_pipe.s2_word`` to
+``u_pipe.s3_slot``, +63.1 ps) and, at the top, the power sequencer's ``data_open`` register to the
+completion merge's output register (+41.7 ps). Each class of the plan has its worst endpoint in the
+specification, section Speed grade of 1.1 GHz, Outcome.
+
+The flat timing agrees with the sign-off on the paths that both time (``runs/023-flat-compare.rst``,
+written by ``make flat-compare``): of 88 pairs, 48 agree within 2 ps, 38 differ by up to 13.1 ps and
+agree within 2 ps on the sign-off's parasitics, and 2 cross a slice's boundary, where the top reads
+the slice's timing view. The flat timing's own extraction reads every one of them worse than the
+sign-off.
+
+VDD at the top drops 1.06% at a bus stage in the spine's north-west corner, against 1.47% in
+release 1.2 at 1.0 GHz at the north end of the channel between ``u_slice0`` and ``u_slice1``: no
+cell stands there now, since the channels' rows beyond 25 um from the spine are removed (Power notes,
+section Sign-off drop).
+
+On the release's checkout (run 079): ``make handoff`` took 27 s, and every SDC check of both levels,
+both modes and three corners found no unconstrained endpoint. ``make count-hold-buffers`` read 2,206
+hold buffers in the top and 160 in the slice. ``make sim`` and ``make sim-4state`` passed all 13 runs
+each at ``+period_ns=0.909``, ``+test=reset_cfg +access_at_release`` among them, and ``make
+sim-ingress`` passed 4 of 4 seeds of 500,000 cycles.
+
+Two readings that the release run does not judge:
+
+- The hand-off check times the top alone from the hand-off SDC, the netlist, the SPEF and the slice's
+  Liberty view, for information. At SS in func mode it reads +6.7 ps at ``scan_out[20]``, from
+  ``u_power_sequencer.status_open`` through the clamps, where the sign-off reads +52.8 ps at that
+  output. The hand-off SDC counts that output's budget from ``g_lane[0].u_ingress.lookup_extra[19]``,
+  a register chosen over SS and FF, where the sign-off counts it from
+  ``u_completion_merge.g_slice[0].second_data[94]``; the rest of the 46 ps difference was not
+  analysed.
+- The bench runs ``core_clk`` by waiting half the period at the simulator's 1 ps precision, so
+  ``+period_ns=0.909`` gives a period of 910 ps, as the sign-off's power check reports ("runs
+  core_clk at 0.91 ns"). The power at the workload is therefore about 0.1% below that at 909 ps
+  (about 0.03 mW in the slice). The bench is locked, and the check passes.

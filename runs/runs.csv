@@ -94,3 +94,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 069,both,hand-off views; hold buffer count; bench runs (release 1.2),not run,not run,not run,not run,not run,not counted,make handoff in 41 s with no unconstrained endpoint in the SDC checks; make count-hold-buffers: top 2429 and slice 163 (release 1.1: 4231 and 190); make sim 13 of 13 and make sim-4state 13 of 13 including +test=reset_cfg +access_at_release
 070,both,release 1.2's layouts timed at 909 ps,-20.8,not counted,5.0,not run,not run,not counted,signoff --only timing at both levels and make flat-timing with the period alone changed: slice -14.7 ps (held_slot to s4_slot); top -20.8 ps (table read to lookup_main) and -2.5 ps (in1_valid to the skid registers); flat -23.4 ps top and -21.0 ps slices; hold unchanged
 071,both,first layout of the 1.1 GHz grade,41.7,0,4.2,not run,not run,not counted,synthesis at 909 ps; ingress change; tables one tree level higher; channel rows kept to 25 um of the spine (071a: a blockage left 748 end caps under it and placement failed); signoff --only timing power ir: slice +63.1/+6.0 ps 31.57 mW; top +41.7/+4.2 ps; flat +33.0/+50.5 and +4.4/+8.0 ps; VDD 1.06%; 2206 hold buffers
+072,agg_slice,whole sign-off of the development build with --record,63.1,0,6.0,0,0,8514,signoff run --record on run 071's slice: SIGNOFF PASS; 31.57 mW; drop VDD_AGG 0.18% VSS 0.19%; mutants 93.3% and 80% of control; coverage 99.5% and 99.4%; figures written to runs/signoff.csv
+073,aqaba_agg,whole sign-off of the development build with --record,not run,not run,not run,not run,not run,not counted,stopped with the machine after the lvs check (13 checks passed before it); no verdict; the build folder was lost with it
+074,both,first release run of 4f32f1e,41.7,0,4.2,0,0,58702,make signoff THREADS=6 SIGNOFF_OPTIONS=--release from a clean clone in 59 minutes: slice SIGNOFF PASS with 29 checks; top SIGNOFF FAIL on record alone (29 passed; the record held release 1.2's figures: period; setup; power; core area; excepted endpoints); every project check passed
+075,aqaba_agg,whole sign-off with --record on run 074's build,41.7,0,4.2,0,0,58702,SIGNOFF PASS with 29 checks (record not compared); 167.16 mW with the slices; figures written to runs/signoff.csv; core area 34810 um2 (the rows' bounding box)
+076,agg_slice,whole sign-off (release 1.3),63.1,0,6.0,0,0,8514,make signoff from a clean clone of 2a06646 beside the locked limits with --release: SIGNOFF PASS with 29 checks and the lock check passing; 31.57 mW; drop VDD_AGG 0.18% VSS 0.19%; record 16 of 16; 62 minutes for the whole make signoff
+077,aqaba_agg,whole sign-off (release 1.3),41.7,0,4.2,0,0,58702,same make signoff: SIGNOFF PASS with 30 checks and the lock check passing; 167.2 mW; drop VDD 1.06% VDD_AGG 0.78% VSS 0.88%; record 17 of 17; mutants 93.3% and 95% of control; drc on 120 of 600 windows
+078,aqaba_agg,project checks after layout (release 1.3),33.0,0,4.4,not run,not run,not counted,check-routed (flat setup +33.0 ps top and +50.5 ps slices; hold +4.4 and +8.0 ps in both modes; SLVT 1.7% and 4.4%; utilization 52.9%); flat-compare 88 pairs (48 within 2 ps; 38 explained by extraction; 2 by the boundary); scan-sim-final; netlist-reset; netlist-isolation; netlist-bist pass
+079,both,hand-off views; hold buffer count; bench runs (release 1.3),not run,not run,not run,not run,not run,not counted,make handoff in 27 s with no unconstrained endpoint in the SDC checks (top func SS reads +6.7 ps at scan_out[20]); make count-hold-buffers: top 2206 and slice 160; make sim 13 of 13 and make sim-4state 13 of 13 at period 0.909; make sim-ingress 4 of 4
