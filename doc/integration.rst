@@ -113,7 +113,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - the layout, the top's with the four slices merged in. The memories are empty cells, since the
        PDK has no layout of them
      -
-     - DRC and LVS of the sign-off, runs 066 (slice) and 067 (top, DRC in a sample of its windows)
+     - DRC and LVS of the sign-off, runs 076 (slice) and 077 (top, DRC in a sample of its windows)
    * - LEF
      - ``.lef``
      - abstract with signal and supply pins. The top's blocks M1 to M9 over its whole outline. The
@@ -121,7 +121,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
        signal pin it is redrawn from that metal: the pin's own wires are part of the pin out to the
        band's inner edge, other metal is obstruction, and empty tracks are open
      -
-     - the slice's by the top's routing and sign-off (run 067), the top's by nothing yet
+     - the slice's by the top's routing and sign-off (run 077), the top's by nothing yet
    * - Liberty
      - ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing model, written one corner a session from the functional SDC without its driving cell
@@ -132,7 +132,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - ``.v``
      - final netlist with scan chains, clamps, taps and fillers
      -
-     - equivalence and gate-level runs of the sign-off (runs 066, 067), ``make netlist-isolation``,
+     - equivalence and gate-level runs of the sign-off (runs 076, 077), ``make netlist-isolation``,
        ``make netlist-reset``, ``make scan-sim-final``
    * - SPEF
      - ``_ss.spef``, ``_tt.spef``, ``_ff.spef``
@@ -145,7 +145,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - plain SDC commands with numbers, in ps and fF, written after the clock tree. The port budgets
        name the register whose clock arrival is nearest the mean at SS and FF (``-reference_pin``)
      - func and shift, every corner
-     - ``make handoff`` (``sdc_checks.txt``), and the project's SDC behind it by runs 066 and 067
+     - ``make handoff`` (``sdc_checks.txt``, run 079), and the project's SDC behind it by runs 076 and 077
    * - UPF
      - ``.upf``
      - power domains, supplies, power states of VDD_AGG, and the clamps as isolation
@@ -160,7 +160,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - ``bumps.csv`` (top)
      - the 25 bumps: name, centre, rail and pad size
      -
-     - the sign-off's drop check takes its feed points from it (runs 041, 043, 051, 067)
+     - the sign-off's drop check takes its feed points from it (runs 041, 043, 051, 067, 077)
    * - sign-off records
      - ``signoff/`` (both levels)
      - the specification's locked limits (``LEVEL.limits.toml``), the figures of the last whole runs
@@ -581,8 +581,9 @@ power-up, and in shift mode.
 Results
 =======
 
-What was checked, with the run that did it. The figures are refreshed from the whole runs and the
-project's own checks, and they stand in this one table.
+What was checked for release 1.3, the 1.1 GHz grade (setup at 909 ps), with the run that did it. The
+figures are refreshed from the whole runs and the project's own checks, and they stand in this one
+table.
 
 .. list-table::
    :header-rows: 1
@@ -596,72 +597,70 @@ project's own checks, and they stand in this one table.
      - SIGNOFF PASS
      - PASS, 29 checks, the lock check among them
      - PASS, 30 checks, the lock check among them
-     - 066, 067
+     - 076, 077
    * - setup at SS, both modes
      - >= 0
-     - +76.3 ps
-     - +70.2 ps
-     - 066, 067
+     - +63.1 ps
+     - +41.7 ps
+     - 076, 077
    * - hold at FF, both modes
      - >= 0
-     - +7.3 ps
-     - +5.0 ps
-     - 066, 067
+     - +6.0 ps
+     - +4.2 ps
+     - 076, 077
    * - flat timing of the whole hierarchy, SS setup and FF hold, both modes
      - >= 0
-     - +70.0 ps setup, +8.0 ps hold
-     - +67.6 ps setup, +5.3 ps hold
-     - ``make check-routed`` (068)
+     - +50.5 ps setup, +8.0 ps hold
+     - +33.0 ps setup, +4.4 ps hold
+     - ``make check-routed`` (078)
    * - static drop at the peak workload
      - 0.8% (slice), 1.6% (top)
-     - VDD_AGG 0.21%, VSS 0.18%
-     - VDD 1.47%, VDD_AGG 0.73%, VSS 0.89%
-     - 066, 067
+     - VDD_AGG 0.18%, VSS 0.19%
+     - VDD 1.06%, VDD_AGG 0.78%, VSS 0.88%
+     - 076, 077
    * - power at the peak workload (estimate)
      -
-     - 29.75 mW
-     - 158.1 mW with the slices
-     - 066, 067
+     - 31.57 mW
+     - 167.2 mW with the slices
+     - 076, 077
    * - DRC
      - no fault
      - none
      - none in the 120 of 600 windows drawn
-     - 066, 067
+     - 076, 077
    * - LVS, equivalence, routing
      - pass
      - pass
      - pass
-     - 066, 067
+     - 076, 077
    * - clamps and power-up of the final netlist, four-state
      - release within 200 cycles
      -
      - every slice output drives only its clamp, release after 143 cycles
-     - ``make netlist-isolation`` (068)
+     - ``make netlist-isolation`` (078)
    * - control outputs after reset, four-state
      - known
      - from cycle 2 of the reset
      - from cycle 7; AXI handshakes from the second ``cfg_clk_out`` rise
-     - ``make netlist-reset`` (068)
+     - ``make netlist-reset`` (078)
    * - scan shift through every chain of the final netlists
      - every chain
      - 4 of 735
-     - 24 (1 of 901, 5 of 902, 2 of 544, 16 of 735)
-     - ``make scan-sim-final`` (068)
+     - 24 (1 of 902, 5 of 903, 2 of 544, 16 of 735)
+     - ``make scan-sim-final`` (078)
    * - memory BIST over AXI on the final netlist
      - passes
      - 36 of 36 macros, every fail bit clear; an injected stuck bit in exactly its two macros
      -
-     - ``make netlist-bist`` (068)
+     - ``make netlist-bist`` (078)
    * - hand-off SDC alone with the views, SS, TT and FF
      - no unconstrained endpoint
      - none in either mode
      - none in either mode
-     - ``make handoff`` on the databases of 066 and 067 (069)
+     - ``make handoff`` on the databases of 076 and 077 (079)
 
 Not checked, or not met:
 
-- VDD at the top drops 1.47%, within the top's 1.6% but above the 1.4% the grid aimed at, at the
-  north end of the channel between the northern slices (Power notes, section Sign-off drop).
 - The top's DRC draws a sample of its windows.
 - No tool reads the UPF whole. The clamps rest on the RTL, the four-state runs of the final netlist
   and the equivalence check.

@@ -264,3 +264,15 @@ The draws on the RTL with the bank macros' clock gates and the AXI change (run 0
 
 The release run's draws (runs 066 and 067) gave the same figures and the same survivors at both
 levels.
+
+Release 1.3
+===========
+
+The release run's draws on the RTL of the 1.1 GHz grade (runs 076 and 077) caught 28 of 30 mutants
+at each level, with 16 of 20 control mutants in the slice and 19 of 20 in the top: the figures and
+the survivors of release 1.2, each with its check above. The draws contain no mutant of the lines
+that the ingress change touched. Review finding S4 names the kind of mutant that the locked bench
+cannot catch there (a full skid entry loaded again with the same data, since the bench holds
+``in_data`` while ``in_valid`` is low); ``make sim-ingress`` drives other data while ``in_valid`` is low and
+compares the lane with release 1.2's each cycle; it was seen failing on a copy whose extra entry
+reloads while it holds a contribution (Checks, the table of bad inputs of release 1.3).

@@ -1338,6 +1338,53 @@ tables, which had room. The first placement is judged on the band's density, the
 congestion and the drop on the placed top before the layout goes on, and the drop is measured on
 the routed top with the sign-off's power.
 
+Outcome
+-------
+
+The release run of the grade (runs 076 to 078) gives each class its worst endpoint at SS in func
+mode, in the sign-off's timing. No endpoint of any class is below +20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2 at 909 ps (run 070)
+     - release 1.3 (runs 076, 077)
+   * - slice execute loop (S3 to S4)
+     - -14.7 ps
+     - +64.9 ps, ``u_pipe.s3_epoch`` to ``u_pipe.s4_slot``
+   * - slice correction (S2 to S3)
+     - +5.0 ps
+     - +63.1 ps, ``u_pipe.s2_word`` to ``u_pipe.s3_slot`` (the slice's worst path)
+   * - slice scanner; read gate enables
+     - +23.6; +55.7 ps
+     - +84.7; +102.5 ps
+   * - top table read to the lanes' lookup registers
+     - -20.8 ps
+     - +102.6 ps; from the lanes' ``pending`` registers +116.1 ps
+   * - top contributions to the skid registers
+     - -2.5 ps
+     - +84.3 ps from ``in3_data[44]``, +87.6 ps from ``in0_valid``
+   * - top skid registers from the lookup registers
+     - above +20 ps
+     - +46.8 ps
+   * - top completion output register
+     - +13.5 ps
+     - +41.7 ps, ``u_power_sequencer.data_open`` to ``u_completion_merge.out_data`` (the top's worst
+       path)
+   * - top counters
+     - +21.6 ps
+     - +60.2 ps
+   * - top tables' inputs
+     - +74.4 ps
+     - +80.1 ps
+
+The execute loop and the correction closed by synthesis at the new period and the layout's repair,
+with 1.7% of the slice's cells SLVT, so the loop's RTL and the adder stay as they were. The tables'
+skew measured 23 ps ahead of the lookup registers (run 071) and met its pass bound. The flat timing
+reads the top's paths 8 to 11 ps worse than the sign-off, from its own extraction (+33.0 ps at
+``u_completion_merge.out_data``, run 078). VDD dropped 1.06% (run 077).
+
 Verification
 ============
 

@@ -360,10 +360,9 @@ Sign-off drop
 
 The sign-off's own drop check runs on each routed level at the workload's activity, fed at the
 points of the bump map. At the top each slice draws the power of its own sign-off run, and the
-drop of the top's grid is judged against the top's 1.6%. The figures are from release 1.2's run
-(runs 066 and 067 of the run table), with release 1.1's (runs 050 and 051) beside them. The grid
-is unchanged, and the slices draw half the power they did, since their bank macros' clocks are
-gated.
+drop of the top's grid is judged against the top's 1.6%; the 1.1 GHz grade aims at 1.4% on every
+top rail, VDD included. The figures are from release 1.3's run (runs 076 and 077 of the run table),
+with release 1.2's (runs 066 and 067) beside them. The grid is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -373,43 +372,51 @@ gated.
      - power (mW)
      - worst drop
      - where
-     - release 1.1
+     - release 1.2 at 1.0 GHz
    * - slice
      - VDD_AGG
-     - 29.7
-     - 0.21%
-     - a bank macro
-     - 0.38% at 60.8 mW
+     - 31.6
+     - 0.18%
+     - a logic cell at the middle of the slice's south edge (55.7, 11.1 um)
+     - 0.21% at 29.7 mW
    * - slice
      - VSS
-     - 29.7
-     - 0.18%
-     - a bank macro
-     - 0.38% at 60.8 mW
+     - 31.6
+     - 0.19%
+     - the cell beside it (55.6, 11.3 um)
+     - 0.18% at 29.7 mW
    * - top
      - VDD
-     - 39.1
-     - 1.47%
-     - a hold buffer at the north end of the channel between ``u_slice0`` and ``u_slice1``
-     - 1.15% at 39.3 mW, a bus stage in the spine's north-west corner
+     - 40.9
+     - 1.06%
+     - a bus stage in the spine's north-west corner (``u_bus_pipe.stage[130]``, 7.3, 168.2 um)
+     - 1.47% at 39.1 mW, a hold buffer at the north end of the channel between ``u_slice0`` and
+       ``u_slice1``
    * - top
      - VDD_AGG
-     - 119
-     - 0.73%
+     - 126
+     - 0.78%
      - ``u_slice0``
-     - 1.50% at 243 mW
+     - 0.73% at 119 mW
    * - top
      - VSS
-     - 158
-     - 0.89%
-     - a bus stage at the spine's north-east corner
-     - 1.56% at 283 mW
+     - 167
+     - 0.88%
+     - a clock buffer at the spine's north edge (``clkbuf_leaf_31_core_clk``, 79.5, 169.0 um)
+     - 0.89% at 158 mW
 
-Every rail meets its level's share, so each drops less than 3% end to end (the slice's 0.21% and
-the top's worst 1.47% add to 1.68%). The slices' rails at the top now drop less than the 1.4% that
-the grid was aimed at. VDD, whose power did not change, drops more than in release 1.1, because the
-new layout put cells at the north end of the channel between the two northern slices, the point of
-the VDD grid farthest from the spine's bumps. It stays within the top's 1.6% and above the 1.4% aim.
+Every rail meets its level's share and the 1.4% aim, so each drops less than 3% end to end (the
+slice's 0.19% and the top's worst 1.06% add to 1.25%).
+
+VDD's worst point in release 1.2 was a hold buffer at the north end of the channel between the two
+northern slices, the point of the VDD grid farthest from the spine's bumps, and its drop rises with
+the clock (about 1.6% at 1.1 GHz, specification, section Speed grade of 1.1 GHz). The cause was what
+stood there: the lanes' skid registers and their hold buffers had been placed in the channel's
+outer end. In release 1.3 the channels' rows beyond 25 um from the spine are removed before the
+taps, so no cell stands where the grid is weakest, and those registers and buffers stand in the
+spine, which the bumps feed (run 071: 1.06%, against 1.47% at 1.0 GHz in run 067). The grid's
+straps are unchanged. The worst VDD point is now a bus stage in the spine's north-west corner, as
+in release 1.1.
 
 Open points
 ===========
@@ -418,5 +425,5 @@ Open points
   pin, with the limits' 1.2 mW), so a macro whose clocks are gated draws that energy only in the
   cycles in which its port is used. The slices' share of the top's drop depends on the workload's
   use of the banks.
-- VDD at the top (1.47%) leaves 0.13 point to the top's share, at the north end of the channel
-  between the northern slices.
+- VDD at the top (1.06%) leaves 0.54 point to the top's share. Cells placed again at the channels'
+  outer ends would raise it: the rows there are removed by the top's floorplan.
