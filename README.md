@@ -5,7 +5,8 @@ four 48-bit valid/ready streams, looks up each group's slot window in one of fou
 1,024-group table, steers each contribution by slot to one of four identical slices, and posts a
 96-bit completion when a slot has heard from every member of its group. A slice is a pipelined
 read-modify-write over 512 slots in eight 1R1W macros, with SEC-DED, same-slot forwarding and a
-scanner that ages out abandoned slots. The design is built in ASAP7 for 1.0 GHz. The four slices
+scanner that ages out abandoned slots. The design is built in ASAP7 for 1.1 GHz (release 1.3; the
+1.0 GHz grade is release 1.2, see Speed grades below). The four slices
 are hardened partitions on the switchable rail VDD_AGG; the top, its tables and a passing 544-bit bus
 stay on VDD.
 
@@ -20,123 +21,144 @@ in [doc/design_review.rst](doc/design_review.rst), the project's own checks afte
 
 ## Targets and results
 
-Figures come from release 1.2, commit `6b8e463`: the closing `make signoff THREADS=6
-SIGNOFF_OPTIONS=--release` from a clean checkout with an empty build folder (runs 066 to 068 of the run
-table, [runs/022-release-1.2.rst](runs/022-release-1.2.rst)), and the bench runs (`make sim` on the same
-commit, run 069).
+Figures come from release 1.3, the 1.1 GHz grade, commit `2a06646`: the closing `make signoff
+THREADS=6 SIGNOFF_OPTIONS=--release` from a clean checkout with an empty build folder (runs 076 to 078
+of the run table, [runs/023-release-1.3.rst](runs/023-release-1.3.rst)), and the hand-off, the hold
+buffer count and the bench runs on the same checkout (run 079).
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
-| core_clk 1.0 GHz at SS, 0.63 V, 100 C, 3% setup uncertainty | WNS >= 0, and +40 ps in release 1.2 | slice +76.3 ps; top +70.2 ps; flat +67.6 (slices +70.0) ps | runs 066, 067; flat timing (068) |
-| hold with 8 ps uncertainty, at FF too | >= 0 in both modes | slice +7.3 ps; top +5.0 ps; flat +5.3 (slices +8.0) ps | runs 066, 067; flat timing (068) |
-| cfg_clk 500 MHz, bus_clk 1.1 GHz, scan shift 100 MHz | every clock closes in func and shift | both levels, both modes, every corner | runs 066, 067 |
-| port budgets: contributions 500 ps, completions 450 ps, bus 360 ps, AXI 1.0 ns | met | met in both modes | runs 066, 067 |
-| contribution to completion, no contention | at most 13 cycles | 13 cycles | `+test=latency` in runs 066 and 067 |
-| contributions per slice per cycle, every slice offered one each cycle | 1000 per thousand | 1000 | `+test=workload` in runs 066 and 067 |
-| slice power at the workload | at most 40 mW in release 1.2 | 29.75 mW | run 066 |
-| top hold buffers | at least 1,500 fewer than release 1.1's 4,231 | 2,429 (1,802 fewer) | `make count-hold-buffers` (069; release 1.1 in run 060) |
-| SLVT share of cells | at most 28% per level | slice 0.7%; top 2.4% | `make check-routed` (068) |
-| slice aspect and utilization | 1.5:1 at 52% to 54% (routed) | 1.500:1 at 53.0% (113.02 x 75.33 um) | run 066, `make check-routed` |
+| core_clk 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 30 ps setup uncertainty | WNS >= 0, and +20 ps in func mode at each level and flat in release 1.3 | slice +63.1 ps; top +41.7 ps; flat +33.0 (slices +50.5) ps | runs 076, 077; flat timing (078) |
+| hold with 8 ps uncertainty, at FF too | >= 0 in both modes at each level and flat | slice +6.0 ps; top +4.2 ps; flat +4.4 (slices +8.0) ps | runs 076, 077; flat timing (078) |
+| cfg_clk 550 MHz, bus_clk 1.1 GHz, scan shift 100 MHz | every clock closes in func and shift | both levels, both modes, every corner | runs 076, 077 |
+| port budgets: contributions 500 ps, completions 450 ps, bus 360 ps, AXI 1.0 ns | met | met in both modes | runs 076, 077 |
+| contribution to completion, no contention | at most 13 cycles | 13 cycles | `+test=latency` in runs 076 and 077 |
+| contributions per slice per cycle, every slice offered one each cycle | 1000 per thousand | 1000 | `+test=workload` in runs 076 and 077 |
+| slice power at the workload, SLVT leakage included | at most 40 mW | 31.57 mW | run 076 |
+| top hold buffers | at most 2,700 | 2,206 | `make count-hold-buffers` (079) |
+| SLVT share of cells | at most 28% per level | slice 1.7%; top 4.4% | `make check-routed` (078) |
+| slice aspect and utilization | 1.5:1 at 52% to 54% (routed) | 1.500:1 at 52.9% (113.02 x 75.33 um) | run 076, `make check-routed` |
 | channel between the slices of a row | at most 12 um | 11.826 um | `make check-routed` |
-| routing layers | slices to M6, top to M7, M8 and M9 power | as specified | runs 066, 067, `make check-routed` |
-| static IR drop at 1.25 x peak power | 3% per rail (0.8% slice, 1.6% top); the grid aims at 1.4% at the top | slice 0.21% on VDD_AGG and 0.18% on VSS at 29.7 mW; top VDD 1.47%, VDD_AGG 0.73%, VSS 0.89% at 158.1 mW | runs 066, 067 |
-| clamps and four-state simulation of the final netlist | no unclamped slice output, release within 200 cycles | every slice output drives only its clamp; release 143 cycles after power-good, 786 bus words and 4 of 4 completions checked | `make netlist-isolation` (068) |
-| memory BIST of all 36 macros over AXI | passes on the final netlist | 36 of 36 macros tested, every fail bit clear; injected stuck bits reported in exactly their two macros | `make netlist-bist` (068) |
-| scan chains | about 4 a slice, 8 in the top | 4 of 735 in each slice, 8 in the top, all 24 shifted through on the routed netlists | `make scan-sim-final` (068) |
-| coverage | 90% of lines and branches | slice 99.5% and 99.4%; top 99.4% and 98.8% | runs 066, 067 |
-| mutants | the limits' share caught | slice 93.3% (80% of control mutants); top 93.3% (95%) | runs 066, 067 |
-| placed cells | about 97,000 | 81,999 without taps or fillers (4 x 13,674 in the slices, 27,303 in the top) | runs 066, 067 |
-| sign-off with the release bars | SIGNOFF PASS | slice PASS (29 checks); top PASS (30 checks); the lock check passes at both | runs 066, 067 |
+| routing layers | slices to M6, top to M7, M8 and M9 power | as specified | runs 076, 077, `make check-routed` |
+| static IR drop at 1.25 x peak power | 3% per rail (0.8% slice, 1.6% top), and at most 1.4% on every top rail | slice 0.18% on VDD_AGG and 0.19% on VSS at 31.6 mW; top VDD 1.06%, VDD_AGG 0.78%, VSS 0.88% at 167.2 mW | runs 076, 077 |
+| clamps and four-state simulation of the final netlist | no unclamped slice output, release within 200 cycles | every slice output drives only its clamp; release 143 cycles after power-good, 786 bus words and 4 of 4 completions checked | `make netlist-isolation` (078) |
+| memory BIST of all 36 macros over AXI | passes on the final netlist | 36 of 36 macros tested, every fail bit clear; injected stuck bits reported in exactly their two macros | `make netlist-bist` (078) |
+| scan chains | about 4 a slice, 8 in the top | 4 of 735 in each slice, 8 in the top, all 24 shifted through on the routed netlists | `make scan-sim-final` (078) |
+| coverage | 90% of lines and branches | slice 99.5% and 99.4%; top 99.4% and 98.8% | runs 076, 077 |
+| mutants | the limits' share caught | slice 93.3% (80% of control mutants); top 93.3% (95%) | runs 076, 077 |
+| placed cells | about 97,000 | 82,877 without taps or fillers (4 x 13,938 in the slices, 27,125 in the top) | runs 076, 077 |
+| sign-off with the release bars | SIGNOFF PASS | slice PASS (29 checks); top PASS (30 checks); the lock check passes at both | runs 076, 077 |
 
-Release 1.1 against 1.2:
+Release 1.2 (1.0 GHz) against release 1.3 (1.1 GHz):
 
-| figure | release 1.1 | release 1.2 |
+| figure | release 1.2 | release 1.3 |
 |---|---|---|
-| slice power at the workload | 60.85 mW (run 050) | 29.75 mW (run 066) |
-| top power at the workload, slices included | 282.7 mW (run 051) | 158.1 mW (run 067) |
-| placed cells without taps and fillers, slice and top | 13,773 and 29,178 (runs 050, 051) | 13,674 and 27,303 (runs 066, 067) |
-| hold buffers, top and slice (`make count-hold-buffers`) | 4,231 and 190 (release 1.1 rebuilt, run 060) | 2,429 and 163 (run 069) |
-| setup at SS, slice, top and flat | +82.8, +77.9, +73.6 ps (runs 050 to 052) | +76.3, +70.2, +67.6 (slices +70.0) ps (runs 066 to 068) |
-| hold at FF, slice, top and flat | +5.2, +9.3, -9.7 ps (runs 050 to 052) | +7.3, +5.0, +5.3 (slices +8.0) ps (runs 066 to 068) |
-| static drop at the top, VDD, VDD_AGG and VSS | 1.15%, 1.50%, 1.56% (run 051) | 1.47%, 0.73%, 0.89% (run 067) |
+| core_clk period (cfg_clk) | 1,000 ps (2,000 ps) | 909 ps (1,818 ps) |
+| setup at SS in func mode: slice, top, flat | +76.3, +70.2, +67.6 (slices +70.0) ps (runs 066 to 068) | +63.1, +41.7, +33.0 (slices +50.5) ps (runs 076 to 078) |
+| hold at FF in both modes: slice, top, flat | +7.3, +5.0, +5.3 (slices +8.0) ps (runs 066 to 068) | +6.0, +4.2, +4.4 (slices +8.0) ps (runs 076 to 078) |
+| slice power at the workload | 29.75 mW (run 066) | 31.57 mW (run 076) |
+| top power at the workload, slices included (the top's own) | 158.1 mW (39.1 mW) (run 067) | 167.2 mW (40.9 mW) (run 077) |
+| placed cells without taps and fillers: slice, top | 13,674 and 27,303 (runs 066, 067) | 13,938 and 27,125 (runs 076, 077) |
+| synthesized cells: slice, top | 12,347 and 19,707 (runs 066, 067) | 12,525 and 19,522 (runs 076, 077) |
+| SLVT share: slice, top | 0.7% and 2.4% (run 068) | 1.7% and 4.4% (run 078) |
+| hold buffers: top, slice (`make count-hold-buffers`) | 2,429 and 163 (run 069) | 2,206 and 160 (run 079) |
+| slice utilization (routed) | 53.0% (run 068) | 52.9% (run 078) |
+| static drop: slice VDD_AGG, VSS | 0.21%, 0.18% (run 066) | 0.18%, 0.19% (run 076) |
+| static drop at the top: VDD, VDD_AGG, VSS | 1.47%, 0.73%, 0.89% (run 067) | 1.06%, 0.78%, 0.88% (run 077) |
 
 ## Status
 
-Release 1.2 is signed off with the release bars at both levels, from one `make signoff` in a clean
-checkout beside the locked limits: the slice's run ends `SIGNOFF PASS` with 29 checks (run 066) and
-the top's with 30 (run 067), and the lock check passes at both. Every project check of that run
-passed (run 068), and `signoff/pending` holds no row. Release 1.2's own targets are met: a slice
-draws 29.75 mW at the workload (at most 40), the top carries 1,802 fewer hold buffers than release
-1.1 (at least 1,500), setup is at least +40 ps at each level and in the flat timing, hold is met at
-FF in both modes at both levels and in the flat timing, and the top's slice rails drop 0.73% and
-0.89% (at most 1.4%).
+Release 1.3, the 1.1 GHz grade, is signed off with the release bars at both levels, from one `make
+signoff` in a clean checkout beside the locked limits: the slice's run ends `SIGNOFF PASS` with 29
+checks (run 076) and the top's with 30 (run 077), and the lock check passes at both. Every project
+check of that run passed (run 078), and `signoff/pending` holds no row. The grade's own targets are
+met: setup is at least +20 ps in func mode at each level and in the flat timing (+33.0 ps at the
+least), hold is met at FF in both modes at both levels and in the flat timing, the top carries 2,206
+hold buffers (at most 2,700), a slice draws 31.57 mW at the workload (at most 40), SLVT is 4.4% of
+cells at the most (at most 28%), and every top rail drops at most 1.06% (at most 1.4%), VDD from
+1.47% in release 1.2.
 
-Closed in release 1.2 ([runs/022-release-1.2.rst](runs/022-release-1.2.rst)):
+Closed in release 1.3 ([runs/023-release-1.3.rst](runs/023-release-1.3.rst)):
 
-- Each bank macro clock pin of a slice has a clock gate, opened only in a cycle in which its port
-  is used and in scan shift. A slice draws 29.75 mW at the workload, against 60.85 mW in release
-  1.1 and about 33 mW expected from the count of clocked pins; the top draws 158.1 mW, against
-  282.7 mW.
-- Hold is repaired in both modes at FF only up to the margin (4 ps at the top, 6 ps in the slice),
-  at global route and again on the routed database. The repair had also padded endpoints that met
-  its margin, and the FF modes' port budgets had counted from a register chosen over both corners.
-- The flat timing holds every clock gate's test enable low, so the clocks pass the gates with
-  their delay in shift mode (release 1.1's layout: +10.6 ps where it read -9.7 ps). `make
-  flat-compare` sets its worst paths beside the sign-off's level runs.
-- The AXI port keeps an access taken at the `cfg_clk_out` rise at which a configuration reset
-  arrives and carries it out after the reset, so `+test=reset_cfg +access_at_release` passes. The
-  master must be reset by `cfg_rst_n` (review finding M1), and `make sim-axi-reset` checks the port
-  against such a master.
-- The slice's abstract is redrawn around its pins from the slice's own metal, and the top's router
-  and the sign-off's routing check find no marker at the slices' pins.
-- The specification and the interface say what a BIST start does to contributions in flight (up
-  to two a lane, counted as unknown-group drops) and what software does before it.
-- Review finding E5's margin is an assertion in the table controller.
+- The period is one setting (`constraints/grade.tcl`), read by both levels' constraints, the layout
+  stages, the bench runs and, through `scripts/grade.py`, the design files; `make check-grade`
+  compares them in CI. The slice's partition budgets are derived again for 909 ps (550 ps outside
+  the slice, 329 ps inside) in [doc/constraints.rst](doc/constraints.rst).
+- Release 1.2's layouts timed at 909 ps (run 070: slice -14.7 ps, top -20.8 ps, flat -23.4 ps)
+  gave the classes of failing paths, each with its cause, fix and expected gain in the
+  specification, section Speed grade of 1.1 GHz, which was reviewed before the first layout
+  (findings S1 to S11 in [doc/design_review.rst](doc/design_review.rst)).
+- The tables' clock buffers hang three levels above the nearest register leaf, so the tables are
+  clocked 23 ps ahead of the lanes' lookup registers (useful skew): the table read went from
+  -20.8 ps to +102.6 ps, with +48.5 ps of hold into the tables and +174.3 ps out of them at FF in
+  both modes and no hold buffer on either side (run 071).
+- The lane's skid entries load the contribution data whenever they will be free, so `in*_valid`
+  no longer drives the skid registers' enables (run 070: -2.5 ps). Every output is unchanged cycle
+  for cycle but the table address in cycles without a read; `make sim-ingress` runs release 1.2's
+  lane beside the new one in CI, and no register or cycle of latency is added.
+- The top's floorplan removes the channels' rows beyond 25 um from the spine, so no cell stands at
+  the channels' outer ends, the VDD grid's weakest points: VDD drops 1.06%, against 1.47% in
+  release 1.2 at 1.0 GHz. The die and the channels are unchanged; the sign-off's core area, the
+  rows' bounding box, reads 34,810 um2 where it read the die's 58,702.
+- Synthesis stops when it cannot run a line of the constraints (review finding S10).
+- The top's sign-off record takes its power from a whole run (run 075), which counts each slice
+  with the power of its own run.
 
 Open items:
 
 - The top's hold buffers moved by up to 360 between layouts that differed only in the slice's
-  abstract (2,437, 2,792 and 2,429 in runs 060, 063 and 065), so the margin to the target rests on
-  the layout. In run 063 the repair at global route put some 300 buffers on the lanes' inputs,
-  whose hold the final layout has 20 to 55 ps above the margin; the cause is open. The passing
-  bus's inputs take about 1,800 in every layout, since their registers' clock spans the die and
-  the 5% derate parts its early and late arrivals.
-- VDD at the top drops 1.47%, within the top's 1.6% but above the grid's 1.4% aim, at the north end
-  of the channel between the northern slices ([doc/power.rst](doc/power.rst)).
+  abstract in release 1.2 (2,437, 2,792 and 2,429 in runs 060, 063 and 065), so the margin to the
+  target (494 in run 079) rests on the layout. The passing bus's inputs take most of them, since
+  their registers' clock spans the die and the 5% derate parts its early and late arrivals.
+- Setup margin is thinnest at the top: the worst paths run from the power sequencer's
+  `data_open` register to the completion merge's data registers (+41.7 ps at sign-off, +33.0 ps
+  flat) and from the lanes' lookup registers to the skid registers (+46.8 ps); the flat timing's own
+  extraction reads them 8 to 11 ps worse than the sign-off's.
 - A read gate's enable stuck at 1 survives the sign-off's draws at both levels, since it changes
   only power. The gate's assertion `pulse_needs_enable` catches it in the project's bench runs,
   which the sign-off's draws do not run, and it passes when the enable is unknown (review finding
   M4). The slice's draw leaves five other survivors and the top's two, each with its test or
-  assertion ([doc/mutants.rst](doc/mutants.rst)).
+  assertion ([doc/mutants.rst](doc/mutants.rst)). A mutant that loads a full skid entry again with
+  the same data would survive the locked bench (review finding S4); `make sim-ingress` catches such a
+  reload.
+- The lanes' idle loads toggle the tables' address pins in cycles without a read (review finding
+  S3); the plan bounds the cost at under 0.3 mW for the four lanes, which the sign-off's workload,
+  with its contribution data held while `in_valid` is low, does not show. The loads are not gated.
 - `+test=reset_cfg +access_at_release` runs in `make sim`; the sign-off's bench runs the design
   file's run list, which the locked bench leaves as it was.
 - The top's tree stage reads the modes' constraints a second time after the tree (review finding
   M3); the routing and repair stages read them afresh.
-- The top's sign-off record takes its power from a run of selected checks, which gives the slices
-  none, plus four times the slice's power; the release run's record check passed on it.
-- The top's DRC draws a sample of its windows each run.
+- The top's DRC draws a sample of its windows each run (120 of 600).
+- The hand-off check times the top alone from the hand-off SDC and views, for information, and reads
+  +6.7 ps at SS in func mode at `scan_out[20]`, where the sign-off reads +52.8 ps at that output. The
+  hand-off SDC counts that output's budget from another reference register (one chosen over SS and
+  FF); the rest of the 46 ps difference was not analysed (run 079).
+- The bench waits half the period at 1 ps precision, so `+period_ns=0.909` runs `core_clk` at 910 ps,
+  as the sign-off's power check reports; the workload's power reads about 0.1% low (about 0.03 mW
+  in a slice). The bench is locked.
 
 ## Releases
 
 Each release is named by its commit, and each rebuilds from its own commit: `make final` in a clean
 checkout of that commit lays it out again. The repository carries no tags. The default build is
-release 1.2's.
+release 1.3's, the 1.1 GHz grade; release 1.2 is the 1.0 GHz grade.
 
 | release | commit | runs | what changed |
 |---|---|---|---|
 | 1.0 | `83fcebf` | 040 to 044 | first release: both levels signed off with the release bars (slice 29 checks, top 30), the hand-off views and these documents. The layout is that of `50bcb31`; `83fcebf` adds the sign-off record and the documents. A clean checkout rebuilds it byte for byte (run 045) |
 | 1.1 | `83c061c` | 045 to 053 | the core side's copy of AGE_LIMIT gets a reset, brought into release 1.0's routed top as a functional ECO (19 cells added, 45 hold buffers removed, 37 nets routed again, every other cell and wire held); the slices unchanged; the reset pins' rules and latencies, the end of a `cfg_clk` pause and the outcome of a table access cut by a configuration reset in the interface; new bench cases for review findings K2 to K5 and for the surviving mutants |
 | 1.2 | `6b8e463` | 054 to 069 | both levels laid out afresh: clock gates on the slices' bank macro clocks (a slice from 60.85 to 29.75 mW), hold repaired in both modes only up to its margin (1,802 fewer hold buffers at the top), the flat timing's model of the clock gates corrected, the AXI port keeps an access taken at the edge where a configuration reset arrives, the slice's abstract redrawn at its pins, what a BIST start does to contributions in flight in the specification, review findings M1 to M4. The release run is of `6b8e463`; the commits after it add the layout pictures, the run records and these documents, and change no file that the build reads |
+| 1.3 | `2a06646` | 070 to 079 | the 1.1 GHz grade (core_clk 909 ps) of the same function, memories, outlines and pipeline; release 1.2 stays the 1.0 GHz grade. The period is one setting; the slice's partition budgets derived again; the tables clocked ahead of the lanes' lookup registers; the skid entries' loads freed of `in*_valid`; the channels' outer rows removed (VDD drop 1.47% to 1.06%); review findings S1 to S11. The release run is of `2a06646`; the commits after it add the layout pictures, the run records and these documents, and change no file that the build reads |
 
-What changes for the integrator is listed in [doc/integration.rst](doc/integration.rst), section
-Changes in release 1.2. The hand-off views build with `make final handoff`.
+What changes for the integrator is listed in [doc/integration.rst](doc/integration.rst), sections
+Changes in release 1.3 and Changes in release 1.2. The hand-off views build with `make final handoff`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `agg_pkg.sv` holds the shared constants |
-| `tests/` | the top-level bench and reference model (`bench/`), the set-up, AXI master and reporting that the benches share (`common/`), the run lists (`cases/`), the macro models (`models/`), the scan benches (`scan/`), the final netlist benches (`netlist/`), the clock and reset bench (`clocks/`) and the AXI slave's bench across configuration resets (`axi/`) |
+| `tests/` | the top-level bench and reference model (`bench/`), the set-up, AXI master and reporting that the benches share (`common/`), the run lists (`cases/`), the macro models (`models/`), the scan benches (`scan/`), the final netlist benches (`netlist/`), the clock and reset bench (`clocks/`), the AXI slave's bench across configuration resets (`axi/`) and the ingress comparison with release 1.2's lane (`ingress/`) |
 | `model/` | Murphi models of the slot protocol and the slice pipeline (`make model`) |
 | `constraints/` | SDC for each level in the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair and finish scripts for each level, with the steps both levels share and the GDS merge in `flow/common/` |
@@ -159,8 +181,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the lock check, the clock divider and reset control bench (`make sim-clocks`), the AXI
-slave's bench across configuration resets (`make sim-axi-reset`), the bench, mutants and coverage of
+It runs the lock check, the grade check (`make check-grade`: the design files' `core_clk` period
+against `constraints/grade.tcl`), the clock divider and reset control bench (`make sim-clocks`), the
+AXI slave's bench across configuration resets (`make sim-axi-reset`), the lane comparison bench
+(`make sim-ingress`: each lane's ingress beside release 1.2's, every output compared each cycle, the table address in read cycles), the bench, mutants and coverage of
 both levels through `signoff run --only lock,design,bench,mutants,coverage`, the slice through
 global placement with its chains stitched, equivalence of the placed slice with its RTL,
 `signoff run --early` on both levels, and the floorplan check, and ends with a count of passed and
@@ -170,11 +194,29 @@ failed steps.
 the top, and then the project's own checks: `make check-routed` (routed targets and flat timing),
 `make flat-compare` (the flat timing beside the sign-off's level runs), `make scan-sim-final`,
 `make netlist-reset`, `make netlist-isolation` and `make netlist-bist`. It runs outside CI and takes
-about an hour and three quarters on six threads (`make signoff THREADS=6`; `SIGNOFF_OPTIONS=--release` applies the
-release bars). It ran as one command from a clean checkout for runs 066 to 068 (104 minutes).
+about an hour on six threads (`make signoff THREADS=6`; `SIGNOFF_OPTIONS=--release` applies the
+release bars). It ran as one command from a clean checkout for runs 076 to 078 (62 minutes).
+
+### Speed grades
+
+The period of `core_clk` is one setting: `set core_period 909` in
+[constraints/grade.tcl](constraints/grade.tcl), in ps at SS. Both levels' functional constraints
+source it, make reads it for the layout stages and for the bench runs' `+period_ns`, and the
+sign-off's design files carry it in ns. `cfg_clk` follows at twice the period.
+
+- The 1.1 GHz grade (909 ps, release 1.3) is the default: `make final` or `make signoff` in a
+  checkout of this branch.
+- The 1.0 GHz grade is release 1.2 and builds from its own commit: `git checkout 6b8e463`, then
+  `make final` or `make signoff`.
+- Another period: edit `constraints/grade.tcl`, run `python3 scripts/grade.py --write` to carry it
+  into `designs/*.json`, and `make check-grade` to compare them (a CI step). The slice's partition
+  budgets (550 ps outside the slice in both its constraints and its sign-off configuration) are
+  derived for 909 ps in [doc/constraints.rst](doc/constraints.rst), section Slice port budgets, and
+  must be derived again for another period. Only 909 ps is signed off on this branch.
 
 Other targets: `make sim` (every bench run, two-state), `make sim-4state` (four-state), `make sim-clocks`
-(the clock divider and reset control against every order of the two resets), `make synth`,
+(the clock divider and reset control against every order of the two resets), `make sim-axi-reset`,
+`make sim-ingress`, `make check-grade`, `make synth`,
 `make place`, `make final` (both levels to GDS and views), `make count-hold-buffers`,
 `make scan-sim`, `make ir-estimate`,
 `make layout-pictures`, `make model`, `make m6-use` (M6 over the tables and the tables' read data
@@ -184,4 +226,4 @@ before a long build. A stage reruns only when the content of its scripts and set
 stage before it was redone.
 
 The layout pictures in `doc/` are drawn by `make layout-pictures` from the final databases of
-runs 066 (slice) and 067 (top) and copied there.
+runs 076 (slice) and 077 (top) and copied there.
