@@ -240,10 +240,13 @@ Two readings that the release run does not judge:
 - The hand-off check times the top alone from the hand-off SDC, the netlist, the SPEF and the slice's
   Liberty view, for information. At SS in func mode it reads +6.7 ps at ``scan_out[20]``, from
   ``u_power_sequencer.status_open`` through the clamps, where the sign-off reads +52.8 ps at that
-  output. The hand-off SDC counts that output's budget from ``g_lane[0].u_ingress.lookup_extra[19]``,
-  a register chosen over SS and FF, where the sign-off counts it from
-  ``u_completion_merge.g_slice[0].second_data[94]``; the rest of the 46 ps difference was not
-  analysed.
+  output. The hand-off SDC counts that output's budget from ``g_lane[0].u_ingress.lookup_extra[19]``
+  (``-reference_pin``), a register chosen over SS and FF, whose clock arrives with that of
+  ``u_completion_merge.g_slice[0].second_data[94]``, the sign-off's reference, within 0.1 ps. A
+  session of that check with ``report_checks -format full_clock_expanded`` shows the reference
+  register timed as a capturing clock path, at its early arrival under the SDC's 5% derate
+  (312.6 ps, against 367.4 ps late), less 11.1 ps of reconvergence credit: 43.7 ps of the 46 ps. An
+  integrator who times the block from the hand-off SDC with OpenSTA sees the lower figure.
 - The bench runs ``core_clk`` by waiting half the period at the simulator's 1 ps precision, so
   ``+period_ns=0.909`` gives a period of 910 ps, as the sign-off's power check reports ("runs
   core_clk at 0.91 ns"). The power at the workload is therefore about 0.1% below that at 909 ps

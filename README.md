@@ -130,9 +130,11 @@ Open items:
   M3); the routing and repair stages read them afresh.
 - The top's DRC draws a sample of its windows each run (120 of 600).
 - The hand-off check times the top alone from the hand-off SDC and views, for information, and reads
-  +6.7 ps at SS in func mode at `scan_out[20]`, where the sign-off reads +52.8 ps at that output. The
-  hand-off SDC counts that output's budget from another reference register (one chosen over SS and
-  FF); the rest of the 46 ps difference was not analysed (run 079).
+  +6.7 ps at SS in func mode at `scan_out[20]`, where the sign-off reads +52.8 ps at that output. In
+  that session the output budget's reference register (`-reference_pin`) is timed as a capturing
+  clock path, at its early arrival under the SDC's 5% derate (312.6 ps, against 367.4 ps late), less
+  11.1 ps of reconvergence credit, which accounts for 43.7 ps of the 46 ps. An integrator who times
+  the block from the hand-off SDC with OpenSTA sees the lower figure (run 079).
 - The bench waits half the period at 1 ps precision, so `+period_ns=0.909` runs `core_clk` at 910 ps,
   as the sign-off's power check reports; the workload's power reads about 0.1% low (about 0.03 mW
   in a slice). The bench is locked.
