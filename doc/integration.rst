@@ -662,6 +662,10 @@ table.
 Not checked, or not met:
 
 - The top's DRC draws a sample of its windows.
+- Timed alone from the hand-off SDC with OpenSTA at SS in func mode, the top reads +6.7 ps at
+  ``scan_out[20]``, where the sign-off reads +52.8 ps (run 079). OpenSTA times an output budget's
+  reference register (``-reference_pin``) as a capturing clock path, at its early arrival under the
+  SDC's 5% derate, so such a budget counts from about 44 ps before the register's late arrival.
 - No tool reads the UPF whole. The clamps rest on the RTL, the four-state runs of the final netlist
   and the equivalence check.
 - The top's Liberty and LEF are used by nothing in the project. The hand-off check times the top
