@@ -167,6 +167,33 @@ release run's build (run 074): top DEF ``899d9c9b...``, slice DEF ``5aada98f...`
 The lock check passed at both levels (3 of 3), and the record check passed 16 of 16 in the slice
 and 17 of 17 at the top.
 
+Items of the two runs' reports (``build/signoff/LEVEL/report.json``: worst setup, output setup,
+minimum period and hold, drop, power, mutants and the DRC deck), as the sign-off printed them::
+
+    agg_slice slack    setup/func/SS          0.063075 ns (at least 0), u_pipe.s2_word[55]$_DFFE_PP_/QN to u_pipe.s3_slot[51]$_DFFE_PP_/D
+    agg_slice slack    output_setup/func/SS   0.14632 ns (at least 0), u_pipe.s3_epoch[2]$_DFFE_PP_/QN to scan_out[2]
+    agg_slice slack    min_period/func/SS     0.752 ns (at least 0), u_banks.g_bank[0].u_ram_hi.u_macro/rclk
+    agg_slice slack    hold/func/FF           0.005999 ns (at least 0), req_data[6] to request[6]$_DFF_P_/D
+    agg_slice slack    hold/shift/FF          0.005999 ns (at least 0), req_data[6] to request[6]$_DFF_P_/D
+    agg_slice ir       drop/VDD_AGG           0.18271 % (at most 0.8), 1.28 mV at _18535_ (55.674, 11.07)
+    agg_slice ir       drop/VSS               0.18843 % (at most 0.8), 1.32 mV at _18161_ (55.62, 11.34)
+    agg_slice power    total                  31.57 mW on the run test=workload, mode func, corner TT
+    agg_slice mutants  all                    93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    agg_slice mutants  control                80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+    agg_slice drc      deck                   ran 258 rules
+    aqaba_agg slack    output_setup/func/SS   0.052787 ns (at least 0), u_power_sequencer.status_open$_DFF_P_/QN to scan_out[20]
+    aqaba_agg slack    setup/func/SS          0.041662 ns (at least 0), u_power_sequencer.data_open$_DFF_P_/QN to u_completion_merge.out_data[55]$_DFFE_PP_/D
+    aqaba_agg slack    min_period/func/SS     0.040539 ns (at least 0), u_slice0/core_clk
+    aqaba_agg slack    hold/func/FF           0.004175 ns (at least 0), in1_data[22] to g_lane[1].u_ingress.skid_main[22]$_DFFE_PP_/D
+    aqaba_agg slack    hold/shift/FF          0.004175 ns (at least 0), in1_data[22] to g_lane[1].u_ingress.skid_main[22]$_DFFE_PP_/D
+    aqaba_agg ir       drop/VDD               1.0554 % (at most 1.6), 7.39 mV at u_bus_pipe.stage[130]$_DFF_P_ (7.29, 168.21)
+    aqaba_agg ir       drop/VDD_AGG           0.77886 % (at most 1.6), 5.45 mV at u_slice0 (56.511, 193.848)
+    aqaba_agg ir       drop/VSS               0.882 % (at most 1.6), 6.17 mV at clkbuf_leaf_31_core_clk (79.488, 169.02)
+    aqaba_agg power    total                  167.2 mW on the run test=workload, mode func, corner TT
+    aqaba_agg mutants  all                    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    aqaba_agg mutants  control                95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    aqaba_agg drc      deck                   ran 258 rules
+
 .. list-table::
    :header-rows: 1
 

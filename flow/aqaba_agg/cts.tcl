@@ -25,9 +25,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set macro_masters fakeram_256x128
 set max_skew 30
 
-# The tables hang one level higher than the registers' leaves, which clocks them about 40 ps ahead
-# of the lanes' lookup registers that take their read data (at 909 ps the read to those registers
-# was the top's worst path, and the address into the tables had 74 ps to spare).
+# The tables hang one level higher than in release 1.2, three levels above the registers' leaves,
+# which clocks them 23 ps ahead of the lanes' lookup registers that take their read data at SS, where
+# they were 18 ps behind (at 909 ps the read to those registers was the top's worst path, and the
+# address into the tables had 74 ps to spare).
 set macro_clock_levels 3
 
 # SCAN ORDER
