@@ -278,3 +278,8 @@ Two readings that the release run does not judge:
   ``+period_ns=0.909`` gives a period of 910 ps, as the sign-off's power check reports ("runs
   core_clk at 0.91 ns"). The power at the workload is therefore about 0.1% below that at 909 ps
   (about 0.03 mW in the slice). The bench is locked, and the check passes.
+
+After the release, a comment of the top's clock tree script was corrected (the tables' lead as
+measured, 23 ps, in place of the plan's 40 ps). ``make final THREADS=6`` on the release build
+with that script redid the top from the tree in 2.5 minutes and wrote the same DEF, GDS, netlist and
+SS view, byte for byte.
