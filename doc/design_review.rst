@@ -603,3 +603,102 @@ by region, and ran synthesis and the grade script on bad inputs. It ran no layou
      - note
      - None.
      -
+
+Release 1.4
+===========
+
+The specification's sections Spare cells and Hold buffers of the top, and the flow changes that
+carry them, were reviewed before the first layout of release 1.4. The review read the plan, the flow
+and constraint scripts, the sign-off's notes on spares and ECOs, release 1.3's routed layout and
+run 080's hold reports. It read run 080's start database and release 1.3's routed top to count port
+loads and the cells at the spine's west end. It ran no layout, timing or power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The port buffers ahead of the hold repair (H2) reach few contribution ports: 117 of the 140
+       data ports that are read already drive one BUFx2 from the repairs, and the plan's mean slack
+       was measured with them. 87 of the group's 254 buffers served endpoints that met 4 ps when the
+       repair started. The group would keep 150 to 250 buffers and the top could cross 800.
+     - serious
+     - The estimate counts the group as it stands. The kit's delay cells serve the hold repair
+       (H4), one cell an endpoint, and the top's margin comes down to 2 ps (H5), which the flow's
+       own hold reading leaves in hand.
+     - runs 083 to 085, ``make count-hold-buffers`` by group
+   * - T2
+     - Run 080's table counted endpoints under 0 ps where its heading said 4 ps, gave 99 buffers
+       where the files give 93, and its shift report was the functional one again.
+     - low
+     - The table gives both counts and the 93, and says that run 080 timed the functional mode.
+     - the specification, section Hold buffers of the top
+   * - T3
+     - With both bus stages at the west end (H1), chains 6 and 7 end beside their pins on a
+       ``bus_clk`` tree of 40 to 60 ps, while the shift mode counts ``scan_out`` from ``core_clk``'s
+       reference register at about 190 ps, about 110 ps of hold short at each port.
+     - low
+     - H1 was dropped after run 082, for this and for the ``bus_out`` hop (see the specification).
+     - runs 081 and 082
+   * - T4
+     - The forwarded clock fed one level above the AXI leaves (H3) moves later by 30 to 45 ps, not
+       25, and the rewire loads an inner ``cfg_clk`` net after the tree is built.
+     - low
+     - The shift is given as measured, and the AXI outputs' hold is read at FF in both modes.
+     - run 085 and the release run's ``slack`` check
+   * - T5
+     - The spine's west end would take both bus stages, their buffers, the whole ``bus_clk`` tree and
+       the wires of 165 other west pins, and the plan gave no pass bound for its congestion.
+     - low
+     - H1 was dropped, so the west end is as in release 1.3.
+     - run 083's global route
+   * - T6
+     - The checkerboard covers to its pitch only on an unbounded plane. A point that falls on a
+       macro covers nothing, the slice's bank channels and the gaps between tables lie farther
+       than 25 um from any point, and a fixed pitch of 17 um could leave the slice under 1%.
+     - low
+     - Points move to the nearest row point, a fill-in step adds clusters until no sampled site is
+       farther than 20 um, and the placed-design check measures the share and the worst distance of
+       each kind.
+     - ``make check-floorplan`` and ``check-floorplan-top`` on the release layout
+   * - T7
+     - A cluster is 1.08 um2 by the kit's LEF, not 2.5, and the plan left out the spare flops' clock
+       power.
+     - low
+     - Corrected. The power figure includes the clock power of the spare flops and their branches.
+     - the specification, section Spare cells
+   * - T8
+     - The spare flop has only an inverted output, so a bit registered once more also needs a gate,
+       and the weak gates of the mix cannot drive a wide enable at SS.
+     - low
+     - The mix table states the substitutions (NAND2 at D with the reset, AO21 with a tied input as
+       an AND, XNOR2 with a tied input as an inverter) and the BUFx4's role.
+     - the specification, section Spare cells
+   * - T9
+     - The plan had no metal-only procedure. The project's ECO stage runs repairs and detailed
+       placement, which add and move cells, so a fix made with it would break ``base_layers``.
+     - serious
+     - A stage of its own reconnects the spares, destroys the wires of the touched nets and routes
+       them, with no repair, placement or filler change. The rehearsal runs it on both levels and
+       the sign-off's ``frozen`` and ``routing`` checks judge it.
+     - ``make rehearse-metal-fix`` (run record)
+   * - T10
+     - The structure check may need no entry for spares, ``equiv`` must take the extra registers,
+       a spare flop can become the ``core_clk`` budgets' reference register, and the plan and the
+       tree script disagreed on marking the flops.
+     - low
+     - The structure check and ``equiv`` pass with no entry (run 085). The plan states the
+       reference register and that the flops are marked once the tree stands.
+     - the sign-off's ``structure`` and ``equiv`` checks
+   * - T11
+     - Checked and found consistent: the bus output budget (522 ps), the latencies against run
+       080's reports, the derate and skew terms of the example paths, the bus estimate of one buffer
+       an input, and the spread arithmetic on an unbounded lattice.
+     - note
+     - None.
+     -

@@ -1385,6 +1385,270 @@ skew measured 23 ps ahead of the lookup registers (run 071) and met its pass bou
 reads the top's paths 8 to 11 ps worse than the sign-off, from its own extraction (+33.0 ps at
 ``u_completion_merge.out_data``, run 078). VDD dropped 1.06% (run 077).
 
+Spare cells
+===========
+
+Release 1.4 is the next all-layer spin of the 1.1 GHz grade. It adds spare cells to both levels, so
+that a later functional fix can be made in the metal and via layers alone, with every cell and its
+place unchanged.
+
+Likely fixes and the mix
+------------------------
+
+The fixes that this design's logic is most likely to need are small: an enable gated by one more
+condition (a valid, a power-good or a BIST state), a select or a polarity inverted, and a control
+bit registered one more cycle to meet a protocol edge or to retime a late path. A cluster holds one
+spare of each kind below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - what a fix uses it for
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - an inverted select or enable, the mux's second select polarity, and the spare flop's output
+       polarity
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - driving a wide enable (a skid register's 35 selects, say) from one of the weak gates below,
+       or a repeater on a long new wire
+   * - ``nand2``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - an enable gated by a new condition, and a synchronous reset in front of the spare flop
+   * - ``nor2``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - an enable or a clear gated by a low-active condition
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - an AND-OR term, such as a set or hold condition added to an existing enable. With its OR
+       input left on the tie it is a plain AND
+   * - ``xnor2``
+     - ``XNOR2xp5_ASAP7_75t_R``
+     - a conditional inversion or a compare of two bits. With one input on the tie it is an inverter
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_R``
+     - a 2:1 select with ``inv`` on the select. The kit has no 2:1 mux cell, so this is its nearest
+       equivalent
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - a control bit registered one cycle more. This is the cell of the levels' registers
+
+The kit's scan flop has only an inverted output, so a bit registered once more takes the flop and
+either the inverter or the NAND2 at D, which also gives it the synchronous reset that every register
+of the design has (D = NAND(reset_n, d) gives QN = d AND reset_n). With these substitutions one
+cluster makes each of the three likely fixes. The weak gates cannot drive a wide enable at SS, so such
+a fix also takes the cluster's BUFx4, and a second repeater comes from the next cluster. The clusters
+have no tie-high, so a constant 1 costs a gate, and a select across a field of several bits is
+beyond one cluster. All spares are RVT, so they add nothing to the SLVT share.
+
+Count and spread
+----------------
+
+Every standard-cell row site must lie within 25 um (Manhattan) of a spare of every kind, in the
+slice's band between the macros and the pin edge and in its bank channels, and in the top's spine
+and channels. The spares must also be 1% to 3% of the level's placed cells, taps and fillers not
+counted.
+
+The clusters sit on a checkerboard lattice of 17 um pitch, centred on the core. A checkerboard of
+pitch *p* (points at (*i p*, *j p*) with *i* + *j* even) leaves no point farther than *p* from a
+lattice point on an unbounded plane, and a cluster's cells spread a few microns along their rows.
+Clipped to the rows, a point that falls on a macro moves to the nearest point of a row, and a site at
+a row's end or in a narrow channel can then stay farther than *p* from any cluster. A fill-in step
+therefore samples the row sites every 2 um along every other row and adds a cluster at the nearest
+free row point of the farthest site, until no site is farther than 20 um from a cluster. The top
+needs it beside the bus registers' fenced bands at the spine's ends, where no spare may stand. The
+pitch was chosen for the spread with a few microns in hand. At 17 um the slice gets 29 clusters and
+the top about 67 (12 of them filled in), about 1.6% and 1.9% of the placed cells (the release's
+figures are in the run record).
+
+Ties, keeping and placement
+---------------------------
+
+The spares are placed by ``flow/common/spares.tcl`` at the end of the placement stage, after global
+and detailed placement and before the clock tree. It reads the rows, cut where a fence crosses them,
+and the placed instances, finds the free sites nearest each cluster's point (searching 2, then 6,
+then 20 rows away), and places the cluster there, fixed, widest cell first. Two
+``TIELOx1_ASAP7_75t_R`` cells a cluster drive its spare inputs, nine each. The outputs are left open.
+Spares are named ``spare_<cluster>_<kind>`` and their ties ``spare_<cluster>_tie0`` and ``tie1``.
+
+- The spares, their ties and the tie nets are marked don't-touch, so that the repairs of the later
+  stages never resize, buffer or remove them. The mark lives in the database only, and the top's
+  tree stage reads its placement from DEF, so that stage marks them again before the tree. Unmarked,
+  the tree stage split the ties' nets with 871 new ties. The flops are marked only once the tree
+  stands, since a tree builder may refuse to move a don't-touch clock pin.
+- The spare flop's clock pin is joined to ``core_clk`` at each level before the tree is built, so the
+  tree builder balances it like any register, and a fix that uses it needs only metal to its D and
+  QN pins. A fix in the ``cfg_clk`` or ``bus_clk`` domain moves the clock pin to the nearest leaf net
+  of that tree, which also needs no new cell. Spare flops can be chosen as the reference register of
+  the ``core_clk`` port budgets, since the constraints take the register nearest the mean arrival.
+  A fix that uses that flop but leaves its clock pin keeps the reference.
+- The spare flops are in no scan chain. Their scan enable and scan input are tied low with D. The
+  chains, their lengths and the scan benches stay as they are, and shift mode has no new hold path.
+  A fix that uses a spare flop can stitch it into the nearest chain in metal (scan input from a chain
+  flop's QN, its QN to the next scan input). Otherwise the flop stays unscanned, and its stuck-at
+  faults remain untested.
+- The router treats the tie nets as ordinary signal nets. A metal-only fix cuts a spare's inputs
+  from its tie net, joins them to the nets of the fix and routes the nets that changed. It runs no
+  repair and no placement, so every cell keeps its place (see Metal-only fixes in the integration
+  notes).
+
+Sign-off of the spares
+----------------------
+
+A cluster is 1.08 um2 with its ties, so the slice's 29 clusters raise its routed utilization by
+about 0.4 points, which must stay between 52% and 54% (the project's own check holds 52.5% to 53.5%).
+The spares' leakage is in each level's power figure, and so is the clock power of the spare flops and
+of the tree branches that reach them. The sign-off's structure check reports no spare: a tied input
+and an output with no net are neither an unread input nor a constant output of the level, so no
+entry allows them. ``equiv`` proves the final netlist against synthesis with the spare flops in it,
+since they drive nothing that is compared.
+
+Hold buffers of the top
+=======================
+
+Release 1.3 has 2,206 hold buffers at the top and 160 in the slice (run 079). We grouped the top's
+buffers by the registers that they serve, traced forward from each buffer on the routed database, and
+timed the same layout's tree database at FF in the functional mode after global routing and the
+design repair, the point at which the hold repair starts (run 080). That database already held 33
+hold buffers from the tree stage's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - hold buffers
+     - endpoints under 0 ps and under 4 ps before the repair
+     - worst and mean slack of those under 0 ps (ps)
+   * - bus inputs (``bus_in`` to the first stage)
+     - 1,747
+     - 544 and 544
+     - -38.1, -33.7
+   * - contributions (``in*_valid``, ``in*_data`` to the lanes' skid registers)
+     - 254
+     - 138 and 208
+     - -27.8, -6.7
+   * - AXI inputs (``s_axi_*`` to the slave's ``cfg_clk`` registers)
+     - 188
+     - 65 and 66
+     - -35.7, -29.9
+   * - completion data (the merge's input registers)
+     - 8
+     - 0 and 6
+     -
+   * - scan hops
+     - 5
+     - 1 and 1
+     - -39.9
+   * - others (event counters, the group table's access register)
+     - 4
+     - 0 and 3
+     -
+
+93 buffers serve endpoints that met 4 ps when the repair started (87 of them contributions). They
+came from the setup repair between the two hold passes, not from padding, since the repair keeps
+nothing in hand at endpoints that meet its margin. The causes lie in the clocks and in what the
+repair sees.
+
+- Bus inputs. The first stage stands at the west end of the spine and the second at the east end,
+  so the ``bus_clk`` tree spans the die and reaches its registers 134 to 165 ps after the port at FF.
+  An input budget counts from the reference register's early arrival, and the capture from the
+  register's late arrival, so the 5% derate on each side costs about 15 ps, and the tree's skew to
+  the reference register adds about 7 ps. With the hold uncertainty (8 ps), the flop's hold time
+  (5.9 ps) and the margin (4 ps), each input needs about 40 ps of delay, and it has 2 ps. A buffer
+  gives 12 to 15 ps at FF, so each input took three or four.
+- Contributions. ``core_clk`` reaches the top's registers 140 to 220 ps after the port at FF, since
+  the tree balances them against the slices' insertion delay, and the skid registers are clocked
+  about 14 ps after the reference register. The derate costs about 19 ps.
+- AXI inputs. The AXI budgets count from ``cfg_clk_out``, which leaves the divider's clock gate
+  through its port buffer alone, while the slave's registers sit 46 to 58 ps below the gate on the
+  ``cfg_clk`` tree.
+- Every group. The input ports get the buffer that the sign-off asks for only after the hold
+  repair, so the repair's first buffer on each input also serves as its port buffer.
+
+Fixes
+-----
+
+H2, port buffers ahead of the hold repair
+   Every input port that switches gets its buffer before the first hold pass, at the mean of its
+   loads as before, so the repair times each input with the buffer that it keeps. Outputs that a
+   gate drives get theirs at the same point (a clamp drove ``scan_out[22]`` bare in run 085), beside
+   the gate, so that the buffer and not the gate drives the wire to the port. Beside the port it
+   left the weak gate behind the slices' scan-out clamps on that wire, and ``scan_out[22]`` at +5.2
+   ps of setup at SS (run 087). Where the hold repair then puts a delay cell in front of an input's buffer, the port
+   gets a buffer again, since the sign-off does not take a delay cell for a port buffer.
+H3, the forwarded clock from the ``cfg_clk`` tree
+   ``cfg_clk_out``'s port buffer is fed from the ``cfg_clk`` tree one level above the slave's
+   register leaves (the root buffer's net, ``clknet_0``), in place of the clock gate's output. The
+   AXI inputs gain that level's delay, and the AXI outputs, which had 68 ps of hold slack (run 079),
+   lose it. Their setup has more than 470 ps to spare at SS.
+H4, the kit's delay cells for the hold repair
+   ``HB1xp67`` to ``HB4xp67`` give 12 to 34 ps at FF for the area of a BUFx2 to a BUFx4. They are barred
+   with the other ``xp`` cells, and the hold repair alone may use them, so one cell stands where
+   release 1.3 put a chain of three buffers. The setup and design repairs never use them.
+H5, the top's margin at 2 ps
+   The repair's margin at the top comes down from 4 to 2 ps. Release 1.3's flow read the top's hold
+   1.1 ps under the sign-off (3.1 against 4.2 ps), and release 1.2's 0.4 ps under it, so 2 ps
+   keeps the sign-off's hold above 0 with that offset in hand. The slice keeps 6 ps, since flat
+   timing reads hold inside a slice 4 to 6 ps worse than the slice alone.
+
+The repair of missed endpoints only stays, and so does the scan hops' order by clock leaf.
+
+H1, the bus stages side by side, was planned and dropped. It placed both stages at the spine's west
+end beside ``bus_in`` and ``bus_clk``, so that the tree stays next to its port. It halved the tree's
+latency (64 to 90 ps at SS, against 140 to 166) and the bus inputs' need before the repair (-11.9 ps
+mean with the port buffers, run 081), but it moved the die-long hop behind the second stage, which
+has 522 ps for it where the hop between the stages had a whole period. At global route ``bus_out``
+missed by up to 116.7 ps (run 081), and with a repeater in each gap between the tables still by 70.6
+ps, since the tree stage reads its placement from DEF and dropped the repeaters' don't-touch (run
+082). The shift mode also counts ``scan_out[6]`` and ``scan_out[7]`` from ``core_clk``'s reference
+register, about 190 ps at FF, so the bus chains' ends, now beside their pins on a tree of about 45 ps,
+needed some 150 ps of delay at FF (review finding T3). A cell's delay grows about 3.5 times from FF
+to SS, so that delay costs more than the 390 ps that the functional budget leaves at SS, and
+``scan_out[6]`` missed setup by 59.5 ps (run 082). Only a long wire gives hold at FF without that
+cost, which is what the east end gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fixes
+     - hold buffers at the top (bus inputs)
+     - note
+   * - 079
+     - release 1.3
+     - 2,206 (1,747)
+     - routed
+   * - 081
+     - H1 to H3
+     - 1,170 (890) at global route
+     - ``bus_out`` -116.7 ps
+   * - 082
+     - H1 to H4, bus repeaters
+     - 833 (604) at global route
+     - ``bus_out`` -70.6 ps, ``scan_out[6]`` -59.5 ps
+   * - 083
+     - H2 to H4
+     - 760 (583) at global route
+     - release 1.3's slice
+   * - 085
+     - H2 to H4, spares
+     - 794 (587)
+     - routed; sign-off setup +35.7 ps, hold +4.2 ps
+   * - 086
+     - H2 to H5, spares
+     - 753 (588)
+     - routed
+   * - 087
+     - H2 to H5, spares, output buffers beside the port
+     - 734
+     - routed; sign-off setup +5.2 ps at ``scan_out[22]``
+
+The bus inputs keep about one cell each. With the port buffer the need is about 25 ps at FF, and the
+buffer gives about 17 ps, so no placement of the east-end tree removes the last cell. The release's
+count by group is in the README.
+
 Verification
 ============
 
