@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a placed or routed DEF and the layout flow's settings to the floorplan, scan and routing targets."""
+"""Holds a placed or routed DEF and the layout flow's settings to the floorplan, scan, spare cell and routing
+targets."""
 import argparse
 import os
 import re
@@ -28,6 +29,15 @@ NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 BLOCKS = ("fakeregfile_128x64", "fakeram_256x128", "agg_slice")
 TECH_LEF = "asap7_tech_1x_201209.lef"
+# Spare cells for metal-only fixes, named spare_<cluster>_<kind>, and the ties that hold their inputs
+SPARE_KINDS = {"inv": "INVx2_ASAP7_75t_R", "buf": "BUFx4_ASAP7_75t_R", "nand2": "NAND2xp5_ASAP7_75t_R",
+               "nor2": "NOR2xp33_ASAP7_75t_R", "ao21": "AO21x1_ASAP7_75t_R", "xnor2": "XNOR2xp5_ASAP7_75t_R",
+               "mux": "AO22x1_ASAP7_75t_R", "flop": "SDFHx1_ASAP7_75t_R"}
+SPARE_TIE = "TIELOx1_ASAP7_75t_R"
+SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)$")
+SPARE_SHARE = (1.0, 3.0)
+SPARE_REACH_UM = 25.0
+SPARE_SAMPLE_UM = 1.0
 ROUTING_WORDS = {"NEW", "RECT", "MASK", "VIRTUAL", "STYLE", "TAPER", "TAPERRULE", "SHAPE", "ROUTED", "FIXED", "COVER"}
 
 
@@ -230,7 +240,9 @@ def check_common(check, design, sizes, level, repository):
 
     # Scan flops in place of plain flops
     plain = [name for name, (master, *_) in design["components"].items() if master.startswith("DFF")]
-    scan = [name for name, (master, *_) in design["components"].items() if master.startswith("SDF")]
+    # Spare flops stay off the chains.
+    scan = [name for name, (master, *_) in design["components"].items()
+            if master.startswith("SDF") and not SPARE_NAME.match(name)]
     check.expect(not plain and scan, f"{len(scan)} scan flops and no plain flop",
                  f"{len(plain)} plain flops left, {len(scan)} scan flops")
 
@@ -335,6 +347,126 @@ def check_common(check, design, sizes, level, repository):
             ranges = re.findall(r"-(signal|clock)\s+(M\d)-(M\d)", setting)
             check.expect(ranges and all(high == wanted for _, _, high in ranges),
                          f"{script} routes up to {wanted}", f"{script} routes with '{setting.strip()}'")
+
+
+def spread(rows, row_height, spares):
+    """Worst Manhattan distance from a row site to the nearest of the spares, and where it lies.
+
+    Each row is sampled every SPARE_SAMPLE_UM and at both ends. Along one row the distance to a
+    spare is |x - sx| + |y - sy|, so two sweeps (spares to the left, spares to the right) give the
+    nearest one at every sample."""
+    by_x = sorted(spares)
+    worst = (-1.0, None)
+    for left, bottom, right, _ in rows:
+        y = bottom + row_height / 2
+        steps = int((right - left) / SPARE_SAMPLE_UM)
+        samples = [left + step * SPARE_SAMPLE_UM for step in range(steps + 1)]
+        if samples[-1] < right:
+            samples.append(right)
+        nearest = [float("inf")] * len(samples)
+        best = float("inf")
+        index = 0
+        for position, x in enumerate(samples):
+            while index < len(by_x) and by_x[index][0] <= x:
+                best = min(best, abs(by_x[index][1] - y) - by_x[index][0])
+                index += 1
+            nearest[position] = x + best
+        best = float("inf")
+        index = len(by_x) - 1
+        for position in range(len(samples) - 1, -1, -1):
+            x = samples[position]
+            while index >= 0 and by_x[index][0] >= x:
+                best = min(best, abs(by_x[index][1] - y) + by_x[index][0])
+                index -= 1
+            distance = min(nearest[position], best - x)
+            if distance > worst[0]:
+                worst = (distance, (x, y))
+    return worst
+
+
+def check_spares(check, design, sizes, level):
+    key = "spares_slice" if level == "agg_slice" else "spares_top"
+
+    # Kinds by name and cell
+    clusters = {}
+    ties = 0
+    wrong = []
+    for name, (master, *_) in design["components"].items():
+        found = SPARE_NAME.match(name)
+        if not found:
+            continue
+        cluster, kind = int(found.group(1)), found.group(2)
+        if re.fullmatch(r"tie\d*", kind) and master == SPARE_TIE:
+            ties += 1
+        elif SPARE_KINDS.get(kind) == master:
+            clusters.setdefault(cluster, {})[kind] = name
+        else:
+            wrong.append(f"{name} ({master})")
+    check.expect(not wrong, "every spare_* instance is a known kind on its cell or a tie",
+                 f"{len(wrong)} spare_* instances of no kind or on another cell, such as {wrong[0] if wrong else ''}",
+                 key=key)
+    counts = {kind: sum(1 for members in clusters.values() if kind in members) for kind in SPARE_KINDS}
+    print("note  spares by kind: " + ", ".join(f"{kind} {count}" for kind, count in counts.items())
+          + f"; {ties} ties in {len(clusters)} clusters")
+    incomplete = sorted(cluster for cluster, members in clusters.items() if len(members) != len(SPARE_KINDS))
+    check.expect(clusters and not incomplete, f"{len(clusters)} clusters, each with all {len(SPARE_KINDS)} kinds",
+                 f"{len(incomplete)} of {len(clusters)} clusters lack a kind, such as cluster "
+                 f"{incomplete[0] if incomplete else ''}", key=key)
+
+    # Share of the level's cells
+    spares = sum(counts.values())
+    cells = sum(1 for master, *_ in design["components"].values()
+                if master not in BLOCKS and not PHYSICAL_ONLY.match(master))
+    share = 100.0 * spares / cells if cells else 0.0
+    low, high = SPARE_SHARE
+    check.expect(low <= share <= high, f"spares {share:.2f}% of the cells ({spares} of {cells}, {low}-{high}%)",
+                 f"spares {share:.2f}% of the cells ({spares} of {cells}), outside {low}-{high}%", key=key)
+
+    # Clock of the spare flops: the core_clk port, through the tree's repeaters once it stands
+    nets_of = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            nets_of[(instance, pin)] = net
+    repeaters = re.compile(r"^(BUF|INV|CKINV|HB)")
+    unclocked = []
+    buffered = 0
+    for members in clusters.values():
+        flop = members.get("flop")
+        if not flop:
+            continue
+        net = nets_of.get((flop, "CLK"))
+        depth = 0
+        while net and ("PIN", "core_clk") not in design["nets"][net] and depth < 32:
+            drivers = [instance for instance, pin in design["nets"][net]
+                       if pin == "Y" and repeaters.match(design["components"].get(instance, ("",))[0])]
+            net = nets_of.get((drivers[0], "A")) if len(drivers) == 1 else None
+            depth += 1
+        if net and depth < 32:
+            buffered += depth > 0
+        else:
+            unclocked.append(flop)
+    flops = counts["flop"]
+    check.expect(not unclocked, f"{flops} spare flops clocked from core_clk ({buffered} through tree buffers)",
+                 f"{len(unclocked)} spare flops not clocked from core_clk, such as {unclocked[0] if unclocked else ''}",
+                 key=key)
+
+    # Spread: every row site within SPARE_REACH_UM of a spare of each kind
+    heights = sorted({bottom for _, bottom, _, _ in design["rows"]})
+    row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    for kind, master in SPARE_KINDS.items():
+        centres = []
+        for members in clusters.values():
+            if kind in members:
+                left, bottom, right, top = box(design, sizes, members[kind])
+                centres.append(((left + right) / 2, (bottom + top) / 2))
+        if not centres:
+            check.expect(False, "", f"spare spread: no spare {kind} to measure", key=key)
+            continue
+        distance, (x, y) = spread(design["rows"], row_height, centres)
+        check.expect(distance <= SPARE_REACH_UM,
+                     f"spare spread {kind}: worst {distance:.1f} um at ({x:.1f}, {y:.2f}) um, limit {SPARE_REACH_UM} um",
+                     f"spare spread {kind}: row site at ({x:.1f}, {y:.2f}) um is {distance:.1f} um from the nearest "
+                     f"spare {kind}, limit {SPARE_REACH_UM} um", key=key)
 
 
 def check_slice(check, design, sizes, stage):
@@ -625,6 +757,7 @@ def main():
         sizes = read_lef_sizes(cell_lefs + arguments.lef)
         design = read_def(arguments.def_file)
         check_common(check, design, sizes, arguments.level, repository)
+        check_spares(check, design, sizes, arguments.level)
         if arguments.level == "agg_slice":
             check_slice(check, design, sizes, arguments.stage)
         else:

@@ -4,6 +4,7 @@ repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement
+source $flow_dir/common/spares.tcl
 check_placement -verbose
 
 # REPORTS AND CHECKS
