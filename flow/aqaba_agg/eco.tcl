@@ -10,6 +10,6 @@ if {[info exists ::env(TOOL_SETTINGS)]} {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-set hold_margin 4
+set hold_margin 2
 set top_routing_layer M7
 source $flow_dir/common/eco.tcl

@@ -16,12 +16,39 @@ block_macro_pin_edges fakeram_256x128
 source $flow_dir/common/pin_clearance.tcl
 clear_grid_at_pins agg_slice 0
 
-# The forwarded clock leaves through a buffer of its own rather than straight from its clock gate.
+# FORWARDED CLOCK
+# cfg_clk_out leaves through a buffer of its own, fed from the cfg_clk tree one level above the AXI
+# slave's register leaves. Straight from the clock gate it left 46 to 58 ps ahead of the slave's
+# registers at FF, and the AXI inputs, whose budgets count from it, took 188 hold buffers (run 080).
+# The AXI outputs had 68 ps of hold slack to give.
 source $flow_dir/common/port_buffers.tcl
 buffer_output_port cfg_clk_out BUFx4_ASAP7_75t_R
+set block [ord::get_db_block]
+set upper_nets {}
+foreach inst [$block getInsts] {
+  if {![string match u_axi_regs.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+      dict incr upper_nets [[[[$iterm getInst] findITerm A] getNet] getName]
+    }
+  }
+}
+set upper_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $upper_nets] 0]
+if {$upper_net eq "" || [string match *_source $upper_net]} {
+  error "no cfg_clk tree level above the AXI leaves to feed cfg_clk_out from"
+}
+set forward_buffer [$block findInst port_buffer_cfg_clk_out]
+$forward_buffer setDoNotTouch false
+[$forward_buffer findITerm A] disconnect
+[$forward_buffer findITerm A] connect [$block findNet $upper_net]
+$forward_buffer setDoNotTouch true
+puts "port buffers: cfg_clk_out fed from $upper_net"
 
 # ROUTE SETTINGS
 set top_routing_layer M7
-set hold_margin 4
+set hold_margin 2
 
 source $flow_dir/common/route.tcl

@@ -7,6 +7,17 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 # Options of the hold repair that only some tools have; the tool's settings may add them.
 set ::hold_repair_options {}
 
+# HOLD REPAIR
+# The kit's delay cells (HB1xp67 to HB4xp67) are barred with the other xp cells, but each gives 12
+# to 34 ps at FF for the area of a BUFx2 to a BUFx4. The hold repair alone may use them, so that one
+# cell stands where release 1.3 put a chain of three buffers, and the other repairs never do.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  set_dont_use $delay_cells
+}
+
 proc corner_libraries {corner} {
   global lib_dir
   set files {}

@@ -66,7 +66,7 @@ set_mode [lindex $modes end]
 # Hold is repaired up to hold_margin in every scene, and no further (see route.tcl). It is measured
 # again here, since the slew repair can take some of it.
 if {[worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+  repair_hold $hold_margin
 }
 foreach scene [get_scenes] {
   puts "eco: hold wns [format %.1f [worst_slack -min -scene $scene]] at scene [get_name $scene]"

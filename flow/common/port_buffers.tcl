@@ -1,7 +1,7 @@
 # INPUT PORT BUFFERS
-# Every input port that switches must meet a buffer first, as the sign-off asks. After hold repair
-# most do, and the few ports that still meet logic get a buffer at their loads, kept from later
-# removal. Clock ports are left to the tree.
+# Every input port that switches must meet a buffer first, as the sign-off asks. Each port that
+# still meets logic gets a buffer at its loads, kept from later removal. Clock ports are left to the
+# tree.
 proc buffer_bare_inputs {buffer_cell} {
   set block [ord::get_db_block]
   set clock_ports {}
@@ -47,9 +47,10 @@ proc buffer_bare_inputs {buffer_cell} {
 }
 
 # OUTPUT PORT BUFFERS
-# An output port that a gate drives directly, such as a forwarded clock, gets a buffer of its own
-# beside the port: the port moves to the buffer's output net and the gate keeps its other loads.
-proc buffer_output_port {port_name buffer_cell} {
+# An output port that a gate drives directly, such as a forwarded clock, gets a buffer of its own:
+# the port moves to the buffer's output net and the gate keeps its other loads. The buffer stands
+# beside the port (at port) or beside the gate (at driver), where it also drives the wire to the port.
+proc buffer_output_port {port_name buffer_cell {at port}} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -67,6 +68,15 @@ proc buffer_output_port {port_name buffer_cell} {
   [$buffer findITerm Y] connect $port_net
   $bterm connect $port_net
   set box [$bterm getBBox]
+  if {$at eq "driver"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+      }
+    }
+  } elseif {$at ne "port"} {
+    error "buffer_output_port: at is port or driver, not $at"
+  }
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
@@ -75,3 +85,38 @@ proc buffer_output_port {port_name buffer_cell} {
   $buffer setDoNotTouch true
   puts "port buffers: $port_name driven through [$buffer getName]"
 }
+
+# Every output port that a gate drives gets a buffer, as the sign-off asks. A port driven by a tie
+# cell does not switch and keeps it. The repairs gave most outputs a buffer of their own up to
+# release 1.3, but in run 085 a clamp drove scan_out[22] through 25 um of bare wire. Behind a
+# register the buffer stands beside the port, as in run 087. Behind a logic gate it stands beside
+# the gate and drives the wire: beside the port it left the gate (an OA21x2 behind the slices'
+# scan-out clamps) on the wire, and scan_out[22] at +5.2 ps of setup at SS (run 087). Placed beside
+# every driver, the 544 bus_out buffers crowded the bus's second stage and the slice's 108 output
+# buffers moved its views, and the top took 826 hold buffers (run 088) against 734.
+proc buffer_bare_outputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || [string match BUF* [$driver getName]] || [string match TIE* [$driver getName]]} {
+      continue
+    }
+    if {[$driver findMTerm CLK] ne "NULL"} {
+      buffer_output_port [$bterm getName] $buffer_cell port
+    } else {
+      buffer_output_port [$bterm getName] $buffer_cell driver
+    }
+    incr count
+  }
+  puts "port buffers: $count outputs buffered"
+}
+

@@ -5,7 +5,12 @@ set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# The input ports get their buffers ahead of the hold repair, which then times each input with the
+# buffer that it keeps. Added after it, as up to release 1.3, the repair's first buffer on each
+# input stood in for the port buffer (run 080).
 source $flow_dir/common/port_buffers.tcl
+buffer_bare_inputs BUFx4_ASAP7_75t_R
+buffer_bare_outputs BUFx4_ASAP7_75t_R
 estimate_parasitics -global_routing
 repair_design
 
@@ -14,9 +19,9 @@ repair_design
 # option that stops it comes with the tool's settings (hold_repair_options). Setup is
 # repaired behind the hold buffers, which took up to 35 ps of it at the top's input ports, and hold
 # once more behind setup.
-repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+repair_hold $hold_margin
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+repair_hold $hold_margin
 foreach scene [get_scenes] {
   puts "groute hold wns [format %.1f [worst_slack -min -scene $scene]] at scene [get_name $scene]"
 }
