@@ -33,6 +33,7 @@ layout_chain() {
   step slice-early verdict slice-early signoff/agg_slice.toml --early build/agg_slice/3_place.def
   step top-early verdict top-early signoff/aqaba_agg.toml -D slice_views=agg_slice --early build/aqaba_agg/synth/aqaba_agg.v
   step floorplan make check-floorplan
+  step spares-bad make check-spares-bad
 }
 
 # STEPS
@@ -43,6 +44,7 @@ step grade make check-grade
 step clocks make sim-clocks
 step axi-reset make sim-axi-reset
 step ingress make sim-ingress
+step ingress-equiv make equiv-ingress
 step slice-function verdict slice-function signoff/agg_slice.toml --only lock,design,bench,mutants,coverage -j 4 &
 step top-function verdict top-function signoff/aqaba_agg.toml -D slice_views=agg_slice \
   --only lock,design,bench,mutants,coverage -j 4 &
@@ -52,7 +54,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in lock grade clocks axi-reset ingress slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan; do
+for name in lock grade clocks axi-reset ingress ingress-equiv slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan spares-bad; do
   if [ ! -f "build/ci/$name.status" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (not run: an earlier step of its chain failed)"

@@ -1,6 +1,6 @@
 # OWN CHECKS
 
-.PHONY: check-floorplan check-floorplan-top
+.PHONY: check-floorplan check-floorplan-top check-spares-bad
 
 # Floorplan and scan targets on the placed slice, and on the placed top when asked for
 check-floorplan: $(BUILD)/agg_slice/3_place.def
@@ -8,6 +8,20 @@ check-floorplan: $(BUILD)/agg_slice/3_place.def
 
 check-floorplan-top: $(BUILD)/aqaba_agg/3_place.def
 	python3 scripts/check_floorplan.py --level aqaba_agg --lef $(BUILD)/agg_slice/agg_slice.lef $<
+
+# The spread check on a bad input: the placed slice without its middle cluster of spares must fail
+# it, by the spread message.
+SPARES_BAD_DIR := $(BUILD)/checks/spares_bad
+
+check-spares-bad: $(BUILD)/agg_slice/3_place.def scripts/remove_spare_cluster.py scripts/check_floorplan.py
+	@mkdir -p $(SPARES_BAD_DIR)
+	python3 scripts/remove_spare_cluster.py $< $(SPARES_BAD_DIR)/3_place.def
+	@if python3 scripts/check_floorplan.py --level agg_slice $(SPARES_BAD_DIR)/3_place.def \
+	  > $(SPARES_BAD_DIR)/check.log 2>&1; then \
+	  echo "check-spares-bad failed: the check passed the slice without a cluster"; exit 1; fi
+	@grep '^FAIL  spare spread' $(SPARES_BAD_DIR)/check.log || { tail -n 20 $(SPARES_BAD_DIR)/check.log; \
+	  echo "check-spares-bad failed: no spread message in $(SPARES_BAD_DIR)/check.log"; exit 1; }
+	@echo "check-spares-bad passed: the spread check failed on the slice without a cluster"
 
 # POWER
 
@@ -201,3 +215,10 @@ HOLD_COUNT_LIMIT ?=
 
 count-hold-buffers:
 	python3 scripts/count_hold_buffers.py $(if $(HOLD_COUNT_LIMIT),--limit $(HOLD_COUNT_LIMIT)) $(HOLD_COUNT_DEFS)
+
+# The top's hold buffers split by the ends that they serve (bus inputs, contributions, AXI inputs,
+# scan hops, completion data, table access, outputs, others), from its routed netlist.
+.PHONY: hold-buffer-groups
+hold-buffer-groups:
+	python3 scripts/hold_groups.py $(call final_dir,$(TOP))/6_final.v --lef $(call final_dir,$(SLICE))/6_final.lef \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
