@@ -41,6 +41,10 @@ $(call handoff_spef,$(1),$(corner)))
 $(HANDOFF_DIR)/$(1)/$(1).pins.txt: $(call final_dir,$(1))/6_final.lef scripts/pin_table.py
 	@mkdir -p $$(@D)
 	python3 scripts/pin_table.py $$< > $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).spares.txt: $(call final_dir,$(1))/6_final.def scripts/spare_list.py
+	@mkdir -p $$(@D)
+	python3 scripts/spare_list.py $$< > $$@.tmp && mv $$@.tmp $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
@@ -93,7 +97,7 @@ $(HANDOFF_DIR)/sdc_checks.txt: $(HANDOFF_CHECKS)
 
 # LIST
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
-  $(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .lef .v .upf .pins.txt $(HANDOFF_MODES:%=.%.sdc) \
+  $(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .lef .v .upf .pins.txt .spares.txt $(HANDOFF_MODES:%=.%.sdc) \
     $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef))) \
   $(addprefix $(HANDOFF_DIR)/,bumps.csv sdc_checks.txt signoff/pending signoff/signoff.csv \
     $(HANDOFF_LEVELS:%=signoff/%.limits.toml))

@@ -46,7 +46,7 @@ $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/floorplan.sha
 
 $(SLICE_DIR)/place.sha: FORCE
 	@scripts/stamp.sh $@ $(SLICE_SDC) $(LAYOUT_COMMON) flow/agg_slice/place.tcl flow/common/scan_stitch.tcl \
-	  flow/common/place.tcl
+	  flow/common/place.tcl flow/common/spares.tcl
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_floorplan.odb $(SLICE_DIR)/place.sha
 	$(call run_stage,$(SLICE_ENV),flow/agg_slice/place.tcl,$(SLICE_DIR)/logs/3_place.log,$(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v)
@@ -91,7 +91,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sha
 
 $(TOP_DIR)/place.sha: FORCE
 	@scripts/stamp.sh $@ $(TOP_SDC) $(LAYOUT_COMMON) flow/aqaba_agg/place.tcl flow/common/scan_stitch.tcl \
-	  flow/aqaba_agg/clamp_nets.tcl flow/common/place.tcl
+	  flow/aqaba_agg/clamp_nets.tcl flow/common/place.tcl flow/common/spares.tcl
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/place.sha
 	$(call run_stage,$(TOP_ENV),flow/aqaba_agg/place.tcl,$(TOP_DIR)/logs/3_place.log,$(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v)
@@ -132,7 +132,21 @@ $(TOP_DIR)/final.png: $(TOP_FINAL_DIR)/6_final.def $(SLICE_DIR)/6_final.lef flow
 	  BLOCK_LEFS=$(SLICE_DIR)/6_final.lef \
 	  openroad -exit -no_splash flow/common/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1
 
-layout-pictures: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png $(SLICE_DIR)/final.png $(TOP_DIR)/final.png
+# The spares of each routed level, marked on a copy of its DEF that holds only them and the macros
+$(SLICE_DIR)/spares.png: $(SLICE_DIR)/6_final.def scripts/spare_def.py flow/common/spares_picture.tcl
+	python3 scripts/spare_def.py $< $(SLICE_DIR)/spares.def
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SLICE_DIR)/spares.def PICTURE=$@ \
+	  openroad -exit -no_splash flow/common/spares_picture.tcl > $(SLICE_DIR)/logs/picture_spares.log 2>&1
+
+$(TOP_DIR)/spares.png: $(TOP_FINAL_DIR)/6_final.def $(SLICE_DIR)/6_final.lef scripts/spare_def.py \
+  flow/common/spares_picture.tcl
+	python3 scripts/spare_def.py $< $(TOP_DIR)/spares.def
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_DIR)/spares.def PICTURE=$@ \
+	  BLOCK_LEFS=$(SLICE_DIR)/6_final.lef \
+	  openroad -exit -no_splash flow/common/spares_picture.tcl > $(TOP_DIR)/logs/picture_spares.log 2>&1
+
+layout-pictures: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png $(SLICE_DIR)/final.png $(TOP_DIR)/final.png \
+  $(SLICE_DIR)/spares.png $(TOP_DIR)/spares.png
 
 # CLOCK TREE, ROUTING AND FINISH
 # These stages load SS and FF in one session, the tree, route and ECO stages one mode a scene.
