@@ -89,11 +89,11 @@ proc buffer_output_port {port_name buffer_cell {at port}} {
 # Every output port that a gate drives gets a buffer, as the sign-off asks. A port driven by a tie
 # cell does not switch and keeps it. The repairs gave most outputs a buffer of their own up to
 # release 1.3, but in run 085 a clamp drove scan_out[22] through 25 um of bare wire. Behind a
-# register the buffer stands beside the port, as in run 087. Behind a logic gate it stands beside
-# the gate and drives the wire: beside the port it left the gate (an OA21x2 behind the slices'
-# scan-out clamps) on the wire, and scan_out[22] at +5.2 ps of setup at SS (run 087). Placed beside
-# every driver, the 544 bus_out buffers crowded the bus's second stage and the slice's 108 output
-# buffers moved its views, and the top took 826 hold buffers (run 088) against 734.
+# register, or the inverter that follows a scan flop's only output, the buffer stands beside the
+# port, as in run 087. Behind a logic gate it stands beside the gate and drives the wire: beside the
+# port it left the gate (an OA21x2 behind the slices' scan-out clamps) on the wire, and scan_out[22]
+# at +5.2 ps of setup at SS (run 087). Placed beside every driver, the 544 bus_out buffers stood
+# beside the bus's second stage, and the top took 826 hold buffers (runs 088 and 089) against 734.
 proc buffer_bare_outputs {buffer_cell} {
   set block [ord::get_db_block]
   set count 0
@@ -110,7 +110,7 @@ proc buffer_bare_outputs {buffer_cell} {
     if {$driver eq "" || [string match BUF* [$driver getName]] || [string match TIE* [$driver getName]]} {
       continue
     }
-    if {[$driver findMTerm CLK] ne "NULL"} {
+    if {[$driver findMTerm CLK] ne "NULL" || [string match INV* [$driver getName]]} {
       buffer_output_port [$bterm getName] $buffer_cell port
     } else {
       buffer_output_port [$bterm getName] $buffer_cell driver
