@@ -58,7 +58,10 @@ proc buffer_output_port {port_name buffer_cell {at port}} {
   }
   set net [$bterm getNet]
   set master [[ord::get_db] findMaster $buffer_cell]
-  set buffer [odb::dbInst_create $block $master port_buffer_$port_name]
+  # A bus bit's brackets would read as a bus index in the netlist and the parasitics, so the
+  # buffer's name takes the bit as a suffix: port_buffer_bist_fail_0 (run 091 could not match the
+  # power check's parasitics to port_buffer_bist_fail[0]).
+  set buffer [odb::dbInst_create $block $master port_buffer_[regsub -all {\[(\d+)\]} $port_name {_\1}]]
 
   # The net keeps the port's name in the netlist, so the gate's net is renamed first.
   $net rename ${port_name}_source
