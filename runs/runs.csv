@@ -102,3 +102,16 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 077,aqaba_agg,whole sign-off (release 1.3),41.7,0,4.2,0,0,58702,same make signoff: SIGNOFF PASS with 30 checks and the lock check passing; 167.2 mW; drop VDD 1.06% VDD_AGG 0.78% VSS 0.88%; record 17 of 17; mutants 93.3% and 95% of control; drc on 120 of 600 windows
 078,aqaba_agg,project checks after layout (release 1.3),33.0,0,4.4,not run,not run,not counted,check-routed (flat setup +33.0 ps top and +50.5 ps slices; hold +4.4 and +8.0 ps in both modes; SLVT 1.7% and 4.4%; utilization 52.9%); flat-compare 88 pairs (48 within 2 ps; 38 explained by extraction; 2 by the boundary); scan-sim-final; netlist-reset; netlist-isolation; netlist-bist pass
 079,both,hand-off views; hold buffer count; bench runs (release 1.3),not run,not run,not run,not run,not run,not counted,make handoff in 27 s with no unconstrained endpoint in the SDC checks (top func SS reads +6.7 ps at scan_out[20]); make count-hold-buffers: top 2206 and slice 160; make sim 13 of 13 and make sim-4state 13 of 13 at period 0.909; make sim-ingress 4 of 4
+080,aqaba_agg,hold analysis of release 1.3,not run,not run,not run,not run,not run,not counted,hold buffers by group: bus inputs 1747; contributions 254; AXI inputs 188; completion data 8; scan hops 5; others 4; timed at FF func after global route and design repair
+081,aqaba_agg,global route trial H1 to H3,-116.7,not run,not run,not run,not run,not counted,1170 hold buffers (bus inputs 890); bus_out misses setup
+082,aqaba_agg,global route trial H1 to H4 with bus repeaters,-70.6,not run,not run,not run,not run,not counted,833 hold buffers (bus inputs 604); scan_out[6] -59.5 ps; H1 dropped
+083,aqaba_agg,global route trial H2 to H4,not run,not run,not run,not run,not run,not counted,760 hold buffers (bus inputs 583) on release 1.3's slice
+084,both,spare placement trials on release 1.3's layouts,not run,not run,not run,not run,not run,not counted,slice 29 clusters 232 spares 1.62%; top 67 clusters 536 spares 1.93%; worst distance 21.3 um; bad-input spread check fails
+085,both,first layout with H2 to H4 and spares; metal-only rehearsal,35.7,0,4.2,not run,not run,not counted,top 794 hold buffers; slice +37.7/+7.0 ps; top electrical fails on bare scan_out[22]; rehearsal frozen 3/3 and routing 6/6 at both levels
+086,aqaba_agg,layout with H5,not run,not run,not run,not run,not run,not counted,753 hold buffers; flow setup -18.2 ps at scan_out[14]
+087,both,output buffers beside the port,5.2,0,0.07,not run,not run,not counted,top 734 and slice 64 hold buffers; slice +37.9/+6.4 ps; top setup +5.2 ps at scan_out[22] under the 20 ps target
+088,both,output buffers beside every driver,33.5,0,2.5,not run,not run,not counted,top 826 and slice 66 hold buffers; slice +44.4/+7.6 ps; slack and electrical pass
+089,both,output buffers beside the port behind registers,33.5,0,2.5,not run,not run,not counted,same top as run 088 (bus_out driven by inverters)
+090,both,output buffers beside the port behind registers and inverters,9.4,not run,-0.28,not run,not run,not counted,top 740 and slice 64 hold buffers; top slack fails (scan_out[22] +9.4 ps; hold -0.28 ps at 4 table access ends); slice +37.9/+6.4 ps
+091,agg_slice,whole sign-off of run 090's build,37.9,0,6.4,0,0,8514,SIGNOFF FAIL: 25 passed; parasitics fail and power and ir cannot run on output buffer names with brackets
+093,both,output buffer names without brackets,-0.31,not run,-0.28,not run,not run,not counted,top 740 and slice 64 hold buffers; parasitics pass at both levels; slice slack and electrical pass; top slack fails (scan_out[22] -0.31 ps; hold -0.28 ps at 4 table access ends)

@@ -68,6 +68,51 @@ Release 1.2 (1.0 GHz) against release 1.3 (1.1 GHz):
 
 ## Status
 
+### Release 1.4, in development
+
+Release 1.4 is not made: this branch's layouts are development builds of it, and release 1.3
+(`2a06646`) is the last release, signed off as described below. Release 1.4 adds spare cells at both
+levels for later metal-only fixes and cuts the top's hold buffers at their cause; the function,
+memories, outlines, pipeline and period are release 1.3's, and the RTL is unchanged. The runs are
+recorded in [runs/024-release-1.4.rst](runs/024-release-1.4.rst).
+
+Done on this branch:
+
+- The specification's sections Spare cells and Hold buffers of the top, reviewed before the first
+  layout (findings T1 to T11 in [doc/design_review.rst](doc/design_review.rst)).
+- Spare cells placed by `flow/common/spares.tcl` after global placement: inverters, BUFx4, NAND2,
+  NOR2, AO21, XNOR2, AO22 (the kit has no 2:1 multiplexer) and the scan flop SDFHx1, clocked by
+  `core_clk` and kept out of the scan chains, in clusters on a 17 um checkerboard with fill-in to 20
+  um. The placed-design check counts them by kind and measures their spread (`make
+  check-floorplan`), and CI sees it fail on the slice with one cluster removed (`make
+  check-spares-bad`). `make handoff` writes each level's spare list.
+- A metal-only fix stage and its rehearsal (`make rehearse-metal-fix`, outside the default build):
+  on run 085's layouts both levels passed the sign-off's `frozen` (base layers) and `routing` checks.
+- Hold fixes H2 to H5: port buffers ahead of the hold repair, the forwarded `cfg_clk_out` fed from
+  the `cfg_clk` tree above the AXI leaves, the kit's delay cells for the hold repair only, and the
+  top's margin at 2 ps. The top carries 740 hold buffers (run 093; release 1.3: 2,206, run 079):
+  bus inputs 579, contributions 136, scan hops 11, table access 11, completion data 1, others 2
+  (`make hold-buffer-groups`). The slice carries 64 (release 1.3: 160).
+- The ingress change of release 1.3 is proven by equivalence from reset against release 1.2's lane,
+  with the table address compared only in cycles that read (`make equiv-ingress`, a CI step); the
+  reload of a full entry fails it (`make equiv-ingress-bad`).
+
+Open in release 1.4 (runs 090 to 093):
+
+- The top's setup at `scan_out[22]`: the path from a slice's last scan register through its
+  scan-out clamp misses by 0.31 ps at SS in func mode (run 093) against the +20 ps target; it read
+  +9.4 ps in run 090 and +33.5 ps where every output buffer stood beside its driver (run 088), which
+  took 826 hold buffers.
+- The top's hold at FF: -0.28 ps at four ends from the AXI slave's table write data to the group
+  table's access register (runs 090 and 093), with the repair's margin of 2 ps in the flow.
+- No whole sign-off of the current layouts has passed: the slice's whole run of run 090's build
+  failed parasitics, power and ir on the output buffers' names (run 091); with the names changed the
+  parasitics pass at both levels (run 093).
+- No release run, hand-off of 1.4, renewed layout pictures or release figures yet; the figures in the
+  table above are release 1.3's.
+
+### Release 1.3
+
 Release 1.3, the 1.1 GHz grade, is signed off with the release bars at both levels, from one `make
 signoff` in a clean checkout beside the locked limits: the slice's run ends `SIGNOFF PASS` with 29
 checks (run 076) and the top's with 30 (run 077), and the lock check passes at both. Every project
@@ -142,8 +187,9 @@ Open items:
 ## Releases
 
 Each release is named by its commit, and each rebuilds from its own commit: `make final` in a clean
-checkout of that commit lays it out again. The repository carries no tags. The default build is
-release 1.3's, the 1.1 GHz grade; release 1.2 is the 1.0 GHz grade.
+checkout of that commit lays it out again. The repository carries no tags. The default build is the
+development of release 1.4, the 1.1 GHz grade with spare cells, which is not yet released; release
+1.3 (`2a06646`) is the last release of that grade, and release 1.2 is the 1.0 GHz grade.
 
 | release | commit | runs | what changed |
 |---|---|---|---|
@@ -186,7 +232,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the lock check, the grade check (`make check-grade`: the design files' `core_clk` period
 against `constraints/grade.tcl`), the clock divider and reset control bench (`make sim-clocks`), the
 AXI slave's bench across configuration resets (`make sim-axi-reset`), the lane comparison bench
-(`make sim-ingress`: each lane's ingress beside release 1.2's, every output compared each cycle, the table address in read cycles), the bench, mutants and coverage of
+(`make sim-ingress`: each lane's ingress beside release 1.2's, every output compared each cycle, the table address in read cycles), the proof of the same claim by equivalence from reset (`make
+equiv-ingress`), the spare-cell spread check on a slice with one cluster of spares removed (`make
+check-spares-bad`, which must fail the check), the bench, mutants and coverage of
 both levels through `signoff run --only lock,design,bench,mutants,coverage`, the slice through
 global placement with its chains stitched, equivalence of the placed slice with its RTL,
 `signoff run --early` on both levels, and the floorplan check, and ends with a count of passed and
@@ -206,8 +254,8 @@ The period of `core_clk` is one setting: `set core_period 909` in
 source it, make reads it for the layout stages and for the bench runs' `+period_ns`, and the
 sign-off's design files carry it in ns. `cfg_clk` follows at twice the period.
 
-- The 1.1 GHz grade (909 ps, release 1.3) is the default: `make final` or `make signoff` in a
-  checkout of this branch.
+- The 1.1 GHz grade (909 ps) is the default: `make final` or `make signoff` in a checkout of this
+  branch builds release 1.4's development layouts; release 1.3 builds from `2a06646`.
 - The 1.0 GHz grade is release 1.2 and builds from its own commit: `git checkout 6b8e463`, then
   `make final` or `make signoff`.
 - Another period: edit `constraints/grade.tcl`, run `python3 scripts/grade.py --write` to carry it
@@ -220,6 +268,7 @@ Other targets: `make sim` (every bench run, two-state), `make sim-4state` (four-
 (the clock divider and reset control against every order of the two resets), `make sim-axi-reset`,
 `make sim-ingress`, `make check-grade`, `make synth`,
 `make place`, `make final` (both levels to GDS and views), `make count-hold-buffers`,
+`make hold-buffer-groups`, `make equiv-ingress`, `make rehearse-metal-fix`,
 `make scan-sim`, `make ir-estimate`,
 `make layout-pictures`, `make model`, `make m6-use` (M6 over the tables and the tables' read data
 on the routed top), and `make handoff` (the views for chip integration, with stand-alone SDC
