@@ -148,3 +148,25 @@ changes that did not touch the clamp, so the repair does not hold it: the flow's
 global route (5 ps) lies below the target's 20 ps. The hold miss of -0.28 ps at the group table's
 access register lies inside the flow's margin of 2 ps, so the flow's reading differs from the
 sign-off's there. Neither is fixed yet.
+
+Excerpts of run 093's sign-off reports
+======================================
+
+The top, ``signoff run signoff/aqaba_agg.toml --only slack,electrical,parasitics``::
+
+    PASS  electrical   13 of 13 items passed, 93 s
+    PASS  parasitics   3 of 3 items passed, 94 s
+    FAIL  slack        33 of 36 items passed, 94 s
+            fail output_setup/func/SS: -0.00031 ns (at least 0), u_slice3/scan_out[2] to scan_out[22]; 1 of 711 endpoints miss, by 0.00031 ns in all
+            fail hold/func/FF: -0.000284 ns (at least 0), u_axi_regs.table_wdata[2]$_DFFE_PP_/QN to u_group_table.access_wdata_q[2]$_DFFE_PP_/D; 4 of 13807 endpoints miss, by 0.000727 ns in all
+            fail hold/shift/FF: -0.000284 ns (at least 0), u_axi_regs.table_wdata[2]$_DFFE_PP_/QN to u_group_table.access_wdata_q[2]$_DFFE_PP_/D; 4 of 13798 endpoints miss, by 0.000727 ns in all
+
+The slice, ``signoff run signoff/agg_slice.toml --only slack,electrical,parasitics,power``::
+
+    PASS  parasitics   3 of 3 items passed, 49 s
+    PASS  slack        36 of 36 items passed, 50 s
+    PASS  power        3 of 3 items passed, 186 s
+    figures: power_mw=31.524 period_ns=0.909 setup_slack_ns=0.037875 hold_slack_ns=0.006449
+
+The three misses stand in ``signoff/pending``. The layout pictures in ``doc/`` are drawn from run
+093's final databases by ``make layout-pictures``.

@@ -92,7 +92,8 @@ Done on this branch:
   the `cfg_clk` tree above the AXI leaves, the kit's delay cells for the hold repair only, and the
   top's margin at 2 ps. The top carries 740 hold buffers (run 093; release 1.3: 2,206, run 079):
   bus inputs 579, contributions 136, scan hops 11, table access 11, completion data 1, others 2
-  (`make hold-buffer-groups`). The slice carries 64 (release 1.3: 160).
+  (`make hold-buffer-groups`). The slice carries 64 (release 1.3: 160). A slice draws 31.52 mW at
+  the workload with its spares (run 093; release 1.3: 31.57 mW, run 076).
 - The ingress change of release 1.3 is proven by equivalence from reset against release 1.2's lane,
   with the table address compared only in cycles that read (`make equiv-ingress`, a CI step); the
   reload of a full entry fails it (`make equiv-ingress-bad`).
@@ -108,8 +109,10 @@ Open in release 1.4 (runs 090 to 093):
 - No whole sign-off of the current layouts has passed: the slice's whole run of run 090's build
   failed parasitics, power and ir on the output buffers' names (run 091); with the names changed the
   parasitics pass at both levels (run 093).
-- No release run, hand-off of 1.4, renewed layout pictures or release figures yet; the figures in the
-  table above are release 1.3's.
+- No release run, hand-off of 1.4, top power or release figures yet; the figures in the table above
+  are release 1.3's. The three slack misses stand in `signoff/pending`.
+- Not yet run on the current layouts: the whole sign-off of either level, the metal-only rehearsal
+  (last passed on run 085's layouts), the project's checks after layout, and the flat timing.
 
 ### Release 1.3
 
@@ -277,4 +280,6 @@ before a long build. A stage reruns only when the content of its scripts and set
 stage before it was redone.
 
 The layout pictures in `doc/` are drawn by `make layout-pictures` from the final databases of
-runs 076 (slice) and 077 (top) and copied there.
+run 093 (release 1.4's development build, commit `9a3d0ca`) and copied there: each level routed
+(`doc/agg_slice_routed.png`, `doc/aqaba_agg_routed.png`) and with its spare cells marked among the
+macros and the slices' outlines (`doc/agg_slice_spares.png`, `doc/aqaba_agg_spares.png`).
