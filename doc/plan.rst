@@ -1573,11 +1573,15 @@ Fixes
 H2, port buffers ahead of the hold repair
    Every input port that switches gets its buffer before the first hold pass, at the mean of its
    loads as before, so the repair times each input with the buffer that it keeps. Outputs that a
-   gate drives get theirs at the same point (a clamp drove ``scan_out[22]`` bare in run 085), beside
-   the gate, so that the buffer and not the gate drives the wire to the port. Beside the port it
-   left the weak gate behind the slices' scan-out clamps on that wire, and ``scan_out[22]`` at +5.2
-   ps of setup at SS (run 087). Where the hold repair then puts a delay cell in front of an input's buffer, the port
-   gets a buffer again, since the sign-off does not take a delay cell for a port buffer.
+   gate drives get theirs at the same point (a clamp drove ``scan_out[22]`` bare in run 085). Behind
+   a register, or the inverter after a scan flop's only output, the buffer stands beside the port;
+   behind other logic it stands beside the gate, so that the buffer and not the gate drives the
+   wire. Beside the port everywhere it left the weak gate behind the slices' scan-out clamps on that
+   wire, and ``scan_out[22]`` at +5.2 ps of setup at SS (run 087); beside every driver the top took
+   826 hold buffers (run 088) against 740 with this rule (run 090). The rule does not hold
+   ``scan_out[22]`` at the +20 ps target (-0.31 ps in run 093), which stays open. Where the hold
+   repair then puts a delay cell in front of an input's buffer, the port gets a buffer again, since
+   the sign-off does not take a delay cell for a port buffer.
 H3, the forwarded clock from the ``cfg_clk`` tree
    ``cfg_clk_out``'s port buffer is fed from the ``cfg_clk`` tree one level above the slave's
    register leaves (the root buffer's net, ``clknet_0``), in place of the clock gate's output. The
@@ -1644,6 +1648,14 @@ cost, which is what the east end gives.
      - H2 to H5, spares, output buffers beside the port
      - 734
      - routed; sign-off setup +5.2 ps at ``scan_out[22]``
+   * - 088
+     - H2 to H5, spares, output buffers beside every driver
+     - 826 (596)
+     - routed; sign-off setup +33.5 ps, hold +2.5 ps
+   * - 093
+     - H2 to H5, spares, output buffers by the rule of H2
+     - 740 (579)
+     - routed; sign-off setup -0.31 ps at ``scan_out[22]``, hold -0.28 ps
 
 The bus inputs keep about one cell each. With the port buffer the need is about 25 ps at FF, and the
 buffer gives about 17 ps, so no placement of the east-end tree removes the last cell. The release's
