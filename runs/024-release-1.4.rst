@@ -170,3 +170,8 @@ The slice, ``signoff run signoff/agg_slice.toml --only slack,electrical,parasiti
 
 The three misses stand in ``signoff/pending``. The layout pictures in ``doc/`` are drawn from run
 093's final databases by ``make layout-pictures``.
+
+``make hold-buffer-groups`` on bad inputs: run 093's top netlist without its hold buffers ends
+``FAIL hold groups: no hold buffer in the netlist`` (exit 1), and the same netlist with the inputs of
+its BUFx2 hold buffers moved to an undriven net ends ``FAIL hold groups: 4 hold buffers not traced,
+such as ['hold838', 'hold839', 'hold840', 'hold841']`` (exit 1).
