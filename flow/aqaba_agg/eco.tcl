@@ -1,6 +1,8 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set hold_modes {func shift}
 source $flow_dir/common/corners.tcl
+# As in route.tcl
+set hold_allowance {cfg_clk core_clk 12}
 read_db $::env(RESULTS)/5_route.odb
 set ::clock_tree_built 1
 source $flow_dir/common/design.tcl

@@ -94,6 +94,11 @@ proc read_modes {} {
     read_sdc -mode $mode $sdc
     set_mode $mode
     propagate_clocks
+    if {[info exists ::hold_allowance]} {
+      foreach {launch capture uncertainty} $::hold_allowance {
+        set_clock_uncertainty -hold $uncertainty -from [get_clocks $launch] -to [get_clocks $capture]
+      }
+    }
     puts "mode $mode: $sdc"
   }
 }

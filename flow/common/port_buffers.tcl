@@ -47,6 +47,8 @@ proc buffer_bare_inputs {buffer_cell} {
 }
 
 # OUTPUT PORT BUFFERS
+set ::driver_side_buffers {}
+
 # An output port that a gate drives directly, such as a forwarded clock, gets a buffer of its own:
 # the port moves to the buffer's output net and the gate keeps its other loads. The buffer stands
 # beside the port (at port) or beside the gate (at driver), where it also drives the wire to the port.
@@ -77,6 +79,7 @@ proc buffer_output_port {port_name buffer_cell {at port}} {
         set box [[$iterm getInst] getBBox]
       }
     }
+    lappend ::driver_side_buffers [$buffer getName]
   } elseif {$at ne "port"} {
     error "buffer_output_port: at is port or driver, not $at"
   }

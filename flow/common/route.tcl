@@ -20,7 +20,23 @@ repair_design
 # repaired behind the hold buffers, which took up to 35 ps of it at the top's input ports, and hold
 # once more behind setup.
 repair_hold $hold_margin
+
+# An output buffer beside a gate drives the whole wire to the port. The setup repair may size it and
+# change its Vt: kept at BUFx4 of RVT, it took 53 ps of the 174 ps that scan_out[22]'s path spends
+# at the top, and missed the port budget by 0.31 ps (run 094). Any that the repair takes out are put
+# back by buffer_bare_outputs below.
+foreach name $::driver_side_buffers {
+  [[ord::get_db_block] findInst $name] setDoNotTouch false
+}
 repair_timing -setup -setup_margin 5
+foreach name $::driver_side_buffers {
+  set buffer [[ord::get_db_block] findInst $name]
+  if {$buffer ne "NULL"} {
+    $buffer setDoNotTouch true
+    puts "port buffers: $name is [[$buffer getMaster] getName]"
+  }
+}
+buffer_bare_outputs BUFx4_ASAP7_75t_R
 repair_hold $hold_margin
 foreach scene [get_scenes] {
   puts "groute hold wns [format %.1f [worst_slack -min -scene $scene]] at scene [get_name $scene]"
