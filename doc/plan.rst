@@ -1578,8 +1578,12 @@ H2, port buffers ahead of the hold repair
    behind other logic it stands beside the gate, so that the buffer and not the gate drives the
    wire. Beside the port everywhere it left the weak gate behind the slices' scan-out clamps on that
    wire, and ``scan_out[22]`` at +5.2 ps of setup at SS (run 087); beside every driver the top took
-   826 hold buffers (run 088) against 740 with this rule (run 090). The rule does not hold
-   ``scan_out[22]`` at the +20 ps target (-0.31 ps in run 093), which stays open. Where the hold
+   826 hold buffers (run 088) against 740 with this rule (run 090). The rule alone did not hold
+   ``scan_out[22]`` at the +20 ps target (-0.31 ps in run 093): its BUFx4 of RVT, don't-touch like
+   every port buffer, took 53 ps of the 174 ps that the path spends at the top. A buffer beside a
+   gate is therefore free to the setup repair, which may size it and change its Vt, and is kept
+   again after it. In run 095 the repair made it a BUFx6f of SLVT, and ``scan_out[22]`` met +34.1
+   ps. Where the hold
    repair then puts a delay cell in front of an input's buffer, the port gets a buffer again, since
    the sign-off does not take a delay cell for a port buffer.
 H3, the forwarded clock from the ``cfg_clk`` tree
@@ -1596,6 +1600,14 @@ H5, the top's margin at 2 ps
    1.1 ps under the sign-off (3.1 against 4.2 ps), and release 1.2's 0.4 ps under it, so 2 ps
    keeps the sign-off's hold above 0 with that offset in hand. The slice keeps 6 ps, since flat
    timing reads hold inside a slice 4 to 6 ps worse than the slice alone.
+H6, a hold allowance on the crossing from ``cfg_clk`` to ``core_clk``
+   With H5, four ends from the AXI slave's table write data to the group table's access register
+   missed hold at FF by 0.28 ps (runs 090 and 093). The router's extraction puts some 12% more
+   capacitance on the ``cfg_clk`` tree's leaf nets than the sign-off's, so the flow saw the launch
+   late. Timed with the router's and the sign-off's SPEF in turn, the 17 ends of that crossing under
+   5 ps read 2.2 to 3.4 ps better in the flow (run 094), while the median end of the top differed by
+   0.6 ps. The flow alone times that crossing with 12 ps of hold uncertainty, 4 ps above the SDC's,
+   in the top's routing and repair stages. It cost 12 hold buffers (run 095).
 
 The repair of missed endpoints only stays, and so does the scan hops' order by clock leaf.
 
@@ -1656,6 +1668,10 @@ cost, which is what the east end gives.
      - H2 to H5, spares, output buffers by the rule of H2
      - 740 (579)
      - routed; sign-off setup -0.31 ps at ``scan_out[22]``, hold -0.28 ps
+   * - 095
+     - H2 to H6, spares, the buffer behind the scan-out clamp sized by the setup repair
+     - 756 (579)
+     - routed; sign-off setup +27.0 ps (``scan_out[14]``), hold +3.5 ps
 
 The bus inputs keep about one cell each. With the port buffer the need is about 25 ps at FF, and the
 buffer gives about 17 ps, so no placement of the east-end tree removes the last cell. The release's

@@ -1,30 +1,30 @@
 name,figure,value
 agg_slice,bench_latency_cycles,13
 agg_slice,bench_slice_rate_permille,1000
-agg_slice,cell_area_um2,2199.99
+agg_slice,cell_area_um2,2239.11
 agg_slice,core_area_um2,8513.95
 agg_slice,die_area_um2,8513.95
 agg_slice,excepted_endpoints,0
 agg_slice,exceptions,2
-agg_slice,hold_slack_ns,0.005999
+agg_slice,hold_slack_ns,0.006449
 agg_slice,period_ns,0.909
-agg_slice,power_mw,31.5673
-agg_slice,setup_slack_ns,0.063075
+agg_slice,power_mw,31.524
+agg_slice,setup_slack_ns,0.037875
 agg_slice,synth_cells,12525
 agg_slice,timed_endpoints,13296
-agg_slice,wire_length_um,117840
+agg_slice,wire_length_um,117994
 aqaba_agg,bench_latency_cycles,13
 aqaba_agg,bench_slice_rate_permille,1000
-aqaba_agg,cell_area_um2,4383.51
+aqaba_agg,cell_area_um2,4440.3
 aqaba_agg,core_area_um2,34809.9
 aqaba_agg,die_area_um2,58701.6
 aqaba_agg,excepted_endpoints,1876
 aqaba_agg,exceptions,9
-aqaba_agg,hold_slack_ns,0.004175
+aqaba_agg,hold_slack_ns,0.003544
 aqaba_agg,max_delays_ns,10.909
 aqaba_agg,period_ns,0.909
-aqaba_agg,power_mw,167.158
-aqaba_agg,setup_slack_ns,0.041662
-aqaba_agg,synth_cells,19522
+aqaba_agg,power_mw,167.76
+aqaba_agg,setup_slack_ns,0.026997
+aqaba_agg,synth_cells,19528
 aqaba_agg,timed_endpoints,29061
-aqaba_agg,wire_length_um,426081
+aqaba_agg,wire_length_um,444172
