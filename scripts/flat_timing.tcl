@@ -357,6 +357,39 @@ foreach slice $slices {
     set slice_ends [concat $slice_ends [dict get $groups $slice]]
   }
 }
+# One line a path end: its set, slack, endpoint, startpoint, clock and the slice pins that it crosses
+proc write_end {worst set end} {
+  set path [$end path]
+  set start [[$path start_path] pin]
+  set pins {}
+  foreach pin [$path pins] {
+    set pins [linsert $pins 0 $pin]
+    if {$pin eq $start} {
+      break
+    }
+  }
+  set crossings {}
+  set previous ""
+  set previous_level ""
+  foreach pin $pins {
+    set level top
+    regexp {^(u_slice[0-3])/} [get_full_name $pin] -> level
+    if {$previous ne "" && $level ne $previous_level} {
+      foreach side [list $previous $pin] {
+        set net [get_full_name [get_nets -of_objects $side]]
+        if {[regexp {^u_slice[0-3]/[^/]+$} $net] && [get_pins -quiet $net] ne ""} {
+          lappend crossings $net
+        }
+      }
+    }
+    set previous $pin
+    set previous_level $level
+  }
+  set clock [expr {[$end target_clk] eq "NULL" ? "none" : [get_name [$end target_clk]]}]
+  puts $worst [format "%s\t%.2f\t%s\t%s\t%s\t%s" $set [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] \
+    [get_full_name [lindex $pins 0]] $clock [join [lsort -unique $crossings] ,]]
+}
+
 set worst [open $reports/${run}_worst.tsv w]
 puts $worst "set\tslack_ps\tendpoint\tstartpoint\tclock\tcrossings"
 # A search frees the paths of the one before, so each set is written before the next is searched.
@@ -367,35 +400,38 @@ foreach {set through to} [list top {} [dict get $groups aqaba_agg] from_slice $s
     lappend options -through $through
   }
   foreach end [find_timing_paths {*}$options] {
-    set path [$end path]
-    set start [[$path start_path] pin]
-    set pins {}
-    foreach pin [$path pins] {
-      set pins [linsert $pins 0 $pin]
-      if {$pin eq $start} {
-        break
-      }
+    write_end $worst $set $end
+  }
+}
+
+# NAMED ENDPOINTS
+# A run on other parasitics gives a figure for every endpoint of the first run's lists, which its own
+# worst lists may leave out, so that the comparison has both figures for each pair.
+if {[info exists ::env(NAMED_WORST)] && $::env(NAMED_WORST) ne ""} {
+  set named_path $::env(NAMED_WORST)/${run}_worst.tsv
+  if {![file readable $named_path]} {
+    error "no worst endpoints of $run in $named_path to name"
+  }
+  set named [open $named_path]
+  gets $named
+  set names {}
+  while {[gets $named line] >= 0} {
+    dict set names [lindex [split $line \t] 2] 1
+  }
+  close $named
+  foreach name [dict keys $names] {
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set target [get_pins -quiet $pattern]
+    if {$target eq ""} {
+      # A port's brackets are its bus index, so its name goes unescaped.
+      set target [get_ports -quiet $name]
     }
-    set crossings {}
-    set previous ""
-    set previous_level ""
-    foreach pin $pins {
-      set level top
-      regexp {^(u_slice[0-3])/} [get_full_name $pin] -> level
-      if {$previous ne "" && $level ne $previous_level} {
-        foreach side [list $previous $pin] {
-          set net [get_full_name [get_nets -of_objects $side]]
-          if {[regexp {^u_slice[0-3]/[^/]+$} $net] && [get_pins -quiet $net] ne ""} {
-            lappend crossings $net
-          }
-        }
-      }
-      set previous $pin
-      set previous_level $level
+    if {$target eq ""} {
+      error "named endpoint $name not found"
     }
-    set clock [expr {[$end target_clk] eq "NULL" ? "none" : [get_name [$end target_clk]]}]
-    puts $worst [format "%s\t%.2f\t%s\t%s\t%s\t%s" $set [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] \
-      [get_full_name [lindex $pins 0]] $clock [join [lsort -unique $crossings] ,]]
+    foreach end [find_timing_paths -to $target -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      write_end $worst named $end
+    }
   }
 }
 close $worst

@@ -85,7 +85,7 @@ FLAT_THREADS ?= 2
 
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLAT_THREADS) REPORTS=$(FLAT_DIR) SDC_DIR=$(FLAT_SDC_DIR) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-  SLICE_SPEF=$(FLAT_SLICE_SPEF) TOP_DEF=$(FLAT_TOP_DEF) SLICE_LEF=$(FLAT_SLICE_LEF)
+  SLICE_SPEF=$(FLAT_SLICE_SPEF) TOP_DEF=$(FLAT_TOP_DEF) SLICE_LEF=$(FLAT_SLICE_LEF) NAMED_WORST=$(FLAT_NAMED_WORST)
 
 # The whole hierarchy flat, setup at SS and hold at FF in both modes, one session a run. The inputs
 # are not prerequisites, so this target never starts the layout. A run that leaves no result gets
@@ -118,8 +118,9 @@ flat-timing:
 # The worst endpoints of the flat runs beside the sign-off's level runs of the same build, a table a
 # run in compare.rst. The flat runs read the layout's own extraction, and the sign-off extracts afresh,
 # so the flat timing is run a second time on the sign-off's parasitics (one set of rules, so its SS
-# file serves both corners). Fails where a pair differs by more than 2 ps for no stated reason, or
-# lacks a sign-off figure. The two flat runs' own misses are in their summaries.
+# file serves both corners). The second run also times every endpoint of the first run's lists,
+# which its own lists can leave out (run 098). Fails where a pair differs by more than 2 ps for no
+# stated reason, or lacks a sign-off figure. The two flat runs' own misses are in their summaries.
 FLAT_SIGNOFF_TOP ?= $(BUILD)/signoff/aqaba_agg
 FLAT_SIGNOFF_SLICE ?= $(BUILD)/signoff/agg_slice
 FLAT_RC_DIR := $(CHECKS_DIR)/flat_timing_signoff_rc
@@ -127,7 +128,8 @@ FLAT_RC_DIR := $(CHECKS_DIR)/flat_timing_signoff_rc
 flat-compare:
 	-$(MAKE) --no-print-directory flat-timing
 	-$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_RC_DIR) \
-	  FLAT_TOP_SPEF=$(FLAT_SIGNOFF_TOP)/parasitics/SS.spef FLAT_SLICE_SPEF=$(FLAT_SIGNOFF_SLICE)/parasitics/SS.spef
+	  FLAT_TOP_SPEF=$(FLAT_SIGNOFF_TOP)/parasitics/SS.spef FLAT_SLICE_SPEF=$(FLAT_SIGNOFF_SLICE)/parasitics/SS.spef \
+	  FLAT_NAMED_WORST=$(FLAT_DIR)
 	python3 scripts/flat_compare.py --flat $(FLAT_DIR) --flat-signoff-rc $(FLAT_RC_DIR) --top $(FLAT_SIGNOFF_TOP) \
 	  --slice $(FLAT_SIGNOFF_SLICE) --out $(FLAT_DIR)/compare.rst
 
