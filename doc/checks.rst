@@ -47,7 +47,11 @@ there, and +9.3 ps on the sign-off's parasitics (run 059).
 a slice's boundary, beside the sign-off's level runs of the same build (``compare.rst``). It runs
 the flat timing twice, on the layout's own SPEF and on the sign-off's extraction. A pair that
 differs by more than 2 ps is a miss unless its difference is explained by the parasitics (the pair
-on the sign-off's extraction agrees within 2 ps) or by a slice's timing view at the boundary.
+on the sign-off's extraction agrees within 2 ps) or by a slice's timing view at the boundary. The
+run on the sign-off's extraction also times every endpoint of the first run's lists, since its own
+lists of 60 worst ends a set can leave one out, and a pair without that figure is a miss too (release
+run 098 failed so at ``u_slice1/u_pipe.s3_slot[0]``). A name that the second run cannot find stops
+it, and the flat timing then fails, as the first form of the change did on ``scan_out[21]``.
 
 There are four runs, each a timer session of its own, two side by side:
 

@@ -9,6 +9,25 @@ that run no reduction. VSS is common to both. The switch carries two of these bl
 a neighbour's 544-bit bus from its west edge to its east edge. The ports are specified in Interface,
 section Top ports, and the design in the specification.
 
+Changes in release 1.4
+======================
+
+Release 1.4 is the next all-layer spin of the 1.1 GHz grade. Function, ports, pin order, layers,
+outlines, bump map, power grid and clock periods are those of release 1.3, and the RTL is unchanged.
+For integration:
+
+- Both levels carry spare cells for later metal-only fixes (section Spare cells and metal-only
+  fixes below). ``make handoff`` lists them for each level in ``LEVEL.spares.txt``.
+- The top carries 756 hold buffers in place of 2,206, and the slice 64 in place of 160. The bus and
+  contribution inputs' hold now rests on the port buffers and the kit's delay cells.
+- ``cfg_clk_out`` leaves through its own buffer, fed from the ``cfg_clk`` tree one level above the
+  AXI slave's register leaves in place of the divider's clock gate. The AXI budgets are unchanged.
+- Every switching input and output of the top has a buffer of its own. The output behind the fourth
+  slice's scan-out clamp (``scan_out[22]``) is driven by a BUFx6f of SLVT, the other outputs by
+  BUFx4 of RVT.
+- Every view is new, from the new layouts. The slice's Liberty views and abstract changed with its
+  spares, and the top's SPEF, netlist and GDS with its spares and hold buffers.
+
 Changes in release 1.3
 ======================
 
@@ -113,7 +132,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - the layout, the top's with the four slices merged in. The memories are empty cells, since the
        PDK has no layout of them
      -
-     - DRC and LVS of the sign-off, runs 076 (slice) and 077 (top, DRC in a sample of its windows)
+     - DRC and LVS of the sign-off, run 099 (slice, and top, DRC in a sample of its windows)
    * - LEF
      - ``.lef``
      - abstract with signal and supply pins. The top's blocks M1 to M9 over its whole outline. The
@@ -121,7 +140,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
        signal pin it is redrawn from that metal: the pin's own wires are part of the pin out to the
        band's inner edge, other metal is obstruction, and empty tracks are open
      -
-     - the slice's by the top's routing and sign-off (run 077), the top's by nothing yet
+     - the slice's by the top's routing and sign-off (run 099), the top's by nothing yet
    * - Liberty
      - ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing model, written one corner a session from the functional SDC without its driving cell
@@ -132,7 +151,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - ``.v``
      - final netlist with scan chains, clamps, taps and fillers
      -
-     - equivalence and gate-level runs of the sign-off (runs 076, 077), ``make netlist-isolation``,
+     - equivalence and gate-level runs of the sign-off (run 099), ``make netlist-isolation``,
        ``make netlist-reset``, ``make scan-sim-final``
    * - SPEF
      - ``_ss.spef``, ``_tt.spef``, ``_ff.spef``
@@ -145,7 +164,7 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - plain SDC commands with numbers, in ps and fF, written after the clock tree. The port budgets
        name the register whose clock arrival is nearest the mean at SS and FF (``-reference_pin``)
      - func and shift, every corner
-     - ``make handoff`` (``sdc_checks.txt``, run 079), and the project's SDC behind it by runs 076 and 077
+     - ``make handoff`` (``sdc_checks.txt``, run 100), and the project's SDC behind it by run 099
    * - UPF
      - ``.upf``
      - power domains, supplies, power states of VDD_AGG, and the clamps as isolation
@@ -160,7 +179,13 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - ``bumps.csv`` (top)
      - the 25 bumps: name, centre, rail and pad size
      -
-     - the sign-off's drop check takes its feed points from it (runs 041, 043, 051, 067, 077)
+     - the sign-off's drop check takes its feed points from it (runs 041, 043, 051, 067, 077, 099)
+   * - spare list
+     - ``.spares.txt``
+     - every spare cell: cluster, kind, instance, cell, location and orientation, from
+       ``scripts/spare_list.py``
+     -
+     - the placed-design check counts the same cells by kind (``make check-routed``)
    * - sign-off records
      - ``signoff/`` (both levels)
      - the specification's locked limits (``LEVEL.limits.toml``), the figures of the last whole runs
@@ -179,6 +204,75 @@ the databases that the sign-off judged, name them with ``-o``::
 
     make handoff -o build/agg_slice/6_final.odb -o build/aqaba_agg/6_final.odb \
       -o build/agg_slice/6_final.gds -o build/aqaba_agg/6_final.gds
+
+Spare cells and metal-only fixes
+================================
+
+Each level holds clusters of spare cells, so that a functional fix can be made later in the metal
+and via layers alone. A cluster holds one cell of each kind below, and every standard-cell row site
+lies within 25 um (Manhattan) of a spare of every kind. The slice has 29 clusters (232 spares, 1.62%
+of its placed cells) and the top 67 (536 spares, 1.95%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - use
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - inverted select or enable, the flop's output polarity
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - a wide enable, or a repeater on a long new wire
+   * - ``nand2``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - an enable gated by a new condition, a synchronous reset at the flop's D
+   * - ``nor2``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - a low-active gate
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - an AND-OR term, or an AND with its OR input on the tie
+   * - ``xnor2``
+     - ``XNOR2xp5_ASAP7_75t_R``
+     - a conditional inversion or a compare
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_R``
+     - a 2:1 select with ``inv`` on the select (the kit has no 2:1 multiplexer)
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - a control bit registered once more
+
+The spares are named ``spare_<cluster>_<kind>``. Their inputs are tied low through the cluster's
+two ``TIELOx1`` cells (nets ``spare_<cluster>_tielo0`` and ``tielo1``), and their outputs are open.
+Each spare flop has its clock pin on a ``core_clk`` tree leaf already, and its scan enable and scan
+input on the tie, outside every scan chain. A fix that uses it therefore needs no new clock wire.
+Its output is QN only, so a registered bit takes the flop and the inverter, or the NAND2 at D for a
+synchronous reset. The spares, their ties and the tie nets are marked don't-touch in the databases.
+All spares are RVT.
+
+``LEVEL.spares.txt`` lists every spare with its cell, kind, cluster and location in um, from
+``scripts/spare_list.py``. The spares draw leakage only, which is in the power figures.
+
+A metal-only fix on a routed level is made as follows. ``flow/common/metal_fix.tcl`` is a worked
+example on a copy of each level, which ``make rehearse-metal-fix`` runs and judges.
+
+1. Make the fix in the RTL and find the changed cone. Pick spares near it from the spare list.
+2. On a copy of ``6_final.odb``, lift the don't-touch from the spares and nets to be rewired (the
+   database refuses the edit otherwise, ODB-0370), then begin an incremental global route.
+3. Disconnect each spare input from its tie net and connect it to its new net. Create nets for the
+   spares' outputs. Set the don't-touch again.
+4. Destroy the wires of every net whose pins changed, end the incremental global route and run the
+   detailed router. If it stops with DRT-1231 on a net that was not touched, destroy that net's
+   wires too and run it once more.
+5. Write the database and DEF before any extraction, which would drop the router's patches.
+6. Run ``signoff run signoff/metal_fix/LEVEL.toml --only frozen,routing`` (``[frozen]`` keeps the base
+   layers, pins and outline against the released DEF), then the level's whole sign-off with the same
+   limits on the fixed layout.
+
+In release 1.4's layouts, one NAND2 and one inverter of a cluster rewired as a buffer on a scan
+hop passed both checks at both levels (runs 097 and 100). No functional fix has been made with the spares.
 
 Placement and pins
 ==================
@@ -581,9 +675,9 @@ power-up, and in shift mode.
 Results
 =======
 
-What was checked for release 1.3, the 1.1 GHz grade (setup at 909 ps), with the run that did it. The
-figures are refreshed from the whole runs and the project's own checks, and they stand in this one
-table.
+What was checked for release 1.4, the 1.1 GHz grade with spare cells (setup at 909 ps), with the run
+that did it. The figures are refreshed from the whole runs and the project's own checks, and they
+stand in this one table.
 
 .. list-table::
    :header-rows: 1
@@ -597,73 +691,87 @@ table.
      - SIGNOFF PASS
      - PASS, 29 checks, the lock check among them
      - PASS, 30 checks, the lock check among them
-     - 076, 077
+     - 099
    * - setup at SS, both modes
      - >= 0
-     - +63.1 ps
-     - +41.7 ps
-     - 076, 077
+     - +37.9 ps
+     - +27.0 ps
+     - 099
    * - hold at FF, both modes
      - >= 0
-     - +6.0 ps
-     - +4.2 ps
-     - 076, 077
+     - +6.4 ps
+     - +3.5 ps
+     - 099
    * - flat timing of the whole hierarchy, SS setup and FF hold, both modes
      - >= 0
-     - +50.5 ps setup, +8.0 ps hold
-     - +33.0 ps setup, +4.4 ps hold
-     - ``make check-routed`` (078)
+     - 
+     - +37.9 ps setup, +3.5 ps hold on the sign-off's parasitics; +27.6 ps and +2.4 ps on the
+       layout's own
+     - ``make check-routed``, ``make flat-compare`` (099)
    * - static drop at the peak workload
      - 0.8% (slice), 1.6% (top)
-     - VDD_AGG 0.18%, VSS 0.19%
-     - VDD 1.06%, VDD_AGG 0.78%, VSS 0.88%
-     - 076, 077
+     - VDD_AGG 0.26%, VSS 0.21%
+     - VDD 1.11%, VDD_AGG 0.78%, VSS 0.94%
+     - 099
    * - power at the peak workload (estimate)
      -
-     - 31.57 mW
-     - 167.2 mW with the slices
-     - 076, 077
+     - 31.52 mW
+     - 167.76 mW with the slices
+     - 099
+   * - spare cells
+     - 1% to 3% of the cells, each kind within 25 um of every row site
+     - 232 (1.62%), 19.6 um at the worst
+     - 536 (1.95%), 21.1 um at the worst
+     - ``make check-routed`` (099)
    * - DRC
      - no fault
      - none
      - none in the 120 of 600 windows drawn
-     - 076, 077
+     - 099
    * - LVS, equivalence, routing
      - pass
      - pass
      - pass
-     - 076, 077
+     - 099
+   * - metal-only fix rehearsal, frozen base layers and routing
+     - pass
+     - pass
+     - pass
+     - ``make rehearse-metal-fix`` (100)
    * - clamps and power-up of the final netlist, four-state
      - release within 200 cycles
      -
      - every slice output drives only its clamp, release after 143 cycles
-     - ``make netlist-isolation`` (078)
+     - ``make netlist-isolation`` (099)
    * - control outputs after reset, four-state
      - known
      - from cycle 2 of the reset
      - from cycle 7; AXI handshakes from the second ``cfg_clk_out`` rise
-     - ``make netlist-reset`` (078)
+     - ``make netlist-reset`` (099)
    * - scan shift through every chain of the final netlists
      - every chain
      - 4 of 735
      - 24 (1 of 902, 5 of 903, 2 of 544, 16 of 735)
-     - ``make scan-sim-final`` (078)
+     - ``make scan-sim-final`` (099)
    * - memory BIST over AXI on the final netlist
      - passes
      - 36 of 36 macros, every fail bit clear; an injected stuck bit in exactly its two macros
      -
-     - ``make netlist-bist`` (078)
+     - ``make netlist-bist`` (099)
    * - hand-off SDC alone with the views, SS, TT and FF
      - no unconstrained endpoint
      - none in either mode
      - none in either mode
-     - ``make handoff`` on the databases of 076 and 077 (079)
+     - ``make handoff`` (100)
 
 Not checked, or not met:
 
 - The top's DRC draws a sample of its windows.
-- Timed alone from the hand-off SDC with OpenSTA at SS in func mode, the top reads +6.7 ps at
-  ``scan_out[20]``, where the sign-off reads +52.8 ps (run 079). OpenSTA times an output budget's
+- No functional fix has been made with the spare cells. The metal-only procedure was rehearsed on a
+  scan hop at each level (run 100).
+- Timed alone from the hand-off SDC at SS in func mode, the top reads -15.1 ps of setup, where the
+  sign-off reads +27.0 ps (run 100; release 1.3: +6.7 ps at
+  ``scan_out[20]`` against +52.8 ps, run 079). OpenSTA times an output budget's
   reference register (``-reference_pin``) as a capturing clock path, at its early arrival under the
   SDC's 5% derate, so such a budget counts from about 44 ps before the register's late arrival.
 - No tool reads the UPF whole. The clamps rest on the RTL, the four-state runs of the final netlist

@@ -5,8 +5,7 @@
 Release 1.4 is the next all-layer spin of the 1.1 GHz grade: spare cells at both levels for later
 metal-only fixes, and the top's hold buffers cut at their cause. The plan is in the specification,
 sections Spare cells and Hold buffers of the top, and its review in the review table (T1 to T11).
-Release 1.4 is not yet made: the runs below are development builds, and no release run has been
-made. The build folder of runs 080 to 087 did not survive a machine stop; runs 088 onwards were laid
+Release 1.4 was signed off with the release bars by run 099, of commit ``c18c8c2``. The build folder of runs 080 to 087 did not survive a machine stop; runs 088 onwards were laid
 out again from the committed sources.
 
 Hold buffers of release 1.3 (run 080)
@@ -73,8 +72,8 @@ s in the slice and 10 s at the top. Traps met: the router refuses to reconnect a
 (ODB-0370), so the stage lifts the flag on the spare and sets it again; the sign-off configuration
 for the rehearsal needs the macros' ``[[macro]]`` entries (ODB-0092 without them). On a bad input
 (``MOVE_CELL=_16259_``) the frozen check failed: ``base_layers: 2 changes: _16259_ ... gone from
-39.69 20.25 MX ... new at 39.744``. Setup and hold were unchanged. The rehearsal has not yet been
-run on the release layout.
+39.69 20.25 MX ... new at 39.744``. Setup and hold were unchanged. The rehearsal was run again on
+the release layouts in runs 097 and 100.
 
 Margin and output buffers (runs 086 to 093)
 ===========================================
@@ -137,17 +136,125 @@ traces each hold buffer backward to its source and forward to its ends in the ro
 Counts of runs 085 to 087 come from an earlier form of the grouping that did not survive the machine
 stop.
 
-What is left
-============
+The last two misses (runs 094 and 095)
+======================================
 
-The top's ``scan_out[22]`` path runs from ``u_slice3/scan_out[2]`` (the slice's last scan register,
-about 377 ps from the clock to the slice's pin) through the scan-out clamp's AND2 and OA21 and the
-repair's inverters to the port, against the output budget of 500 ps counted from the reference
-register. Its slack moved from +33.5 ps (run 088) to +9.4 ps (run 090) and -0.31 ps (run 093) with
-changes that did not touch the clamp, so the repair does not hold it: the flow's setup margin at
-global route (5 ps) lies below the target's 20 ps. The hold miss of -0.28 ps at the group table's
-access register lies inside the flow's margin of 2 ps, so the flow's reading differs from the
-sign-off's there. Neither is fixed yet.
+Run 094 laid both levels out again from ``cab5874`` after a machine stop had emptied the build
+folder. The layouts came out byte for byte as run 093's, and so did the sign-off's slack (the same
+three misses). Both misses were then timed in the router's own timer on the routed top, once with
+the router's extraction and once with the sign-off's SPEF of the same layout, one corner loaded.
+
+- Hold. The four table access ends read +2.5 ps on the router's SPEF and -0.5 ps on the sign-off's.
+  Of the 6,053 hold ends compared, the 17 under 5 ps on the sign-off's parasitics are all on the
+  crossing from ``cfg_clk`` to ``core_clk`` into the group table's access registers, and read 2.2 to
+  3.4 ps better in the flow, where the median end differs by 0.6 ps. The router's extraction puts
+  some 12% more capacitance on the ``cfg_clk`` tree's leaf nets (8.77 fF against 7.85 fF on
+  ``clknet_leaf_6_cfg_clk_out``), so the flow sees the launch late.
+- Setup. The flow read ``scan_out[22]`` at -56.7 ps at global route and -27.8 ps after the ECO,
+  where the sign-off read -0.31 ps. The port budget's reference register and its arrival agree, but
+  the router's timer counts the reference register's early arrival, like OpenSTA alone (Integration
+  notes, section Results), so it reads every output budget some 28 to 38 ps short. The repair took
+  the miss for out of reach and left it. 53 ps of the 174 ps that the path spends at the top were
+  the port buffer, a BUFx4 of RVT that no repair may touch.
+
+Run 095 made two changes. The setup repair at global route may size the output buffers that stand
+beside a gate, and the flow alone times the crossing from ``cfg_clk`` to ``core_clk`` with 12 ps of
+hold uncertainty in place of the SDC's 8 ps (H2 and H6 in the plan, section Hold buffers of the
+top). Only ``scan_out[22]``'s buffer stands beside a gate, and the repair made it a BUFx6f of SLVT.
+``signoff run signoff/aqaba_agg.toml --only slack,electrical,parasitics``: 36 of 36 slack items
+passed at setup +27.0 ps (``scan_out[14]``, output budget) and hold +3.5 ps. ``scan_out[22]`` reads
++34.1 ps. The hold repair added 12 buffers at the table access registers, 756 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top hold buffers
+     - setup at SS
+     - hold at FF
+   * - 093
+     - 740
+     - -0.31 ps (``scan_out[22]``)
+     - -0.28 ps (table access)
+   * - 095
+     - 756
+     - +27.0 ps (``scan_out[14]``)
+     - +3.5 ps
+
+The slice's layout did not change.
+
+Sign-off record and rehearsal (runs 096 and 097)
+================================================
+
+Run 096 signed off run 095's layouts whole, one level at a time, with ``--record``: the slice SIGNOFF
+PASS with 28 checks in 8 minutes, the top SIGNOFF PASS with 29 checks in 17 minutes (``record`` not
+applicable when recording). ``runs/signoff.csv`` holds their figures. Run 097 rehearsed the metal-only
+fix on the same layouts (``make rehearse-metal-fix``): frozen 3 of 3 and routing 6 of 6 at both
+levels, as in run 085.
+
+The release runs (runs 098 and 099)
+===================================
+
+Run 098 was ``make signoff THREADS=6 SIGNOFF_OPTIONS=--release`` from a clean clone of ``91361fb``
+beside the locked limits, with an empty build folder. Its layouts are byte for byte those of run 095
+(DEF and GDS of both levels). Both levels ended SIGNOFF PASS (slice 29 checks, top 30, the lock and
+record checks among them), and ``check-routed``, ``scan-sim-final``, ``netlist-reset``,
+``netlist-isolation`` and ``netlist-bist`` passed. ``flat-compare`` failed::
+
+    flat_compare: 1 pairs differ by more than 2.0 ps without a reason, or lack a sign-off figure:
+      ss_func u_slice1/u_pipe.s3_slot[0]$_DFFE_PP_/D
+
+The endpoint read +32.4 ps in the flat run on the router's parasitics and +45.9 ps in the slice's
+sign-off, but the flat run on the sign-off's parasitics writes only its own 60 worst ends a set, and
+this one was not among them, so the pair had no figure of that run. The second flat run now also
+times every endpoint of the first run's lists (``c18c8c2``). Its first form failed as it should when
+a name could not be found (``named endpoint scan_out[21] not found``, since a port's brackets must
+not be escaped, exit 1). On run 095's layouts and run 096's sign-off folders it then passed: 88 pairs,
+none unexplained, and the endpoint read +45.9 ps on the sign-off's parasitics (-13.5 ps by
+extraction).
+
+Run 099 is the release run of ``c18c8c2``, the same command from a fresh clean clone beside the
+locked limits with an empty build folder, in 58 minutes. The layouts are again byte for byte run
+095's. Every step passed::
+
+    pass  agg_slice: SIGNOFF PASS agg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass  aqaba_agg: SIGNOFF PASS aqaba_agg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    pass  check-routed
+    pass  flat-compare
+    pass  scan-sim-final
+    pass  netlist-reset
+    pass  netlist-isolation
+    pass  netlist-bist
+
+The top's figures line::
+
+    figures: ... power_mw=167.76 period_ns=0.909 setup_slack_ns=0.026997 hold_slack_ns=0.003544 ...
+
+and its DRC::
+
+    PASS  drc          3 of 3 items passed, 1585 s
+            note: the deck ran on 120 of the die's 600 windows; --seed draws others
+
+The flat timing read +27.6 ps of setup and +2.4 ps of hold on the layout's own parasitics, and +37.9
+ps and +3.5 ps on the sign-off's. ``flat-compare`` set 88 pairs side by side with none unexplained.
+``check-routed``: spares 232 (1.62%) in the slice and 536 (1.95%) at the top, 29 and 67 of each
+kind; SLVT 1.1% (151 of 14,337) and 4.0% (1,095 of 27,513); slice utilization 53.3%.
+
+Hand-off, counts and rehearsal on the release checkout (run 100)
+================================================================
+
+On run 099's checkout: ``make handoff`` ran no layout stage and wrote every view with both spare
+lists, and its SDC checks found no unconstrained endpoint at any corner in either mode. Timed alone
+from the hand-off SDC in the router's timer, the top reads -15.1 ps of setup at SS in func mode,
+where the sign-off reads +27.0 ps. The flow's own final report of the same layout reads
+``scan_out[14]`` at -9.0 ps. Both count an output budget from the reference register's early
+arrival (run 094), and the release 1.3 figure of the same check was +6.7 ps against +52.8 ps. This
+is information, not a check of the release. ``make count-hold-buffers``: 756 at the top and 64 in the
+slice; ``make hold-buffer-groups``: bus inputs 579, contributions 135, table access 23, scan hops 11,
+others 7, completion data 1. ``make rehearse-metal-fix``: frozen 3 of 3 and routing 6 of 6 at both
+levels. The bench runs were made on run 098's checkout, whose RTL and bench are the same: ``make
+sim`` and ``make sim-4state`` 13 of 13 each at period 0.909 (latency 13 cycles, 1000 per thousand),
+and ``make sim-ingress`` 4 of 4.
 
 Excerpts of run 093's sign-off reports
 ======================================
@@ -168,8 +275,7 @@ The slice, ``signoff run signoff/agg_slice.toml --only slack,electrical,parasiti
     PASS  power        3 of 3 items passed, 186 s
     figures: power_mw=31.524 period_ns=0.909 setup_slack_ns=0.037875 hold_slack_ns=0.006449
 
-The three misses stand in ``signoff/pending``. The layout pictures in ``doc/`` are drawn from run
-093's final databases by ``make layout-pictures``.
+The three misses stood in ``signoff/pending`` until run 095 closed them.
 
 ``make hold-buffer-groups`` on bad inputs: run 093's top netlist without its hold buffers ends
 ``FAIL hold groups: no hold buffer in the netlist`` (exit 1), and the same netlist with the inputs of

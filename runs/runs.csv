@@ -115,3 +115,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 090,both,output buffers beside the port behind registers and inverters,9.4,not run,-0.28,not run,not run,not counted,top 740 and slice 64 hold buffers; top slack fails (scan_out[22] +9.4 ps; hold -0.28 ps at 4 table access ends); slice +37.9/+6.4 ps
 091,agg_slice,whole sign-off of run 090's build,37.9,0,6.4,0,0,8514,SIGNOFF FAIL: 25 passed; parasitics fail and power and ir cannot run on output buffer names with brackets
 093,both,output buffer names without brackets,-0.31,not run,-0.28,not run,not run,not counted,top 740 and slice 64 hold buffers; parasitics pass at both levels; slice slack and electrical pass; top slack fails (scan_out[22] -0.31 ps; hold -0.28 ps at 4 table access ends)
+094,aqaba_agg,run 093's layouts laid out again; timing with both extractions,-0.31,not run,-0.28,not run,not run,not counted,byte for byte as run 093 after a machine stop; table access hold reads 2.2 to 3.4 ps better on the router's extraction than on the sign-off's (17 ends); the flow reads scan_out[22] at -27.8 ps where the sign-off reads -0.31 ps
+095,both,sized output buffer behind the scan-out clamp; hold allowance on cfg_clk to core_clk,27.0,0,3.5,not run,not run,not counted,top 756 and slice 64 hold buffers; signoff --only slack electrical parasitics pass at the top; scan_out[22] +34.1 ps; slice layout unchanged
+096,both,whole sign-off with --record of run 095's layouts,27.0,0,3.5,0,0,58702,slice SIGNOFF PASS 28 checks (+37.9/+6.4 ps; 31.52 mW; drop VDD_AGG 0.26% VSS 0.21%); top SIGNOFF PASS 29 checks (167.76 mW; drop VDD 1.11% VDD_AGG 0.78% VSS 0.94%); runs/signoff.csv written
+097,both,metal-only fix rehearsal on run 095's layouts,not run,not run,not run,not run,not run,not counted,make rehearse-metal-fix: frozen 3 of 3 and routing 6 of 6 at both levels
+098,both,release run of 91361fb,27.0,0,3.5,0,0,58702,make signoff from a clean clone with --release: both levels SIGNOFF PASS (29 and 30 checks); layouts byte for byte as run 095; flat-compare FAILED for want of the second flat run's figure at one endpoint; the other own checks passed
+099,both,release run of c18c8c2,27.0,0,3.5,0,0,58702,make signoff from a clean clone with --release in 58 minutes: slice SIGNOFF PASS 29 checks and top SIGNOFF PASS 30 checks with lock and record passing; check-routed (flat +27.6/+2.4 ps; +37.9/+3.5 ps on the sign-off's parasitics; SLVT 1.1% and 4.0%; utilization 53.3%; spares 232 and 536); flat-compare 88 pairs none unexplained; scan-sim-final; netlist-reset; netlist-isolation; netlist-bist pass
+100,both,hand-off views; hold buffer count and groups; metal-only rehearsal; bench runs (release 1.4),not run,not run,not run,not run,not run,not counted,make handoff with no unconstrained endpoint (top alone reads -15.1 ps at SS func against the sign-off's +27.0 ps); count-hold-buffers top 756 and slice 64; hold groups bus inputs 579 contributions 135 table access 23 scan hops 11 others 7 completion data 1; rehearse-metal-fix frozen and routing pass at both levels; make sim and sim-4state 13 of 13 and sim-ingress 4 of 4 on run 098's checkout

@@ -5,7 +5,7 @@ four 48-bit valid/ready streams, looks up each group's slot window in one of fou
 1,024-group table, steers each contribution by slot to one of four identical slices, and posts a
 96-bit completion when a slot has heard from every member of its group. A slice is a pipelined
 read-modify-write over 512 slots in eight 1R1W macros, with SEC-DED, same-slot forwarding and a
-scanner that ages out abandoned slots. The design is built in ASAP7 for 1.1 GHz (release 1.3; the
+scanner that ages out abandoned slots. The design is built in ASAP7 for 1.1 GHz (release 1.4; the
 1.0 GHz grade is release 1.2, see Speed grades below). The four slices
 are hardened partitions on the switchable rail VDD_AGG; the top, its tables and a passing 544-bit bus
 stay on VDD.
@@ -21,33 +21,137 @@ in [doc/design_review.rst](doc/design_review.rst), the project's own checks afte
 
 ## Targets and results
 
-Figures come from release 1.3, the 1.1 GHz grade, commit `2a06646`: the closing `make signoff
-THREADS=6 SIGNOFF_OPTIONS=--release` from a clean checkout with an empty build folder (runs 076 to 078
-of the run table, [runs/023-release-1.3.rst](runs/023-release-1.3.rst)), and the hand-off, the hold
-buffer count and the bench runs on the same checkout (run 079).
+Figures come from release 1.4, the 1.1 GHz grade with spare cells, commit `c18c8c2`: the closing
+`make signoff THREADS=6 SIGNOFF_OPTIONS=--release` from a clean checkout with an empty build folder
+(run 099 of the run table, [runs/024-release-1.4.rst](runs/024-release-1.4.rst)), and the hand-off,
+the hold buffer count, the metal-only rehearsal and the bench runs on release checkouts (run 100).
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
-| core_clk 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 30 ps setup uncertainty | WNS >= 0, and +20 ps in func mode at each level and flat in release 1.3 | slice +63.1 ps; top +41.7 ps; flat +33.0 (slices +50.5) ps | runs 076, 077; flat timing (078) |
-| hold with 8 ps uncertainty, at FF too | >= 0 in both modes at each level and flat | slice +6.0 ps; top +4.2 ps; flat +4.4 (slices +8.0) ps | runs 076, 077; flat timing (078) |
-| cfg_clk 550 MHz, bus_clk 1.1 GHz, scan shift 100 MHz | every clock closes in func and shift | both levels, both modes, every corner | runs 076, 077 |
-| port budgets: contributions 500 ps, completions 450 ps, bus 360 ps, AXI 1.0 ns | met | met in both modes | runs 076, 077 |
-| contribution to completion, no contention | at most 13 cycles | 13 cycles | `+test=latency` in runs 076 and 077 |
-| contributions per slice per cycle, every slice offered one each cycle | 1000 per thousand | 1000 | `+test=workload` in runs 076 and 077 |
-| slice power at the workload, SLVT leakage included | at most 40 mW | 31.57 mW | run 076 |
-| top hold buffers | at most 2,700 | 2,206 | `make count-hold-buffers` (079) |
-| SLVT share of cells | at most 28% per level | slice 1.7%; top 4.4% | `make check-routed` (078) |
-| slice aspect and utilization | 1.5:1 at 52% to 54% (routed) | 1.500:1 at 52.9% (113.02 x 75.33 um) | run 076, `make check-routed` |
-| channel between the slices of a row | at most 12 um | 11.826 um | `make check-routed` |
-| routing layers | slices to M6, top to M7, M8 and M9 power | as specified | runs 076, 077, `make check-routed` |
-| static IR drop at 1.25 x peak power | 3% per rail (0.8% slice, 1.6% top), and at most 1.4% on every top rail | slice 0.18% on VDD_AGG and 0.19% on VSS at 31.6 mW; top VDD 1.06%, VDD_AGG 0.78%, VSS 0.88% at 167.2 mW | runs 076, 077 |
-| clamps and four-state simulation of the final netlist | no unclamped slice output, release within 200 cycles | every slice output drives only its clamp; release 143 cycles after power-good, 786 bus words and 4 of 4 completions checked | `make netlist-isolation` (078) |
-| memory BIST of all 36 macros over AXI | passes on the final netlist | 36 of 36 macros tested, every fail bit clear; injected stuck bits reported in exactly their two macros | `make netlist-bist` (078) |
-| scan chains | about 4 a slice, 8 in the top | 4 of 735 in each slice, 8 in the top, all 24 shifted through on the routed netlists | `make scan-sim-final` (078) |
-| coverage | 90% of lines and branches | slice 99.5% and 99.4%; top 99.4% and 98.8% | runs 076, 077 |
-| mutants | the limits' share caught | slice 93.3% (80% of control mutants); top 93.3% (95%) | runs 076, 077 |
-| placed cells | about 97,000 | 82,877 without taps or fillers (4 x 13,938 in the slices, 27,125 in the top) | runs 076, 077 |
-| sign-off with the release bars | SIGNOFF PASS | slice PASS (29 checks); top PASS (30 checks); the lock check passes at both | runs 076, 077 |
+| core_clk 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 30 ps setup uncertainty | WNS >= 0, and +20 ps in func mode at each level and flat | slice +37.9 ps; top +27.0 ps; flat +37.9 ps on the sign-off's parasitics (+27.6 ps on the layout's own) | run 099 |
+| hold with 8 ps uncertainty, at FF too | >= 0 in both modes at each level and flat | slice +6.4 ps; top +3.5 ps; flat +3.5 ps (+2.4 ps on the layout's own parasitics) | run 099 |
+| cfg_clk 550 MHz, bus_clk 1.1 GHz, scan shift 100 MHz | every clock closes in func and shift | both levels, both modes, every corner | run 099 |
+| port budgets: contributions 500 ps, completions 450 ps, bus 360 ps, AXI 1.0 ns | met | met in both modes | run 099 |
+| contribution to completion, no contention | at most 13 cycles | 13 cycles | `+test=latency` in run 099 |
+| contributions per slice per cycle, every slice offered one each cycle | 1000 per thousand | 1000 | `+test=workload` in run 099 |
+| slice power at the workload, SLVT leakage and spares included | at most 40 mW | 31.52 mW | run 099 |
+| top power at the workload, slices included | reported beside release 1.3's 167.2 mW | 167.76 mW (the top's own 41.66 mW) | run 099 |
+| top hold buffers | at most 800 | 756 | `make count-hold-buffers` (100) |
+| spare cells, every kind of the mix | 1% to 3% of the placed cells, every row site within 25 um of each kind | slice 232 (1.62%), worst 19.6 um; top 536 (1.95%), worst 21.1 um | `make check-routed` (099) |
+| SLVT share of cells | at most 28% per level | slice 1.1%; top 4.0% | `make check-routed` (099) |
+| slice aspect and utilization | 1.5:1 at 52% to 54% (routed) | 1.500:1 at 53.3% (113.02 x 75.33 um), spares included | `make check-routed` (099) |
+| channel between the slices of a row | at most 12 um | 11.826 um | `make check-routed` (099) |
+| routing layers | slices to M6, top to M7, M8 and M9 power | as specified | run 099 |
+| static IR drop at 1.25 x peak power | 3% per rail (0.8% slice, 1.6% top), and at most 1.4% on every top rail | slice 0.26% on VDD_AGG and 0.21% on VSS; top VDD 1.11%, VDD_AGG 0.78%, VSS 0.94% | run 099 |
+| clamps and four-state simulation of the final netlist | no unclamped slice output, release within 200 cycles | every slice output drives only its clamp; release 143 cycles after power-good | `make netlist-isolation` (099) |
+| memory BIST of all 36 macros over AXI | passes on the final netlist | 36 of 36 macros tested, every fail bit clear | `make netlist-bist` (099) |
+| scan chains | about 4 a slice, 8 in the top | 4 of 735 in each slice, 8 in the top, all 24 shifted through on the routed netlists | `make scan-sim-final` (099) |
+| coverage | 90% of lines and branches | slice 99.5% and 99.4%; top 99.4% and 98.8% | run 099 |
+| mutants | the limits' share caught | slice 93.3% (80% of control mutants); top 93.3% (95%) | run 099 |
+| placed cells | about 97,000 | 84,861 without taps or fillers (4 x 14,337 in the slices, 27,513 in the top), spares included | `make check-routed` (099) |
+| sign-off with the release bars | SIGNOFF PASS | slice PASS (29 checks); top PASS (30 checks); the lock check passes at both | run 099 |
+
+Release 1.3 against release 1.4, both at 909 ps:
+
+| figure | release 1.3 | release 1.4 |
+|---|---|---|
+| setup at SS in func mode: slice, top, flat | +63.1, +41.7, +33.0 ps (runs 076 to 078) | +37.9, +27.0, +37.9 ps (run 099) |
+| hold at FF in both modes: slice, top, flat | +6.0, +4.2, +4.4 ps (runs 076 to 078) | +6.4, +3.5, +3.5 ps (run 099) |
+| slice power at the workload | 31.57 mW (run 076) | 31.52 mW (run 099) |
+| top power at the workload, slices included (the top's own) | 167.2 mW (40.9 mW) (run 077) | 167.76 mW (41.66 mW) (run 099) |
+| placed cells without taps and fillers: slice, top | 13,938 and 27,125 (run 078) | 14,337 and 27,513, spares included (run 099) |
+| synthesized cells: slice, top | 12,525 and 19,522 (runs 076, 077) | 12,525 and 19,528 (run 099); the top's synthesis reads the placed slice's timing view, which the spares changed |
+| spares by kind (inv, buf, nand2, nor2, ao21, xnor2, mux, flop): slice, top | none | 29 of each (232) and 67 of each (536) (run 099) |
+| hold buffers at the top (`make count-hold-buffers`, groups by `make hold-buffer-groups`) | 2,206: bus inputs 1,747, contributions 254, AXI inputs 188, completion data 8, scan hops 5, others 4 (runs 079, 080) | 756: bus inputs 579, contributions 135, table access 23, scan hops 11, others 7, completion data 1 (run 100) |
+| hold buffers in the slice | 160 (run 079) | 64 (run 100) |
+| SLVT share: slice, top | 1.7% and 4.4% (run 078) | 1.1% and 4.0% (run 099) |
+| slice utilization (routed) | 52.9% (run 078) | 53.3% (run 099) |
+| static drop: slice VDD_AGG, VSS | 0.18%, 0.19% (run 076) | 0.26%, 0.21% (run 099) |
+| static drop at the top: VDD, VDD_AGG, VSS | 1.06%, 0.78%, 0.88% (run 077) | 1.11%, 0.78%, 0.94% (run 099) |
+
+## Status
+
+### Release 1.4
+
+Release 1.4 is the next all-layer spin of the 1.1 GHz grade, signed off with the release bars at
+both levels from one `make signoff` in a clean checkout beside the locked limits: the slice's run
+ends `SIGNOFF PASS` with 29 checks and the top's with 30, the lock and record checks among them, and
+every project check of that run passed (run 099). `signoff/pending` holds no row. It adds spare
+cells at both levels for later metal-only fixes and cuts the top's hold buffers at their cause. The
+function, memories, outlines, pipeline and period are release 1.3's, and the RTL is unchanged. The
+runs are recorded in [runs/024-release-1.4.rst](runs/024-release-1.4.rst).
+
+Closed in release 1.4:
+
+- The specification's sections Spare cells and Hold buffers of the top, reviewed before the first
+  layout (findings T1 to T11 in [doc/design_review.rst](doc/design_review.rst)).
+- Spare cells placed by `flow/common/spares.tcl` after global placement: inverters, BUFx4, NAND2,
+  NOR2, AO21, XNOR2, AO22 (the kit has no 2:1 multiplexer) and the scan flop SDFHx1, clocked by
+  `core_clk` and kept out of the scan chains, in clusters on a 17 um checkerboard with fill-in to 20
+  um. The slice has 29 clusters and the top 67. The placed-design check counts them by kind and
+  measures their spread (`make check-floorplan`, `make check-routed`), and CI sees it fail on the
+  slice with one cluster removed (`make check-spares-bad`). `make handoff` writes each level's spare
+  list, and the integration notes describe a metal-only fix with them.
+- A metal-only fix stage and its rehearsal (`make rehearse-metal-fix`, outside the default build):
+  on the release layouts both levels passed the sign-off's `frozen` (base layers) and `routing`
+  checks (run 100).
+- Hold fixes H2 to H6 of the specification: port buffers ahead of the hold repair, the forwarded
+  `cfg_clk_out` fed from the `cfg_clk` tree above the AXI leaves, the kit's delay cells for the hold
+  repair only, the top's margin at 2 ps, and 4 ps more hold uncertainty in the flow alone on the
+  crossing from `cfg_clk` to `core_clk`, where the router's extraction reads the `cfg_clk` tree
+  heavier than the sign-off's (run 094). The top carries 756 hold buffers against 2,206 in release
+  1.3 and the slice 64 against 160.
+- The output buffer behind the fourth slice's scan-out clamp is sized by the setup repair
+  (`scan_out[22]` from -0.31 ps in run 093 to +34.1 ps in run 095).
+- The ingress change of release 1.3 is proven by equivalence from reset against release 1.2's lane,
+  with the table address compared only in cycles that read (`make equiv-ingress`, a CI step); the
+  reload of a full entry fails it (`make equiv-ingress-bad`).
+- The flat comparison times every endpoint of the first flat run on the sign-off's parasitics as
+  well. Release run 098 of `91361fb` failed that check alone, for want of one endpoint's figure,
+  with both levels signed off. Run 099 repeated the whole release run after the fix.
+
+Open items:
+
+- Setup at the top is thinner than in release 1.3 (+27.0 ps against +41.7 ps), at the output
+  budgets of the scan outputs behind the slices' clamps (`scan_out[14]`, `scan_out[22]`). The
+  router's timer counts an output budget's reference register at its early arrival and reads these
+  outputs some 28 to 38 ps short of the sign-off, so the flow's repair takes them for out of reach
+  (run 094).
+- The flow's hold allowance on the crossing from `cfg_clk` to `core_clk` is sized from one layout
+  (run 094: 2.2 to 3.4 ps between the two extractions). The router's extraction is otherwise within
+  about 0.6 ps of the sign-off's at the median end.
+- The top's hold buffers moved by up to 86 between layouts that differed only in where the output
+  buffers stand (runs 088 and 090), so the margin to the target (44 in run 100) rests on the layout.
+- The spares are RVT and have been used for no functional fix. A fix needing a wide enable takes
+  the cluster's BUFx4 and a second repeater from the next cluster, and a select across several bits
+  is beyond one cluster.
+- A read gate's enable stuck at 1 survives the sign-off's draws at both levels, since it changes
+  only power. The gate's assertion `pulse_needs_enable` catches it in the project's bench runs
+  (review finding M4). The other survivors and their tests are in [doc/mutants.rst](doc/mutants.rst).
+- The lanes' idle loads toggle the tables' address pins in cycles without a read (review finding
+  S3); the loads are not gated.
+- `+test=reset_cfg +access_at_release` runs in `make sim`; the sign-off's bench runs the design
+  file's run list, which the locked bench leaves as it was.
+- The top's DRC draws a sample of its windows each run (120 of 600).
+- The hand-off check times the top alone from the hand-off SDC and views, for information, and
+  reads -15.1 ps of setup at SS in func mode where the sign-off reads +27.0 ps (run 100; release
+  1.3: +6.7 ps against +52.8 ps, run 079). It counts the output budgets from the reference register's
+  early arrival, for the reason above. An integrator who times the block from the hand-off SDC with
+  such a timer sees the lower figure.
+- The bench waits half the period at 1 ps precision, so `+period_ns=0.909` runs `core_clk` at 910 ps,
+  as the sign-off's power check reports. The bench is locked.
+
+### Release 1.3
+
+Release 1.3, the 1.1 GHz grade, is signed off with the release bars at both levels, from one `make
+signoff` in a clean checkout beside the locked limits: the slice's run ends `SIGNOFF PASS` with 29
+checks (run 076) and the top's with 30 (run 077), and the lock check passes at both. Every project
+check of that run passed (run 078), and `signoff/pending` holds no row. The grade's own targets are
+met: setup is at least +20 ps in func mode at each level and in the flat timing (+33.0 ps at the
+least), hold is met at FF in both modes at both levels and in the flat timing, the top carries 2,206
+hold buffers (at most 2,700), a slice draws 31.57 mW at the workload (at most 40), SLVT is 4.4% of
+cells at the most (at most 28%), and every top rail drops at most 1.06% (at most 1.4%), VDD from
+1.47% in release 1.2.
 
 Release 1.2 (1.0 GHz) against release 1.3 (1.1 GHz):
 
@@ -65,66 +169,6 @@ Release 1.2 (1.0 GHz) against release 1.3 (1.1 GHz):
 | slice utilization (routed) | 53.0% (run 068) | 52.9% (run 078) |
 | static drop: slice VDD_AGG, VSS | 0.21%, 0.18% (run 066) | 0.18%, 0.19% (run 076) |
 | static drop at the top: VDD, VDD_AGG, VSS | 1.47%, 0.73%, 0.89% (run 067) | 1.06%, 0.78%, 0.88% (run 077) |
-
-## Status
-
-### Release 1.4, in development
-
-Release 1.4 is not made: this branch's layouts are development builds of it, and release 1.3
-(`2a06646`) is the last release, signed off as described below. Release 1.4 adds spare cells at both
-levels for later metal-only fixes and cuts the top's hold buffers at their cause; the function,
-memories, outlines, pipeline and period are release 1.3's, and the RTL is unchanged. The runs are
-recorded in [runs/024-release-1.4.rst](runs/024-release-1.4.rst).
-
-Done on this branch:
-
-- The specification's sections Spare cells and Hold buffers of the top, reviewed before the first
-  layout (findings T1 to T11 in [doc/design_review.rst](doc/design_review.rst)).
-- Spare cells placed by `flow/common/spares.tcl` after global placement: inverters, BUFx4, NAND2,
-  NOR2, AO21, XNOR2, AO22 (the kit has no 2:1 multiplexer) and the scan flop SDFHx1, clocked by
-  `core_clk` and kept out of the scan chains, in clusters on a 17 um checkerboard with fill-in to 20
-  um. The placed-design check counts them by kind and measures their spread (`make
-  check-floorplan`), and CI sees it fail on the slice with one cluster removed (`make
-  check-spares-bad`). `make handoff` writes each level's spare list.
-- A metal-only fix stage and its rehearsal (`make rehearse-metal-fix`, outside the default build):
-  on run 085's layouts both levels passed the sign-off's `frozen` (base layers) and `routing` checks.
-- Hold fixes H2 to H5: port buffers ahead of the hold repair, the forwarded `cfg_clk_out` fed from
-  the `cfg_clk` tree above the AXI leaves, the kit's delay cells for the hold repair only, and the
-  top's margin at 2 ps. The top carries 740 hold buffers (run 093; release 1.3: 2,206, run 079):
-  bus inputs 579, contributions 136, scan hops 11, table access 11, completion data 1, others 2
-  (`make hold-buffer-groups`). The slice carries 64 (release 1.3: 160). A slice draws 31.52 mW at
-  the workload with its spares (run 093; release 1.3: 31.57 mW, run 076).
-- The ingress change of release 1.3 is proven by equivalence from reset against release 1.2's lane,
-  with the table address compared only in cycles that read (`make equiv-ingress`, a CI step); the
-  reload of a full entry fails it (`make equiv-ingress-bad`).
-
-Open in release 1.4 (runs 090 to 093):
-
-- The top's setup at `scan_out[22]`: the path from a slice's last scan register through its
-  scan-out clamp misses by 0.31 ps at SS in func mode (run 093) against the +20 ps target; it read
-  +9.4 ps in run 090 and +33.5 ps where every output buffer stood beside its driver (run 088), which
-  took 826 hold buffers.
-- The top's hold at FF: -0.28 ps at four ends from the AXI slave's table write data to the group
-  table's access register (runs 090 and 093), with the repair's margin of 2 ps in the flow.
-- No whole sign-off of the current layouts has passed: the slice's whole run of run 090's build
-  failed parasitics, power and ir on the output buffers' names (run 091); with the names changed the
-  parasitics pass at both levels (run 093).
-- No release run, hand-off of 1.4, top power or release figures yet; the figures in the table above
-  are release 1.3's. The three slack misses stand in `signoff/pending`.
-- Not yet run on the current layouts: the whole sign-off of either level, the metal-only rehearsal
-  (last passed on run 085's layouts), the project's checks after layout, and the flat timing.
-
-### Release 1.3
-
-Release 1.3, the 1.1 GHz grade, is signed off with the release bars at both levels, from one `make
-signoff` in a clean checkout beside the locked limits: the slice's run ends `SIGNOFF PASS` with 29
-checks (run 076) and the top's with 30 (run 077), and the lock check passes at both. Every project
-check of that run passed (run 078), and `signoff/pending` holds no row. The grade's own targets are
-met: setup is at least +20 ps in func mode at each level and in the flat timing (+33.0 ps at the
-least), hold is met at FF in both modes at both levels and in the flat timing, the top carries 2,206
-hold buffers (at most 2,700), a slice draws 31.57 mW at the workload (at most 40), SLVT is 4.4% of
-cells at the most (at most 28%), and every top rail drops at most 1.06% (at most 1.4%), VDD from
-1.47% in release 1.2.
 
 Closed in release 1.3 ([runs/023-release-1.3.rst](runs/023-release-1.3.rst)):
 
@@ -190,9 +234,9 @@ Open items:
 ## Releases
 
 Each release is named by its commit, and each rebuilds from its own commit: `make final` in a clean
-checkout of that commit lays it out again. The repository carries no tags. The default build is the
-development of release 1.4, the 1.1 GHz grade with spare cells, which is not yet released; release
-1.3 (`2a06646`) is the last release of that grade, and release 1.2 is the 1.0 GHz grade.
+checkout of that commit lays it out again. The repository carries no tags. The default build is release 1.4
+(`c18c8c2`), the 1.1 GHz grade with spare cells; release 1.3 (`2a06646`) is the same grade without
+them, and release 1.2 is the 1.0 GHz grade.
 
 | release | commit | runs | what changed |
 |---|---|---|---|
@@ -200,9 +244,10 @@ development of release 1.4, the 1.1 GHz grade with spare cells, which is not yet
 | 1.1 | `83c061c` | 045 to 053 | the core side's copy of AGE_LIMIT gets a reset, brought into release 1.0's routed top as a functional ECO (19 cells added, 45 hold buffers removed, 37 nets routed again, every other cell and wire held); the slices unchanged; the reset pins' rules and latencies, the end of a `cfg_clk` pause and the outcome of a table access cut by a configuration reset in the interface; new bench cases for review findings K2 to K5 and for the surviving mutants |
 | 1.2 | `6b8e463` | 054 to 069 | both levels laid out afresh: clock gates on the slices' bank macro clocks (a slice from 60.85 to 29.75 mW), hold repaired in both modes only up to its margin (1,802 fewer hold buffers at the top), the flat timing's model of the clock gates corrected, the AXI port keeps an access taken at the edge where a configuration reset arrives, the slice's abstract redrawn at its pins, what a BIST start does to contributions in flight in the specification, review findings M1 to M4. The release run is of `6b8e463`; the commits after it add the layout pictures, the run records and these documents, and change no file that the build reads |
 | 1.3 | `2a06646` | 070 to 079 | the 1.1 GHz grade (core_clk 909 ps) of the same function, memories, outlines and pipeline; release 1.2 stays the 1.0 GHz grade. The period is one setting; the slice's partition budgets derived again; the tables clocked ahead of the lanes' lookup registers; the skid entries' loads freed of `in*_valid`; the channels' outer rows removed (VDD drop 1.47% to 1.06%); review findings S1 to S11. The release run is of `2a06646`; the commits after it add the layout pictures, the run records and these documents, and change one comment in the top's clock tree script, with which the top rebuilds from the tree byte for byte (DEF, GDS, netlist and views) |
+| 1.4 | `c18c8c2` | 080 to 100 | the next all-layer spin of the 1.1 GHz grade: spare cells at both levels (29 clusters of eight kinds in the slice, 67 at the top) with a metal-only fix stage and its rehearsal; the top's hold buffers cut at their cause from 2,206 to 756 (port buffers ahead of the hold repair, `cfg_clk_out` fed from the `cfg_clk` tree, the kit's delay cells, the margin at 2 ps, a hold allowance on the crossing from `cfg_clk` to `core_clk`), the slice's from 160 to 64; the ingress change proven by equivalence; review findings T1 to T11. The release run is of `c18c8c2`; the commits after it add the layout pictures, the run records and these documents, and change no file that the build reads |
 
 What changes for the integrator is listed in [doc/integration.rst](doc/integration.rst), sections
-Changes in release 1.3 and Changes in release 1.2. The hand-off views build with `make final handoff`.
+Changes in release 1.4, Changes in release 1.3 and Changes in release 1.2. The hand-off views build with `make final handoff`.
 
 ## Layout of the repository
 
@@ -248,7 +293,7 @@ the top, and then the project's own checks: `make check-routed` (routed targets 
 `make flat-compare` (the flat timing beside the sign-off's level runs), `make scan-sim-final`,
 `make netlist-reset`, `make netlist-isolation` and `make netlist-bist`. It runs outside CI and takes
 about an hour on six threads (`make signoff THREADS=6`; `SIGNOFF_OPTIONS=--release` applies the
-release bars). It ran as one command from a clean checkout for runs 076 to 078 (62 minutes).
+release bars). It ran as one command from a clean checkout for run 099 (58 minutes; release 1.3, runs 076 to 078: 62 minutes).
 
 ### Speed grades
 
@@ -258,7 +303,7 @@ source it, make reads it for the layout stages and for the bench runs' `+period_
 sign-off's design files carry it in ns. `cfg_clk` follows at twice the period.
 
 - The 1.1 GHz grade (909 ps) is the default: `make final` or `make signoff` in a checkout of this
-  branch builds release 1.4's development layouts; release 1.3 builds from `2a06646`.
+  branch builds release 1.4; release 1.3 builds from `2a06646`.
 - The 1.0 GHz grade is release 1.2 and builds from its own commit: `git checkout 6b8e463`, then
   `make final` or `make signoff`.
 - Another period: edit `constraints/grade.tcl`, run `python3 scripts/grade.py --write` to carry it
@@ -280,6 +325,6 @@ before a long build. A stage reruns only when the content of its scripts and set
 stage before it was redone.
 
 The layout pictures in `doc/` are drawn by `make layout-pictures` from the final databases of
-run 093 (release 1.4's development build, commit `9a3d0ca`) and copied there: each level routed
+run 095 (commit `98ee2cb`, whose layouts release run 099 rebuilt byte for byte) and copied there: each level routed
 (`doc/agg_slice_routed.png`, `doc/aqaba_agg_routed.png`) and with its spare cells marked among the
 macros and the slices' outlines (`doc/agg_slice_spares.png`, `doc/aqaba_agg_spares.png`).
