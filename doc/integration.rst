@@ -23,8 +23,7 @@ For integration:
 - ``cfg_clk_out`` leaves through its own buffer, fed from the ``cfg_clk`` tree one level above the
   AXI slave's register leaves in place of the divider's clock gate. The AXI budgets are unchanged.
 - Every switching input and output of the top has a buffer of its own. The output behind the fourth
-  slice's scan-out clamp (``scan_out[22]``) is driven by a BUFx6f of SLVT, the other outputs by
-  BUFx4 of RVT.
+  slice's scan-out clamp (``scan_out[22]``) is driven by a BUFx6f of SLVT.
 - Every view is new, from the new layouts. The slice's Liberty views and abstract changed with its
   spares, and the top's SPEF, netlist and GDS with its spares and hold buffers.
 
@@ -253,7 +252,7 @@ synchronous reset. The spares, their ties and the tie nets are marked don't-touc
 All spares are RVT.
 
 ``LEVEL.spares.txt`` lists every spare with its cell, kind, cluster and location in um, from
-``scripts/spare_list.py``. The spares draw leakage only, which is in the power figures.
+``scripts/spare_list.py``. The spares draw leakage, and the spare flops clock power, both in the power figures.
 
 A metal-only fix on a routed level is made as follows. ``flow/common/metal_fix.tcl`` is a worked
 example on a copy of each level, which ``make rehearse-metal-fix`` runs and judges.

@@ -1602,11 +1602,13 @@ H5, the top's margin at 2 ps
    timing reads hold inside a slice 4 to 6 ps worse than the slice alone.
 H6, a hold allowance on the crossing from ``cfg_clk`` to ``core_clk``
    With H5, four ends from the AXI slave's table write data to the group table's access register
-   missed hold at FF by 0.28 ps (runs 090 and 093). The router's extraction puts some 12% more
-   capacitance on the ``cfg_clk`` tree's leaf nets than the sign-off's, so the flow saw the launch
-   late. Timed with the router's and the sign-off's SPEF in turn, the 17 ends of that crossing under
-   5 ps read 2.2 to 3.4 ps better in the flow (run 094), while the median end of the top differed by
-   0.6 ps. The flow alone times that crossing with 12 ps of hold uncertainty, 4 ps above the SDC's,
+   missed hold at FF by 0.28 ps (runs 090 and 093). The router's extraction puts 12% more
+   capacitance on the AXI registers' ``cfg_clk`` leaf net than the sign-off's (8.77 against 7.85 fF),
+   so the flow saw the launch late. Timed with the router's and the sign-off's SPEF in turn, 16 of
+   the 17 hold ends under 5 ps on the sign-off's parasitics lie on that crossing and read 2.2 to
+   4.0 ps better in the flow (run 094), while the median end of the top differed by 0.6 ps. The
+   allowance just covers the largest of these differences, and the repair's margin of 2 ps stands
+   on top of it. The flow alone times that crossing with 12 ps of hold uncertainty, 4 ps above the SDC's,
    in the top's routing and repair stages. It cost 12 hold buffers (run 095).
 
 The repair of missed endpoints only stays, and so does the scan hops' order by clock leaf.

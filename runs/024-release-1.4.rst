@@ -145,11 +145,12 @@ three misses). Both misses were then timed in the router's own timer on the rout
 the router's extraction and once with the sign-off's SPEF of the same layout, one corner loaded.
 
 - Hold. The four table access ends read +2.5 ps on the router's SPEF and -0.5 ps on the sign-off's.
-  Of the 6,053 hold ends compared, the 17 under 5 ps on the sign-off's parasitics are all on the
-  crossing from ``cfg_clk`` to ``core_clk`` into the group table's access registers, and read 2.2 to
-  3.4 ps better in the flow, where the median end differs by 0.6 ps. The router's extraction puts
-  some 12% more capacitance on the ``cfg_clk`` tree's leaf nets (8.77 fF against 7.85 fF on
-  ``clknet_leaf_6_cfg_clk_out``), so the flow sees the launch late.
+  Of the 6,053 hold ends compared, 17 read under 5 ps on the sign-off's parasitics. 16 of them are
+  on the crossing from ``cfg_clk`` to ``core_clk`` into the group table's access registers and read
+  2.2 to 4.0 ps better in the flow. The 17th, ``u_counters.counts[59]`` at its scan input, reads
+  0.3 ps worse. The median end differs by 0.6 ps. The router's extraction puts 12% more capacitance
+  on the AXI registers' leaf net (8.77 fF against 7.85 fF on ``clknet_leaf_6_cfg_clk_out``), so the
+  flow sees the launch late. That one net was compared.
 - Setup. The flow read ``scan_out[22]`` at -56.7 ps at global route and -27.8 ps after the ECO,
   where the sign-off read -0.31 ps. The port budget's reference register and its arrival agree, but
   the router's timer counts the reference register's early arrival, like OpenSTA alone (Integration
@@ -252,7 +253,11 @@ arrival (run 094), and the release 1.3 figure of the same check was +6.7 ps agai
 is information, not a check of the release. ``make count-hold-buffers``: 756 at the top and 64 in the
 slice; ``make hold-buffer-groups``: bus inputs 579, contributions 135, table access 23, scan hops 11,
 others 7, completion data 1. ``make rehearse-metal-fix``: frozen 3 of 3 and routing 6 of 6 at both
-levels. The bench runs were made on run 098's checkout, whose RTL and bench are the same: ``make
+levels.
+
+After the release, the hold allowance's comment in the top's routing script was corrected (16 ends
+and 2.2 to 4.0 ps, where it said 17 and 3.4). The top was laid out again from routing with it, and
+its DEF, GDS, netlist, SPEF, Liberty views and abstract came out byte for byte as run 099's. The bench runs were made on run 098's checkout, whose RTL and bench are the same: ``make
 sim`` and ``make sim-4state`` 13 of 13 each at period 0.909 (latency 13 cycles, 1000 per thousand),
 and ``make sim-ingress`` 4 of 4.
 

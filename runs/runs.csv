@@ -115,7 +115,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 090,both,output buffers beside the port behind registers and inverters,9.4,not run,-0.28,not run,not run,not counted,top 740 and slice 64 hold buffers; top slack fails (scan_out[22] +9.4 ps; hold -0.28 ps at 4 table access ends); slice +37.9/+6.4 ps
 091,agg_slice,whole sign-off of run 090's build,37.9,0,6.4,0,0,8514,SIGNOFF FAIL: 25 passed; parasitics fail and power and ir cannot run on output buffer names with brackets
 093,both,output buffer names without brackets,-0.31,not run,-0.28,not run,not run,not counted,top 740 and slice 64 hold buffers; parasitics pass at both levels; slice slack and electrical pass; top slack fails (scan_out[22] -0.31 ps; hold -0.28 ps at 4 table access ends)
-094,aqaba_agg,run 093's layouts laid out again; timing with both extractions,-0.31,not run,-0.28,not run,not run,not counted,byte for byte as run 093 after a machine stop; table access hold reads 2.2 to 3.4 ps better on the router's extraction than on the sign-off's (17 ends); the flow reads scan_out[22] at -27.8 ps where the sign-off reads -0.31 ps
+094,aqaba_agg,run 093's layouts laid out again; timing with both extractions,-0.31,not run,-0.28,not run,not run,not counted,byte for byte as run 093 after a machine stop; table access hold reads 2.2 to 4.0 ps better on the router's extraction than on the sign-off's (16 of the 17 ends under 5 ps); the flow reads scan_out[22] at -27.8 ps where the sign-off reads -0.31 ps
 095,both,sized output buffer behind the scan-out clamp; hold allowance on cfg_clk to core_clk,27.0,0,3.5,not run,not run,not counted,top 756 and slice 64 hold buffers; signoff --only slack electrical parasitics pass at the top; scan_out[22] +34.1 ps; slice layout unchanged
 096,both,whole sign-off with --record of run 095's layouts,27.0,0,3.5,0,0,58702,slice SIGNOFF PASS 28 checks (+37.9/+6.4 ps; 31.52 mW; drop VDD_AGG 0.26% VSS 0.21%); top SIGNOFF PASS 29 checks (167.76 mW; drop VDD 1.11% VDD_AGG 0.78% VSS 0.94%); runs/signoff.csv written
 097,both,metal-only fix rehearsal on run 095's layouts,not run,not run,not run,not run,not run,not counted,make rehearse-metal-fix: frozen 3 of 3 and routing 6 of 6 at both levels

@@ -3,10 +3,10 @@ set hold_modes {func shift}
 source $flow_dir/common/corners.tcl
 
 # HOLD ALLOWANCE
-# The router's extraction puts some 12% more capacitance on the cfg_clk tree than the sign-off's,
-# so it sees the cfg_clk launch late, and hold from the AXI registers into the group table's core_clk
-# access registers 2.2 to 3.4 ps better than the sign-off does (17 ends, run 094). The flow alone
-# times that crossing with 4 ps more hold uncertainty than the SDC's 8 ps.
+# The router's extraction puts 12% more capacitance on the AXI registers' cfg_clk leaf net than the
+# sign-off's, so it sees the cfg_clk launch late, and hold from the AXI registers into the group
+# table's core_clk access registers 2.2 to 4.0 ps better than the sign-off does (16 ends, run 094).
+# The flow alone times that crossing with 4 ps more hold uncertainty than the SDC's 8 ps.
 set hold_allowance {cfg_clk core_clk 12}
 read_db $::env(RESULTS)/4_cts.odb
 source $flow_dir/common/design.tcl

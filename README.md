@@ -118,8 +118,9 @@ Open items:
   outputs some 28 to 38 ps short of the sign-off, so the flow's repair takes them for out of reach
   (run 094).
 - The flow's hold allowance on the crossing from `cfg_clk` to `core_clk` is sized from one layout
-  (run 094: 2.2 to 3.4 ps between the two extractions). The router's extraction is otherwise within
-  about 0.6 ps of the sign-off's at the median end.
+  (run 094: 2.2 to 4.0 ps between the two extractions at 16 ends). Its 4 ps just cover the largest,
+  with the repair's 2 ps margin on top. The router's extraction is otherwise within about 0.6 ps of
+  the sign-off's at the median end.
 - The top's hold buffers moved by up to 86 between layouts that differed only in where the output
   buffers stand (runs 088 and 090), so the margin to the target (44 in run 100) rests on the layout.
 - The spares are RVT and have been used for no functional fix. A fix needing a wide enable takes
@@ -244,7 +245,7 @@ them, and release 1.2 is the 1.0 GHz grade.
 | 1.1 | `83c061c` | 045 to 053 | the core side's copy of AGE_LIMIT gets a reset, brought into release 1.0's routed top as a functional ECO (19 cells added, 45 hold buffers removed, 37 nets routed again, every other cell and wire held); the slices unchanged; the reset pins' rules and latencies, the end of a `cfg_clk` pause and the outcome of a table access cut by a configuration reset in the interface; new bench cases for review findings K2 to K5 and for the surviving mutants |
 | 1.2 | `6b8e463` | 054 to 069 | both levels laid out afresh: clock gates on the slices' bank macro clocks (a slice from 60.85 to 29.75 mW), hold repaired in both modes only up to its margin (1,802 fewer hold buffers at the top), the flat timing's model of the clock gates corrected, the AXI port keeps an access taken at the edge where a configuration reset arrives, the slice's abstract redrawn at its pins, what a BIST start does to contributions in flight in the specification, review findings M1 to M4. The release run is of `6b8e463`; the commits after it add the layout pictures, the run records and these documents, and change no file that the build reads |
 | 1.3 | `2a06646` | 070 to 079 | the 1.1 GHz grade (core_clk 909 ps) of the same function, memories, outlines and pipeline; release 1.2 stays the 1.0 GHz grade. The period is one setting; the slice's partition budgets derived again; the tables clocked ahead of the lanes' lookup registers; the skid entries' loads freed of `in*_valid`; the channels' outer rows removed (VDD drop 1.47% to 1.06%); review findings S1 to S11. The release run is of `2a06646`; the commits after it add the layout pictures, the run records and these documents, and change one comment in the top's clock tree script, with which the top rebuilds from the tree byte for byte (DEF, GDS, netlist and views) |
-| 1.4 | `c18c8c2` | 080 to 100 | the next all-layer spin of the 1.1 GHz grade: spare cells at both levels (29 clusters of eight kinds in the slice, 67 at the top) with a metal-only fix stage and its rehearsal; the top's hold buffers cut at their cause from 2,206 to 756 (port buffers ahead of the hold repair, `cfg_clk_out` fed from the `cfg_clk` tree, the kit's delay cells, the margin at 2 ps, a hold allowance on the crossing from `cfg_clk` to `core_clk`), the slice's from 160 to 64; the ingress change proven by equivalence; review findings T1 to T11. The release run is of `c18c8c2`; the commits after it add the layout pictures, the run records and these documents, and change no file that the build reads |
+| 1.4 | `c18c8c2` | 080 to 100 | the next all-layer spin of the 1.1 GHz grade: spare cells at both levels (29 clusters of eight kinds in the slice, 67 at the top) with a metal-only fix stage and its rehearsal; the top's hold buffers cut at their cause from 2,206 to 756 (port buffers ahead of the hold repair, `cfg_clk_out` fed from the `cfg_clk` tree, the kit's delay cells, the margin at 2 ps, a hold allowance on the crossing from `cfg_clk` to `core_clk`), the slice's from 160 to 64; the ingress change proven by equivalence; review findings T1 to T11. The release run is of `c18c8c2`; the commits after it add the layout pictures, the run records and these documents, and correct one comment in the top's routing script, with which the top rebuilds from routing byte for byte (DEF, GDS, netlist, SPEF, views and abstract) |
 
 What changes for the integrator is listed in [doc/integration.rst](doc/integration.rst), sections
 Changes in release 1.4, Changes in release 1.3 and Changes in release 1.2. The hand-off views build with `make final handoff`.
