@@ -248,8 +248,9 @@ On run 099's checkout: ``make handoff`` ran no layout stage and wrote every view
 lists, and its SDC checks found no unconstrained endpoint at any corner in either mode. Timed alone
 from the hand-off SDC in the router's timer, the top reads -15.1 ps of setup at SS in func mode,
 where the sign-off reads +27.0 ps. The flow's own final report of the same layout reads
-``scan_out[14]`` at -9.0 ps. Both count an output budget from the reference register's early
-arrival (run 094), and the release 1.3 figure of the same check was +6.7 ps against +52.8 ps. This
+``scan_out[14]`` at -9.0 ps, an output budget counted from the reference register's early arrival
+(run 094). The hand-off check reports no path, so its worst end was not read. The release 1.3 figure
+of the same check was +6.7 ps against +52.8 ps. This
 is information, not a check of the release. ``make count-hold-buffers``: 756 at the top and 64 in the
 slice; ``make hold-buffer-groups``: bus inputs 579, contributions 135, table access 23, scan hops 11,
 others 7, completion data 1. ``make rehearse-metal-fix``: frozen 3 of 3 and routing 6 of 6 at both

@@ -136,9 +136,9 @@ Open items:
 - The top's DRC draws a sample of its windows each run (120 of 600).
 - The hand-off check times the top alone from the hand-off SDC and views, for information, and
   reads -15.1 ps of setup at SS in func mode where the sign-off reads +27.0 ps (run 100; release
-  1.3: +6.7 ps against +52.8 ps, run 079). It counts the output budgets from the reference register's
-  early arrival, for the reason above. An integrator who times the block from the hand-off SDC with
-  such a timer sees the lower figure.
+  1.3: +6.7 ps against +52.8 ps, run 079). Its worst path was not reported. The flow's own final
+  report of the same layout reads -9.0 ps at `scan_out[14]`, an output budget, for the reason above.
+  An integrator who times the block from the hand-off SDC with such a timer sees the lower figure.
 - The bench waits half the period at 1 ps precision, so `+period_ns=0.909` runs `core_clk` at 910 ps,
   as the sign-off's power check reports. The bench is locked.
 
