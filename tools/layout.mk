@@ -325,4 +325,75 @@ route-top: $(TOP_DIR)/5_route.odb
 finish-top: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.lef \
   $(TOP_DIR)/6_final_tt.lib $(TOP_DIR)/6_final_ff.lib
 
-final: finish-slice finish-top
+# METAL-ONLY CHANGE
+# The routed top of release 1.4 takes the change in flow/aqaba_agg/change_patch.tcl in metal and vias
+# only, in three laypnr sessions: the edit, the routing of the changed nets with every other net held
+# as fixed metal, and the splice of that routing into the edited database. The finish and the views
+# then run in the change folder. The committed patch must be the generator's answer on this build's
+# routed top. change-trial lays out the whole change of the next spin (every lane, eight bits) in a
+# folder of its own, outside the default build.
+CHANGE_DIR ?= $(TOP_FINAL_DIR)
+CHANGE_PATCH ?= flow/aqaba_agg/change_patch.tcl
+CHANGE_FORM ?= --bits 44:47 --lanes 2,3
+CHANGE_PATCH_ARGS = --netlist $(TOP_DIR)/6_final.v --def $(TOP_DIR)/6_final.def --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+  $(CHANGE_FORM)
+CHANGE_ENV = $(TOP_STAGE_ENV) RESULTS=$(CHANGE_DIR) REPORTS=$(CHANGE_DIR)/reports START_ODB=$(TOP_DIR)/6_final.odb \
+  START_DEF=$(TOP_DIR)/6_final.def CHANGE_PATCH=$(CHANGE_DIR)/patch.tcl
+TRIAL_DIR := $(TOP_DIR)/change_trial
+TRIAL_SETTINGS = CHANGE_DIR=$(TRIAL_DIR) CHANGE_PATCH=$(TRIAL_DIR)/change_patch.tcl CHANGE_FORM="--bits 40:47 --lanes 0,1,2,3"
+
+.PHONY: change-patch change-top change-trial
+
+change-patch: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v
+	@mkdir -p $(dir $(CHANGE_PATCH))
+	python3 scripts/address_hold_patch.py $(CHANGE_PATCH_ARGS) --out $(CHANGE_PATCH)
+
+$(CHANGE_DIR)/patch.tcl: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v scripts/address_hold_patch.py $(CHANGE_PATCH)
+	@mkdir -p $(@D)
+	python3 scripts/address_hold_patch.py $(CHANGE_PATCH_ARGS) --out $@.tmp
+	@cmp -s $@.tmp $(CHANGE_PATCH) || { diff $(CHANGE_PATCH) $@.tmp | head -n 20; \
+	  echo "$(CHANGE_PATCH) is not the patch of this build's routed top (make change-patch)"; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+$(CHANGE_DIR)/change.sha: FORCE
+	@scripts/stamp.sh $@ flow/aqaba_agg/change.tcl flow/aqaba_agg/change_route.tcl flow/aqaba_agg/change_apply.tcl \
+	  flow/aqaba_agg/change_wires.tcl scripts/change_wires.py
+
+$(CHANGE_DIR)/5_eco.odb: $(TOP_DIR)/6_final.odb $(CHANGE_DIR)/patch.tcl $(CHANGE_DIR)/change.sha
+	$(call run_stage,$(CHANGE_ENV),flow/aqaba_agg/change.tcl,$(CHANGE_DIR)/logs/change.log)
+	python3 scripts/change_wires.py freeze --def $(CHANGE_DIR)/change_edit.def --nets $(CHANGE_DIR)/change_nets.txt \
+	  --branches $(CHANGE_DIR)/change_branches.txt --out $(CHANGE_DIR)/change_freeze.tcl
+	$(call run_stage,$(CHANGE_ENV),flow/aqaba_agg/change_route.tcl,$(CHANGE_DIR)/logs/change_route.log)
+	python3 scripts/change_wires.py extract --def $(CHANGE_DIR)/change_route.def --nets $(CHANGE_DIR)/change_nets.txt \
+	  --branches $(CHANGE_DIR)/change_branches.txt --start $(CHANGE_DIR)/change_edit.def --out $(CHANGE_DIR)/change_routes.tcl
+	$(call run_stage,$(CHANGE_ENV),flow/aqaba_agg/change_apply.tcl,$(CHANGE_DIR)/logs/change_apply.log)
+
+$(CHANGE_DIR)/6_final.odb: $(CHANGE_DIR)/5_eco.odb $(TOP_DIR)/finish.sha
+	$(call run_stage,$(CHANGE_ENV),flow/aqaba_agg/finish.tcl,$(CHANGE_DIR)/logs/6_final.log,$(CHANGE_DIR)/6_final.def $(CHANGE_DIR)/6_final.v)
+
+$(CHANGE_DIR)/6_final.def $(CHANGE_DIR)/6_final.v: $(CHANGE_DIR)/6_final.odb ;
+
+$(CHANGE_DIR)/6_final.gds: $(CHANGE_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(SLICE_DIR)/6_final.gds \
+  $(BUILD)/gds_merge.sha
+	$(call merge_gds,aqaba_agg,$<,$(CELL_GDS) $(SLICE_DIR)/6_final.gds,$(TOP_DIR)/klayout.lyt,$(CHANGE_DIR)/logs/6_gds.log)
+
+CHANGE_VIEW_INPUTS = $(CHANGE_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc $(TOP_DIR)/views.sha
+
+$(CHANGE_DIR)/6_final.lef $(CHANGE_DIR)/6_final_ss.lib &: $(CHANGE_VIEW_INPUTS)
+	$(call run_stage,$(CHANGE_ENV) $(TOP_ABSTRACT_OPTIONS) CORNER=SS ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc BLOCK_LIB=$(SLICE_DIR)/6_final_ss.lib,flow/common/views.tcl,$(CHANGE_DIR)/logs/views_ss.log,$(CHANGE_DIR)/6_final_ss.lib)
+
+$(CHANGE_DIR)/6_final_tt.lib: $(CHANGE_VIEW_INPUTS)
+	$(call run_stage,$(CHANGE_ENV) CORNER=TT ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc BLOCK_LIB=$(SLICE_DIR)/6_final_tt.lib,flow/common/views.tcl,$(CHANGE_DIR)/logs/views_tt.log)
+
+$(CHANGE_DIR)/6_final_ff.lib: $(CHANGE_VIEW_INPUTS)
+	$(call run_stage,$(CHANGE_ENV) CORNER=FF ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc BLOCK_LIB=$(SLICE_DIR)/6_final_ff.lib,flow/common/views.tcl,$(CHANGE_DIR)/logs/views_ff.log)
+
+change-top: $(CHANGE_DIR)/6_final.def $(CHANGE_DIR)/6_final.gds $(CHANGE_DIR)/6_final.lef \
+  $(CHANGE_DIR)/6_final_tt.lib $(CHANGE_DIR)/6_final_ff.lib
+
+change-trial: $(TOP_DIR)/6_final.def
+	$(MAKE) --no-print-directory change-patch $(TRIAL_SETTINGS)
+	$(MAKE) --no-print-directory $(TRIAL_DIR)/6_final.def $(TRIAL_SETTINGS)
+	@head -n 2 $(TRIAL_DIR)/reports/final_summary.rpt
+
+final: finish-slice finish-top change-top

@@ -10,11 +10,11 @@ METAL_FIX_LEVELS := agg_slice aqaba_agg
 # never remakes them. Each run starts afresh from the routed database and writes only under
 # METAL_FIX_DIR.
 define metal_fix_layout
-	@test -f $(BUILD)/$(1)/6_final.odb || { echo "no $(BUILD)/$(1)/6_final.odb: route the level first"; exit 1; }
+	@test -f $(call final_dir,$(1))/6_final.odb || { echo "no $(call final_dir,$(1))/6_final.odb: route the level first"; exit 1; }
 	@rm -rf $(METAL_FIX_DIR)/$(1)
 	@mkdir -p $(METAL_FIX_DIR)/$(1)
 	@echo "laypnr flow/common/metal_fix.tcl -> $(METAL_FIX_DIR)/$(1)"
-	@env LEVEL=$(1) INPUT_DIR=$(BUILD)/$(1) OUTPUT_DIR=$(METAL_FIX_DIR)/$(1) $(PNR) flow/common/metal_fix.tcl \
+	@env LEVEL=$(1) INPUT_DIR=$(call final_dir,$(1)) OUTPUT_DIR=$(METAL_FIX_DIR)/$(1) $(PNR) flow/common/metal_fix.tcl \
 	  > $(METAL_FIX_DIR)/$(1)/metal_fix.log 2>&1 || { tail -n 30 $(METAL_FIX_DIR)/$(1)/metal_fix.log; exit 1; }
 	@grep '^metal_fix:' $(METAL_FIX_DIR)/$(1)/metal_fix.log
 
