@@ -15,8 +15,9 @@ else
 $(error constraints/grade.tcl must hold one line 'set core_period PS')
 endif
 
-TOP_FINAL_DIR = $(BUILD)/$(TOP)
-final_dir = $(BUILD)/$(1)
+# The top's final layout is release 1.4's with the metal-only change of release 1.5 (tools/layout.mk).
+TOP_FINAL_DIR = $(BUILD)/$(TOP)/change
+final_dir = $(if $(filter $(TOP),$(1)),$(TOP_FINAL_DIR),$(BUILD)/$(1))
 
 .PHONY: all lint model sim synth place ci-flow equiv early signoff clean ci check-grade
 
@@ -28,7 +29,7 @@ include $(wildcard tools/*.mk)
 
 # Every level from a clean checkout to GDS, then the sign-off command on each and the project's own
 # checks. It runs outside CI.
-signoff: final
+signoff: final synth-change
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
 
 clean:

@@ -1679,6 +1679,182 @@ The bus inputs keep about one cell each. With the port buffer the need is about 
 buffer gives about 17 ps, so no placement of the east-end tree removes the last cell. The release's
 count by group is in the README.
 
+Metal-only change of release 1.5
+================================
+
+Release 1.5 is a metal-only change of release 1.4's top, made with its spare cells. It holds part of
+the lanes' table address while a lane has no contribution to read (design review finding S3). The
+whole change of S3, every address bit of every lane, is more than the spares can make at the
+specification's timing, so release 1.5 makes the part that they can: the upper four address bits of
+lanes 2 and 3. The rest waits for the next all-layer spin. The slices, every cell and every wire on M5
+and above stay as in release 1.4.
+
+The change
+----------
+
+A lane loads ``in_data`` into its empty head entry (``skid_main``) in every cycle, whether or not a
+contribution arrives, since release 1.3 took ``in_valid`` off the data registers' enables for timing.
+The table address is eight of those bits (``skid_main.group[9:2]``, the registers ``skid_main[47:40]``),
+so an idle lane moves the tables' address pins with its idle data: 12% more changes with held idle
+data and 2.4 times as many with random idle data. The change puts ``in_valid`` back on the enables of
+the held bits. In the branch that loads ``in_data`` they keep their value unless a contribution is
+accepted (``push``)::
+
+    else if (main_from_input) begin
+      skid_main <= in_data;
+      if (!push)
+        skid_main.group <= (arriving.group & ~HELD_GROUP_BITS) | (skid_main.group & HELD_GROUP_BITS);
+    end
+
+``HELD_GROUP_BITS`` holds the upper ``HELD_ADDRESS_BITS`` of the group, a parameter of
+``agg_ingress`` that is 0 by default. The top sets it to 4 in lanes 2 and 3, so there the registers
+``skid_main[47:44]`` (``table_address[7:4]``) hold, and lanes 0 and 1 are unchanged. Every other output
+of the lane stays as it is: a read needs a valid head entry, which only a push or the extra entry
+fills, so ``pending``, the requests and the drops see the same values. Release 1.4's two files stand
+in ``rtl/release-1.4``, and the base synthesis of both levels reads them in place of the design's
+files of the same name (``tools/synth.mk``). That synthesis gives release 1.4's netlists byte for byte,
+so every stage up to the routed top is release 1.4's. The design's RTL is synthesized as well
+(``synth-change``), as the netlist that the changed top must equal.
+
+Timing risk
+-----------
+
+The change adds a path from ``in_valid`` to the held registers' data pins. ``in_valid`` has an input
+budget of 500 ps from ``core_clk``'s reference register, so it leaves its port buffer about 960 ps
+after the edge at SS, and the address registers need their data by about 1,182 ps. About 220 ps
+remain, of which the registers' own gates take 70 to 90 ps and the hold cells on some data pins
+another 30 to 60 ps. In release 1.4 the sign-off reads +99.4 ps on the worst ``in_valid`` path (to
+``skid_main_valid``) and +89.0 ps on the worst ``in_data`` path into the address registers (run 099).
+We expected the spares to cost about 100 ps on the new path, which leaves it near 0 ps where the
+lane's spares stand 40 um from its port buffer, against the +20 ps target.
+
+Netlist form
+------------
+
+Synthesis built each register's data logic from a few AND-OR cells whose selects the 48 bits of the
+head entry share, so the held registers need selects of their own. The form that the spares make
+moves input pins of each register's own gates onto two new nets of the lane, and builds those nets
+from spares of one cluster::
+
+    hold_n = ~h & (extra_valid | in_valid & in_ready)      AO22 of ~h and extra_valid, and of in_valid and ~h & in_ready
+    ~h & in_ready                                          AO21 with B on its tie
+    hold_n for the loads                                   BUFx4
+    hold = ~hold_n                                         INVx2, where a gate needs it
+
+``h`` is release 1.4's own hold term (head valid and no read). In each held register's gates, the pin
+that selected ``in_data`` with ``~h`` and the pin that held the register with ``h`` move onto
+``hold_n`` or ``hold``. Where a gate had two pins on the net that lost one, the other moves too, since
+two pins of one cell on two nets side by side left the router no room (run 102).
+``scripts/address_hold_patch.py`` derives the edits from the routed top's netlist and placement
+(``make change-patch``), and the change stage stops unless the committed
+``flow/aqaba_agg/change_patch.tcl`` is its answer on the build's routed top. The script simulates
+each changed register's logic on random vectors against the intended function and stops on a
+mismatch. It takes each tap as near its source as the wiring rule below allows, and never a port's
+own net, since every port must meet a buffer before any logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - spares
+     - pins moved
+     - nets
+   * - 2
+     - ``spare_33_ao21``, ``spare_33_mux``, ``spare_33_buf``
+     - 12, all onto ``lane2_address_hold_n``, 12.2 to 20.6 um from the buffer
+     - ``in_valid`` from its port buffer's net (40.9 um from the AO22), ``~h`` (15.7 um),
+       ``extra_valid`` (10.6 um), ``in_ready`` (19.4 um from the AO21)
+   * - 3
+     - ``spare_29_ao21``, ``spare_29_mux``, ``spare_29_buf``
+     - 12, all onto ``lane3_address_hold_n``, 3.2 to 7.8 um from the buffer
+     - ``in_valid`` from its port repeater's net (5.5 um), ``~h`` (7.0 um), ``extra_valid`` (2.3 um),
+       ``in_ready`` (4.3 um from the AO21)
+
+The distances are from the spare's centre to the nearest pin that its new wire meets
+(``change_patch.tcl`` gives each). Six spares are used, two clusters' AO21, AO22 and BUFx4, and no
+inverter, since no gate of the held bits needs ``hold``.
+
+Wiring
+------
+
+Only the changed nets are routed, on M2 to M4, in a routing session of their own in which every
+other net's wiring is held as fixed metal. The router's own incremental route on the routed top
+moved eight nets that the change did not touch and took new nets up to M7 (run 101). A net whose pins
+change is routed again in full where its wiring keeps to M1 to M4. A net with wiring above M4 keeps
+it: where it only gains a pin, a branch is routed from the new pin to its nearest old pin, and where
+it only loses pins, the branches to those pins are cut from its wiring (``scripts/change_wires.py``).
+Cutting every net left small pieces under the M2 minimum area (run 102), so only nets with wiring
+above M4 are cut. In release 1.5 the change touches 22 nets: 6 new, 12 routed again (among them the
+four spare ties, which lose pins) and 4 with a branch (``_17338_``, ``net41939``, ``net46404``,
+``net46405``). No net is cut. The changed masks are M1 to M4 and V1 to V3, where the router drew the
+new wiring. The sign-off's frozen check holds the base layers, ports, pins, their order, the outline,
+the clock tree, and every wire, via and fill on M5 to M9 and V4 to V9 against the routed top before
+the change.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - form
+     - worst setup slack of the held registers at SS (ps), lanes 0 to 3
+   * - 103
+     - eight bits, NAND2, AO21 and inverter, ``in_valid`` behind three cells
+     - -136.5, -59.3, -96.9, -24.7 (flow)
+   * - 104
+     - eight bits, AO21, inverter, AO22 and XNOR2, without a buffer
+     - -245.7, -103.8, -191.9, -182.6 (flow)
+   * - 105
+     - eight bits, AO22, BUFx4 and inverter, as above
+     - -26.0, -11.8, -18.5, +28.4 (flow; lane 3 took its port's own net)
+   * - 106
+     - as 105, ``in_valid`` from each port's own net
+     - +5.2, +25.1, +22.0, +28.5 (flow); sign-off +12.9 at lane 0, and its electrical check fails,
+       since four ports then meet logic before a buffer
+   * - 107
+     - as 105, every port behind its buffer (``make change-trial``)
+     - -28.3, -13.6, -15.4, -3.3 (flow); sign-off -26.4 at lane 0, 16 ends missing
+   * - 107
+     - four upper bits in every lane
+     - -16.2, 0.0, +25.2, +28.6 (flow)
+   * - 109
+     - four upper bits in lanes 2 and 3 (release 1.5)
+     - unchanged, unchanged, +25.1, +28.6 (flow)
+
+No form of the whole change meets +20 ps in every lane. The spares are x1 cells, the clusters that
+are free near the lanes' port buffers are one (``spare_29``), and three lanes reach their next cluster
+only 40 um away, while the path from the port buffer leaves about 220 ps for the spares, the
+register's own gates and its hold cells. Four bits in lanes 0 and 1 still miss. A form without
+``in_valid`` in the load condition would hold nothing while an open lane idles, since ``in_ready`` is
+then high. The release's part is the largest that met the target in these runs.
+
+Checks
+------
+
+- ``equiv`` of the sign-off compares the changed top's netlist with the synthesis of the design's
+  RTL, and ``rtl`` with the RTL.
+- ``make address-hold`` proves from reset that a lane built as lanes 2 and 3 keeps
+  ``table_address[7:4]`` in every cycle with neither a read nor an accepted contribution, and that a
+  lane with all eight bits held (the next spin's) keeps all eight. The literal rule (unchanged in
+  every cycle without a read) cannot hold for a lane that registers its address, since an empty
+  lane that accepts a contribution must show its group before the read. ``make address-hold-bad``
+  runs the proof on a lane built as lanes 0 and 1, which is release 1.4's lane, and fails: an idle,
+  empty lane moves its address from ``9f`` to ``50`` with no read and no accept. Exit 2 (no answer)
+  is a failure. Both run in CI.
+- ``make equiv-ingress`` proves the lane as lanes 0 and 1 build it equal to release 1.2's, with the
+  table address compared only in read cycles, and ``make sim-ingress`` compares the same lane with
+  release 1.2's in simulation. Neither bench sets the parameter. With all eight bits held, as in the
+  next spin, ``equiv-ingress`` passed, and ``sim-ingress`` fails by its own coverage rule with no
+  mismatch: it requires idle cycles in which the two lanes' addresses differ, and a lane that loads
+  the group bits only with a push, as release 1.2's does, gives none.
+- The benches of the top run on the RTL and, for the scan chains, the reset, the clamps and BIST, on
+  the changed netlist.
+
+For the next all-layer spin the change goes in for every bit of every lane, with synthesis placing
+the enable, and spare clusters are placed beside the lanes' port buffers as well as on the lattice.
+
 Verification
 ============
 

@@ -1,6 +1,9 @@
 // One contribution lane: skid buffer, group lookup and slot computation.
 module agg_ingress
   import agg_pkg::*;
+#(
+  parameter int HELD_ADDRESS_BITS = 0    // upper table-address bits that hold while no contribution arrives
+)
 (
   input  logic                 clk,
   input  logic                 reset,            // core reset or iso_data closed
@@ -58,8 +61,9 @@ module agg_ingress
   logic skid_extra_valid_next;
 
   // An entry that will be free loads in_data whether or not a contribution arrives, so in_valid
-  // reaches only the valid flags and in_ready, not the enables of the data registers. A push never
-  // meets a full extra entry, since in_ready is low while it is full.
+  // reaches only the valid flags and in_ready, not the enables of the data registers, except those
+  // of the held table-address bits (see below). A push never meets a full extra entry, since
+  // in_ready is low while it is full.
   always_comb begin
     main_from_extra = 1'b0;
     main_from_input = 1'b0;
@@ -97,11 +101,25 @@ module agg_ingress
     end
   end
 
+  // The upper HELD_ADDRESS_BITS of the table address take in_data only with an accepted
+  // contribution, so that an empty lane's idle loads leave those address pins of the table still
+  // (design review finding S3). The release's spare cells make that change for four bits in lanes 2
+  // and 3 only, within the timing of in_valid.
+  localparam logic [GROUP_W-1:0] HELD_GROUP_BITS = ~({GROUP_W{1'b1}} >> HELD_ADDRESS_BITS);
+  /* verilator lint_off UNUSEDSIGNAL */
+  contribution_t arriving;                   // only its group is read
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign arriving = in_data;
+
   always_ff @(posedge clk) begin
     if (main_from_extra)
       skid_main <= skid_extra;
-    else if (main_from_input)
+    else if (main_from_input) begin
       skid_main <= in_data;
+      if (!push)
+        skid_main.group <= (arriving.group & ~HELD_GROUP_BITS) | (skid_main.group & HELD_GROUP_BITS);
+    end
     if (extra_from_input)
       skid_extra <= in_data;
   end

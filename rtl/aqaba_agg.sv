@@ -383,8 +383,10 @@ module aqaba_agg
   assign in2_ready = in_ready[2];
   assign in3_ready = in_ready[3];
 
+  // Lanes 2 and 3 hold the upper half of their table address while idle, the part of review finding
+  // S3 that release 1.5's spare cells can make.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    agg_ingress u_ingress (
+    agg_ingress #(.HELD_ADDRESS_BITS(l >= 2 ? 4 : 0)) u_ingress (
       .clk(core_clk),
       .reset(boundary_reset),
       .accept_enable(accept_enable),

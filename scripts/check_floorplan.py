@@ -384,6 +384,49 @@ def spread(rows, row_height, spares):
     return worst
 
 
+def far_stretches(rows, row_height, spares, limit):
+    """Stretches of row sites farther than limit from every spare, as (y, x_from, x_to, worst)."""
+    stretches = []
+    for left, bottom, right, _ in rows:
+        y = bottom + row_height / 2
+        steps = int((right - left) / SPARE_SAMPLE_UM)
+        samples = [left + step * SPARE_SAMPLE_UM for step in range(steps + 1)]
+        if samples[-1] < right:
+            samples.append(right)
+        current = None
+        for x in samples:
+            distance = min(abs(x - sx) + abs(y - sy) for sx, sy in spares)
+            if distance > limit:
+                if current is None:
+                    current = [y, x, x, distance]
+                else:
+                    current[2], current[3] = x, max(current[3], distance)
+            elif current is not None:
+                stretches.append(tuple(current))
+                current = None
+        if current is not None:
+            stretches.append(tuple(current))
+    return stretches
+
+
+def spare_use(design, clusters):
+    """Spares whose inputs left their cluster's tie or whose output drives a net."""
+    pins_of = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            pins_of.setdefault(instance, []).append((pin, net))
+    used = set()
+    for cluster, members in clusters.items():
+        for kind, name in members.items():
+            for pin, net in pins_of.get(name, []):
+                if pin in ("Y", "QN", "CLK"):
+                    if pin != "CLK":
+                        used.add(name)
+                elif not plain_name(net).startswith(f"spare_{cluster}_tielo"):
+                    used.add(name)
+    return used
+
+
 def check_spares(check, design, sizes, level):
     key = "spares_slice" if level == "agg_slice" else "spares_top"
 
@@ -450,23 +493,35 @@ def check_spares(check, design, sizes, level):
                  f"{len(unclocked)} spare flops not clocked from core_clk, such as {unclocked[0] if unclocked else ''}",
                  key=key)
 
-    # Spread: every row site within SPARE_REACH_UM of a spare of each kind
+    # Spread: every row site within SPARE_REACH_UM of an unused spare of each kind. Before any fix
+    # that is a rule. After a metal-only fix the sites that the used spares leave farther away are
+    # listed with their distances.
+    used = spare_use(design, clusters)
+    if used:
+        print(f"note  spares used: {len(used)} ({', '.join(sorted(used))})")
     heights = sorted({bottom for _, bottom, _, _ in design["rows"]})
     row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
     for kind, master in SPARE_KINDS.items():
         centres = []
         for members in clusters.values():
-            if kind in members:
+            if kind in members and members[kind] not in used:
                 left, bottom, right, top = box(design, sizes, members[kind])
                 centres.append(((left + right) / 2, (bottom + top) / 2))
         if not centres:
-            check.expect(False, "", f"spare spread: no spare {kind} to measure", key=key)
+            check.expect(False, "", f"spare spread: no unused spare {kind} to measure", key=key)
             continue
         distance, (x, y) = spread(design["rows"], row_height, centres)
-        check.expect(distance <= SPARE_REACH_UM,
-                     f"spare spread {kind}: worst {distance:.1f} um at ({x:.1f}, {y:.2f}) um, limit {SPARE_REACH_UM} um",
-                     f"spare spread {kind}: row site at ({x:.1f}, {y:.2f}) um is {distance:.1f} um from the nearest "
-                     f"spare {kind}, limit {SPARE_REACH_UM} um", key=key)
+        if not any(members.get(kind) in used for members in clusters.values()):
+            check.expect(distance <= SPARE_REACH_UM,
+                         f"spare spread {kind}: worst {distance:.1f} um at ({x:.1f}, {y:.2f}) um, limit {SPARE_REACH_UM} um",
+                         f"spare spread {kind}: row site at ({x:.1f}, {y:.2f}) um is {distance:.1f} um from the nearest "
+                         f"spare {kind}, limit {SPARE_REACH_UM} um", key=key)
+            continue
+        stretches = far_stretches(design["rows"], row_height, centres, SPARE_REACH_UM)
+        print(f"note  spare spread {kind} over the unused ones: worst {distance:.1f} um at ({x:.1f}, {y:.2f}) um; "
+              f"{len(stretches)} row stretches beyond {SPARE_REACH_UM} um")
+        for y, x_from, x_to, worst in stretches:
+            print(f"note    {kind}: row at y {y:.2f} um, x {x_from:.1f} to {x_to:.1f} um, up to {worst:.1f} um")
 
 
 def check_slice(check, design, sizes, stage):

@@ -25,13 +25,24 @@ verdict() {
   tail -n 1 "build/ci/$name.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# A check on its bad input: the command must end with an error and print the expected reason.
+fails_with() {
+  local pattern=$1
+  shift
+  local output status
+  output=$("$@" 2>&1)
+  status=$?
+  echo "$output"
+  [ "$status" -ne 0 ] && grep -q "$pattern" <<< "$output"
+}
+
 # Later steps of the layout chain run only if the steps before them passed.
 layout_chain() {
   step slice-place make ci-flow || return 1
-  step top-synth make synth-top abstract-slice || return 1
+  step top-synth make synth-top synth-change abstract-slice || return 1
   step slice-equiv make equiv
   step slice-early verdict slice-early signoff/agg_slice.toml --early build/agg_slice/3_place.def
-  step top-early verdict top-early signoff/aqaba_agg.toml -D slice_views=agg_slice --early build/aqaba_agg/synth/aqaba_agg.v
+  step top-early verdict top-early signoff/aqaba_agg.toml -D slice_views=agg_slice --early build/aqaba_agg/change/synth/aqaba_agg.v
   step floorplan make check-floorplan
   step spares-bad make check-spares-bad
 }
@@ -45,6 +56,8 @@ step clocks make sim-clocks
 step axi-reset make sim-axi-reset
 step ingress make sim-ingress
 step ingress-equiv make equiv-ingress
+step address-hold make address-hold
+step address-hold-bad fails_with 'FAIL, the lane moves its table address' make address-hold-bad
 step slice-function verdict slice-function signoff/agg_slice.toml --only lock,design,bench,mutants,coverage -j 4 &
 step top-function verdict top-function signoff/aqaba_agg.toml -D slice_views=agg_slice \
   --only lock,design,bench,mutants,coverage -j 4 &
@@ -54,7 +67,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in lock grade clocks axi-reset ingress ingress-equiv slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan spares-bad; do
+for name in lock grade clocks axi-reset ingress ingress-equiv address-hold address-hold-bad slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan spares-bad; do
   if [ ! -f "build/ci/$name.status" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (not run: an earlier step of its chain failed)"

@@ -13,7 +13,7 @@ def = "$rehearsal/6_final.def"
 # Only metal and vias may change. The level's own configuration keeps every other check and the
 # locked limits.
 [frozen]
-start = "build/aqaba_agg/6_final.def"
+start = "build/aqaba_agg/change/6_final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a spare-cell fix may change metal and vias only"
 
