@@ -1,5 +1,5 @@
-# HAND-OFF VIEWS: both levels' views for chip integration, with stand-alone SDC written and checked
-# by laypnr
+# HAND-OFF VIEWS: both levels' views for chip integration, with stand-alone SDC written by laypnr and
+# checked by laypnr and OpenSTA's sta
 
 .PHONY: handoff
 
@@ -55,35 +55,78 @@ $(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_copy,signoff/$(level).limits.toml,signoff/$(level).limits.toml)))
 
 # STAND-ALONE SDC
-# One session for each level and mode, on the routed database with SS and FF loaded, as the stages
-# after the clock tree run. The top reads the slice's routed views.
-HANDOFF_SDC_INPUTS = flow/common/handoff_sdc.tcl flow/common/corners.tcl
-HANDOFF_BLOCK_ENV = BLOCK_LIB_SS=$(BUILD)/$(SLICE)/6_final_ss.lib BLOCK_LIB_FF=$(BUILD)/$(SLICE)/6_final_ff.lib
+# One laypnr session for each level, mode and corner, on the routed database and that corner's
+# parasitics alone, as each session of the sign-off. The top reads the slice's view of the corner.
+HANDOFF_SDC_INPUTS = flow/common/handoff_sdc.tcl flow/common/libraries.tcl
+handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(call final_dir,$(1)) \
-  SDC=constraints/$(1).$(2).sdc MODE=$(2) OUT=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc $(4)
-$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $(call final_dir,$(1))/6_final.odb $(call final_dir,$(1))/6_final_ss.lib \
-  $(call final_dir,$(1))/6_final_ff.lib constraints/$(1).$(2).sdc constraints/grade.tcl $(HANDOFF_SDC_INPUTS) $(3)
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(call final_dir,$(1)) \
+  SDC=constraints/$(1).$(2).sdc MODE=$(2) CORNER=$(call handoff_upper,$(3)) OUT=$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc \
+  $(addprefix BLOCK_LIB=,$(4))
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(call final_dir,$(1))/6_final.odb $(call final_dir,$(1))/6_final_$(3).lib \
+  constraints/$(1).$(2).sdc constraints/grade.tcl $(HANDOFF_SDC_INPUTS) $(4)
 	@mkdir -p $$(@D)
-	$$(call run_stage,$$(HANDOFF_ENV),flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/$(1).$(2).sdc.log)
+	$$(call run_stage,$$(HANDOFF_ENV),flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/$(1).$(2).$(3).sdc.log)
 endef
-$(foreach mode,$(HANDOFF_MODES),\
-  $(eval $(call handoff_sdc,$(SLICE),$(mode)))\
-  $(eval $(call handoff_sdc,$(TOP),$(mode),$(BUILD)/$(SLICE)/6_final_ss.lib $(BUILD)/$(SLICE)/6_final_ff.lib,$(HANDOFF_BLOCK_ENV))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(SLICE),$(mode),$(corner)))\
+  $(eval $(call handoff_sdc,$(TOP),$(mode),$(corner),$(BUILD)/$(SLICE)/6_final_$(corner).lib))))
 
 # SDC CHECKS
-# A fresh session for each level, mode and corner reads only handed-off files. A check's summary is
-# written only when it passes.
+# Each handed-off SDC is timed in fresh sessions that read only handed-off files, by laypnr
+# (router) and by OpenSTA's sta (opensta), and by both again on the sign-off's own parasitics,
+# which show what extraction makes of a difference. scripts/handoff_compare.py sets the worst
+# slacks beside the sign-off's figures of the same mode and corner, and fails on the router's miss
+# at SS or FF. TT and OpenSTA are shown only. With the kit's clock-gate view, whose clock arc has a
+# 'when' condition, OpenSTA loses cfg_clk's insertion delay in shift mode, so the top's hold from
+# cfg_clk to core_clk reads far below the sign-off's there. A check's summary is written only when
+# it passes.
+HANDOFF_JUDGED := ss ff
+HANDOFF_TIMERS := router opensta
+HANDOFF_TIMER_router = $(PNR)
+HANDOFF_TIMER_opensta = sta -no_splash -threads $(THREADS) -exit
+HANDOFF_TOLERANCE := 3
+signoff_dir = $(BUILD)/signoff/$(1)
+
+# A timer's session: the script's log, its tail when it fails, and no target when the log holds a
+# warning of a constraint that matches nothing (sta also says 'not found' of the fill and tap cells,
+# which have no timing view).
+define handoff_session
+	@mkdir -p $$(dir $(3))
+	@echo "$$(word 1,$$(HANDOFF_TIMER_$(4))) $(2) -> $(3)"
+	@env $(1) $$(HANDOFF_TIMER_$(4)) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+	@if grep -E '(WARNING STA-[0-9]+\]|Warning( [0-9]+)?:) .*(not found|does nothing)' $(3) | grep -v 'Creating black box'; then \
+	  rm -f $$@; exit 1; fi
+endef
+
+# 1 level, 2 mode, 3 corner, 4 timer, 5 parasitics (handoff or signoff), 6 SPEF, 7 slice view
+define handoff_timing
+$(HANDOFF_WORK)/checks/$(1).$(2).$(3).$(4).$(5).facts: HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) MODE=$(2) \
+  CORNER=$(3) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+  HANDOFF_SPEF=$(6) OUT=$(HANDOFF_WORK)/checks/$(1).$(2).$(3).$(4).$(5) $(addprefix BLOCK_LIB=,$(7))
+$(HANDOFF_WORK)/checks/$(1).$(2).$(3).$(4).$(5).facts: $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
+  $(6) flow/common/handoff_sdc_check.tcl $(7)
+$(call handoff_session,$$(HANDOFF_ENV),flow/common/handoff_sdc_check.tcl,$(HANDOFF_WORK)/logs/$(1).$(2).$(3).$(4).$(5).log,$(4))
+endef
+
+handoff_runs = $(foreach timer,$(HANDOFF_TIMERS),--run $(timer)=$(HANDOFF_WORK)/checks/$(1).$(2).$(3).$(timer).handoff \
+  --same-rc $(timer)=$(HANDOFF_WORK)/checks/$(1).$(2).$(3).$(timer).signoff)
+handoff_facts = $(foreach timer,$(HANDOFF_TIMERS),$(foreach rc,handoff signoff,\
+  $(HANDOFF_WORK)/checks/$(1).$(2).$(3).$(timer).$(rc).facts))
+
 define handoff_check
-$(HANDOFF_WORK)/checks/$(1).$(2).$(3).txt: HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) MODE=$(2) \
-  CORNER=$(3) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef REPORT=$(HANDOFF_WORK)/checks/$(1).$(2).$(3).txt \
-  $(addprefix BLOCK_LIB=,$(4))
-$(HANDOFF_WORK)/checks/$(1).$(2).$(3).txt: $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
-  $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef flow/common/handoff_sdc_check.tcl $(4)
-	@mkdir -p $$(@D)
-	$$(call run_stage,$$(HANDOFF_ENV),flow/common/handoff_sdc_check.tcl,$(HANDOFF_WORK)/logs/$(1).$(2).$(3).check.log)
+$(foreach timer,$(HANDOFF_TIMERS),
+$(call handoff_timing,$(1),$(2),$(3),$(timer),handoff,$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef,$(4))
+$(call handoff_timing,$(1),$(2),$(3),$(timer),signoff,$(call signoff_dir,$(1))/parasitics/$(call handoff_upper,$(3)).spef,$(4)))
+
+$(HANDOFF_WORK)/checks/$(1).$(2).$(3).txt: $(call handoff_facts,$(1),$(2),$(3)) scripts/handoff_compare.py constraints/handoff_explained.txt \
+  $(call signoff_dir,$(1))/report.json
+	python3 scripts/handoff_compare.py --level $(1) --mode $(2) --corner $(3) --signoff $(call signoff_dir,$(1)) \
+	  $(call handoff_runs,$(1),$(2),$(3)) \
+	  --tolerance $(HANDOFF_TOLERANCE) $(if $(filter $(3),$(HANDOFF_JUDGED)),--judge router) \
+	  --explained constraints/handoff_explained.txt --out $$@ \
+	  > $(HANDOFF_WORK)/logs/$(1).$(2).$(3).compare.log || { cat $(HANDOFF_WORK)/logs/$(1).$(2).$(3).compare.log; exit 1; }
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_check,$(SLICE),$(mode),$(corner)))\
@@ -95,9 +138,43 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MOD
 $(HANDOFF_DIR)/sdc_checks.txt: $(HANDOFF_CHECKS)
 	cat $^ > $@
 
+# THE CHECK ON A BAD SDC
+# The top's func SDC at SS with every output's setup budget 40 ps tighter, and again 40 ps looser,
+# timed as above, must fail the comparison at scan_out[14]: the first reads the scan outputs 40 ps
+# short, and the second reads them kinder than the sign-off, so that the worst path moves.
+.PHONY: handoff-check-bad
+HANDOFF_BAD_DIR := $(HANDOFF_WORK)/bad
+HANDOFF_BAD_VARIANTS := tighter:40 looser:-40
+HANDOFF_BAD_PARASITICS := handoff:$(HANDOFF_DIR)/$(TOP)/$(TOP)_ss.spef signoff:$(call signoff_dir,$(TOP))/parasitics/SS.spef
+
+handoff-check-bad: $(HANDOFF_DIR)/$(TOP)/$(TOP).func.ss.sdc $(HANDOFF_DIR)/$(TOP)/$(TOP).v $(HANDOFF_DIR)/$(TOP)/$(TOP)_ss.spef \
+  $(HANDOFF_DIR)/$(SLICE)/$(SLICE)_ss.lib $(call signoff_dir,$(TOP))/parasitics/SS.spef $(call signoff_dir,$(TOP))/report.json \
+  flow/common/handoff_sdc_check.tcl scripts/handoff_compare.py
+	@for variant in $(HANDOFF_BAD_VARIANTS); do \
+	  name=$${variant%%:*}; shift=$${variant##*:}; dir=$(HANDOFF_BAD_DIR)/$$name; mkdir -p $$dir; \
+	  awk -v shift=$$shift '$$1 == "set_output_delay" && / -max / { $$2 = sprintf("%.4f", $$2 + shift) } { print }' \
+	    $(HANDOFF_DIR)/$(TOP)/$(TOP).func.ss.sdc > $$dir/$(TOP).func.ss.sdc; \
+	  for rc in $(HANDOFF_BAD_PARASITICS); do \
+	    $(foreach timer,$(HANDOFF_TIMERS),echo "$(word 1,$(HANDOFF_TIMER_$(timer))) flow/common/handoff_sdc_check.tcl -> $$dir/$(timer).$${rc%%:*}.log"; \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(TOP) MODE=func CORNER=ss HANDOFF_SDC=$$dir/$(TOP).func.ss.sdc \
+	      HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP)/$(TOP).v HANDOFF_SPEF=$${rc#*:} OUT=$$dir/$(timer).$${rc%%:*} \
+	      BLOCK_LIB=$(HANDOFF_DIR)/$(SLICE)/$(SLICE)_ss.lib $(HANDOFF_TIMER_$(timer)) flow/common/handoff_sdc_check.tcl \
+	      > $$dir/$(timer).$${rc%%:*}.log 2>&1 || { tail -n 30 $$dir/$(timer).$${rc%%:*}.log; exit 1; }; ) \
+	  done; \
+	  if python3 scripts/handoff_compare.py --level $(TOP) --mode func --corner ss --signoff $(call signoff_dir,$(TOP)) \
+	    $(foreach timer,$(HANDOFF_TIMERS),--run $(timer)=$$dir/$(timer).handoff --same-rc $(timer)=$$dir/$(timer).signoff) \
+	    --tolerance $(HANDOFF_TOLERANCE) --judge router --out $$dir/check.txt > $$dir/compare.log 2>&1; then \
+	    echo "handoff-check-bad failed: the check passed the SDC with output budgets $$shift ps off"; exit 1; fi; \
+	  grep '^handoff_compare: .* setup router: FAIL' $$dir/compare.log && grep 'scan_out\[14\] .*not explained' $$dir/compare.log \
+	    || { tail -n 20 $$dir/compare.log; echo "handoff-check-bad failed: no setup failure at scan_out[14] in $$dir/compare.log"; \
+	    exit 1; }; \
+	done
+	@echo "handoff-check-bad passed: the check failed the SDC with output budgets 40 ps tighter and 40 ps looser"
+
 # LIST
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
-  $(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .lef .v .upf .pins.txt .spares.txt $(HANDOFF_MODES:%=.%.sdc) \
+  $(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .lef .v .upf .pins.txt .spares.txt \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=.$(mode).%.sdc)) \
     $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef))) \
   $(addprefix $(HANDOFF_DIR)/,bumps.csv sdc_checks.txt signoff/pending signoff/signoff.csv \
     $(HANDOFF_LEVELS:%=signoff/%.limits.toml))
