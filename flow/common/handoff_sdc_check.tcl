@@ -1,12 +1,13 @@
-# HANDED-OFF SDC IN A FRESH SESSION
-# Only the handed-off files are read: the level's netlist, its SPEF and Liberty of one corner, and
-# the SDC. Each failure stops the run with an error.
+# Handed-off SDC of one level, mode and corner, timed in a fresh session with the handed-off views.
 set sdc $::env(HANDOFF_SDC)
 set corner $::env(CORNER)
+set out $::env(OUT)
+file mkdir [file dirname $out]
 
-# Plain SDC only
+# PLAIN SDC ONLY
 # Every command must be an SDC command, and every bracket an object query. A sourced file, a
-# variable or a procedure of the project would leave the SDC unreadable outside it.
+# variable or a procedure of the project would leave the SDC unreadable outside it. A reference pin
+# is refused too, because timers count a budget from different arrivals at it.
 set sdc_commands {
   current_design set_units create_clock create_generated_clock set_clock_uncertainty set_clock_latency
   set_clock_transition set_propagated_clock set_clock_groups set_clock_sense set_input_delay
@@ -18,8 +19,8 @@ set queries {get_ports get_pins get_clocks get_cells get_nets get_lib_cells all_
 set reader [open $sdc]
 set physical [split [read $reader] "\n"]
 close $reader
-set number 0
 set commands 0
+set objects [dict create]
 for {set index 0} {$index < [llength $physical]} {incr index} {
   set number [expr {$index + 1}]
   set line [lindex $physical $index]
@@ -43,13 +44,20 @@ for {set index 0} {$index < [llength $physical]} {incr index} {
       error "$sdc line $number: '$query' is no object query"
     }
   }
+  foreach {match query braced bare_name} [regexp -all -inline \
+      {\[(get_ports|get_pins|get_clocks|get_cells|get_nets|get_lib_cells) (?:\{([^{}]*)\}|([^\s{}\[\]]+))\]} $line] {
+    dict set objects [list $query "$braced$bare_name"] $number
+  }
+  if {[regexp {\s-reference_pin\M} $bare]} {
+    error "$sdc line $number: a budget against a reference pin: $line"
+  }
   incr commands
 }
 if {$commands == 0} {
   error "$sdc holds no command"
 }
 
-# Views of the corner
+# VIEWS OF THE CORNER
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set corner_upper [string toupper $corner]
 foreach vt {RVT LVT SLVT} {
@@ -65,16 +73,26 @@ if {[info exists ::env(BLOCK_LIB)]} {
 }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(LEVEL)
-read_spef $::env(HANDOFF_SPEF)
 read_sdc $sdc
+read_spef $::env(HANDOFF_SPEF)
 
-# Unconstrained endpoints
+# Every object that the SDC names must exist, since a timer only warns of one that does not.
+set missing {}
+dict for {key number} $objects {
+  lassign $key query name
+  if {![llength [$query -quiet $name]]} {
+    lappend missing "line $number: $query {$name}"
+  }
+}
+if {[llength $missing]} {
+  error "[llength $missing] objects of $sdc match nothing: [join [lrange $missing 0 9] {, }]"
+}
+
+# UNCONSTRAINED ENDPOINTS
 # Three kinds pass, each shown by name in the report: an output that carries a clock (the forwarded
 # clock), a pin or input that starts or ends a path bounded by set_max_delay (the asynchronous
 # inputs and their synchronizers' first stages), and an input that drives nothing.
-set report_dir [file dirname $::env(REPORT)]
-file mkdir $report_dir
-set setup_report $report_dir/[file rootname [file tail $::env(REPORT)]].check_setup
+set setup_report $out.check_setup
 check_setup -verbose > $setup_report
 
 set clock_sources {}
@@ -106,7 +124,7 @@ foreach line [split [read $reader] "\n"] {
   if {$name in $clock_sources && [llength $port] && [get_property $port direction] eq "output"} {
     dict lappend passed "carries a generated clock" $name
   } elseif {[llength $port] && [get_property $port direction] eq "input"} {
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $name]]
     if {![llength $loads]} {
       dict lappend passed "input with no load" $name
     } elseif {[llength [find_timing_paths -from $port -path_delay max]]} {
@@ -131,16 +149,55 @@ if {[llength $failed]} {
   error "[llength $failed] unconstrained: [join [lrange $failed 0 9] {, }]"
 }
 
-# REPORT
-# The worst slacks are printed for information. The sign-off judges timing on the flat layout.
+# ENDPOINTS
+# The worst path to every endpoint, setup and hold, for the comparison with the sign-off
+set writer [open $out.ends.tsv.partial w]
+puts $writer "side\tslack_ps\tendpoint\tstartpoint"
+foreach side {max min} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "no $side path"
+  }
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set endpoint [get_property $end endpoint]
+    puts $writer [format "%s\t%.4f\t%s\t%s" $side $slack [get_full_name $endpoint] \
+      [get_full_name [get_property $end startpoint]]]
+    lappend slacks($side) [list $slack $endpoint]
+  }
+}
+close $writer
+
+# Ten worst paths each way
+set paths $out.paths.txt.partial
+close [open $paths w]
+foreach {side check} {max setup min hold} {
+  set shown {}
+  foreach item [lsort -real -index 0 $slacks($side)] {
+    set name [get_full_name [lindex $item 1]]
+    if {$name in $shown} {
+      continue
+    }
+    lappend shown $name
+    set writer [open $paths a]
+    puts $writer "# $check [llength $shown]: $name"
+    close $writer
+    report_checks -path_delay $side -to [lindex $item 1] -format full_clock_expanded -fields {slew cap} -digits 2 >> $paths
+    if {[llength $shown] == 10} {
+      break
+    }
+  }
+}
+
+# SUMMARY
 set clocks [lmap clock [all_clocks] {get_name $clock}]
-with_output_to_variable setup { report_worst_slack -max -digits 1 }
-with_output_to_variable hold { report_worst_slack -min -digits 1 }
-set writer [open $::env(REPORT) w]
+set writer [open $out.facts.partial w]
 puts $writer "$::env(LEVEL) $::env(MODE) $corner: [llength $clocks] clocks ([join $clocks {, }]), $commands SDC commands, no unconstrained endpoint"
-puts $writer "  [string trim $setup], [string trim $hold]"
 dict for {kind names} $passed {
   set names [lsort -unique -dictionary $names]
   puts $writer "  [llength $names] passed as $kind: [join $names {, }]"
 }
 close $writer
+foreach suffix {ends.tsv paths.txt facts} {
+  file rename -force $out.$suffix.partial $out.$suffix
+}
