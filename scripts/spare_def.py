@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Writes a copy of a DEF for a picture of the spares: the spare cells, their ties and the macros, each spare
-marked by a placement blockage around it so that it shows at the scale of the die."""
+marked by a placement blockage around it so that it shows at the scale of the die, a used spare by a
+larger one."""
 import argparse
 import re
 import sys
+
+from spare_list import used_spares
 
 KEEP = re.compile(r"spare_")
 
@@ -13,6 +16,7 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--mark", type=float, default=1.5, help="half width of each spare's mark, um")
+    parser.add_argument("--used-mark", type=float, default=4.0, help="half width of a used spare's mark, um")
     parser.add_argument("--macros", default=r"^(fakeram|fakeregfile|agg_slice)",
                         help="masters kept beside the spares (regular expression)")
     arguments = parser.parse_args()
@@ -24,6 +28,7 @@ def main():
     component = []
     marks = []
     units = 1000
+    used = used_spares(arguments.source)
     with open(arguments.source) as source:
         for line in source:
             words = line.split()
@@ -45,10 +50,10 @@ def main():
                         kept.append("END COMPONENTS\n")
                     elif section == "NETS":
                         kept.append("NETS 0 ;\nEND NETS\n")
-                        half = round(arguments.mark * units)
                         kept.append(f"BLOCKAGES {len(marks)} ;\n")
-                        kept.extend(f"- PLACEMENT RECT ( {x - half} {y - half} ) ( {x + half} {y + half} ) ;\n"
-                                    for x, y in marks)
+                        for x, y, in_use in marks:
+                            half = round((arguments.used_mark if in_use else arguments.mark) * units)
+                            kept.append(f"- PLACEMENT RECT ( {x - half} {y - half} ) ( {x + half} {y + half} ) ;\n")
                         kept.append("END BLOCKAGES\n")
                     section = None
                     continue
@@ -66,14 +71,14 @@ def main():
                         spares += 1
                         place = re.search(r"\( (-?\d+) (-?\d+) \)", "".join(component))
                         if place:
-                            marks.append((int(place.group(1)), int(place.group(2))))
+                            marks.append((int(place.group(1)), int(place.group(2)), name in used))
                 continue
             kept.append(line)
     if spares == 0:
         sys.exit(f"{arguments.source}: no spare cell found")
     with open(arguments.target, "w") as target:
         target.writelines(kept)
-    print(f"{arguments.target}: {spares} spare cells and ties kept")
+    print(f"{arguments.target}: {spares} spare cells and ties kept, {len(used)} of them used")
 
 
 if __name__ == "__main__":
