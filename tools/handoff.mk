@@ -87,6 +87,8 @@ HANDOFF_TIMERS := router opensta
 HANDOFF_TIMER_router = $(PNR)
 HANDOFF_TIMER_opensta = sta -no_splash -threads $(THREADS) -exit
 HANDOFF_TOLERANCE := 3
+# The asynchronous inputs have no budget, only set_max_delay, and the kindness rule leaves them out.
+HANDOFF_UNBUDGETED := agg_power_good core_rst_n cfg_rst_n
 signoff_dir = $(BUILD)/signoff/$(1)
 
 # A timer's session: the script's log, its tail when it fails, and no target when the log holds a
@@ -125,7 +127,7 @@ $(HANDOFF_WORK)/checks/$(1).$(2).$(3).txt: $(call handoff_facts,$(1),$(2),$(3)) 
 	python3 scripts/handoff_compare.py --level $(1) --mode $(2) --corner $(3) --signoff $(call signoff_dir,$(1)) \
 	  $(call handoff_runs,$(1),$(2),$(3)) \
 	  --tolerance $(HANDOFF_TOLERANCE) $(if $(filter $(3),$(HANDOFF_JUDGED)),--judge router) \
-	  --explained constraints/handoff_explained.txt --out $$@ \
+	  --explained constraints/handoff_explained.txt --unbudgeted $(HANDOFF_UNBUDGETED) --out $$@ \
 	  > $(HANDOFF_WORK)/logs/$(1).$(2).$(3).compare.log || { cat $(HANDOFF_WORK)/logs/$(1).$(2).$(3).compare.log; exit 1; }
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -139,37 +141,46 @@ $(HANDOFF_DIR)/sdc_checks.txt: $(HANDOFF_CHECKS)
 	cat $^ > $@
 
 # THE CHECK ON A BAD SDC
-# The top's func SDC at SS with every output's setup budget 40 ps tighter, and again 40 ps looser,
-# timed as above, must fail the comparison at scan_out[14]: the first reads the scan outputs 40 ps
-# short, and the second reads them kinder than the sign-off, so that the worst path moves.
+# Four wrong SDCs of the top's func mode, each timed as above, must fail the comparison: every
+# output's setup budget 40 ps tighter (scan_out[14] reads 40 ps short) and 40 ps looser (the scan
+# outputs read kinder than the sign-off, so that the worst path moves), every input's setup budget
+# 40 ps looser (kinder paths off the worst one), and the SS file read at FF (about 144 ps of hold
+# kinder at the inputs). Each variant is NAME:COMMAND:SHIFT:CORNER:EXPECTED.
 .PHONY: handoff-check-bad
 HANDOFF_BAD_DIR := $(HANDOFF_WORK)/bad
-HANDOFF_BAD_VARIANTS := tighter:40 looser:-40
-HANDOFF_BAD_PARASITICS := handoff:$(HANDOFF_DIR)/$(TOP)/$(TOP)_ss.spef signoff:$(call signoff_dir,$(TOP))/parasitics/SS.spef
+HANDOFF_BAD_VARIANTS := tighter:set_output_delay:40:ss:scan_out.14..*not.explained \
+  looser:set_output_delay:-40:ss:scan_out.14..*not.explained inputs:set_input_delay:-40:ss:setup.router:.*kinder \
+  corner:none:0:ff:hold.router:.*kinder
+HANDOFF_BAD_SPEF_ss := handoff:$(HANDOFF_DIR)/$(TOP)/$(TOP)_ss.spef signoff:$(call signoff_dir,$(TOP))/parasitics/SS.spef
+HANDOFF_BAD_SPEF_ff := handoff:$(HANDOFF_DIR)/$(TOP)/$(TOP)_ff.spef signoff:$(call signoff_dir,$(TOP))/parasitics/FF.spef
 
 handoff-check-bad: $(HANDOFF_DIR)/$(TOP)/$(TOP).func.ss.sdc $(HANDOFF_DIR)/$(TOP)/$(TOP).v $(HANDOFF_DIR)/$(TOP)/$(TOP)_ss.spef \
-  $(HANDOFF_DIR)/$(SLICE)/$(SLICE)_ss.lib $(call signoff_dir,$(TOP))/parasitics/SS.spef $(call signoff_dir,$(TOP))/report.json \
-  flow/common/handoff_sdc_check.tcl scripts/handoff_compare.py
+  $(HANDOFF_DIR)/$(TOP)/$(TOP)_ff.spef $(HANDOFF_DIR)/$(SLICE)/$(SLICE)_ss.lib $(HANDOFF_DIR)/$(SLICE)/$(SLICE)_ff.lib \
+  $(call signoff_dir,$(TOP))/parasitics/SS.spef $(call signoff_dir,$(TOP))/parasitics/FF.spef \
+  $(call signoff_dir,$(TOP))/report.json flow/common/handoff_sdc_check.tcl scripts/handoff_compare.py
 	@for variant in $(HANDOFF_BAD_VARIANTS); do \
-	  name=$${variant%%:*}; shift=$${variant##*:}; dir=$(HANDOFF_BAD_DIR)/$$name; mkdir -p $$dir; \
-	  awk -v shift=$$shift '$$1 == "set_output_delay" && / -max / { $$2 = sprintf("%.4f", $$2 + shift) } { print }' \
-	    $(HANDOFF_DIR)/$(TOP)/$(TOP).func.ss.sdc > $$dir/$(TOP).func.ss.sdc; \
-	  for rc in $(HANDOFF_BAD_PARASITICS); do \
+	  set -- $$(echo "$$variant" | tr : " "); name=$$1; command=$$2; shift=$$3; corner=$$4; expected=$$5; \
+	  dir=$(HANDOFF_BAD_DIR)/$$name; mkdir -p $$dir; \
+	  awk -v command=$$command -v shift=$$shift '$$1 == command && / -max / { $$2 = sprintf("%.4f", $$2 + shift) } { print }' \
+	    $(HANDOFF_DIR)/$(TOP)/$(TOP).func.ss.sdc > $$dir/$(TOP).func.$$corner.sdc; \
+	  if [ $$corner = ss ]; then spefs="$(HANDOFF_BAD_SPEF_ss)"; else spefs="$(HANDOFF_BAD_SPEF_ff)"; fi; \
+	  for rc in $$spefs; do \
 	    $(foreach timer,$(HANDOFF_TIMERS),echo "$(word 1,$(HANDOFF_TIMER_$(timer))) flow/common/handoff_sdc_check.tcl -> $$dir/$(timer).$${rc%%:*}.log"; \
-	    env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(TOP) MODE=func CORNER=ss HANDOFF_SDC=$$dir/$(TOP).func.ss.sdc \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(TOP) MODE=func CORNER=$$corner HANDOFF_SDC=$$dir/$(TOP).func.$$corner.sdc \
 	      HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP)/$(TOP).v HANDOFF_SPEF=$${rc#*:} OUT=$$dir/$(timer).$${rc%%:*} \
-	      BLOCK_LIB=$(HANDOFF_DIR)/$(SLICE)/$(SLICE)_ss.lib $(HANDOFF_TIMER_$(timer)) flow/common/handoff_sdc_check.tcl \
+	      BLOCK_LIB=$(HANDOFF_DIR)/$(SLICE)/$(SLICE)_$$corner.lib $(HANDOFF_TIMER_$(timer)) flow/common/handoff_sdc_check.tcl \
 	      > $$dir/$(timer).$${rc%%:*}.log 2>&1 || { tail -n 30 $$dir/$(timer).$${rc%%:*}.log; exit 1; }; ) \
 	  done; \
-	  if python3 scripts/handoff_compare.py --level $(TOP) --mode func --corner ss --signoff $(call signoff_dir,$(TOP)) \
+	  if python3 scripts/handoff_compare.py --level $(TOP) --mode func --corner $$corner --signoff $(call signoff_dir,$(TOP)) \
 	    $(foreach timer,$(HANDOFF_TIMERS),--run $(timer)=$$dir/$(timer).handoff --same-rc $(timer)=$$dir/$(timer).signoff) \
-	    --tolerance $(HANDOFF_TOLERANCE) --judge router --out $$dir/check.txt > $$dir/compare.log 2>&1; then \
-	    echo "handoff-check-bad failed: the check passed the SDC with output budgets $$shift ps off"; exit 1; fi; \
-	  grep '^handoff_compare: .* setup router: FAIL' $$dir/compare.log && grep 'scan_out\[14\] .*not explained' $$dir/compare.log \
-	    || { tail -n 20 $$dir/compare.log; echo "handoff-check-bad failed: no setup failure at scan_out[14] in $$dir/compare.log"; \
-	    exit 1; }; \
+	    --tolerance $(HANDOFF_TOLERANCE) --judge router --explained constraints/handoff_explained.txt \
+	    --unbudgeted $(HANDOFF_UNBUDGETED) --out $$dir/check.txt > $$dir/compare.log 2>&1; then \
+	    echo "handoff-check-bad failed: the check passed the $$name SDC"; exit 1; fi; \
+	  grep -E "$$expected" $$dir/compare.log > /dev/null \
+	    || { tail -n 20 $$dir/compare.log; echo "handoff-check-bad failed: no '$$expected' in $$dir/compare.log"; exit 1; }; \
+	  echo "handoff-check-bad: the $$name SDC fails the check"; \
 	done
-	@echo "handoff-check-bad passed: the check failed the SDC with output budgets 40 ps tighter and 40 ps looser"
+	@echo "handoff-check-bad passed: the check failed every wrong SDC"
 
 # LIST
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
