@@ -135,6 +135,26 @@ def ports_on_same_rc(same_rc, signoff, side, tolerance):
             f" of the sign-off, the largest difference {largest:+.1f} at {name}")
 
 
+def kinder_ports(same_rc, signoff, side, tolerance, explained, unbudgeted):
+    """Paths at ports that read kinder than the sign-off on its own parasitics, beyond the tolerance.
+
+    On the same parasitics a port path differs from the sign-off by how its budget is read and by
+    the timer's own delay calculation, so one that reads kinder than that allows would hide a miss
+    from an integrator wherever it stands in the ranking. Ports without a budget (the asynchronous
+    inputs, bounded by set_max_delay) are left out."""
+    found = []
+    for name, (slack, start) in same_rc[side].items():
+        if name not in signoff[side] or not (is_port(name) or is_port(start)):
+            continue
+        if name in unbudgeted or start in unbudgeted:
+            continue
+        difference = slack - signoff[side][name]
+        if difference > tolerance and not (explained and (name, side) in explained
+                                           and abs(difference - explained[(name, side)][0]) <= 1.0):
+            found.append((difference, name))
+    return sorted(found, reverse=True)
+
+
 def number(value):
     return "--" if value is None else f"{value:+.1f}"
 
@@ -154,6 +174,9 @@ def main():
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--tolerance", type=float, default=3.0)
     parser.add_argument("--explained", help="differences explained in the records, one line each")
+    parser.add_argument("--kinder", type=float, default=5.0,
+                        help="ps that a port path may read kinder than the sign-off on its parasitics")
+    parser.add_argument("--unbudgeted", nargs="*", default=[], help="ports without a budget")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     explained = read_explained(args.explained, args.level, args.mode, args.corner)
@@ -206,6 +229,13 @@ def main():
                 verdict = f"shown only ({verdict})"
             elif verdict.startswith("FAIL"):
                 misses.append(f"{args.level} {args.mode} {args.corner} {check} {timer}: {verdict}")
+            if other:
+                kinder = kinder_ports(other, signoff, side, args.kinder, explained, set(args.unbudgeted))
+                if kinder and timer in args.judge:
+                    verdict = (f"FAIL, {len(kinder)} port path(s) more than {args.kinder:g} ps kinder than the sign-off"
+                               " on its parasitics")
+                    misses.append(f"{args.level} {args.mode} {args.corner} {check} {timer}: {verdict}")
+                    text += "; kinder: " + ", ".join(f"{name} {difference:+.1f}" for difference, name in kinder[:5])
             lines.append(f"  {text}: {verdict}")
             if other:
                 lines.append(f"    {ports_on_same_rc(other, signoff, side, args.tolerance)}")
