@@ -1770,8 +1770,8 @@ own net, since every port must meet a buffer before any logic.
      - ``in_valid`` from its port repeater's net (5.5 um), ``~h`` (7.0 um), ``extra_valid`` (2.3 um),
        ``in_ready`` (4.3 um from the AO21)
 
-The distances are from the spare's centre to the nearest pin that its new wire meets
-(``change_patch.tcl`` gives each). Six spares are used, two clusters' AO21, AO22 and BUFx4, and no
+The distances are Manhattan distances between the placed cells' origins (``change_patch.tcl``
+gives each); a routed branch runs longer, such as ``port_net1330``, which grew from 0.6 to 43.2 um. Six spares are used, two clusters' AO21, AO22 and BUFx4, and no
 inverter, since no gate of the held bits needs ``hold``.
 
 Wiring
@@ -1786,8 +1786,8 @@ it only loses pins, the branches to those pins are cut from its wiring (``script
 Cutting every net left small pieces under the M2 minimum area (run 102), so only nets with wiring
 above M4 are cut. In release 1.5 the change touches 22 nets: 6 new, 12 routed again (among them the
 four spare ties, which lose pins) and 4 with a branch (``_17338_``, ``net41939``, ``net46404``,
-``net46405``). No net is cut. The changed masks are M1 to M4 and V1 to V3, where the router drew the
-new wiring. The sign-off's frozen check holds the base layers, ports, pins, their order, the outline,
+``net46405``). No net is cut. The changed masks are M2 to M4 and V1 to V3, where the router drew the
+new wiring, with the vias' M1 pads on the cells' own pins. The sign-off's frozen check holds the base layers, ports, pins, their order, the outline,
 the clock tree, and every wire, via and fill on M5 to M9 and V4 to V9 against the routed top before
 the change.
 
@@ -1816,19 +1816,22 @@ Runs
    * - 107
      - as 105, every port behind its buffer (``make change-trial``)
      - -28.3, -13.6, -15.4, -3.3 (flow); sign-off -26.4 at lane 0, 16 ends missing
-   * - 107
+   * - 108
      - four upper bits in every lane
      - -16.2, 0.0, +25.2, +28.6 (flow)
-   * - 109
+   * - 110
      - four upper bits in lanes 2 and 3 (release 1.5)
-     - unchanged, unchanged, +25.1, +28.6 (flow)
+     - unchanged, unchanged, +26.2, +30.5 (sign-off); +17.5 and +20.9 in lanes 2 and 3 by the
+       flow's final report, which counts the input budget from a later reference arrival
 
 No form of the whole change meets +20 ps in every lane. The spares are x1 cells, the clusters that
 are free near the lanes' port buffers are one (``spare_29``), and three lanes reach their next cluster
 only 40 um away, while the path from the port buffer leaves about 220 ps for the spares, the
 register's own gates and its hold cells. Four bits in lanes 0 and 1 still miss. A form without
 ``in_valid`` in the load condition would hold nothing while an open lane idles, since ``in_ready`` is
-then high. The release's part is the largest that met the target in these runs.
+then high. The release's part is the largest that met the target in these runs. Its sign-off reads
++26.2 ps at lane 2's bit 47, now the top's worst setup, against release 1.4's +27.0 ps at
+``scan_out[14]`` (run 110).
 
 Checks
 ------

@@ -239,9 +239,17 @@ def prune(net, statements, pins):
         for start, end in runs:
             output.append(f"{prefix} ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )")
     removed = len(statements) - sum(1 for i in range(len(statements)) if kept_by_statement.get(i))
+    # A cut keeps every wire and via above M4: the change may touch M1 to M4 and their vias only.
+    for index, statement in enumerate(statements):
+        if len(kept_by_statement.get(index, [])) == total_by_statement[index]:
+            continue
+        layers = {statement["layer"]} | (set(via_layers(statement["via"])) if statement["kind"] == "via" else set())
+        if layers & UPPER:
+            fail(f"{net}: the cut would remove '{statement['text']}' above M4")
     return output, removed, sorted(covered_pins)
 
 
+UPPER = {"M5", "M6", "M7", "M8", "M9"}
 WIDTHS = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32, "M8": 40, "M9": 40}
 
 
@@ -371,8 +379,7 @@ def main():
                 fail(f"no wiring for {branch} ({net}) in {args.def_file}")
             if net not in old_routes:
                 fail(f"no wiring for {net} in {args.start}")
-            statements = (parse_statements(net, old_routes[net], allow_rule=True) +
-                          parse_statements(branch, routes[branch]))
+            statements = (parse_statements(net, old_routes[net]) + parse_statements(branch, routes[branch]))
             lines.append(f"wire_path {{{net}}} {{" + " ".join("{" + s["text"] + "}" for s in statements) + "}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
