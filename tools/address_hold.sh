@@ -1,8 +1,9 @@
 #!/bin/sh
-# address_hold.sh RUN_DIR PROOF_TOP
+# address_hold.sh RUN_DIR PROOF_TOP [LANE_SOURCE]
 set -u
 run=$1
 proof_top=$2
+lane=${3:-rtl/agg_ingress.sv}
 
 rm -rf "$run"
 mkdir -p "$run/in" || exit 1
@@ -16,7 +17,7 @@ reference() {
     "$@" > "$run/$name.gatesyn.log" 2>&1 || { tail -n 20 "$run/$name.gatesyn.log"; exit 1; }
 }
 
-reference lane "$proof_top" rtl/agg_pkg.sv rtl/agg_ingress.sv tests/address_proof/address_hold_lane.sv
+reference lane "$proof_top" rtl/agg_pkg.sv "$lane" tests/address_proof/address_hold_lane.sv
 reference zero address_hold_zero rtl/agg_pkg.sv tests/address_proof/address_hold_zero.sv
 
 # PROOF
