@@ -57,7 +57,8 @@ step axi-reset make sim-axi-reset
 step ingress make sim-ingress
 step ingress-equiv make equiv-ingress
 step address-hold make address-hold
-step address-hold-bad fails_with 'FAIL, the lane moves its table address' make address-hold-bad
+step address-hold-bad fails_with 'both bad lanes fail the proof' make address-hold-bad
+step ingress-equiv-held make equiv-ingress-held
 step slice-function verdict slice-function signoff/agg_slice.toml --only lock,design,bench,mutants,coverage -j 4 &
 step top-function verdict top-function signoff/aqaba_agg.toml -D slice_views=agg_slice \
   --only lock,design,bench,mutants,coverage -j 4 &
@@ -67,7 +68,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in lock grade clocks axi-reset ingress ingress-equiv address-hold address-hold-bad slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan spares-bad; do
+for name in lock grade clocks axi-reset ingress ingress-equiv address-hold address-hold-bad ingress-equiv-held slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan spares-bad; do
   if [ ! -f "build/ci/$name.status" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (not run: an earlier step of its chain failed)"
