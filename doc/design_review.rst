@@ -702,3 +702,85 @@ loads and the cells at the spine's west end. It ran no layout, timing or power.
      - note
      - None.
      -
+
+Release 1.5
+===========
+
+The specification's sections Metal-only change of release 1.5 and Port budgets in the hand-off SDC
+were reviewed before the release run, but after the trial layouts of the change (runs 101 to 108)
+and the development layout of the release's part (run 110), not before the first change layout.
+The review read the RTL against release 1.4's, the committed patch and its generator, the change
+stage's scripts, run 110's change report, netlist and DEF against the routed top before the change,
+the frozen section of the top's configuration, and the hand-off SDC's scripts and check. It traced
+every moved pin and tap of the eight held registers in the netlist, compared the DEFs, and timed
+kinder budgets through the hand-off check's comparison. It ran no layout and no sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The specification gave the held registers' slack as +25.1 and +28.6 ps from a timing
+       session of its own, while the flow's final report reads +17.5 ps at lane 2's bit 47, and no
+       sign-off of the changed top was on record.
+     - serious
+     - The sign-off of run 110's layout reads +26.2 ps (lane 2) and +30.5 ps (lane 3), and the
+       specification gives those with the flow's figures marked as such.
+     - the sign-off's ``slack`` (runs 110 and 113)
+   * - U2
+     - Only the sign-off's ``equiv`` and ``rtl`` see the changed netlist's bits. An AO22 input on
+       ``in_ready`` in place of ``in_valid`` would pass ``address-hold`` and every bench, since the
+       address moves only between reads.
+     - serious
+     - ``equiv``, ``rtl`` and ``gatesim`` of the changed top are run and recorded; the generator's
+       own simulation stops on such a patch, and the build stops when the committed patch is not
+       the generator's.
+     - the sign-off's ``equiv`` and ``rtl`` (runs 110 and 113)
+   * - U3
+     - The held-bit proof had one bad input, and no proof set the parameter that lanes 2 and 3 use
+       against release 1.2's lane.
+     - low
+     - ``address-hold-bad`` also fails a lane whose held bits wait for ``in_valid`` alone, and
+       ``equiv-ingress-held`` proves the lane as lanes 2 and 3 build it. Both run in CI.
+     - ``make address-hold-bad``, ``make equiv-ingress-held``
+   * - U4
+     - The wiring script could cut metal above M4 without refusing, and re-encode a branch net's
+       non-default rule away. Nothing in this release triggers either.
+     - low
+     - The script stops on both, and was seen stopping on a cut of ``_17199_``.
+     - ``scripts/change_wires.py`` (run 110)
+   * - U5
+     - Record errors: run 107 listed twice, no rows for runs 101 onwards, a run cited that no record
+       described, the patch's distances described as from the spare's centre, and M1 listed among
+       the changed masks.
+     - low
+     - Corrected in the specification and the run record.
+     - the run record
+   * - U6
+     - The hand-off check judged the worst slack alone, so a budget kinder than the sign-off's off
+       the worst path passed: scan outputs read 4 to 6 ps kinder in release 1.4's check, and inputs
+       made 40 ps kinder, or an SS file read at FF, passed the comparison.
+     - serious
+     - Every path at a port that reads more than 5 ps kinder than the sign-off on the sign-off's
+       own parasitics fails the check. ``handoff-check-bad`` writes four wrong SDCs (outputs 40 ps
+       tighter and looser, inputs 40 ps looser, the SS file at FF), and each fails.
+     - ``make handoff-check-bad`` (run 114)
+   * - U7
+     - The specification's draft said the hand-off numbers are the sign-off's own arrivals. They are
+       the router's, at a register that it picks on the hand-off parasitics (``counts[290]`` against
+       the sign-off's ``counts[61]`` for ``core_clk``).
+     - low
+     - The text says so, and the check holds the result to the sign-off's figures.
+     - the specification, section Port budgets in the hand-off SDC
+   * - U8
+     - Only the router and only SS and FF are judged, and the check does not confirm that the
+       sign-off's report belongs to the handed-off layout.
+     - low
+     - Left as it is: OpenSTA with the kit's clock-gate view reads shift mode wrongly, and the
+       release run writes the report from the same build. Listed as open.
+     - open
