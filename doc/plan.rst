@@ -1858,6 +1858,110 @@ Checks
 For the next all-layer spin the change goes in for every bit of every lane, with synthesis placing
 the enable, and spare clusters are placed beside the lanes' port buffers as well as on the lattice.
 
+Port budgets in the hand-off SDC
+================================
+
+Form
+----
+
+We hand off one SDC for each level, mode and corner, ``LEVEL.MODE.CORNER.sdc`` with the modes func
+and shift and the corners ss, tt and ff. Each file holds plain SDC commands with numbers, in ps and
+fF, written after the clock tree from the routed database and the parasitics of that corner alone.
+No file sources a script, sets a variable or names a reference pin.
+
+A port budget against ``core_clk`` or ``bus_clk`` is written as ``set_input_delay`` or
+``set_output_delay -clock CLOCK`` with a number that already holds the clock's arrival at the
+budgets' reference register at that corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - value written
+   * - ``set_input_delay -max``
+     - budget + L
+   * - ``set_input_delay -min``
+     - budget + E
+   * - ``set_output_delay -max``
+     - budget - L
+   * - ``set_output_delay -min``
+     - budget - E
+
+E and L are the early and late arrival of the clock's rising edge at the reference register, with
+the SDC's derates, as the router times the routed top on that corner's parasitics. The reference
+register is the rising-edge register of that clock (macros, clock gates and dividers left out) whose
+arrival, taken midway between early and late, lies nearest the mean over the clock's rising-edge
+registers at that corner. The file's header names the register with its E and L. Budgets against the forwarded clock ``cfg_clk_out`` count from the ``cfg_clk_out``
+pin, as before, and carry no arrival.
+
+Why it equals the sign-off's definition
+---------------------------------------
+
+The sign-off reads the project SDC in one session for each mode and corner. Its helper picks the
+reference register by the rule above, and its timer then counts a ``-max`` budget from that
+register's late arrival and a ``-min`` budget from its early arrival, at inputs and outputs alike.
+At the top in func mode at SS, the register is ``u_counters.counts[61]``, the clock's mean is
+345.1 ps, and the required time at ``scan_out[14]`` counts from the late arrival, 372.3 ps. Any
+timer adds nothing at a port to a budget given against ``-clock`` alone, so a file holding E and L
+is read as the sign-off reads the project SDC.
+
+The numbers are not the sign-off's own: the router picks the register on the hand-off parasitics,
+and the sign-off's timer averages over every register of the clock, so the two land a few registers
+apart (``counts[290]`` against ``counts[61]`` for ``core_clk``, ``stage[165]`` against ``bus_out[236]``
+for ``bus_clk``). We measured the result on release 1.4's top (run 109). With the hand-off SDC and the sign-off's own parasitics,
+OpenSTA puts every one of the 1964 setup and 1730 hold paths that start or end at a port within
+2.9 ps of the sign-off in func mode at SS. The rest is the choice of register, which is made on
+the hand-off parasitics (``u_counters.counts[290]``, ``u_bus_pipe.stage[165]``) and lands a few
+registers away from the sign-off's.
+
+Why it is not kinder
+--------------------
+
+- A budget is neither loosened nor tightened, only moved by the choice of register and the router's
+  arrival there, and the hand-off check holds every path at a port to within 5 ps of the sign-off's
+  on the sign-off's own parasitics, and the worst to within 3 ps.
+- No timer can credit the common clock path against a number. With a reference pin, the router
+  counted an output's setup from the early arrival plus that credit and its hold from the late
+  arrival less it. On release 1.4's hand-off that read the top's outputs 16 to 43 ps short, and
+  another timer could take the same credit the other way.
+- Each file holds one corner's arrivals. At the top, E is 319.3 ps at SS and 175.3 ps at FF, so an
+  SS file read at FF would give inputs 144 ps more hold margin than the sign-off does. The corner
+  is in the file's name and header, and the check times each file at its own corner only.
+- ``make handoff`` times each file from the handed-off netlist, SPEF and Liberty alone, and fails
+  when the router's worst setup or hold at SS or FF is negative, differs from the sign-off's figure
+  by more than 3 ps without an explanation at each of its ten worst endpoints, or when a path at a
+  port reads more than 5 ps kinder than the sign-off on its parasitics. ``make handoff-check-bad``
+  shows it failing on output budgets 40 ps tighter and 40 ps looser, on input budgets 40 ps looser,
+  and on the SS file read at FF.
+
+The flow's reading in the next all-layer spin
+---------------------------------------------
+
+Since release 1.4, the stages after the clock tree read the project SDC with its reference pins,
+and the router counts the output budgets from the early arrival with the common path credited.
+It reads them 28 to 38 ps short, so its repair takes the scan outputs behind the slices' clamps
+for out of reach. This release does not change the SDC that the base stages read.
+
+In the next all-layer spin each stage after the tree will resolve the budgets as the hand-off
+does, once for each scene. It reads the project SDC as now, picks the reference register at that
+scene's corner alone, writes E and L into the delays and reads the result back before repair.
+Since the arrivals move with every repair and ECO, the stage does this again at its start. The
+router should then read the scan outputs within 3 ps of the sign-off, and we will hold the flow's
+final report to the same comparison as the hand-off.
+
+Known differences that are not budgets
+--------------------------------------
+
+- On internal paths the router's delay calculation and extraction differ from the sign-off's by up
+  to 16 ps at the slice's SS. The check explains them endpoint by endpoint.
+- In shift mode the router credits 12.8 ps less common path than the sign-off on the lockup latch
+  ``scan_lockup_0_165``, whose launch and capture edges differ (24.4 against 37.2 ps at SS, on the
+  same layout and parasitics, run 109). ``constraints/handoff_explained.txt`` records the measured
+  difference at SS and FF, and the check accepts it while it stays within 1 ps of that.
+- OpenSTA with the kit's clock-gate view, whose clock arc carries a ``when`` condition, loses
+  ``cfg_clk``'s insertion delay in shift mode. An integrator on OpenSTA sees the top's hold from
+  ``cfg_clk`` to ``core_clk`` at -160.6 ps at SS, and +11.8 ps once the condition is removed.
+
 Verification
 ============
 
