@@ -16,7 +16,7 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--mark", type=float, default=1.5, help="half width of each spare's mark, um")
-    parser.add_argument("--used-mark", type=float, default=4.0, help="half width of a used spare's mark, um")
+    parser.add_argument("--used-mark", type=float, default=7.0, help="half width of a used spare's mark, um")
     parser.add_argument("--macros", default=r"^(fakeram|fakeregfile|agg_slice)",
                         help="masters kept beside the spares (regular expression)")
     arguments = parser.parse_args()
