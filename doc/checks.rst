@@ -769,24 +769,46 @@ Not covered
 Hand-off SDC
 ------------
 
-``make handoff`` writes each level's SDC for each mode from the timer, on the routed database with SS
-and FF loaded and the clocks propagated, and then reads it back in a fresh session for each corner
-(``flow/common/handoff_sdc_check.tcl``), with only the handed-off netlist, SPEF and Liberty. The
-session fails when:
+``make handoff`` writes each level's SDC for each mode and corner (``LEVEL.MODE.CORNER.sdc``) from a
+session on the routed database with that corner's parasitics alone, in which the project's SDC
+resolves its port budgets. Each budget is written with the reference register's late arrival
+(``-max``) or early arrival (``-min``) in the delay, and no ``-reference_pin``
+(``flow/common/handoff_sdc.tcl``). Each file is then read in fresh sessions with only the
+handed-off netlist, SPEF and Liberty of its corner, by the router and by OpenSTA, and by both again on
+the sign-off's own parasitics of that corner (``flow/common/handoff_sdc_check.tcl``). A session
+fails when:
 
-- a line of the SDC is not an SDC command, holds a variable or a second command, or brackets
-  anything but an object query, so that a sourced helper or a procedure of the project shows at once
-- a constraint matches nothing (the same search of the log as in the layout stages)
-- ``check_setup`` reports anything other than endpoints and ports without delays, or such an
-  endpoint or port is not one of three kinds: an output that carries a generated clock
-  (``cfg_clk_out``), a pin or input port at either end of a path that ``set_max_delay`` bounds (the
-  three asynchronous inputs and their synchronizers' first stages), or an input that drives nothing
+- a line of the SDC is not an SDC command, holds a variable, a second command or a reference pin,
+  or brackets anything but an object query
+- a constraint matches nothing
+- ``check_setup`` reports anything other than an output that carries a generated clock
+  (``cfg_clk_out``) or a pin or input port at either end of a path that ``set_max_delay`` bounds
 
-The top's run passes 52 inputs of the last kind, ``in0_data[37:25]`` to ``in3_data[37:25]``. The
-timer lists them as unconstrained endpoints, since nothing loads them. The summaries of all twelve
-sessions are in ``build/handoff/sdc_checks.txt``, with the worst slacks for information only.
+Each session writes every endpoint's worst slack and its ten worst setup and hold paths.
+``scripts/handoff_compare.py`` then sets the router's worst setup and hold beside the sign-off's
+figure of the same mode and corner (``build/signoff/LEVEL/report.json``; a missing figure fails) and
+fails at SS or FF when:
 
-Each part was run once on a bad input, in the same script with the same views at SS:
+- a worst slack is negative
+- it differs from the sign-off's by more than 3 ps, unless each of its ten worst endpoints and the
+  sign-off's worst is explained: by extraction (the same timer agrees on the sign-off's
+  parasitics), by another timer agreeing on those parasitics for a path between registers, or by a
+  difference that the records measured (``constraints/handoff_explained.txt``, held to within 1 ps)
+- a path that starts or ends at a port, other than the three asynchronous inputs, reads more than
+  5 ps kinder than the sign-off on the sign-off's own parasitics, wherever it ranks
+
+TT and OpenSTA are shown and not judged. OpenSTA with the kit's clock-gate view loses ``cfg_clk``'s
+insertion delay in shift mode. The summaries are in ``build/handoff/sdc_checks.txt``.
+
+``make handoff-check-bad`` writes four wrong SDCs of the top's func mode, times each as above, and
+requires the comparison to fail on each: every output's setup budget 40 ps tighter (fails at
+``scan_out[14]``) and 40 ps looser (the worst path moves and ``scan_out[14]`` is not explained), every
+input's setup budget 40 ps looser (port paths kinder), and the SS file read at FF (hold at the ports
+about 144 ps kinder). The SDC check also refused release 1.4's SDC with its reference pins at the
+first budget line, and an SDC naming a port that does not exist (run 109).
+
+Release 1.4's check, which wrote one SDC a mode with reference pins and judged only constraints,
+was seen failing on these inputs:
 
 .. list-table::
    :header-rows: 1

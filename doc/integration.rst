@@ -9,6 +9,26 @@ that run no reduction. VSS is common to both. The switch carries two of these bl
 a neighbour's 544-bit bus from its west edge to its east edge. The ports are specified in Interface,
 section Top ports, and the design in the specification.
 
+Changes in release 1.5
+======================
+
+Release 1.5 is a metal-only change of release 1.4's top. Cells, their places, ports, pin order,
+layers from M5 up, outlines, bump map, power grid, clocks and the slices are those of release 1.4,
+byte for byte in the slices' views. For integration:
+
+- Lanes 2 and 3 hold the upper four bits of their table address (``table_address[7:4]`` into their
+  table copies) while no contribution arrives, so an idle lane's random ``in_data`` no longer moves
+  those address pins. Every port behaves as in release 1.4. The design review's finding S3 asks for
+  this in every bit of every lane, which the spares could not make at the timing of ``in_valid``
+  (specification, section Metal-only change of release 1.5); it waits for the next all-layer spin.
+- Six spare cells of the top are used (``spare_29`` and ``spare_33``: AO21, AO22 and BUFx4), and the
+  spare list marks them. The top's M2 to M4 wiring and its V1 to V3 vias changed on 22 nets.
+- The top's views are new: netlist, GDS, SPEF, Liberty and LEF, the last two from the changed
+  layout with the same pins.
+- The hand-off SDC comes as one file for each mode and corner (``LEVEL.MODE.CORNER.sdc``), with the
+  port budgets as plain delays that hold the reference register's arrival at that corner, and
+  no ``-reference_pin``. Any timer reads them as the sign-off does (section Port budgets below).
+
 Changes in release 1.4
 ======================
 
@@ -159,11 +179,13 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - one a corner
      - flat timing (``make check-routed``) on the same extraction
    * - SDC
-     - ``.func.sdc``, ``.shift.sdc``
-     - plain SDC commands with numbers, in ps and fF, written after the clock tree. The port budgets
-       name the register whose clock arrival is nearest the mean at SS and FF (``-reference_pin``)
-     - func and shift, every corner
-     - ``make handoff`` (``sdc_checks.txt``, run 100), and the project's SDC behind it by run 099
+     - ``.func.ss.sdc`` to ``.shift.ff.sdc``
+     - plain SDC commands with numbers, in ps and fF, written after the clock tree from one corner's
+       parasitics. A port budget holds the reference register's late arrival (``-max``) or early
+       arrival (``-min``) at that corner, and names no reference pin
+     - func and shift, one file a corner
+     - ``make handoff`` (``sdc_checks.txt``), which times each file from the handed-off views and holds
+       the result to the sign-off's, and the project's SDC behind it by the release run
    * - UPF
      - ``.upf``
      - power domains, supplies, power states of VDD_AGG, and the clamps as isolation
@@ -181,8 +203,8 @@ Liberty of each corner in a fresh session, and stops if that session finds an un
      - the sign-off's drop check takes its feed points from it (runs 041, 043, 051, 067, 077, 099)
    * - spare list
      - ``.spares.txt``
-     - every spare cell: cluster, kind, instance, cell, location and orientation, from
-       ``scripts/spare_list.py``
+     - every spare cell: cluster, kind, instance, cell, location, orientation and whether a
+       metal-only change uses it, from ``scripts/spare_list.py``
      -
      - the placed-design check counts the same cells by kind (``make check-routed``)
    * - sign-off records
@@ -271,7 +293,22 @@ example on a copy of each level, which ``make rehearse-metal-fix`` runs and judg
    limits on the fixed layout.
 
 In release 1.4's layouts, one NAND2 and one inverter of a cluster rewired as a buffer on a scan
-hop passed both checks at both levels (runs 097 and 100). No functional fix has been made with the spares.
+hop passed both checks at both levels (runs 097 and 100).
+
+Release 1.5's change used the spares for a functional fix at the top, made by a stage of its own
+(``flow/aqaba_agg/change.tcl`` and the two sessions after it) rather than by the steps above. Its
+patch is generated from the routed top (``scripts/address_hold_patch.py``), and the changed nets are
+routed in a session in which every other net's wiring is held as fixed metal, since the router's
+incremental route moved nets that the change did not touch. A net with wiring above M4 keeps it:
+where it gains a pin, a branch is routed to its nearest old pin, so the layers from M5 up stay as
+they were. The sign-off's ``frozen`` check of the top holds the base layers, ports, pins, pin order,
+outline, clock tree and every layer from M5 and V4 up against the routed top before the change.
+
+The next metal-only fix finds its spares in ``aqaba_agg.spares.txt``, whose last column marks the six
+that release 1.5 used. Around the lanes' port buffers the nearest free clusters of AO21, AO22 and
+BUFx4 now lie about 40 um away, and ``make check-routed`` lists every row stretch that lies more than
+25 um from a free spare of some kind. In this design a fix on ``in_valid``'s paths has about 220 ps
+from the port buffer to the lanes' registers, which a spare 40 um away does not leave.
 
 Placement and pins
 ==================
@@ -368,9 +405,18 @@ In shift mode the tester drives ``core_clk`` and ``bus_clk`` from one source at 
 Port budgets
 ============
 
-Each budget is the time taken outside the block. It counts from the mean clock arrival at the
-block's own registers, not from the pin, so the chip's registers on the other side must be balanced
-against the block's insertion delay, which the Liberty views carry in their arcs. The minimum delay
+Each budget is the time taken outside the block. It counts from the clock's arrival at a reference
+register of the block, the one whose arrival lies nearest the mean over the block's registers, not
+from the pin, so the chip's registers on the other side must be balanced against the block's
+insertion delay, which the Liberty views carry in their arcs. The hand-off SDC writes each budget
+with that register's late arrival (``-max``) or early arrival (``-min``) at its corner as a number,
+so a timer reads it without a reference pin, and each corner has a file of its own: an SS file read
+at FF would give the inputs about 144 ps of hold that the block does not have.
+
+With OpenSTA and the kit's clock-gate view, whose clock arc carries a ``when`` condition, the
+``cfg_clk`` tree loses the gate's insertion delay in shift mode, and the top's hold from ``cfg_clk`` to
+``core_clk`` reads about -160 ps at SS where the sign-off reads +12.5 ps. A copy of the view without
+the condition reads as the sign-off does. The minimum delay
 is 0 at every port. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into
 5 fF.
 

@@ -1463,6 +1463,11 @@ pitch was chosen for the spread with a few microns in hand. At 17 um the slice g
 the top about 67 (12 of them filled in), about 1.6% and 1.9% of the placed cells (the release's
 figures are in the run record).
 
+Once a metal-only change has used spares, the routed check still counts every spare, and measures
+the spread over the unused ones only. It then lists every row stretch that lies more than 25 um from
+an unused spare of some kind, with its distance, and does not fail on them, since a used spare
+leaves such stretches by design.
+
 Ties, keeping and placement
 ---------------------------
 

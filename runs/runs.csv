@@ -122,3 +122,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 098,both,release run of 91361fb,27.0,0,3.5,0,0,58702,make signoff from a clean clone with --release: both levels SIGNOFF PASS (29 and 30 checks); layouts byte for byte as run 095; flat-compare FAILED for want of the second flat run's figure at one endpoint; the other own checks passed
 099,both,release run of c18c8c2,27.0,0,3.5,0,0,58702,make signoff from a clean clone with --release in 58 minutes: slice SIGNOFF PASS 29 checks and top SIGNOFF PASS 30 checks with lock and record passing; check-routed (flat +27.6/+2.4 ps; +37.9/+3.5 ps on the sign-off's parasitics; SLVT 1.1% and 4.0%; utilization 53.3%; spares 232 and 536); flat-compare 88 pairs none unexplained; scan-sim-final; netlist-reset; netlist-isolation; netlist-bist pass
 100,both,hand-off views; hold buffer count and groups; metal-only rehearsal; bench runs (release 1.4),not run,not run,not run,not run,not run,not counted,make handoff with no unconstrained endpoint (top alone reads -15.1 ps at SS func against the sign-off's +27.0 ps); count-hold-buffers top 756 and slice 64; hold groups bus inputs 579 contributions 135 table access 23 scan hops 11 others 7 completion data 1; rehearse-metal-fix frozen and routing pass at both levels; make sim and sim-4state 13 of 13 and sim-ingress 4 of 4 on run 098's checkout
+101,aqaba_agg,metal-only change with the router's incremental route on the routed top,not run,not run,not run,not run,0,not counted,the changed nets routed without a fault; 8 untouched nets moved and 23 changed nets on M5 to M7; with the detailed route held to M4 the router stopped (DRT-0073) at 517 ports above M4
+102,aqaba_agg,changed nets routed with every other net held as fixed metal,not run,not run,not run,not run,0,not counted,cutting every net that lost a pin left 2 M2 minimum-area faults; a gate with two pins split over two nets left 3 end-of-line faults; both fixed; 53 nets changed and none on M5 and above
+103,aqaba_agg,whole change (8 bits in every lane): NAND2 AO21 inverter,-144.1,-2198.6,3.4,not run,0,not counted,flow's final report; held registers -136.5/-59.3/-96.9/-24.7 ps in lanes 0 to 3
+104,aqaba_agg,whole change: AO21 inverter AO22 XNOR2,-253.4,-4097.0,3.4,not run,0,not counted,flow; the AO22 drove 21 pins alone (331 ps slew)
+105,aqaba_agg,whole change: AO21 AO22 BUFx4 inverter,-33.6,-336.4,3.4,not run,0,not counted,flow; held registers -26.0/-11.8/-18.5/+28.4 ps (lane 3 from its port's own net)
+106,aqaba_agg,whole change with in_valid from the port nets and branches above M4,-9.0,-11.5,3.4,not run,0,not counted,flow +5.2/+25.1/+22.0/+28.5 ps; sign-off --only timing +12.9 ps at lane 0 and electrical FAIL (port_buffers: 4 ports meet logic before a buffer)
+107,aqaba_agg,whole change with every port behind its buffer (make change-trial),-35.9,-355.0,3.4,not run,0,not counted,flow -28.3/-13.6/-15.4/-3.3 ps; sign-off --only timing: setup -26.4 ps at lane 0 and 16 ends missing; electrical pass
+108,aqaba_agg,upper four address bits in every lane,-23.9,-48.2,3.4,not run,0,not counted,flow -16.2/0.0/+25.2/+28.6 ps in lanes 0 to 3
+109,both,hand-off SDC and check on release 1.4's files,27.8,0,11.8,not run,not run,not counted,hand-off top func SS +27.8 ps against the sign-off's +27.0 (old SDC -15.1); every judged point passes once the lockup latch's common-path difference is recorded; handoff-check-bad fails four wrong SDCs
+110,aqaba_agg,release 1.5's change (upper 4 bits of lanes 2 and 3) and its whole sign-off,26.2,0,3.7,0,0,58702,6 spares; 24 pins moved; 22 nets (6 new; 12 routed again; 4 branches); SIGNOFF FAIL on levels alone (the slice's report older than the RTL); equiv rtl gatesim frozen (17 of 17) routing lvs drc mutants record pass; base layout byte for byte release 1.4's
+111,both,review findings of release 1.4,37.9,0,6.4,not run,not run,not counted,release 1.3's slice rebuilt byte for byte (+63.075 ps); slice loss traced to the spare flops' tree with the port buffers ahead of the repair; cfg_clk leaf caps router/sign-off 1.083 to 1.298 (median 1.160); DRC --seed 1 on release 1.4's top: 8 M4.S.2 markers inside u_slice1
+112,aqaba_agg,idle-workload power before and after the change,not run,not run,not run,not run,not run,not counted,make power-idle-gain: address toggles 62169 to 46811; top 27.0819 to 27.0514 mW in the report; address pins 0.2223 to 0.1674 mW outside it
