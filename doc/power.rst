@@ -418,6 +418,51 @@ spine, which the bumps feed (run 071: 1.06%, against 1.47% at 1.0 GHz in run 067
 straps are unchanged. The worst VDD point is now a bus stage in the spine's north-west corner, as
 in release 1.1.
 
+Idle workload
+=============
+
+The sign-off's workload holds a contribution's data while ``in_valid`` is low, so it does not show
+what an idle lane's random data costs at the tables' address pins (design review finding S3).
+``make power-idle-gain`` measures it on the routed top with one fixed workload, before release 1.5's
+change (the routed top of the same build, release 1.4's layout byte for byte) and after it.
+
+- The bench (``tests/power/idle_workload_tb.sv``) drives the routed top netlist with the routed slice
+  netlists inside it. Every lane feeds two groups in turn, each of 16 slots of two contributions, and
+  idles 0 to 7 cycles before each contribution with a new random ``in_data`` in every idle cycle
+  (the bench's own generator, seed 1). The passing bus is held at zero, and the bench checks every
+  completion.
+- The four-state simulator writes each net's toggles and its time at 0, 1 and X over 4,000 cycles
+  from cycle 1,000, at the grade's 909 ps.
+- OpenROAD reads the layout, the TT views and the typical parasitics, puts each net's activity on its
+  driver, and reports the power of the top's cells, the table macros and the cone from the lanes'
+  registers to the tables' address pins. The table macros' view gives an address pin 0.013 pJ a
+  transition that the report leaves out, so that power is counted from the toggles and given beside
+  the totals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 112)
+     - release 1.4
+     - release 1.5
+   * - address toggles at the table pins in the window, lanes 0 to 3
+     - 15,512, 15,630, 15,421, 15,606
+     - 15,512, 15,630, 7,768, 7,901
+   * - the top's cells and table macros, as reported
+     - 27.0819 mW
+     - 27.0514 mW
+   * - the table address pins, outside the report
+     - 0.2223 mW
+     - 0.1674 mW
+
+Release 1.5 saves 0.031 mW in the report and 0.055 mW at the address pins, 0.085 mW together, from
+holding half the address bits of two lanes. The whole change of S3 saved 0.131 mW and 0.221 mW on
+run 107's trial layout (toggles 62,169 to 222), above the plan's bound of 0.3 mW once the pins are
+counted. The simulation has no delays, so glitches are not counted; nets that stay unknown count no
+toggles (6.8% of the top's net time, mostly the tables' read data between reads); the slices' figure
+(62.5648 mW in both) leaves out storage that this workload never writes. The sign-off's 167.78 mW
+comes from another workload and gives each table macro a fixed 2 mW, so the two are not compared.
+
 Open points
 ===========
 
