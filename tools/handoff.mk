@@ -142,15 +142,17 @@ $(HANDOFF_DIR)/sdc_checks.txt: $(HANDOFF_CHECKS)
 
 # THE CHECK ON A BAD SDC
 # Four wrong SDCs of the top's func mode, each timed as above, must fail the comparison: every
-# output's setup budget 40 ps tighter (scan_out[14] reads 40 ps short) and 40 ps looser (the scan
-# outputs read kinder than the sign-off, so that the worst path moves), every input's setup budget
-# 40 ps looser (kinder paths off the worst one), and the SS file read at FF (about 144 ps of hold
-# kinder at the inputs). Each variant is NAME:COMMAND:SHIFT:CORNER:EXPECTED.
+# output's setup budget 40 ps tighter (scan_out[14] reads 40 ps short), 40 ps looser (the scan
+# outputs read kinder than the sign-off), every input's setup budget 40 ps looser (kinder paths off
+# the worst one), and the SS file read at FF (about 144 ps of hold kinder at the inputs). Each
+# variant is NAME:COMMAND:SHIFT:CORNER:EXPECTED, where EXPECTED, a pattern for grep -E that the
+# comparison's log must hold, has no colon or space.
 .PHONY: handoff-check-bad
 HANDOFF_BAD_DIR := $(HANDOFF_WORK)/bad
 HANDOFF_BAD_VARIANTS := tighter:set_output_delay:40:ss:scan_out.14..*not.explained \
-  looser:set_output_delay:-40:ss:scan_out.14..*not.explained inputs:set_input_delay:-40:ss:setup.router:.*kinder \
-  corner:none:0:ff:hold.router:.*kinder
+  looser:set_output_delay:-40:ss:ss.setup.router..FAIL.*kinder \
+  inputs:set_input_delay:-40:ss:ss.setup.router..FAIL.*kinder \
+  corner:none:0:ff:ff.hold.router..FAIL
 HANDOFF_BAD_SPEF_ss := handoff:$(HANDOFF_DIR)/$(TOP)/$(TOP)_ss.spef signoff:$(call signoff_dir,$(TOP))/parasitics/SS.spef
 HANDOFF_BAD_SPEF_ff := handoff:$(HANDOFF_DIR)/$(TOP)/$(TOP)_ff.spef signoff:$(call signoff_dir,$(TOP))/parasitics/FF.spef
 
