@@ -138,7 +138,8 @@ def read_boxes(path):
             values = [float(w) for w in words[:4]]
         except ValueError:
             values = []
-        if len(words) not in (4, 5) or len(values) != 4 or values[0] >= values[2] or values[1] >= values[3]:
+        # A straight wire's box has no width in one direction
+        if len(words) not in (4, 5) or len(values) != 4 or values[0] > values[2] or values[1] > values[3]:
             raise Failure(f"{path}:{number}: not 'x0 y0 x1 y1 [name]' in um: {line.strip()}")
         boxes.append((values, words[4] if len(words) == 5 else f"box{len(boxes) + 1}"))
     if not boxes:
@@ -146,16 +147,81 @@ def read_boxes(path):
     return boxes
 
 
+def net_boxes(def_path, names):
+    """Box (um) of each named net's routed wiring in a DEF: the points of its wire paths and vias."""
+    wanted = set(names)
+    boxes = {}
+    units = None
+    in_nets = False
+    current = None
+    routed = False
+    points = []
+    with open(def_path) as definition:
+        for line in definition:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["NETS"]:
+                in_nets = True
+            elif words[:2] == ["END", "NETS"]:
+                break
+            elif in_nets and words[:1] == ["-"]:
+                current = words[1].replace("\\", "") if len(words) > 1 else None
+                current = current if current in wanted else None
+                points = []
+                routed = False
+            if in_nets and current:
+                # The pins come first, then '+ ROUTED' and 'NEW' paths of points ( x y [ext] ), with '*'
+                # for the coordinate of the point before
+                text = line
+                if not routed:
+                    start = re.search(r"\+\s*(ROUTED|FIXED|COVER)\b", line)
+                    if not start:
+                        text = ""
+                    else:
+                        routed = True
+                        text = line[start.end():]
+                for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+-?\d+)?\s*\)", text):
+                    last = points[-1] if points else (None, None)
+                    x = last[0] if x == "*" else float(x)
+                    y = last[1] if y == "*" else float(y)
+                    if x is None or y is None:
+                        raise Failure(f"{def_path}: net {current}: '*' with no point before: {line.strip()}")
+                    points.append((x, y))
+                if line.rstrip().endswith(";"):
+                    wired = points
+                    if wired:
+                        xs, ys = zip(*wired)
+                        boxes[current] = (min(xs), min(ys), max(xs), max(ys))
+                    current = None
+    if not units:
+        raise Failure(f"{def_path}: no UNITS")
+    missing = sorted(wanted - set(boxes))
+    if missing:
+        raise Failure(f"{def_path}: no wiring found for {', '.join(missing)}")
+    return [([value / units for value in boxes[name]], name) for name in names]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Windows that sampled drc runs checked, and whether "
                                      "they cover given boxes.")
     parser.add_argument("folders", nargs="+", type=Path, help="output folders of signoff run --only drc")
     parser.add_argument("--boxes", type=Path, help="file of boxes, one 'x0 y0 x1 y1 [name]' in um a line")
+    parser.add_argument("--def", dest="def_path", type=Path,
+                        help="routed DEF: the boxes of the nets named by --nets are taken from its wiring")
+    parser.add_argument("--nets", type=Path, help="file of net names, one a line, with --def")
     parser.add_argument("--require-cover", action="store_true", help="fail unless every box is covered")
     args = parser.parse_args()
 
     try:
         boxes = read_boxes(args.boxes) if args.boxes else []
+        if args.nets or args.def_path:
+            if not (args.nets and args.def_path):
+                raise Failure("--nets and --def go together")
+            names = [line.split()[0] for line in open(args.nets) if line.split()]
+            if not names:
+                raise Failure(f"{args.nets}: no net names")
+            boxes += net_boxes(args.def_path, names)
         draws = [(folder, read_draw(folder)) for folder in args.folders]
         grids = {draw["grid"] for _, draw in draws}
         if len(grids) != 1:
@@ -196,7 +262,10 @@ def main():
         area = sum((min(bx1, x0 + (c + 1) * pitch_x) - max(bx0, x0 + c * pitch_x))
                    * (min(by1, y0 + (r + 1) * pitch_y) - max(by0, y0 + r * pitch_y))
                    for c, r in cells if (c, r) in checked)
-        share = 100.0 * area / ((bx1 - bx0) * (by1 - by0))
+        if (bx1 - bx0) * (by1 - by0) > 0:
+            share = 100.0 * area / ((bx1 - bx0) * (by1 - by0))
+        else:
+            share = 100.0 * sum(cell in checked for cell in cells) / max(len(cells), 1)
         inside = [cell for cell in cells if cell in checked]
         verdict = "covered" if len(inside) == len(cells) and cells else "NOT covered"
         uncovered += verdict != "covered"
