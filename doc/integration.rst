@@ -720,9 +720,9 @@ power-up, and in shift mode.
 Results
 =======
 
-What was checked for release 1.4, the 1.1 GHz grade with spare cells (setup at 909 ps), with the run
-that did it. The figures are refreshed from the whole runs and the project's own checks, and they
-stand in this one table.
+What was checked for release 1.5, the metal-only change of release 1.4's top (setup at 909 ps), with
+the run that did it: release run 113 of ``5efa5c9`` and run 114 on its checkout and layout. The
+slices are release 1.4's, byte for byte. The figures stand in this one table.
 
 .. list-table::
    :header-rows: 1
@@ -735,90 +735,97 @@ stand in this one table.
    * - sign-off verdict, with the release bars
      - SIGNOFF PASS
      - PASS, 29 checks, the lock check among them
-     - PASS, 30 checks, the lock check among them
-     - 099
+     - PASS, 31 checks, the lock and ``frozen`` checks among them
+     - 113
+   * - metal-only change: cells added, removed, resized, moved; layers held
+     - none; M5 to M9 and V4 to V9 unchanged
+     -
+     - 0, 0, 0, 0; ``frozen`` 17 of 17 items; 22 nets routed again
+     - 113
    * - setup at SS, both modes
      - >= 0
      - +37.9 ps
-     - +27.0 ps
-     - 099
+     - +26.2 ps (a held address bit of lane 2, from ``in2_valid``)
+     - 113
    * - hold at FF, both modes
      - >= 0
      - +6.4 ps
-     - +3.5 ps
-     - 099
+     - +3.7 ps
+     - 113
    * - flat timing of the whole hierarchy, SS setup and FF hold, both modes
      - >= 0
-     - 
-     - +37.9 ps setup, +3.5 ps hold on the sign-off's parasitics; +27.6 ps and +2.4 ps on the
+     -
+     - +26.2 ps setup, +3.7 ps hold on the sign-off's parasitics; +24.6 ps and +2.4 ps on the
        layout's own
-     - ``make check-routed``, ``make flat-compare`` (099)
+     - ``make check-routed``, ``make flat-compare`` (113)
    * - static drop at the peak workload
      - 0.8% (slice), 1.6% (top)
      - VDD_AGG 0.26%, VSS 0.21%
      - VDD 1.11%, VDD_AGG 0.78%, VSS 0.94%
-     - 099
+     - 113
    * - power at the peak workload (estimate)
      -
      - 31.52 mW
-     - 167.76 mW with the slices
-     - 099
+     - 167.78 mW with the slices
+     - 113
    * - spare cells
      - 1% to 3% of the cells, each kind within 25 um of every row site
      - 232 (1.62%), 19.6 um at the worst
-     - 536 (1.95%), 21.1 um at the worst
-     - ``make check-routed`` (099)
+     - 536 (1.95%), 6 used; 21.1 um at the worst over all spares; over the unused ones BUFx4, AO21
+       and AO22 leave row stretches up to 44.8 um beside cluster 29, listed
+     - ``make check-routed`` (113)
    * - DRC
      - no fault
-     - none
-     - none in the 120 of 600 windows drawn
-     - 099
+     - none in 36 of 96 windows
+     - none in the release draw's 120 of 600 windows; two of four more draws fail M4.S.2 inside the
+       slices (see below)
+     - 113, 114
    * - LVS, equivalence, routing
      - pass
      - pass
      - pass
-     - 099
+     - 113
    * - metal-only fix rehearsal, frozen base layers and routing
      - pass
      - pass
      - pass
-     - ``make rehearse-metal-fix`` (100)
+     - ``make rehearse-metal-fix`` (114)
    * - clamps and power-up of the final netlist, four-state
      - release within 200 cycles
      -
      - every slice output drives only its clamp, release after 143 cycles
-     - ``make netlist-isolation`` (099)
+     - ``make netlist-isolation`` (113)
    * - control outputs after reset, four-state
      - known
      - from cycle 2 of the reset
      - from cycle 7; AXI handshakes from the second ``cfg_clk_out`` rise
-     - ``make netlist-reset`` (099)
+     - ``make netlist-reset`` (113)
    * - scan shift through every chain of the final netlists
      - every chain
      - 4 of 735
      - 24 (1 of 902, 5 of 903, 2 of 544, 16 of 735)
-     - ``make scan-sim-final`` (099)
+     - ``make scan-sim-final`` (113)
    * - memory BIST over AXI on the final netlist
      - passes
      - 36 of 36 macros, every fail bit clear; an injected stuck bit in exactly its two macros
      -
-     - ``make netlist-bist`` (099)
-   * - hand-off SDC alone with the views, SS, TT and FF
-     - no unconstrained endpoint
-     - none in either mode
-     - none in either mode
-     - ``make handoff`` (100)
+     - ``make netlist-bist`` (113)
+   * - hand-off SDC alone with the views, judged at SS and FF in both modes
+     - >= 0, and within 3 ps of the sign-off or explained end by end
+     - pass; func SS setup +23.5 against +37.9 ps, each end explained
+     - pass; func SS setup +24.6 against +26.2 ps, FF hold +3.1 against +3.7 ps
+     - ``make handoff`` (114)
 
 Not checked, or not met:
 
-- The top's DRC draws a sample of its windows.
-- No functional fix has been made with the spare cells. The metal-only procedure was rehearsed on a
-  scan hop at each level (run 100).
-- Timed alone from the hand-off SDC at SS in func mode, the top reads -15.1 ps of setup, where the
-  sign-off reads +27.0 ps (run 100; release 1.3: +6.7 ps at
-  ``scan_out[20]`` against +52.8 ps, run 079). OpenSTA times an output budget's
-  reference register (``-reference_pin``) as a capturing clock path, at its early arrival under the
-  SDC's 5% derate, so such a budget counts from about 44 ps before the register's late arrival.
+- The top's DRC draws a sample of its windows (120 of 600 a run). Of four more draws on the
+  release layout, two fail rule M4.S.2 inside the slices: 15 places in each slice copy at the pin
+  edge of ``u_banks.g_bank[2].u_ram_lo``, where a VIA45 of the slice's VSS strap stands 34 nm from
+  the M4 wire into a signal pin (run 114). The slice's own sign-off does not report them. The fix
+  is for the next all-layer spin.
+- Review finding S3 is made for the upper four table address bits of lanes 2 and 3 only.
+- The hand-off check judges the router's timing at SS and FF; OpenSTA and TT are shown only. It does
+  not confirm that the sign-off's report belongs to the handed-off layout.
 - No tool reads the UPF whole. The clamps rest on the RTL, the four-state runs of the final netlist
   and the equivalence check.
 - The top's Liberty and LEF are used by nothing in the project. The hand-off check times the top

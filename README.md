@@ -5,8 +5,9 @@ four 48-bit valid/ready streams, looks up each group's slot window in one of fou
 1,024-group table, steers each contribution by slot to one of four identical slices, and posts a
 96-bit completion when a slot has heard from every member of its group. A slice is a pipelined
 read-modify-write over 512 slots in eight 1R1W macros, with SEC-DED, same-slot forwarding and a
-scanner that ages out abandoned slots. The design is built in ASAP7 for 1.1 GHz (release 1.4; the
-1.0 GHz grade is release 1.2, see Speed grades below). The four slices
+scanner that ages out abandoned slots. The design is built in ASAP7 for 1.1 GHz (release 1.5, a
+metal-only change of release 1.4's top; the 1.0 GHz grade is release 1.2, see Speed grades below).
+The four slices
 are hardened partitions on the switchable rail VDD_AGG; the top, its tables and a passing 544-bit bus
 stay on VDD.
 
@@ -21,55 +22,138 @@ in [doc/design_review.rst](doc/design_review.rst), the project's own checks afte
 
 ## Targets and results
 
-Figures come from release 1.4, the 1.1 GHz grade with spare cells, commit `c18c8c2`: the closing
-`make signoff THREADS=6 SIGNOFF_OPTIONS=--release` from a clean checkout with an empty build folder
-(run 099 of the run table, [runs/024-release-1.4.rst](runs/024-release-1.4.rst)), and the hand-off,
-the hold buffer count, the metal-only rehearsal and the bench runs on release checkouts (run 100).
+Figures come from release 1.5, the metal-only change of release 1.4's top, commit `5efa5c9`: the
+closing `make signoff THREADS=6 SIGNOFF_OPTIONS=--release` from a clean checkout with an empty build
+folder (run 113 of the run table, [runs/025-release-1.5.rst](runs/025-release-1.5.rst), 70 minutes),
+and the hand-off, the hold buffer count, the metal-only rehearsal, the bench runs and four more DRC
+draws on the release checkout and layout (run 114). The slices are release 1.4's, byte for byte.
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
-| core_clk 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 30 ps setup uncertainty | WNS >= 0, and +20 ps in func mode at each level and flat | slice +37.9 ps; top +27.0 ps; flat +37.9 ps on the sign-off's parasitics (+27.6 ps on the layout's own) | run 099 |
-| hold with 8 ps uncertainty, at FF too | >= 0 in both modes at each level and flat | slice +6.4 ps; top +3.5 ps; flat +3.5 ps (+2.4 ps on the layout's own parasitics) | run 099 |
-| cfg_clk 550 MHz, bus_clk 1.1 GHz, scan shift 100 MHz | every clock closes in func and shift | both levels, both modes, every corner | run 099 |
-| port budgets: contributions 500 ps, completions 450 ps, bus 360 ps, AXI 1.0 ns | met | met in both modes | run 099 |
-| contribution to completion, no contention | at most 13 cycles | 13 cycles | `+test=latency` in run 099 |
-| contributions per slice per cycle, every slice offered one each cycle | 1000 per thousand | 1000 | `+test=workload` in run 099 |
-| slice power at the workload, SLVT leakage and spares included | at most 40 mW | 31.52 mW | run 099 |
-| top power at the workload, slices included | reported beside release 1.3's 167.2 mW | 167.76 mW (the top's own 41.66 mW) | run 099 |
-| top hold buffers | at most 800 | 756 | `make count-hold-buffers` (100) |
-| spare cells, every kind of the mix | 1% to 3% of the placed cells, every row site within 25 um of each kind | slice 232 (1.62%), worst 19.6 um; top 536 (1.95%), worst 21.1 um | `make check-routed` (099) |
-| SLVT share of cells | at most 28% per level | slice 1.1%; top 4.0% | `make check-routed` (099) |
-| slice aspect and utilization | 1.5:1 at 52% to 54% (routed) | 1.500:1 at 53.3% (113.02 x 75.33 um), spares included | `make check-routed` (099) |
-| channel between the slices of a row | at most 12 um | 11.826 um | `make check-routed` (099) |
-| routing layers | slices to M6, top to M7, M8 and M9 power | as specified | run 099 |
-| static IR drop at 1.25 x peak power | 3% per rail (0.8% slice, 1.6% top), and at most 1.4% on every top rail | slice 0.26% on VDD_AGG and 0.21% on VSS; top VDD 1.11%, VDD_AGG 0.78%, VSS 0.94% | run 099 |
-| clamps and four-state simulation of the final netlist | no unclamped slice output, release within 200 cycles | every slice output drives only its clamp; release 143 cycles after power-good | `make netlist-isolation` (099) |
-| memory BIST of all 36 macros over AXI | passes on the final netlist | 36 of 36 macros tested, every fail bit clear | `make netlist-bist` (099) |
-| scan chains | about 4 a slice, 8 in the top | 4 of 735 in each slice, 8 in the top, all 24 shifted through on the routed netlists | `make scan-sim-final` (099) |
-| coverage | 90% of lines and branches | slice 99.5% and 99.4%; top 99.4% and 98.8% | run 099 |
-| mutants | the limits' share caught | slice 93.3% (80% of control mutants); top 93.3% (95%) | run 099 |
-| placed cells | about 97,000 | 84,861 without taps or fillers (4 x 14,337 in the slices, 27,513 in the top), spares included | `make check-routed` (099) |
-| sign-off with the release bars | SIGNOFF PASS | slice PASS (29 checks); top PASS (30 checks); the lock check passes at both | run 099 |
+| core_clk 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 30 ps setup uncertainty | WNS >= 0, and +20 ps in func mode at each level and flat | slice +37.9 ps; top +26.2 ps (`g_lane[2].u_ingress.skid_main[47]`, a held address bit, from `in2_valid`); flat +26.2 ps on the sign-off's parasitics (+24.6 ps on the layout's own) | run 113 |
+| hold with 8 ps uncertainty, at FF too | >= 0 in both modes at each level and flat | slice +6.4 ps; top +3.7 ps; flat +3.7 ps (+2.4 ps on the layout's own parasitics) | run 113 |
+| cfg_clk 550 MHz, bus_clk 1.1 GHz, scan shift 100 MHz | every clock closes in func and shift | both levels, both modes, every corner | run 113 |
+| port budgets: contributions 500 ps, completions 450 ps, bus 360 ps, AXI 1.0 ns | met | met in both modes | run 113 |
+| contribution to completion, no contention | at most 13 cycles | 13 cycles | `+test=latency` in run 113 |
+| contributions per slice per cycle, every slice offered one each cycle | 1000 per thousand | 1000 | `+test=workload` in run 113 |
+| slice power at the workload, SLVT leakage and spares included | at most 40 mW | 31.52 mW | run 113 |
+| top power at the workload, slices included | reported beside release 1.4's 167.76 mW | 167.78 mW (the top's own 41.69 mW) | run 113 |
+| top hold buffers | at most 800 | 756, as in release 1.4 (the change added none) | `make count-hold-buffers` (114) |
+| spare cells, every kind of the mix | 1% to 3% of the placed cells, every row site within 25 um of each kind | slice 232 (1.62%), worst 19.6 um; top 536 (1.95%, 6 of them used), worst 21.1 um over all spares; over the 530 unused ones the BUFx4, AO21 and AO22 kinds leave 81, 87 and 91 row stretches beyond 25 um, up to 43.6, 44.3 and 44.8 um at (123.8, 196.42) um beside the used cluster `spare_29`, listed by the check | `make check-routed` (113) |
+| SLVT share of cells | at most 28% per level | slice 1.1%; top 4.0% | `make check-routed` (113) |
+| slice aspect and utilization | 1.5:1 at 52% to 54% (routed) | 1.500:1 at 53.3% (113.02 x 75.33 um), spares included | `make check-routed` (113) |
+| channel between the slices of a row | at most 12 um | 11.826 um | `make check-routed` (113) |
+| routing layers | slices to M6, top to M7, M8 and M9 power | as specified | run 113 |
+| static IR drop at 1.25 x peak power | 3% per rail (0.8% slice, 1.6% top), and at most 1.4% on every top rail | slice 0.26% on VDD_AGG and 0.21% on VSS; top VDD 1.11%, VDD_AGG 0.78%, VSS 0.94% | run 113 |
+| clamps and four-state simulation of the final netlist | no unclamped slice output, release within 200 cycles | every slice output drives only its clamp; release 143 cycles after power-good | `make netlist-isolation` (113) |
+| memory BIST of all 36 macros over AXI | passes on the final netlist | 36 of 36 macros tested, every fail bit clear | `make netlist-bist` (113) |
+| scan chains | about 4 a slice, 8 in the top | 4 of 735 in each slice, 8 in the top, all 24 shifted through on the routed netlists | `make scan-sim-final` (113) |
+| coverage | 90% of lines and branches | slice 99.5% and 99.4%; top 99.4% and 98.8% | run 113 |
+| mutants | the limits' share caught | slice 93.3% (80% of control mutants); top 93.3% (95%) | run 113 |
+| placed cells | about 97,000 | 84,861 without taps or fillers (4 x 14,337 in the slices, 27,513 in the top), spares included | `make check-routed` (113) |
+| metal-only change: cells added, removed, resized, moved | none | 0, 0, 0, 0; `frozen` passes 17 of 17 items | run 113 |
+| sign-off with the release bars | SIGNOFF PASS | slice PASS (29 checks); top PASS (31 checks, `frozen` among them); the lock check passes at both | run 113 |
 
-Release 1.3 against release 1.4, both at 909 ps:
+Release 1.4 against release 1.5, both at 909 ps:
 
-| figure | release 1.3 | release 1.4 |
+| figure | release 1.4 | release 1.5 |
 |---|---|---|
-| setup at SS in func mode: slice, top, flat | +63.1, +41.7, +33.0 ps (runs 076 to 078) | +37.9, +27.0, +37.9 ps (run 099) |
-| hold at FF in both modes: slice, top, flat | +6.0, +4.2, +4.4 ps (runs 076 to 078) | +6.4, +3.5, +3.5 ps (run 099) |
-| slice power at the workload | 31.57 mW (run 076) | 31.52 mW (run 099) |
-| top power at the workload, slices included (the top's own) | 167.2 mW (40.9 mW) (run 077) | 167.76 mW (41.66 mW) (run 099) |
-| placed cells without taps and fillers: slice, top | 13,938 and 27,125 (run 078) | 14,337 and 27,513, spares included (run 099) |
-| synthesized cells: slice, top | 12,525 and 19,522 (runs 076, 077) | 12,525 and 19,528 (run 099); the top's synthesis reads the placed slice's timing view, which the spares changed |
-| spares by kind (inv, buf, nand2, nor2, ao21, xnor2, mux, flop): slice, top | none | 29 of each (232) and 67 of each (536) (run 099) |
-| hold buffers at the top (`make count-hold-buffers`, groups by `make hold-buffer-groups`) | 2,206: bus inputs 1,747, contributions 254, AXI inputs 188, completion data 8, scan hops 5, others 4 (runs 079, 080) | 756: bus inputs 579, contributions 135, table access 23, scan hops 11, others 7, completion data 1 (run 100) |
-| hold buffers in the slice | 160 (run 079) | 64 (run 100) |
-| SLVT share: slice, top | 1.7% and 4.4% (run 078) | 1.1% and 4.0% (run 099) |
-| slice utilization (routed) | 52.9% (run 078) | 53.3% (run 099) |
-| static drop: slice VDD_AGG, VSS | 0.18%, 0.19% (run 076) | 0.26%, 0.21% (run 099) |
-| static drop at the top: VDD, VDD_AGG, VSS | 1.06%, 0.78%, 0.88% (run 077) | 1.11%, 0.78%, 0.94% (run 099) |
+| setup at SS in func mode: slice, top, flat | +37.9, +27.0, +37.9 ps (run 099) | +37.9, +26.2, +26.2 ps (run 113); the top's and the flat worst is now a held address bit of lane 2 |
+| hold at FF in both modes: slice, top, flat | +6.4, +3.5, +3.5 ps (run 099) | +6.4, +3.7, +3.7 ps (run 113) |
+| top power at the sign-off's workload, slices included (the top's own) | 167.76 mW (41.66 mW) (run 099) | 167.78 mW (41.69 mW) (run 113); that workload keeps `in_data` still between contributions |
+| idle workload (random `in_data` between contributions, TT, `make power-idle-gain`): table address toggles | 62,169 (run 113) | 46,811 (run 113); lanes 2 and 3 from 15,421 and 15,606 to 7,768 and 7,901 |
+| idle workload: the top's cells and tables in the report, and the table address pins outside it | 27.0819 mW and 0.2223 mW (run 113) | 27.0514 mW and 0.1674 mW (run 113): a gain of 0.031 mW and 0.055 mW, about 0.085 mW |
+| hand-off check, top in func mode at SS: setup, hand-off against sign-off | -15.1 against +27.0 ps with the old SDC (run 100); +27.8 against +27.0 ps with the new SDC on release 1.4's files (run 109) | +24.6 against +26.2 ps (run 114) |
+| hand-off check, top in func mode at FF: hold | +3.1 against +3.5 ps (run 109) | +3.1 against +3.7 ps (run 114) |
+| placed cells at the top, synthesized cells (`synth_cells` of the sign-off, from the new RTL) | 27,513; 19,528 | 27,513; 19,633 |
+| spares used, by kind | none | 6: AO21, AO22 and BUFx4 of clusters 29 and 33; 65 of each of those kinds and 67 of the others stay free at the top, and all 232 in the slice |
+| nets routed again (`nets_rerouted` of the sign-off), nets the change touches | | 22 and 22: 6 new nets, 12 routed again (4 of them the two clusters' tie nets), 4 that gained a branch; no net was cut |
+| masks changed | | top cell: M2, M3 and M4 wiring and the V1, V2 and V3 vias (`scripts/mask_diff.py`); M1 and every layer from V4 and M5 up unchanged; the slices unchanged |
+| hold buffers at the top, by group (`make hold-buffer-groups`) | 756: bus inputs 579, contributions 135, table access 23, scan hops 11, others 7, completion data 1 (run 100) | the same 756 in the same groups (run 114) |
 
 ## Status
+
+### Release 1.5
+
+Release 1.5 is a metal-only change of release 1.4's top, signed off with the release bars at both
+levels from one `make signoff` in a clean checkout beside the locked limits: the slice's run ends
+`SIGNOFF PASS` with 29 checks and the top's with 31, `frozen` among them, and every project check of
+that run passed (run 113). `signoff/pending` holds no row. The default build lays out release 1.4's
+base byte for byte, from release 1.4's design sources kept in `rtl/release-1.4/`, and then runs the
+change stage on the routed top (`flow/aqaba_agg/change*.tcl`, specification section Metal-only change
+of release 1.5). The runs are recorded in [runs/025-release-1.5.rst](runs/025-release-1.5.rst).
+
+Closed in release 1.5:
+
+- Part of review finding S3: lanes 2 and 3 hold the upper four bits of their table address
+  (`skid_main[47:44]`) in every cycle without a read, made with six spares of clusters 29 and 33
+  (AO21, AO22, BUFx4 in each lane) and new wiring on M2 to M4 only. No cell was added, removed,
+  resized or moved; 24 pins moved; 22 nets were routed (6 new, 12 routed again, 4 with a new branch,
+  none cut), and the sign-off's `nets_rerouted` reads 22. The sign-off's `frozen` check holds the
+  base layers, ports, pins, pin order, outline, clock tree and every layer from V4 and M5 up to
+  the routed top before the change (17 of 17 items), and `equiv`, `rtl` and `gatesim` pass on the
+  changed netlist (run 113).
+- Proofs of the change from reset: the held bits do not change in a cycle without a read (`make
+  address-hold`, which fails both on release 1.4's lane and on a lane whose bits wait for `in_valid`
+  alone: `make address-hold-bad`), and the lane as lanes 2 and 3 build it equals release 1.2's with the
+  table address compared in read cycles (`make equiv-ingress-held`); `make equiv-ingress` still
+  passes on the default lane. All three are CI steps.
+- The idle workload's power run (`make power-idle-gain`, among the release run's checks) measures
+  the gain on the routed top before and after the change: about 0.085 mW at TT (run 113), against
+  the 0.35 mW that the whole change would give (trial layout, [doc/power.rst](doc/power.rst)).
+- The hand-off SDC holds each port budget as a plain number at its corner, one file for each level,
+  mode and corner, and the hand-off check judges setup and hold at SS and FF against the sign-off,
+  prints its ten worst paths, and fails on a difference over 3 ps that no endpoint explains or on a
+  port path more than 5 ps kinder than the sign-off; `make handoff-check-bad` sees it fail on four
+  wrong SDCs (run 114). The top reads +24.6 ps of setup at SS in func mode against the sign-off's
+  +26.2 ps (release 1.4's old SDC: -15.1 against +27.0).
+- The review findings of release 1.4 are answered in the run record: the slice's worst path of each
+  release and the cause of its loss, the top's DRC over four more draws, and the `cfg_clk` leaf
+  nets in both extractions. The review of release 1.5's plan is findings U1 to U8 in
+  [doc/design_review.rst](doc/design_review.rst).
+
+Open items:
+
+- Review finding S3 is only partly made: the lower four address bits of lanes 2 and 3 and all eight
+  of lanes 0 and 1 still follow an idle lane's `in_data`. The whole change met the +20 ps target in
+  no form that release 1.4's spares could make (runs 103 to 108; at sign-off run 106 read +12.9 ps
+  with `in_valid` taken before its port buffers, which the electrical check fails, and run 107
+  -26.4 ps), since `in_valid` arrives late at the lanes' port buffers and the clusters that a lane
+  needs lie about 40 um from them. It waits for the next all-layer spin. The locked lane
+  comparison bench (`make sim-ingress`) passes on the default lane and on this release; with all eight
+  bits held it fails its own coverage rule without a mismatch, so that spin needs a bench change too.
+- DRC: two of the four extra draws on the release layout fail rule M4.S.2 (8 and 18 markers; the
+  release run's draw and the other two pass, run 114). Every marker lies inside a slice, at the pin
+  edge of `u_banks.g_bank[2].u_ram_lo`, where the slice's M5 VSS strap drops a VIA45 onto the macro's
+  VSS pin 34 nm from the M4 wire into the neighbouring signal pin, 15 places in each slice copy. The
+  slice's own sign-off, which draws the register file from its LEF pins, reports none of them. The
+  slices could not change in this release; the fix (keeping that strap's vias off the pin edge) is
+  for the next all-layer spin. The five draws checked 244 distinct windows of 600, which hold every
+  window that the change's nets cross except two of the six under `port_net1330` (run 114).
+- Setup at the top is +26.2 ps, at the held bits of lane 2 from `in2_valid` (release 1.4: +27.0 ps at
+  `scan_out[14]`), 6.2 ps over the +20 ps target. The flow's own final report reads these registers
+  7 to 10 ps lower, since it counts the input budget from a later reference arrival.
+- The spread of the unused spares: three kinds (BUFx4, AO21, AO22) leave row stretches up to 44.8
+  um from a free spare of their kind beside cluster 29, which the change used; the check lists them.
+- The flow still reads the output budgets 28 to 38 ps short, since this release leaves the SDC that
+  the base stages read unchanged; the specification says how the next all-layer spin reads them.
+- The slice's setup stays at +37.9 ps (release 1.3: +63.1 ps). The loss lies in the scanner's
+  `raw_word[88]` to `row_pointer[0][1]` path, whose cells stayed RVT once the spare flops' tree and
+  the port buffers ahead of the repair moved the router's repair to another state (run 111); no single
+  change takes it back.
+- The `cfg_clk` leaf nets read 1.08 to 1.30 times heavier in the router's extraction than in the
+  sign-off's (median 1.16, run 111); the flow's 4 ps hold allowance on the crossing to `core_clk` is
+  unchanged.
+- The hand-off check judges the router's timing at SS and FF only. OpenSTA is shown beside it, and
+  with the kit's clock-gate view it reads the top's shift-mode hold at -160.6, -120.3 and -99.7 ps at
+  SS, TT and FF where the sign-off reads +12.5, +8.2 and +3.7 ps (run 114); at TT, also shown only,
+  the lockup latch's common-path difference is not recorded, so the router's shift setup there
+  lists one unexplained end. The check does not confirm that the sign-off's report belongs to the handed-off
+  layout (review finding U8).
+- The top's DRC draws a sample of its windows each run (120 of 600).
+- Carried from release 1.4: a read gate's enable stuck at 1 survives the sign-off's mutant draws
+  (caught by the bench's `pulse_needs_enable`), and the bench runs `core_clk` at 910 ps for
+  `+period_ns=0.909`. The bench is locked.
 
 ### Release 1.4
 
@@ -235,9 +319,18 @@ Open items:
 ## Releases
 
 Each release is named by its commit, and each rebuilds from its own commit: `make final` in a clean
-checkout of that commit lays it out again. The repository carries no tags. The default build is release 1.4
-(`c18c8c2`), the 1.1 GHz grade with spare cells; release 1.3 (`2a06646`) is the same grade without
-them, and release 1.2 is the 1.0 GHz grade.
+checkout of that commit lays it out again. The repository carries no tags. The default build is release 1.5
+(`5efa5c9`), the metal-only change of release 1.4's top; release 1.4 (`c18c8c2`) is the 1.1 GHz grade
+with spare cells, release 1.3 (`2a06646`) the same grade without them, and release 1.2 the 1.0 GHz
+grade.
+
+Release 1.4 builds in two ways. Its own commit rebuilds it whole: `git checkout c18c8c2`, then `make
+final` (or `make signoff`). In this checkout the default build also lays out release 1.4's layouts
+on the way: `make final` routes both levels from the sources in `rtl/release-1.4/`, and
+`build/agg_slice/` and `build/aqaba_agg/6_final.*` are then release 1.4's slice and top byte for byte
+(DEF, GDS, netlist, SPEF and views, runs 110 and 113); only the change stage's output in
+`build/aqaba_agg/change/` is release 1.5. The hand-off (`make handoff`) and `make signoff` use release
+1.5's top.
 
 | release | commit | runs | what changed |
 |---|---|---|---|
@@ -246,9 +339,10 @@ them, and release 1.2 is the 1.0 GHz grade.
 | 1.2 | `6b8e463` | 054 to 069 | both levels laid out afresh: clock gates on the slices' bank macro clocks (a slice from 60.85 to 29.75 mW), hold repaired in both modes only up to its margin (1,802 fewer hold buffers at the top), the flat timing's model of the clock gates corrected, the AXI port keeps an access taken at the edge where a configuration reset arrives, the slice's abstract redrawn at its pins, what a BIST start does to contributions in flight in the specification, review findings M1 to M4. The release run is of `6b8e463`; the commits after it add the layout pictures, the run records and these documents, and change no file that the build reads |
 | 1.3 | `2a06646` | 070 to 079 | the 1.1 GHz grade (core_clk 909 ps) of the same function, memories, outlines and pipeline; release 1.2 stays the 1.0 GHz grade. The period is one setting; the slice's partition budgets derived again; the tables clocked ahead of the lanes' lookup registers; the skid entries' loads freed of `in*_valid`; the channels' outer rows removed (VDD drop 1.47% to 1.06%); review findings S1 to S11. The release run is of `2a06646`; the commits after it add the layout pictures, the run records and these documents, and change one comment in the top's clock tree script, with which the top rebuilds from the tree byte for byte (DEF, GDS, netlist and views) |
 | 1.4 | `c18c8c2` | 080 to 100 | the next all-layer spin of the 1.1 GHz grade: spare cells at both levels (29 clusters of eight kinds in the slice, 67 at the top) with a metal-only fix stage and its rehearsal; the top's hold buffers cut at their cause from 2,206 to 756 (port buffers ahead of the hold repair, `cfg_clk_out` fed from the `cfg_clk` tree, the kit's delay cells, the margin at 2 ps, a hold allowance on the crossing from `cfg_clk` to `core_clk`), the slice's from 160 to 64; the ingress change proven by equivalence; review findings T1 to T11. The release run is of `c18c8c2`; the commits after it add the layout pictures, the run records and these documents, and correct one comment in the top's routing script, with which the top rebuilds from routing byte for byte (DEF, GDS, netlist, SPEF, views and abstract) |
+| 1.5 | `5efa5c9` | 101 to 114 | a metal-only change of release 1.4's top: lanes 2 and 3 hold the upper four bits of their table address in cycles without a read (part of review finding S3), made with six spare cells and new wiring on M2 to M4 of 22 nets, signed off with `frozen` against the routed top before the change; release 1.4's base built byte for byte from its own sources in `rtl/release-1.4/`; proofs of the held bits and of the lane against release 1.2's; the idle workload's power run; the hand-off SDC as plain numbers a corner, with a check that can fail; review findings U1 to U8 and the review findings of release 1.4 (slice setup, DRC draws, `cfg_clk` leaf nets). The release run is of `5efa5c9`; the commits after it add the held-bit proof's second bad input and the held lane's proof against release 1.2 (CI steps), the review table, the mask comparison, the pictures of the changed top, the run records and these documents, the DRC window map's boxes from a routed DEF and the bad-SDC check's expected messages, and change no file that the layout stages, the views or the sign-off read |
 
 What changes for the integrator is listed in [doc/integration.rst](doc/integration.rst), sections
-Changes in release 1.4, Changes in release 1.3 and Changes in release 1.2. The hand-off views build with `make final handoff`.
+Changes in release 1.5, Changes in release 1.4, Changes in release 1.3 and Changes in release 1.2. The hand-off views build with `make final handoff`.
 
 ## Layout of the repository
 
@@ -282,7 +376,10 @@ It runs the lock check, the grade check (`make check-grade`: the design files' `
 against `constraints/grade.tcl`), the clock divider and reset control bench (`make sim-clocks`), the
 AXI slave's bench across configuration resets (`make sim-axi-reset`), the lane comparison bench
 (`make sim-ingress`: each lane's ingress beside release 1.2's, every output compared each cycle, the table address in read cycles), the proof of the same claim by equivalence from reset (`make
-equiv-ingress`), the spare-cell spread check on a slice with one cluster of spares removed (`make
+equiv-ingress`), the proof that a lane built as lanes 2 and 3 holds its upper table address bits in
+every cycle without a read (`make address-hold`) and its two bad inputs, release 1.4's lane and a lane
+whose bits wait for `in_valid` alone, which must both fail it (`make address-hold-bad`), the proof of
+that lane against release 1.2's (`make equiv-ingress-held`), the spare-cell spread check on a slice with one cluster of spares removed (`make
 check-spares-bad`, which must fail the check), the bench, mutants and coverage of
 both levels through `signoff run --only lock,design,bench,mutants,coverage`, the slice through
 global placement with its chains stitched, equivalence of the placed slice with its RTL,
@@ -292,9 +389,11 @@ failed steps.
 `make signoff` builds both levels from the sources to GDS, runs `signoff` on the slice and then on
 the top, and then the project's own checks: `make check-routed` (routed targets and flat timing),
 `make flat-compare` (the flat timing beside the sign-off's level runs), `make scan-sim-final`,
-`make netlist-reset`, `make netlist-isolation` and `make netlist-bist`. It runs outside CI and takes
-about an hour on six threads (`make signoff THREADS=6`; `SIGNOFF_OPTIONS=--release` applies the
-release bars). It ran as one command from a clean checkout for run 099 (58 minutes; release 1.3, runs 076 to 078: 62 minutes).
+`make netlist-reset`, `make netlist-isolation`, `make netlist-bist` and `make power-idle-gain` (the
+idle workload's power on the routed top before and after the change stage). It runs outside CI and
+takes about an hour on six threads (`make signoff THREADS=6`; `SIGNOFF_OPTIONS=--release` applies the
+release bars). It ran as one command from a clean checkout for run 113 (70 minutes; release 1.4, run
+099: 58 minutes).
 
 ### Speed grades
 
@@ -304,7 +403,8 @@ source it, make reads it for the layout stages and for the bench runs' `+period_
 sign-off's design files carry it in ns. `cfg_clk` follows at twice the period.
 
 - The 1.1 GHz grade (909 ps) is the default: `make final` or `make signoff` in a checkout of this
-  branch builds release 1.4; release 1.3 builds from `2a06646`.
+  branch builds release 1.5 (release 1.4's base and the change stage); release 1.4 builds from
+  `c18c8c2` and release 1.3 from `2a06646`.
 - The 1.0 GHz grade is release 1.2 and builds from its own commit: `git checkout 6b8e463`, then
   `make final` or `make signoff`.
 - Another period: edit `constraints/grade.tcl`, run `python3 scripts/grade.py --write` to carry it
@@ -317,7 +417,10 @@ Other targets: `make sim` (every bench run, two-state), `make sim-4state` (four-
 (the clock divider and reset control against every order of the two resets), `make sim-axi-reset`,
 `make sim-ingress`, `make check-grade`, `make synth`,
 `make place`, `make final` (both levels to GDS and views), `make count-hold-buffers`,
-`make hold-buffer-groups`, `make equiv-ingress`, `make rehearse-metal-fix`,
+`make hold-buffer-groups`, `make equiv-ingress`, `make address-hold`, `make rehearse-metal-fix`,
+`make change-trial` (the whole S3 change in every lane, on a layout of its own, for the record),
+`make power-idle-gain`, `make handoff-check-bad` (the hand-off check on four wrong SDCs, which must
+each fail it),
 `make scan-sim`, `make ir-estimate`,
 `make layout-pictures`, `make model`, `make m6-use` (M6 over the tables and the tables' read data
 on the routed top), and `make handoff` (the views for chip integration, with stand-alone SDC
@@ -325,7 +428,9 @@ checked at every corner, in `build/handoff/`). Make `build/` a link to a folder 
 before a long build. A stage reruns only when the content of its scripts and settings changes, or a
 stage before it was redone.
 
-The layout pictures in `doc/` are drawn by `make layout-pictures` from the final databases of
-run 095 (commit `98ee2cb`, whose layouts release run 099 rebuilt byte for byte) and copied there: each level routed
-(`doc/agg_slice_routed.png`, `doc/aqaba_agg_routed.png`) and with its spare cells marked among the
-macros and the slices' outlines (`doc/agg_slice_spares.png`, `doc/aqaba_agg_spares.png`).
+The layout pictures in `doc/` are drawn by `make layout-pictures` and copied there: each level
+routed (`doc/agg_slice_routed.png`, `doc/aqaba_agg_routed.png`) and with its spare cells marked among
+the macros and the slices' outlines (`doc/agg_slice_spares.png`, `doc/aqaba_agg_spares.png`). The
+top's are drawn from run 110's changed layout, which release run 113 rebuilt byte for byte, with the
+six spares that the change uses drawn larger; the slice's from run 093's layout, which runs 095, 099
+and 113 rebuilt byte for byte.
