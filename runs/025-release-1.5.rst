@@ -469,3 +469,14 @@ while the top's reads the empty cell and judges the via against the wire.
 The violation is in the slice, which release 1.5 may not change. It is open for the next all-layer
 spin, whose grid must keep its straps' vias off the register files' pin edges (or the straps off
 those edges).
+
+Sign-off record (run 115)
+=========================
+
+``runs/signoff.csv`` still held release 1.4's figures of the top, which the release run's ``record``
+check accepted within its 2% (of the period, for a slack). On run 113's build, ``signoff run
+signoff/aqaba_agg.toml --only slack,power,size,structure,design,routing,placement,equiv --record``
+passed its eight checks and renewed the top's figures: setup 0.026216 ns (was 0.026997), hold
+0.003687 ns (0.003544), power 167.783 mW (167.76), 19,633 synthesized cells (19,528) and 444,315 um
+of wire (444,172). The slice's rows are unchanged. The hand-off's copy of the file in run 114 was
+the old one; ``make handoff`` copies the renewed file.

@@ -20,11 +20,11 @@ aqaba_agg,core_area_um2,34809.9
 aqaba_agg,die_area_um2,58701.6
 aqaba_agg,excepted_endpoints,1876
 aqaba_agg,exceptions,9
-aqaba_agg,hold_slack_ns,0.003544
+aqaba_agg,hold_slack_ns,0.003687
 aqaba_agg,max_delays_ns,10.909
 aqaba_agg,period_ns,0.909
-aqaba_agg,power_mw,167.76
-aqaba_agg,setup_slack_ns,0.026997
-aqaba_agg,synth_cells,19528
+aqaba_agg,power_mw,167.783
+aqaba_agg,setup_slack_ns,0.026216
+aqaba_agg,synth_cells,19633
 aqaba_agg,timed_endpoints,29061
-aqaba_agg,wire_length_um,444172
+aqaba_agg,wire_length_um,444315

@@ -69,6 +69,8 @@ Release 1.4 against release 1.5, both at 909 ps:
 | spares used, by kind | none | 6: AO21, AO22 and BUFx4 of clusters 29 and 33; 65 of each of those kinds and 67 of the others stay free at the top, and all 232 in the slice |
 | nets routed again (`nets_rerouted` of the sign-off), nets the change touches | | 22 and 22: 6 new nets, 12 routed again (4 of them the two clusters' tie nets), 4 that gained a branch; no net was cut |
 | masks changed | | top cell: M2, M3 and M4 wiring and the V1, V2 and V3 vias (`scripts/mask_diff.py`); M1 and every layer from V4 and M5 up unchanged; the slices unchanged |
+| static drop at 1.25 x peak power: slice VDD_AGG, VSS; top VDD, VDD_AGG, VSS | 0.26%, 0.21%; 1.11%, 0.78%, 0.94% (run 099) | 0.26%, 0.21%; 1.11%, 0.78%, 0.94% (run 113) |
+| SLVT share: slice, top | 1.1% and 4.0% (run 099) | 1.1% and 4.0% (run 113) |
 | hold buffers at the top, by group (`make hold-buffer-groups`) | 756: bus inputs 579, contributions 135, table access 23, scan hops 11, others 7, completion data 1 (run 100) | the same 756 in the same groups (run 114) |
 
 ## Status
@@ -137,8 +139,9 @@ Open items:
   um from a free spare of their kind beside cluster 29, which the change used; the check lists them.
 - The flow still reads the output budgets 28 to 38 ps short, since this release leaves the SDC that
   the base stages read unchanged; the specification says how the next all-layer spin reads them.
-- The slice's setup stays at +37.9 ps (release 1.3: +63.1 ps). The loss lies in the scanner's
-  `raw_word[88]` to `row_pointer[0][1]` path, whose cells stayed RVT once the spare flops' tree and
+- The slice's setup stays at +37.9 ps (release 1.3: +63.1 ps, whose worst path, `u_pipe.s2_word[55]`
+  to `u_pipe.s3_slot[51]`, reads +62.8 ps in release 1.4). The loss lies in the scanner's
+  `raw_word[88]` to `row_pointer[0][1]` path (+140.7 ps in release 1.3), whose cells stayed RVT once the spare flops' tree and
   the port buffers ahead of the repair moved the router's repair to another state (run 111); no single
   change takes it back.
 - The `cfg_clk` leaf nets read 1.08 to 1.30 times heavier in the router's extraction than in the
@@ -151,6 +154,10 @@ Open items:
   lists one unexplained end. The check does not confirm that the sign-off's report belongs to the handed-off
   layout (review finding U8).
 - The top's DRC draws a sample of its windows each run (120 of 600).
+- The review of the specification's sections on the change and on the hand-off SDC (findings U1 to
+  U8) came after the trial layouts of the change (runs 101 to 108) and the development layout of the
+  release's part (run 110), not before the first change layout. Its serious findings have a check or
+  a run each; U8 stays open.
 - Carried from release 1.4: a read gate's enable stuck at 1 survives the sign-off's mutant draws
   (caught by the bench's `pulse_needs_enable`), and the bench runs `core_clk` at 910 ps for
   `+period_ns=0.909`. The bench is locked.
