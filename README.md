@@ -65,10 +65,10 @@ Release 1.4 against release 1.5, both at 909 ps:
 | idle workload: the top's cells and tables in the report, and the table address pins outside it | 27.0819 mW and 0.2223 mW (run 113) | 27.0514 mW and 0.1674 mW (run 113): a gain of 0.031 mW and 0.055 mW, about 0.085 mW |
 | hand-off check, top in func mode at SS: setup, hand-off against sign-off | -15.1 against +27.0 ps with the old SDC (run 100); +27.8 against +27.0 ps with the new SDC on release 1.4's files (run 109) | +24.6 against +26.2 ps (run 114) |
 | hand-off check, top in func mode at FF: hold | +3.1 against +3.5 ps (run 109) | +3.1 against +3.7 ps (run 114) |
-| placed cells at the top, synthesized cells (`synth_cells` of the sign-off, from the new RTL) | 27,513; 19,528 | 27,513; 19,633 |
-| spares used, by kind | none | 6: AO21, AO22 and BUFx4 of clusters 29 and 33; 65 of each of those kinds and 67 of the others stay free at the top, and all 232 in the slice |
-| nets routed again (`nets_rerouted` of the sign-off), nets the change touches | | 22 and 22: 6 new nets, 12 routed again (4 of them the two clusters' tie nets), 4 that gained a branch; no net was cut |
-| masks changed | | top cell: M2, M3 and M4 wiring and the V1, V2 and V3 vias (`scripts/mask_diff.py`); M1 and every layer from V4 and M5 up unchanged; the slices unchanged |
+| placed cells at the top, synthesized cells (`synth_cells` of the sign-off, from the new RTL) | 27,513; 19,528 (run 099) | 27,513; 19,633 (run 113) |
+| spares used, by kind | none | 6: AO21, AO22 and BUFx4 of clusters 29 and 33; 65 of each of those kinds and 67 of the others stay free at the top, and all 232 in the slice (run 113) |
+| nets routed again (`nets_rerouted` of the sign-off), nets the change touches | | 22 and 22: 6 new nets, 12 routed again (4 of them the two clusters' tie nets), 4 that gained a branch; no net was cut (run 113) |
+| masks changed | | top cell: M2, M3 and M4 wiring (XOR 17.73, 30.89 and 20.68 um2) and the V1, V2 and V3 vias (VIA12 43 removed and 54 added, VIA23 97 and 128, VIA34 21 and 78); M1 and every layer from V4 and M5 up unchanged; the slices unchanged (`scripts/mask_diff.py` on run 110's GDS, which run 113 rebuilt byte for byte) |
 | static drop at 1.25 x peak power: slice VDD_AGG, VSS; top VDD, VDD_AGG, VSS | 0.26%, 0.21%; 1.11%, 0.78%, 0.94% (run 099) | 0.26%, 0.21%; 1.11%, 0.78%, 0.94% (run 113) |
 | SLVT share: slice, top | 1.1% and 4.0% (run 099) | 1.1% and 4.0% (run 113) |
 | hold buffers at the top, by group (`make hold-buffer-groups`) | 756: bus inputs 579, contributions 135, table access 23, scan hops 11, others 7, completion data 1 (run 100) | the same 756 in the same groups (run 114) |
