@@ -307,6 +307,19 @@ changed top byte for byte as run 110's.
     pass  netlist-bist
     pass  power-idle-gain
 
+Excerpts of the top's report (``build/signoff/aqaba_agg/report.json``, items as written):
+
+.. code-block:: text
+
+    slack   setup/func/SS         0.026216 ns (at least 0), in2_valid to g_lane[2].u_ingress.skid_main[47]$_DFFE_PP_/D
+    slack   output_setup/func/SS  0.027186 ns (at least 0), u_slice1/scan_out[2] to scan_out[14]
+    slack   hold/func/FF          0.003687 ns (at least 0), in2_data[22] to g_lane[2].u_ingress.skid_main[22]$_DFFE_PP_/D
+    slack   hold/shift/FF         0.003687 ns (at least 0), in2_data[22] to g_lane[2].u_ingress.skid_main[22]$_DFFE_PP_/D
+    frozen  base_layers, ports, pins, pin_order, outline, clock_tree, layer/M5 to layer/M9, layer/V4 to layer/V9: 0 changes each
+    PASS  drc          3 of 3 items passed, 1911 s
+            note: the deck ran on 120 of the die's 600 windows; --seed draws others
+    SIGNOFF PASS aqaba_agg: 31 passed; not applicable: antenna, rebuilt, faults
+
 .. list-table::
    :header-rows: 1
 
@@ -445,6 +458,13 @@ net46404, net46405``):
    * - ``--seed 4``
      - pass, 0 violations
      - 27
+
+The failing draws' lines::
+
+    FAIL  drc          3 of 4 items passed, 2010 s
+            fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at (200.74, 233.18) in aqaba_agg, (200.78, 233.18) in aqaba_agg, (200.74, 233.95) in aqaba_agg and 5 more; stock blocks have none
+    FAIL  drc          3 of 4 items passed, 2113 s
+            fail rule/M4.S.2: 18 of 'Min. horizontal spacing between M4 : 40nm' at (75.90, 28.96) in aqaba_agg, (75.93, 28.96) in aqaba_agg, (75.90, 26.65) in aqaba_agg and 15 more; stock blocks have none
 
 The five draws checked 244 distinct windows of 600. The windows that the change's 22 nets cross were
 all checked but two of the six under ``port_net1330`` (``in2_valid`` behind its port buffer, up to
