@@ -500,3 +500,18 @@ passed its eight checks and renewed the top's figures: setup 0.026216 ns (was 0.
 0.003687 ns (0.003544), power 167.783 mW (167.76), 19,633 synthesized cells (19,528) and 444,315 um
 of wire (444,172). The slice's rows are unchanged. The hand-off's copy of the file in run 114 was
 the old one; ``make handoff`` copies the renewed file.
+
+The miss as a pending row (run 116)
+===================================
+
+With a row ``aqaba_agg:drc:rule/M4.S.2`` and the figures above in ``signoff/pending``, the top's
+``drc`` on run 113's build was run twice, each with its own ``--out``. The draw with ``--seed 2``
+read ``OPEN`` (18 markers, the row's reason shown). The draw without a seed, the one that the
+release run makes, failed::
+
+    FAIL  drc          3 of 4 items passed, 1155 s
+            fail pending/rule/M4.S.2: nothing fails under the pending row aqaba_agg:drc:rule/M4.S.2: remove the row
+
+A row would therefore fail every whole sign-off whose draw misses those windows, the release run's
+included, so it is not kept. ``signoff/pending`` stays empty, and the miss stands in the README's
+open items and in the integration notes with its figures and cause.

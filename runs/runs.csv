@@ -137,3 +137,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 113,both,release run of 5efa5c9,26.2,0,3.7,0,0,58702,make signoff from a clean clone with --release in 70 minutes: slice SIGNOFF PASS 29 checks and top SIGNOFF PASS 31 checks (frozen 17 of 17; cells added removed resized moved 0; nets_rerouted 22); check-routed (flat +24.6/+2.4 ps; spares 6 used; three kinds beyond 25 um of an unused spare near spare_29) flat-compare (+26.2/+3.7 ps) scan-sim-final netlist-reset netlist-isolation netlist-bist power-idle-gain pass; base layouts byte for byte release 1.4's and the changed top run 110's
 114,both,hand-off and checks on the release checkout; four more top DRC draws,24.6,0,3.1,not run,26,not counted,make handoff passes (top func SS +24.6 against +26.2 ps; FF hold +3.1 against +3.7); handoff-check-bad failed on an expected message and passed with the corrected patterns; 756 and 64 hold buffers; rehearse-metal-fix and sim sim-4state sim-ingress pass; drc --seed 1 and 2 FAIL M4.S.2 (8 and 18 markers in the slices at g_bank[2].u_ram_lo's pin edge) and --seed 3 and 4 pass; 244 of 600 windows over five draws
 115,aqaba_agg,sign-off record of release 1.5's top,26.2,0,3.7,0,not run,58702,signoff --only slack power size structure design routing placement equiv --record on run 113's build: 8 checks pass; runs/signoff.csv renewed (setup 0.026216 ns; hold 0.003687 ns; 167.783 mW; 19633 synthesized cells; 444315 um of wire)
+116,aqaba_agg,the slices' M4.S.2 miss as a pending row,not run,not run,not run,not run,18,not counted,signoff --only drc with a row aqaba_agg:drc:rule/M4.S.2 in signoff/pending: the default draw FAILS (nothing fails under the pending row: remove the row) and --seed 2 reads OPEN; the row is not kept and the miss stands in the README
