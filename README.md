@@ -131,7 +131,9 @@ Open items:
   slice's own sign-off, which draws the register file from its LEF pins, reports none of them. The
   slices could not change in this release; the fix (keeping that strap's vias off the pin edge) is
   for the next all-layer spin. The five draws checked 244 distinct windows of 600, which hold every
-  window that the change's nets cross except two of the six under `port_net1330` (run 114).
+  window that the change's nets cross except two of the six under `port_net1330` (run 114). The
+  miss is not in `signoff/pending`: with a row for it, the draw that the release run makes fails on
+  a row under which nothing fails (run 116).
 - Setup at the top is +26.2 ps, at the held bits of lane 2 from `in2_valid` (release 1.4: +27.0 ps at
   `scan_out[14]`), 6.2 ps over the +20 ps target. The flow's own final report reads these registers
   7 to 10 ps lower, since it counts the input budget from a later reference arrival.
@@ -346,7 +348,7 @@ on the way: `make final` routes both levels from the sources in `rtl/release-1.4
 | 1.2 | `6b8e463` | 054 to 069 | both levels laid out afresh: clock gates on the slices' bank macro clocks (a slice from 60.85 to 29.75 mW), hold repaired in both modes only up to its margin (1,802 fewer hold buffers at the top), the flat timing's model of the clock gates corrected, the AXI port keeps an access taken at the edge where a configuration reset arrives, the slice's abstract redrawn at its pins, what a BIST start does to contributions in flight in the specification, review findings M1 to M4. The release run is of `6b8e463`; the commits after it add the layout pictures, the run records and these documents, and change no file that the build reads |
 | 1.3 | `2a06646` | 070 to 079 | the 1.1 GHz grade (core_clk 909 ps) of the same function, memories, outlines and pipeline; release 1.2 stays the 1.0 GHz grade. The period is one setting; the slice's partition budgets derived again; the tables clocked ahead of the lanes' lookup registers; the skid entries' loads freed of `in*_valid`; the channels' outer rows removed (VDD drop 1.47% to 1.06%); review findings S1 to S11. The release run is of `2a06646`; the commits after it add the layout pictures, the run records and these documents, and change one comment in the top's clock tree script, with which the top rebuilds from the tree byte for byte (DEF, GDS, netlist and views) |
 | 1.4 | `c18c8c2` | 080 to 100 | the next all-layer spin of the 1.1 GHz grade: spare cells at both levels (29 clusters of eight kinds in the slice, 67 at the top) with a metal-only fix stage and its rehearsal; the top's hold buffers cut at their cause from 2,206 to 756 (port buffers ahead of the hold repair, `cfg_clk_out` fed from the `cfg_clk` tree, the kit's delay cells, the margin at 2 ps, a hold allowance on the crossing from `cfg_clk` to `core_clk`), the slice's from 160 to 64; the ingress change proven by equivalence; review findings T1 to T11. The release run is of `c18c8c2`; the commits after it add the layout pictures, the run records and these documents, and correct one comment in the top's routing script, with which the top rebuilds from routing byte for byte (DEF, GDS, netlist, SPEF, views and abstract) |
-| 1.5 | `5efa5c9` | 101 to 115 | a metal-only change of release 1.4's top: lanes 2 and 3 hold the upper four bits of their table address in cycles without a read (part of review finding S3), made with six spare cells and new wiring on M2 to M4 of 22 nets, signed off with `frozen` against the routed top before the change; release 1.4's base built byte for byte from its own sources in `rtl/release-1.4/`; proofs of the held bits and of the lane against release 1.2's; the idle workload's power run; the hand-off SDC as plain numbers a corner, with a check that can fail; review findings U1 to U8 and the review findings of release 1.4 (slice setup, DRC draws, `cfg_clk` leaf nets). The release run is of `5efa5c9`; the commits after it add the held-bit proof's second bad input and the held lane's proof against release 1.2 (CI steps), the review table, the mask comparison, the pictures of the changed top, the run records and these documents, the DRC window map's boxes from a routed DEF, the bad-SDC check's expected messages and the sign-off record of the changed top (run 115), and change no file that the layout stages, the views or the sign-off read |
+| 1.5 | `5efa5c9` | 101 to 116 | a metal-only change of release 1.4's top: lanes 2 and 3 hold the upper four bits of their table address in cycles without a read (part of review finding S3), made with six spare cells and new wiring on M2 to M4 of 22 nets, signed off with `frozen` against the routed top before the change; release 1.4's base built byte for byte from its own sources in `rtl/release-1.4/`; proofs of the held bits and of the lane against release 1.2's; the idle workload's power run; the hand-off SDC as plain numbers a corner, with a check that can fail; review findings U1 to U8 and the review findings of release 1.4 (slice setup, DRC draws, `cfg_clk` leaf nets). The release run is of `5efa5c9`; the commits after it add the held-bit proof's second bad input and the held lane's proof against release 1.2 (CI steps), the review table, the mask comparison, the pictures of the changed top, the run records and these documents, the DRC window map's boxes from a routed DEF, the bad-SDC check's expected messages and the sign-off record of the changed top (run 115), and change no file that the layout stages, the views or the sign-off read |
 
 What changes for the integrator is listed in [doc/integration.rst](doc/integration.rst), sections
 Changes in release 1.5, Changes in release 1.4, Changes in release 1.3 and Changes in release 1.2. The hand-off views build with `make final handoff`.
