@@ -337,8 +337,12 @@ top, already in the RTL, with two enables:
      - 0
 
 The strategies name the clamps' enable nets (``status_enable`` and ``data_enable``) with
-``-location parent`` on VDD, so they describe cells that exist and must add none. In the netlist the
-clamps stay a module of their own, but those two nets take generated names.
+``-location parent`` on VDD, so they describe cells that exist and must add none. An enable passes
+the outputs while high and clamps them while low, so every strategy has ``-isolation_sense low``.
+``make check-upf`` (a CI step) compares each strategy's signal, sense, clamp value and elements with
+the clamp's assigns and the slices' connections in the RTL, and ``make check-upf-bad`` sees it fail on
+a copy with the sense high. In the netlist the clamps stay a module of their own, but those two nets
+take generated names.
 
 OpenROAD's ``read_upf`` was tried on the placed top, one command at a time. It reads
 ``create_power_domain PD_AGG -elements {...}``, and it refuses the rest:

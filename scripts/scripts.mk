@@ -1,6 +1,23 @@
 # OWN CHECKS
 
-.PHONY: check-floorplan check-floorplan-top check-spares-bad
+.PHONY: check-floorplan check-floorplan-top check-spares-bad check-upf check-upf-bad
+
+# The top UPF's isolation strategies against the clamps in the RTL, and on a copy whose strategies
+# give the enables the opposite sense, which must fail
+UPF_BAD_DIR = $(BUILD)/upf_bad
+
+check-upf:
+	python3 scripts/upf_isolation.py --upf power/aqaba_agg.upf
+
+check-upf-bad:
+	@mkdir -p $(UPF_BAD_DIR)
+	sed 's/-isolation_sense low/-isolation_sense high/' power/aqaba_agg.upf > $(UPF_BAD_DIR)/aqaba_agg.upf
+	@if python3 scripts/upf_isolation.py --upf $(UPF_BAD_DIR)/aqaba_agg.upf > $(UPF_BAD_DIR)/check.log 2>&1; then \
+	  echo "check-upf-bad failed: the check passed strategies of sense high"; exit 1; fi
+	@grep -c 'passes the outputs while high and isolates them while low, but the sense is high' \
+	  $(UPF_BAD_DIR)/check.log | grep -qx 8 || { cat $(UPF_BAD_DIR)/check.log; \
+	  echo "check-upf-bad failed: not all eight strategies were named"; exit 1; }
+	@echo "check-upf-bad passed: the check failed all eight strategies of sense high"
 
 # Floorplan and scan targets on the placed slice, and on the placed top when asked for
 check-floorplan: $(BUILD)/agg_slice/3_place.def
