@@ -1,11 +1,10 @@
 # IDLE-WORKLOAD POWER (poppy on the routed top, then the power report of OpenROAD)
 
-.PHONY: power-idle power-idle-sim power-idle-gain
+.PHONY: power-idle power-idle-sim
 FORCE:
 
-# The top's routed netlist and its typical parasitics. Release 1.5's changed top is the default, and
-# POWER_TOP_DIR points the run at another layout with the same file names, such as the routed top
-# before the change, which is release 1.4's layout.
+# The top's routed netlist and its typical parasitics. POWER_TOP_DIR points the run at another layout
+# with the same file names.
 POWER_TOP_DIR ?= $(TOP_FINAL_DIR)
 POWER_NETLIST ?= $(POWER_TOP_DIR)/6_final.v
 POWER_SPEF ?= $(POWER_TOP_DIR)/6_final_tt.spef
@@ -88,11 +87,3 @@ power-idle: $(POWER_DIR)/activity.saif $(POWER_DIR)/top_tt.spef $(POWER_DIR)/sli
 	@awk '/^FIGURE .*\/u_dut (cells|fakeram_256x128):/ { top += $$4 } /^FIGURE .*\/u_netlist total:/ { slices += $$4 } \
 	  END { printf "FIGURE top %.4f mW, slices %.4f mW, together %.4f mW\n", top, slices, top + slices }' \
 	  $(POWER_DIR)/aqaba_agg.log $(POWER_DIR)/agg_slice.log | tee $(POWER_DIR)/summary.txt
-
-# The same workload on the routed top before the change (release 1.4's layout) and after it
-power-idle-gain:
-	$(MAKE) --no-print-directory power-idle POWER_TOP_DIR=$(BUILD)/aqaba_agg POWER_NAME=release-1.4
-	$(MAKE) --no-print-directory power-idle POWER_TOP_DIR=$(TOP_FINAL_DIR) POWER_NAME=release-1.5
-	@grep -h -E 'address|toggles' $(BUILD)/power_idle/release-1.4/*.log $(BUILD)/power_idle/release-1.5/*.log | head -n 20
-	@awk '{ top[FILENAME] = $$3 } END { for (f in top) print f, top[f] }' \
-	  $(BUILD)/power_idle/release-1.4/summary.txt $(BUILD)/power_idle/release-1.5/summary.txt

@@ -72,7 +72,7 @@ scan-sim: scan-sim-slice scan-sim-top
 SCAN_FINAL_DIR = $(BUILD)/netlist_sim/scan
 SCAN_FINAL_LAYOUT ?= $(BUILD)
 SCAN_FINAL_SLICE_NETLIST ?= $(SCAN_FINAL_LAYOUT)/agg_slice/6_final.v
-SCAN_FINAL_TOP_NETLIST ?= $(SCAN_FINAL_LAYOUT)/aqaba_agg/change/6_final.v
+SCAN_FINAL_TOP_NETLIST ?= $(SCAN_FINAL_LAYOUT)/aqaba_agg/6_final.v
 SCAN_FINAL_SLICE_CHAINS ?= $(SCAN_FINAL_LAYOUT)/agg_slice/scan_chains.txt
 SCAN_FINAL_TOP_CHAINS ?= $(SCAN_FINAL_LAYOUT)/aqaba_agg/scan_chains_cts.txt
 SCAN_EMPTY_CELLS = $(PLATFORM_DIR)/verilog/stdcell/empty.v

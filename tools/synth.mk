@@ -1,6 +1,6 @@
 # SYNTHESIS AND EQUIVALENCE (gatesyn, eqcheck)
 
-.PHONY: synth-slice synth-top synth-change equiv
+.PHONY: synth-slice synth-top equiv
 FORCE:
 
 synth_comma := ,
@@ -10,15 +10,6 @@ synth_space := $(synth_empty) $(synth_empty)
 # Each level's RTL is the file list of its design file, in compile order.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-# RELEASE 1.4'S SOURCES
-# Release 1.5 is a metal-only change of release 1.4's layout, so the layout of both levels starts
-# from the synthesis of release 1.4's RTL: the design's files with those of rtl/release-1.4 in place
-# of the ones of the same name. The current RTL is synthesized for the top as well (synth-change),
-# as the netlist that the changed top must equal.
-BASE_RTL := $(wildcard rtl/release-1.4/*.sv)
-base_files = $(foreach file,$(call design_files,$(1)),$(or $(filter %/$(notdir $(file)),$(BASE_RTL)),$(file)))
-CHANGE_SYNTH_DIR := $(BUILD)/aqaba_agg/change/synth
-
 # Leakier twins count this much larger, which holds SLVT under 28% of the cells.
 SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_EFFORT ?= high
@@ -26,21 +17,16 @@ SYNTH_EFFORT ?= high
 synth: synth-slice synth-top
 synth-slice: $(BUILD)/agg_slice/synth/agg_slice.v
 synth-top: $(BUILD)/aqaba_agg/synth/aqaba_agg.v
-synth-change: $(CHANGE_SYNTH_DIR)/aqaba_agg.v
 
 # The top reads the slice's timing view from the slice's layout. SYNTH_SLICE_VIEW= (empty) takes
 # the slice as a black box with guessed port times, which serves before the slice is placed.
 SYNTH_SLICE_VIEW ?= $(BUILD)/agg_slice/agg_slice_ss.lib
 
 $(BUILD)/agg_slice/synth/inputs.sha: FORCE
-	@scripts/stamp.sh $@ $(call base_files,agg_slice) designs/agg_slice.json \
+	@scripts/stamp.sh $@ $(call design_files,agg_slice) designs/agg_slice.json \
 	  constraints/agg_slice.func.sdc constraints/grade.tcl tools/synth.tcl
 
 $(BUILD)/aqaba_agg/synth/inputs.sha: $(SYNTH_SLICE_VIEW) FORCE
-	@scripts/stamp.sh $@ $(call base_files,aqaba_agg) designs/aqaba_agg.json \
-	  constraints/aqaba_agg.func.sdc constraints/grade.tcl tools/synth.tcl $(SYNTH_SLICE_VIEW)
-
-$(CHANGE_SYNTH_DIR)/inputs.sha: $(SYNTH_SLICE_VIEW) FORCE
 	@scripts/stamp.sh $@ $(call design_files,aqaba_agg) designs/aqaba_agg.json \
 	  constraints/aqaba_agg.func.sdc constraints/grade.tcl tools/synth.tcl $(SYNTH_SLICE_VIEW)
 
@@ -55,7 +41,7 @@ endef
 $(BUILD)/agg_slice/synth/agg_slice.v: $(BUILD)/agg_slice/synth/inputs.sha
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	gatesyn tools/synth.tcl -top agg_slice -out $(@D) -threads $(THREADS) \
-	  -sdc constraints/agg_slice.func.sdc $(call base_files,agg_slice) > $(@D)/synth.log 2>&1 \
+	  -sdc constraints/agg_slice.func.sdc $(call design_files,agg_slice) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $(@D)/synth.log; exit 1; }
 	$(synth_sdc_check)
 	@grep -h "FLOW-040" $(@D)/synth.log
@@ -76,9 +62,6 @@ define synth_top
 endef
 
 $(BUILD)/aqaba_agg/synth/aqaba_agg.v: $(BUILD)/aqaba_agg/synth/inputs.sha
-	$(call synth_top,$(call base_files,aqaba_agg))
-
-$(CHANGE_SYNTH_DIR)/aqaba_agg.v: $(CHANGE_SYNTH_DIR)/inputs.sha
 	$(call synth_top,$(call design_files,aqaba_agg))
 
 # EQUIVALENCE
