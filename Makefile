@@ -15,8 +15,7 @@ else
 $(error constraints/grade.tcl must hold one line 'set core_period PS')
 endif
 
-# The top's final layout is release 1.4's with the metal-only change of release 1.5 (tools/layout.mk).
-TOP_FINAL_DIR = $(BUILD)/$(TOP)/change
+TOP_FINAL_DIR = $(BUILD)/$(TOP)
 final_dir = $(if $(filter $(TOP),$(1)),$(TOP_FINAL_DIR),$(BUILD)/$(1))
 
 .PHONY: all lint model sim synth place ci-flow equiv early signoff clean ci check-grade
@@ -29,7 +28,7 @@ include $(wildcard tools/*.mk)
 
 # Every level from a clean checkout to GDS, then the sign-off command on each and the project's own
 # checks. It runs outside CI.
-signoff: final synth-change
+signoff: final
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
 
 clean:

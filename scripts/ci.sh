@@ -39,10 +39,10 @@ fails_with() {
 # Later steps of the layout chain run only if the steps before them passed.
 layout_chain() {
   step slice-place make ci-flow || return 1
-  step top-synth make synth-top synth-change abstract-slice || return 1
+  step top-synth make synth-top abstract-slice || return 1
   step slice-equiv make equiv
   step slice-early verdict slice-early signoff/agg_slice.toml --early build/agg_slice/3_place.def
-  step top-early verdict top-early signoff/aqaba_agg.toml -D slice_views=agg_slice --early build/aqaba_agg/change/synth/aqaba_agg.v
+  step top-early verdict top-early signoff/aqaba_agg.toml -D slice_views=agg_slice --early build/aqaba_agg/synth/aqaba_agg.v
   step floorplan make check-floorplan
   step spares-bad make check-spares-bad
 }

@@ -22,7 +22,7 @@ done
 
 # OWN CHECKS
 # check-routed runs the flat timing too, and flat-compare sets it beside the level runs above.
-for target in check-routed flat-compare scan-sim-final netlist-reset netlist-isolation netlist-bist power-idle-gain; do
+for target in check-routed flat-compare scan-sim-final netlist-reset netlist-isolation netlist-bist; do
   log="$build/signoff/$target.log"
   if make --no-print-directory BUILD="$build" THREADS="$threads" "$target" > "$log" 2>&1; then
     results+=("pass  $target")

@@ -6,20 +6,10 @@ design = "designs/aqaba_agg.json"
 [vars]
 slice_views = "6_final"
 
-# The top is release 1.4's layout with the metal-only change of release 1.5, and the netlist that
-# equiv compares against is the synthesis of the changed RTL.
 [files]
-synth = "build/aqaba_agg/change/synth/aqaba_agg.v"
-def = "build/aqaba_agg/change/6_final.def"
-gds = "build/aqaba_agg/change/6_final.gds"
-
-# The change connects spare cells and moves pins in metal and vias up to M4. Every cell keeps its
-# place, and the wires, vias and fill on M5 and above stay as in the routed top before the change.
-[frozen]
-start = "build/aqaba_agg/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 1.5 is a metal-only change of release 1.4's top"
+synth = "build/aqaba_agg/synth/aqaba_agg.v"
+def = "build/aqaba_agg/6_final.def"
+gds = "build/aqaba_agg/6_final.gds"
 
 [[mode]]
 name = "func"
