@@ -256,21 +256,28 @@ bank in that cycle. For a slot read in cycle t:
      - a flagged slot is in the check queue
 
 A slot is flagged when either half has a code error (a nonzero syndrome or a parity error), and
-when it is OPEN or DONE and aged. The check queue holds one op. A flagged slot that finds the queue
-taken, and not emptied in the same cycle, sets its bank's row pointer back, so the slot is read again
-on the bank's next turn.
+when it is OPEN or DONE and aged. The check queue holds two ops, and every flagged slot enters it.
 
 The scanner counts the cycles in which it could not read. After 64 of them it forces a scan stall,
-which keeps S0 empty for one cycle so that the scanner reads. A queued check op enters S0 in a cycle
-in which no request is waiting. Once it has waited 64 cycles it goes ahead of the requests. Both
-counters run only in cycles without hold.
+which keeps S0 empty for one cycle so that the scanner reads. The head of the check queue enters S0
+in a cycle in which no request is waiting. It goes ahead of the requests once it has waited 64
+cycles, and at once while the second entry is taken. A hold stops the scanner whole: its reads,
+the two stages behind them, the queue and both counters keep their state, so no op reaches the queue
+in a cycle of hold. The scanner runs only in normal running, and reset, clear and BIST empty its
+stages and the queue.
 
 S0 is loaded in this order of priority:
 
 #. nothing in a cycle of hold or of a forced scan stall
-#. a check op that has waited 64 cycles
+#. a forced check op: the queue's head once it has waited 64 cycles, or while the queue is full
 #. the head of the request FIFO, or an arriving request that bypasses the empty FIFO
 #. a queued check op
+
+The queue never overflows. A flagged slot reaches the queue two cycles after its scanner read, and
+a forced scan stall comes only after 64 cycles without a scanner read, so the cycle in which a
+flagged slot arrives is never a stall, also when it arrives in the first cycle after a hold. A full
+queue therefore loses its head to S0 in every cycle in which a slot can arrive. The assertion ``a_queue_room`` in ``agg_scanner`` checks
+this in every bench run.
 
 A check op executes in S3 on corrected and forwarded data, so it sees every contribution that reached
 the slot before it. It always writes its slot, so it is a forwarding source like any other op:
@@ -293,9 +300,9 @@ Because an abandoned slot is stamped again, a late contribution to it is still d
 full ``age_limit``. Because an aged DONE slot returns to FREE, an idle DONE slot does not block its
 group once the group's epochs move on.
 
-Every scanner read comes at most 65 cycles after the one before, outside a hold. A lap of all 512
-slots therefore takes at most 512 x 65 = 33,280 cycles, plus up to 65 cycles for each slot read again
-after finding the check queue taken. A lap in the bounds below is 33,280 cycles.
+Every scanner read comes at most 65 cycles after the one before, outside a hold, and no slot is
+read twice in a lap. A lap of all 512 slots therefore takes at most 512 x 65 = 33,280 cycles, also in
+a burst of aged or damaged slots.
 
 Sender rules
 ------------
@@ -342,17 +349,18 @@ Bounds
 - A lap spans at most 33,280 / 1,024 = 32.5 tick periods, so a slot's age advances by at most 33
   between two visits. With ``age_limit`` at most 192 some visit sees an age from ``age_limit`` to 224,
   below the stamp's wrap at 256, so no aged slot escapes the scanner.
-- With ``out_ready`` held high, an OPEN slot that gets no further contribution posts its abandoned
-  completion within ``age_limit`` x ``2^age_shift`` + 33,280 + 128 cycles of its last accepted
-  contribution. The 128 cycles cover the check op's wait and its path to ``out_valid``.
+- With ``out_ready`` held high and the slice never held, an OPEN slot that gets no further
+  contribution posts its abandoned completion within ``age_limit`` x ``2^age_shift`` + 33,280 + 128
+  cycles of its last accepted contribution, also in a burst of aged or damaged slots while S0 takes
+  a request every cycle. The 128 cycles cover the check op's wait and its path to ``out_valid``.
 
-Two points are open, since neither model covers them.
-
-- The hold stops every macro read, so the scanner stops while ``out_ready`` holds completions back.
-  A hold longer than about (256 - ``age_limit`` - 33) ticks can let an aged slot's age wrap below
-  ``age_limit`` before its next visit.
-- Re-reads after a taken check queue lengthen the lap, and their number in one lap is not bounded
-  here. They occur only while a check op waits, as in a burst of aged or damaged slots.
+The lap counts cycles without hold, and one point is open, since neither model covers it. The hold
+stops the scanner, so every cycle of hold lengthens the lap and the bounds above by one. A slice is
+held while ``out_ready`` holds completions back, and also with ``out_ready`` high when other slices'
+completions contend for the merge (two slices completing every contribution hold each about half
+of their cycles). A lap of about (256 - ``age_limit`` - 33) ticks or more can let an aged slot's age
+wrap below ``age_limit`` before its next visit, and the sender rules' span assumes a lap of 33,280
+cycles.
 
 Windows
 -------
@@ -1055,8 +1063,7 @@ Known risks
 Open items
 ==========
 
-- A hold of many ticks, and re-reads after a taken check queue, are not bounded against the stamp's
-  wrap (see Bounds).
+- A hold of many ticks is not bounded against the stamp's wrap (see Bounds).
 
 RTL freeze
 ==========
@@ -2030,9 +2037,10 @@ When a configuration reset outlasts a core reset, the bench holds ``cfg_rst_n`` 
 three rises of ``cfg_clk_out`` after the core reset ends, because a stopped clock restarts only
 then.
 
-With all traffic in one bank a check op waits 64 cycles and enters S0 in the cycle before the next
-forced scan stall, so the lane misses two cycles in a row (gaps of 67 and 1), which the scrub case of
-``+test=scanner`` relies on.
+With all traffic in one bank a check op for a slot of that bank waits 64 cycles and enters S0 in the
+cycle before the next forced scan stall, so the lane misses two cycles in a row (gaps of 67 and 1),
+which the scrub case of ``+test=scanner`` relies on with its damaged words in the traffic bank. A
+flagged slot of another bank enters one or two cycles after that stall.
 
 The divider of the RTL freeze held its clock gate open while the core reset was asserted, so
 ``cfg_clk_out`` ran at the ``core_clk`` rate there and every run failed the period check in its startup

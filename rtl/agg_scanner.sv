@@ -4,7 +4,7 @@ module agg_scanner
 (
   input  logic                                 clk,
   input  logic                                 rst,
-  input  logic                                 enable,          // low drops the scan in flight and the queued op
+  input  logic                                 enable,          // low drops the scan in flight and the queued ops
   input  logic                                 hold,
 
   input  logic                                 pipe_read_valid, // bank read by the op in S0
@@ -79,8 +79,6 @@ module agg_scanner
   logic                   raw_below_threshold;
   logic                   raw_aged;
   logic                   needs_check;
-  logic                   enqueue;
-  logic                   rewind;
 
   agg_secded_enc u_encode_low (
     .data (raw_word[HALF_DATA_W-1:0]),
@@ -100,10 +98,9 @@ module agg_scanner
   assign raw_aged = (raw_state == SLOT_OPEN || raw_state == SLOT_DONE) &&
                     (age_wrap ? raw_after_now & raw_below_threshold : raw_after_now | raw_below_threshold);
 
-  // A slot that finds the queue taken is read again on the bank's next turn.
+  // The queue always has room for a flagged slot, since a full queue forces its head into S0
+  // (see a_queue_room below).
   assign needs_check = raw_valid & (code_error | raw_aged);
-  assign enqueue = needs_check & (~check_valid | check_taken);
-  assign rewind = needs_check & ~enqueue;
 
   // SCAN STATE
   always_ff @(posedge clk) begin
@@ -117,8 +114,6 @@ module agg_scanner
         bank <= bank + BANK_W'(1);
       if (flight_valid)
         row_pointer[flight_bank] <= flight_row + ROW_W'(1);
-      if (rewind)
-        row_pointer[raw_bank] <= raw_row;
     end
   end
 
@@ -147,20 +142,32 @@ module agg_scanner
   end
 
   // CHECK OP QUEUE
+  // Two entries. The head enters S0 when no request waits, when it has waited 64 cycles, or at
+  // once when the second entry is taken, so a burst of flagged slots never finds the queue full.
   logic [WAIT_W-1:0] check_wait;
+  logic              second_valid;
+  logic [BANK_W-1:0] second_bank;
+  logic [ROW_W-1:0]  second_row;
 
   always_ff @(posedge clk) begin
     if (rst || !enable) begin
       check_valid <= 1'b0;
+      second_valid <= 1'b0;
       check_wait <= '0;
     end
     else if (!hold) begin
-      if (enqueue) begin
-        check_valid <= 1'b1;
+      if (check_taken) begin
+        check_valid <= second_valid | needs_check;
+        second_valid <= second_valid & needs_check;
         check_wait <= '0;
       end
-      else if (check_taken) begin
-        check_valid <= 1'b0;
+      else if (needs_check) begin
+        check_valid <= 1'b1;
+        second_valid <= check_valid;
+        if (!check_valid)
+          check_wait <= '0;
+        else
+          check_wait <= check_wait + WAIT_W'(1);
       end
       else if (check_valid) begin
         check_wait <= check_wait + WAIT_W'(1);
@@ -169,13 +176,24 @@ module agg_scanner
   end
 
   always_ff @(posedge clk) begin
-    if (!hold && enqueue) begin
-      check_bank <= raw_bank;
-      check_row <= raw_row;
+    if (!hold) begin
+      if (check_taken && second_valid) begin
+        check_bank <= second_bank;
+        check_row <= second_row;
+      end
+      else if (needs_check && (check_taken || !check_valid)) begin
+        check_bank <= raw_bank;
+        check_row <= raw_row;
+      end
+
+      if (needs_check && (check_taken ? second_valid : check_valid)) begin
+        second_bank <= raw_bank;
+        second_row <= raw_row;
+      end
     end
   end
 
-  assign check_force = check_valid & check_wait[WAIT_W-1];
+  assign check_force = check_valid & (check_wait[WAIT_W-1] | second_valid);
 
   // ASSERTIONS
   // Checks start once the reset has been seen, so that a random power-up state
@@ -189,8 +207,10 @@ module agg_scanner
     if (rst)
       checks_armed <= 1'b1;
 
-  a_rewind_other_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-    rewind |-> !(flight_valid && flight_bank == raw_bank));
+  a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || !enable)
+    needs_check && !hold |-> !second_valid || check_taken);
+  a_second_behind_head: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+    second_valid |-> check_valid);
   a_blocked_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     blocked_cycles <= 7'd64);
   a_taken_when_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)

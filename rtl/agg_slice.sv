@@ -167,7 +167,7 @@ module agg_slice
 
   // S0
   // The request FIFO is popped only while running, not held, and not stalled for the scanner
-  // or for a check op that has waited its limit. A check op otherwise fills an empty S0.
+  // or for a forced check op. A check op otherwise fills an empty S0.
   logic              hold;
   logic              scan_stall;
   logic              check_valid;
