@@ -784,3 +784,55 @@ kinder budgets through the hand-off check's comparison. It ran no layout and no 
      - Left as it is: OpenSTA with the kit's clock-gate view reads shift mode wrongly, and the
        release run writes the report from the same build. Listed as open.
      - open
+
+Release 1.6
+===========
+
+The slice's check queue of release 1.6 (the specification, sections Ageing and the scanner and
+Bounds) was reviewed before its first layout, against the requirements and the specification alone.
+The review worked bursts of aged and damaged slots, holds, forced scan stalls, the slice's modes,
+same-slot forwarding, and the scanner case of the bench through the plan cycle by cycle, and
+recomputed the lap and abandon bounds. It found no fault in a burst without hold: the queue stays
+within two entries, no slot is read twice, and the measured case of the release (448 aged slots,
+S0 taking a request every cycle) comes to about 34,381 cycles against the bound of 34,432.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The plan stopped only the scanner's reads and counters in a hold. Three flagged reads in a row
+       with a hold from two cycles after the third would bring a third op to a full queue in a held
+       cycle.
+     - serious
+     - The specification states that a hold stops the scanner whole (its two stages behind the read
+       and the queue keep their state, as the RTL already does), so the held op enters in the first
+       cycle after the hold, which is never a stall.
+     - ``a_queue_room`` in every bench run; ``+test=scanner``
+   * - V2
+     - The lap and the abandon bound count cycles without hold. With ``out_ready`` high a slice is
+       still held when other slices' completions contend for the merge: two slices completing every
+       contribution hold each about half of their cycles, and the abandon time reaches about 67,700
+       cycles. This was so before the change too.
+     - serious
+     - The bounds are stated for a slice that is not held, and holds stay an open point of Bounds
+       with the stamp's wrap and the sender rules' span.
+     - open
+   * - V3
+     - The plan did not say what the scanner and the check queue do in reset, clear and BIST, where
+       BIST reads every macro.
+     - low
+     - The specification states that the scanner runs only in normal running, and that reset, clear
+       and BIST empty its stages and the queue (its enable is the running state).
+     - no bench case of its own
+   * - V4
+     - The bench note on the 67/68 case said every check op misses two cycles in a row. A flagged
+       slot of bank 1 or 3 enters one or two cycles after the stall instead.
+     - low
+     - The note names a slot of the traffic bank, where the scrub case puts its damaged words.
+     - ``+test=scanner``
