@@ -30,8 +30,10 @@ module agg_clamp
   output logic [SCAN_SLICE_CHAINS-1:0] scan_out_clamped
 );
 
-  logic status_enable;
-  logic data_enable;
+  // Kept as nets, so that each clamped output is one AND gate behind its slice pin and the UPF's
+  // isolation signals exist in the netlist.
+  (* keep *) logic status_enable;
+  (* keep *) logic data_enable;
 
   // The raw power-good closes both groups in the cycle it falls, and in test
   // mode no register takes part in the enable.
