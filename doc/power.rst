@@ -341,8 +341,8 @@ The strategies name the clamps' enable nets (``status_enable`` and ``data_enable
 the outputs while high and clamps them while low, so every strategy has ``-isolation_sense low``.
 ``make check-upf`` (a CI step) compares each strategy's signal, sense, clamp value and elements with
 the clamp's assigns and the slices' connections in the RTL, and ``make check-upf-bad`` sees it fail on
-a copy with the sense high. In the netlist the clamps stay a module of their own, but those two nets
-take generated names.
+a copy with the sense high. In the netlist the clamps stay a module of their own, and synthesis
+keeps the two enables as nets of those names, so each clamped output is one AND gate.
 
 OpenROAD's ``read_upf`` was tried on the placed top, one command at a time. It reads
 ``create_power_domain PD_AGG -elements {...}``, and it refuses the rest:
