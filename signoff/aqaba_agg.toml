@@ -106,11 +106,36 @@ from = ["agg_power_good"]
 to = ["u_power_good_sync.first_stage*"]
 reason = "power-good from the board's regulator, two flops on core_clk for the sequencer"
 
+# The raw pin also closes the clamps, in the cycle it falls, so the registers behind them can catch
+# a slice output partly clamped. Each group of such registers has its own entry.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["agg_power_good"]
-reason = "the raw pin closes the clamps in the cycle it falls; a completion or drop event caught partly clamped is discarded by the two qualification stages unless the synchronized power-good and iso_data held through both"
+to = ["u_completion_merge.g_slice*.cpl_in_valid*", "u_completion_merge.g_slice*.cpl_in_data*",
+      "u_completion_merge.g_slice*.drop_in_valid*", "u_completion_merge.g_slice*.drop_in_cause*"]
+reason = "a completion or drop event caught partly clamped is discarded by the two qualification stages unless the synchronized power-good and iso_data held through both"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["agg_power_good"]
+to = ["u_bist_control.bist_done_in*", "u_bist_control.bist_fail_in*"]
+reason = "the slices' BIST status ends a run only if the synchronized power-good and iso_data held at each of the three edges after its capture, and a run that loses them reports every bit of BIST_FAIL_SLICE as 1"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["agg_power_good"]
+to = ["u_power_sequencer.clear_done_seen*"]
+reason = "one bit a slice that the clamp can only force to 0, so a capture gives 0 or the slice's own value; the synchronized power-good closes both clamp groups within three edges whatever it opened, and the raw pin holds them closed meanwhile"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["agg_power_good"]
+to = ["u_steer.credit_returned*"]
+reason = "one bit a slice that the clamp can only force to 0, so a request credit is at most lost; the data clamps close within three edges of the fall, and the steering's credit counts reset to four while they are closed"
 
 [[crossing]]
 scheme = "static"
