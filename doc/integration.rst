@@ -501,7 +501,8 @@ order. At power-up both must be asserted together, with ``core_clk`` running, fo
 specification gives in section Clocks and resets, so that the clock divider starts in a known state.
 ``cfg_rst_n`` must also reset the AXI master, so that it offers no transfer while the pin is low
 (Interface, section Reset pins at the ports). A configuration reset drops the accesses in flight,
-except one taken at the ``cfg_clk_out`` rise at which the reset arrives.
+except one taken at the ``cfg_clk_out`` rise at which the reset arrives, which is answered after the
+reset even if a core reset comes during it.
 
 After a core reset every table entry is invalid. Software writes the table again and waits for
 ``STATUS.ready`` before contributions are expected to complete. The AXI port takes no transfer while
@@ -696,12 +697,13 @@ The memory BIST tests all 36 macros (Interface, section Register map):
 
 #. Power VDD_AGG, hold ``agg_power_good`` high and wait for ``STATUS.ready``. A start waits, with
    ``STATUS.bist_busy`` high, until the data clamps are open.
-#. Write 1 to ``BIST_CONTROL.start``. ``in*_ready`` stays low for the whole run, and AXI table
-   accesses wait.
+#. Write 1 to ``BIST_CONTROL.start``. ``STATUS.bist_done`` reads 0 from then on, ``in*_ready`` stays
+   low for the whole run, and AXI table accesses wait. A core reset or a configuration reset
+   withdraws a start that still waits for the data clamps.
 #. Wait for ``STATUS.bist_done``, about 2,816 core cycles after the start.
 #. Read ``BIST_FAIL_SLICE`` (bit 8s + 2 x bank + half for each macro of slice s) and
    ``BIST_FAIL_TABLE`` (one bit for each table copy). If every bit of ``BIST_FAIL_SLICE`` reads 1, the
-   clamps closed during the run, and it must be repeated.
+   clamps closed or power-good fell during the run, and it must be repeated.
 #. Write the group table again, since the run ends by clearing the tables and the slots.
 
 The results mean something only if ``agg_power_good`` stayed high throughout.

@@ -488,15 +488,20 @@ STATUS reports the core side:
   contributions are accepted.
 - ``bist_busy`` is 1 from a start of BIST until its last test and both clears are done. A start
   waits while the data clamps are closed or a test runs, with ``bist_busy`` 1 and ``in*_ready`` low.
-- ``bist_done`` is 1 from the end of a BIST run until the next start or core reset.
+  A core reset or a configuration reset withdraws a start that waits.
+- ``bist_done`` is 1 from the end of a BIST run until the next start or core reset. It reads 0 from
+  the write of 1 to ``start``, also while that start waits.
 - ``table_clear_busy`` is 1 while the table controller writes zeros.
 
 After a core reset, with power-good high, STATUS reads ``isolated`` 1, ``ready`` 0, ``bist_busy`` 0,
 ``bist_done`` 0 and ``table_clear_busy`` 1 until the table clear ends. The BIST fail bits are valid only
-while ``bist_done`` is 1, and they read 0 after a core reset. If the data clamps close while BIST runs,
-every bit of BIST_FAIL_SLICE reads 1 at its end.
+while ``bist_done`` is 1, and they read 0 after a core reset. If the data clamps close or power-good
+falls while BIST runs, every bit of BIST_FAIL_SLICE reads 1 at its end. The slices' results end a run
+only when taken with power-good high and the data clamps open through the three cycles after them,
+so results that a fall of power-good tore are never reported.
 
-A write of 1 to ``start`` while ``bist_busy`` is 1 has no effect and is answered OKAY.
+A write of 1 to ``start`` while ``bist_busy`` is 1, or while the AXI side sees a core reset, has no
+effect and is answered OKAY.
 
 BIST clears the group table and every slot. Before a start, software stops the contribution streams
 and waits until the open slots have completed or aged out, and after ``bist_done`` it writes the
@@ -671,11 +676,16 @@ there. The port then keeps the parts of an access taken at that rise through the
 the access out afterwards, with its response. A write whose address or data comes after the reset
 is completed by it. The parts taken at earlier rises belong to accesses that the master abandoned,
 and they are dropped. A response to one of them can still be offered from the rise at which the
-reset arrives until the next rise, and a master that follows the advice below does not take it. A core reset during the configuration reset
-drops the kept access too. Because the port cannot tell a part taken before the pin fell from one
-taken after it rose except by that rise, a master that keeps driving a transfer while the pin is low
-can leave half a write in the port, which waits for its other half. We advise the master to offer
-no transfer and take no response from the fall of ``cfg_rst_n`` until the third rise of
+reset arrives until the next rise, and a master that follows the advice below does not take it. A
+core reset does not drop the kept access: a register access is carried out as usual, and a table
+access ends with SLVERR, as any table access that a core reset cuts. The port drops the kept parts
+only when ``cfg_clk_out`` then stops for six ``core_clk`` cycles or more, which takes both pins low
+together for that long, as at power-up, so the master was reset after it offered the access. The
+pause that a configuration reset pulse can cause ends at most 4 periods after the last rise (see
+above). Because the port cannot tell a part taken before the pin fell
+from one taken after it rose except by that rise, a master that keeps driving a transfer while the
+pin is low can leave half a write in the port, which waits for its other half. We advise the master
+to offer no transfer and take no response from the fall of ``cfg_rst_n`` until the third rise of
 ``cfg_clk_out`` after the pin rises.
 
 Outcomes where requests meet

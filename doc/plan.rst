@@ -681,7 +681,14 @@ reset. The AXI port accepts nothing while either domain is in reset.
 The cycles from each pin edge to each port are given in Interface, section Reset pins at the ports.
 A configuration reset pulse of the minimum length reaches the AXI side only after the pin has risen.
 An access taken at the edge at which it arrives waits through the reset and is carried out after it,
-so the port takes no access that it cannot complete.
+a core reset during it included, so the port takes no access that it cannot complete. Only a stop of
+``cfg_clk`` for six core cycles or more drops it. Such a stop needs both reset pins low together for
+longer than a configuration reset pulse can pause the clock (at most four cycles), so the master was
+reset after it offered the access. Every power-up, with both pins held for at least eight cycles,
+stops the clock for seven (six where a pin resolves late in its synchronizer), and the reset control
+keeps a flag from the sixth stopped cycle until the next ``cfg_clk`` rise, at which the AXI side
+clears its taken flags. That flag also gives the taken flags their known value after power-up, in a
+four-state simulation of the netlist too.
 
 Power domains and the sequencer
 ===============================
@@ -740,6 +747,15 @@ section Outcomes where requests meet). The top's slice-facing registers are rese
 sequencer's registered state, not by the raw pin, so that a fall near an edge never resets only part
 of a FIFO. This path from ``agg_power_good`` through the clamps is asynchronous by design.
 
+The other registers behind the clamps take one bit each, which a clamp can only force to 0. The
+BIST control qualifies the slices' ``bist_done`` and ``bist_fail`` as the completions are, with
+``clear_done`` (see Test). The steering's registered request credit and the sequencer's registered
+``clear_done`` are taken at once, since a delay would cost throughput and the 143 cycles. A credit
+caught as power-good falls is at most lost, and a ``clear_done`` so caught is 0 or the slice's own
+value, which an edge earlier or later would give too. Whatever they hold, the synchronized
+power-good closes ``iso_data`` within three edges, which resets the steering, the lanes and the
+credits, and the requests sent meanwhile go to slices that lose them with their reset or rail.
+
 Test
 ====
 
@@ -758,10 +774,13 @@ up(r0). It is started and read over AXI, with a fail bit for each macro, and it 
 slots and the tables. It must pass on the final netlist.
 
 A start is taken only when no test runs and the data clamps are open. Until then it waits with
-``STATUS.bist_busy`` high and ``in*_ready`` low. When it is taken the top sends one registered
-``bist_start`` pulse to every slice, keeps ``in*_ready`` low and ignores the slices' status for 15 cycles.
-The run is done when the table test and the table clear are done and every slice shows ``bist_done``
-and ``clear_done``.
+``STATUS.bist_busy`` high, ``STATUS.bist_done`` low and ``in*_ready`` low, and a core reset or a
+configuration reset withdraws it. When it is taken the top sends one registered ``bist_start`` pulse
+to every slice, keeps ``in*_ready`` low and ignores the slices' status for 15 cycles. The run is done
+when the table test and the table clear are done and every slice shows ``bist_done`` and
+``clear_done``, taken while the synchronized ``agg_power_good`` was high and ``iso_data`` open and
+qualified through two more stages, as the completions are (see Power domains and the sequencer). If
+power-good or ``iso_data`` fails first, the run ends with every slice fail bit set.
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,7 @@ module agg_axi_regs
   input  logic                     cfg_clk,
   input  logic                     cfg_reset,
   input  logic                     cfg_pending,        // cfg_reset after the coming edge
+  input  logic                     cfg_long_stop,      // the clock stopped for a reset of both domains
   input  logic                     core_reset_early,
 
   // AXI4-LITE
@@ -133,12 +134,14 @@ module agg_axi_regs
   // ACCESS
   // The readys fall at the edge at which the configuration reset arrives, so an access can still be
   // taken there, and after a short pulse the master may offer one as soon as the pin has risen. That
-  // edge drops the accesses taken before it, and the one taken at it waits through the reset. Only a
-  // core reset clears it, which also gives the flags a known value after power-up.
+  // edge drops the accesses taken before it, and the one taken at it waits through the reset, a core
+  // reset included. Only a reset of both domains long enough to stop cfg_clk for six cycles drops it
+  // too, since its master was reset after offering it. That stop also gives the flags their known
+  // value after power-up.
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       op <= OP_IDLE;
-      if (core_busy) begin
+      if (cfg_long_stop) begin
         aw_taken <= 1'b0;
         w_taken <= 1'b0;
         ar_taken <= 1'b0;
@@ -183,7 +186,8 @@ module agg_axi_regs
         s_axi_rvalid <= 1'b0;
         ar_taken <= 1'b0;
       end
-      if (bist_request && bist_ack)
+      // A core reset withdraws a start that waits.
+      if (bist_request && (bist_ack || core_busy))
         bist_request <= 1'b0;
 
       case (op)
@@ -220,8 +224,9 @@ module agg_axi_regs
               end
               if (write_address == REG_AGE_LIMIT)
                 age_limit <= age_limit_written;
-              // A start while a test is requested or running is ignored.
-              if (write_address == REG_BIST_CONTROL && write_data[0] && !bist_request && !bist_ack && !bist_running)
+              // A start while a test is requested or running, or in a core reset, is ignored.
+              if (write_address == REG_BIST_CONTROL && write_data[0] && !bist_request && !bist_ack && !bist_running
+                  && !core_busy)
                 bist_request <= 1'b1;
             end
             else if (core_busy) begin
@@ -279,5 +284,15 @@ module agg_axi_regs
     $rose(s_axi_rvalid) |-> ar_taken);
   table_request_held: assert property (@(posedge cfg_clk) disable iff (cfg_reset !== 1'b0 || !checks_armed)
     table_request && !table_ack && !core_busy |=> table_request);
+  // An accepted access keeps its parts until its response is taken, through a core reset too, unless
+  // a configuration reset arrives or a reset of both domains stops the clock long.
+  read_kept: assert property (@(posedge cfg_clk) disable iff (!checks_armed)
+    ar_taken && !(s_axi_rvalid && s_axi_rready) && !(cfg_pending && !cfg_reset) && !(cfg_reset && cfg_long_stop)
+    |=> ar_taken);
+  write_kept: assert property (@(posedge cfg_clk) disable iff (!checks_armed)
+    (aw_taken || w_taken) && !(s_axi_bvalid && s_axi_bready) && !(cfg_pending && !cfg_reset) && !(cfg_reset && cfg_long_stop)
+    |=> (aw_taken || !$past(aw_taken)) && (w_taken || !$past(w_taken)));
+  bist_start_withdrawn: assert property (@(posedge cfg_clk) disable iff (cfg_reset !== 1'b0 || !checks_armed)
+    core_busy |=> !bist_request);
 
 endmodule

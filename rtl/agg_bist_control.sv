@@ -9,6 +9,7 @@ module agg_bist_control
   input  logic                     bist_request,
   output logic                     bist_ack,
 
+  input  logic                     power_good,          // synchronized
   input  logic                     data_open,
 
   // SLICES, THROUGH THE STATUS CLAMP
@@ -37,6 +38,9 @@ module agg_bist_control
   logic slices_lost;
   logic [SLICES-1:0] bist_done_in;
   logic [SLICES-1:0][7:0] bist_fail_in;
+  logic qualified;
+  logic finished_first;
+  logic finished_second;
   logic slices_finished;
   logic start;
 
@@ -46,8 +50,13 @@ module agg_bist_control
     bist_fail_in <= slice_bist_fail;
   end
 
+  // QUALIFICATION
+  // The clamps close on the raw power-good, so a status captured as it falls may be partly clamped.
+  // As in the completion merge, the slices' status ends a run only if the synchronized power-good and
+  // iso_data held at each of the three edges after its input registers.
+  assign qualified = power_good & data_open;
   assign start = bist_request & ~bist_ack & ~running & data_open;
-  assign slices_finished = slices_lost | (&bist_done_in & &slice_clear_done);
+  assign slices_finished = slices_lost | (finished_second & qualified);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -58,6 +67,8 @@ module agg_bist_control
       done <= 1'b0;
       settle <= '0;
       slices_lost <= 1'b0;
+      finished_first <= 1'b0;
+      finished_second <= 1'b0;
       fail_slice <= '0;
       fail_table <= '0;
     end
@@ -69,26 +80,54 @@ module agg_bist_control
       else if (!bist_request)
         bist_ack <= 1'b0;
 
+      // A start clears done from its request, also while it waits for the clamps.
+      if (bist_request)
+        done <= 1'b0;
+
       if (start) begin
         running <= 1'b1;
-        done <= 1'b0;
         settle <= 4'(SETTLE_CYCLES);
         slices_lost <= 1'b0;
+        finished_first <= 1'b0;
+        finished_second <= 1'b0;
       end
       else if (running) begin
         if (settle != '0)
           settle <= settle - 4'd1;
-        // A slice test cut short by isolation reports every fail bit of the slices.
-        if (!data_open)
+        // A slice test cut short by isolation or a power-good loss reports every fail bit of the slices.
+        if (!qualified)
           slices_lost <= 1'b1;
+        // The fail bits are those captured with the first finished status, held while it qualifies.
+        if (!finished_first)
+          fail_slice <= bist_fail_in;
+        finished_first <= (finished_first | (settle == '0 & &bist_done_in & &slice_clear_done)) & qualified;
+        finished_second <= finished_first & qualified;
         if (settle == '0 && table_bist_done && slices_finished) begin
           running <= 1'b0;
           done <= 1'b1;
-          fail_slice <= slices_lost ? '1 : bist_fail_in;
+          if (slices_lost)
+            fail_slice <= '1;
           fail_table <= table_bist_fail;
         end
       end
     end
   end
+
+  // ASSERTIONS
+  // Checks start once the reset has been seen, so that a random power-up state
+  // is never judged.
+  logic checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      checks_armed <= 1'b1;
+
+  done_clear_from_request: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    bist_request |=> !done);
+  slices_end_qualified: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    $fell(running) && !slices_lost |-> $past(finished_second && qualified));
 
 endmodule

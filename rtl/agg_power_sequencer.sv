@@ -74,6 +74,9 @@ module agg_power_sequencer
       slice_rst_n <= slice_rst_n_next;
       isolated <= ~data_open_next;
       hold_count <= hold_count_next;
+      // clear_done passes the status clamp, which closes on the raw power-good. A value caught as it
+      // falls is 0 or the slice's own, and the synchronized power-good closes both groups within
+      // three edges, whatever this opened.
       clear_done_seen <= clear_done;
       accept_enable <= data_open_next & table_ready & ~bist_running;
     end

@@ -9,6 +9,7 @@ module agg_reset_control (
   output logic core_reset,
   output logic cfg_reset,
   output logic cfg_pending,      // cfg_reset after the coming cfg_clk edge
+  output logic cfg_long_stop,    // cfg_clk stopped for six cycles or more, until its next rise
   output logic cfg_clock_stop
 );
 
@@ -74,6 +75,19 @@ module agg_reset_control (
   // and the core reset by two, which leaves at least one edge for the AXI side to see it.
   always_ff @(posedge core_clk) begin
     cfg_delay <= {cfg_delay[1:0], ~cfg_released};
+  end
+
+  // LONG CLOCK STOP
+  // Only a reset of both domains stops cfg_clk for six cycles or more: a power-up holds both pins for
+  // at least eight cycles, which stops it for seven. After a configuration reset whose pin has risen,
+  // the pin's synchronized and delayed copy ends any stop within four cycles. A long stop therefore
+  // means that the AXI master was reset with the pin after any access it offered, and the AXI side
+  // drops accesses kept through the reset. The flag holds until the next cfg_clk rise.
+  logic [5:0] stop_history;
+
+  always_ff @(posedge core_clk) begin
+    stop_history <= {stop_history[4:0], cfg_clock_stop};
+    cfg_long_stop <= (cfg_long_stop | (&stop_history)) & ~cfg_enable;
   end
 
   assign core_reset_early = ~core_released | core_held;

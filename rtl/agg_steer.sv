@@ -68,6 +68,8 @@ module agg_steer
       req_valid <= '0;
     end
     else begin
+      // req_credit passes the data clamp, which closes on the raw power-good. A credit caught as it
+      // falls is at most lost, and iso_data closes within three edges, which resets these registers.
       credit_returned <= req_credit;
       for (int s = 0; s < SLICES; s++) begin
         credit_count[s] <= credit_count[s] + CREDIT_W'(credit_returned[s]) - CREDIT_W'(granted[s]);

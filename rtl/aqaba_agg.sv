@@ -71,6 +71,7 @@ module aqaba_agg
   logic core_reset;
   logic cfg_reset;
   logic cfg_pending;
+  logic cfg_long_stop;
   logic power_good;
 
   agg_clock_divider u_clock_divider (
@@ -93,6 +94,7 @@ module aqaba_agg
     .core_reset(core_reset),
     .cfg_reset(cfg_reset),
     .cfg_pending(cfg_pending),
+    .cfg_long_stop(cfg_long_stop),
     .cfg_clock_stop(cfg_clock_stop)
   );
 
@@ -139,6 +141,7 @@ module aqaba_agg
     .cfg_clk(cfg_clk),
     .cfg_reset(cfg_reset),
     .cfg_pending(cfg_pending),
+    .cfg_long_stop(cfg_long_stop),
     .core_reset_early(core_reset_early),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
@@ -477,6 +480,7 @@ module aqaba_agg
     .reset(core_reset),
     .bist_request(bist_request),
     .bist_ack(bist_ack),
+    .power_good(power_good),
     .data_open(data_open),
     .slice_bist_start(slice_bist_start),
     .slice_bist_done(bist_done_clamped),
