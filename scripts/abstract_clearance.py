@@ -202,13 +202,35 @@ class Halo:
 
     def __init__(self, port, net, layer, rect, grow, metal, inner):
         self.port, self.net, self.layer, self.rect = port, net, layer, rect
-        self.box = (rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow)
-        near = [(owner, intersection(shape, self.box)) for owner, shape in metal if overlaps(shape, self.box)]
-        self.own = union([shape for owner, shape in near if owner == net])
-        self.other = union([shape for owner, shape in near if owner != net])
-        self.empty = subtract(self.box, self.own + self.other)
-        wires = [shape for owner, shape in metal if owner == net and overlaps(shape, self.box)]
-        self.own_wires = union(self.own + subtract_all(wires, [inner]))
+        self.pin_box = (rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow)
+        reach = rect
+        while True:
+            # Within the band only, since the edge metal holds nothing deeper.
+            self.box = (reach[0] - grow, reach[1] - grow, reach[2] + grow, reach[3] + grow)
+            x0, y0, x1, y1 = self.box
+            if rect[2] <= inner[0]:
+                x1 = min(x1, inner[0])
+            if rect[0] >= inner[2]:
+                x0 = max(x0, inner[2])
+            if rect[3] <= inner[1]:
+                y1 = min(y1, inner[1])
+            if rect[1] >= inner[3]:
+                y0 = max(y0, inner[3])
+            self.box = (x0, y0, x1, y1)
+            near = [(owner, intersection(shape, self.box)) for owner, shape in metal if overlaps(shape, self.box)]
+            self.own = union([shape for owner, shape in near if owner == net])
+            self.other = union([shape for owner, shape in near if owner != net])
+            self.empty = subtract(self.box, self.own + self.other)
+            wires = [shape for owner, shape in metal if owner == net and overlaps(shape, self.box)]
+            self.own_wires = union(self.own + subtract_all(wires, [inner]))
+            # The halo is grown from the pin as the own wires extend it, since the top's wire can end at
+            # the extended pin's end.
+            joined = [shape for shape in self.own_wires if distance(shape, rect) == 0] + [rect]
+            extended = (min(shape[0] for shape in joined), min(shape[1] for shape in joined),
+                        max(shape[2] for shape in joined), max(shape[3] for shape in joined))
+            if extended == reach:
+                break
+            reach = extended
 
 
 def halos(abstract, spacing, keepout, edge):
@@ -229,7 +251,7 @@ def halos(abstract, spacing, keepout, edge):
                      f"so the edge metal is of another layout")
         grow = round((spacing[layer] + keepout.get(layer, 0.0)) * abstract.units)
         halo = Halo(port, net, layer, rect, grow, edge.metal[layer], inner)
-        if overlaps(halo.box, inner):
+        if overlaps(halo.pin_box, inner):
             sys.exit(f"pin {port} on {layer} lies deeper than the edge metal's band")
         result.append(halo)
     return result
