@@ -1,6 +1,6 @@
 # BENCH RUNS (Verilator for the two-state runs, poppy for the four-state runs)
 
-.PHONY: sim sim-4state sim-clocks sim-axi-reset sim-ingress
+.PHONY: sim sim-4state sim-clocks sim-axi-reset sim-ingress sim-bist-skew
 FORCE:
 
 SIM_DIR = $(BUILD)/sim
@@ -68,6 +68,17 @@ sim-axi-reset: $(SIM_DIR)/inputs.sha
 	tools/sim_runs.sh $(SIM_DIR)/axi_reset_runs tests/cases/axi_reset_runs.txt +episodes=$(AXI_RESET_EPISODES) \
 	  poppy sim --timescale 1ns/1ps $(AXI_RESET_RTL) tests/axi/axi_reset_tb.sv -v $(SIM_CELLS) \
 	  --top axi_reset_tb --threads $(THREADS)
+
+# BIST CONTROL AT A POWER-GOOD FALL (poppy, four-state)
+# The BIST control alone, with the status clamps modelled so that the fail bits close one edge before
+# the done bits, and the fall swept around the edges that end a run, one run a seed.
+BIST_SKEW_RTL = rtl/agg_pkg.sv rtl/agg_bist_control.sv
+BIST_SKEW_SEEDS ?= 1 2 3 4
+
+sim-bist-skew: $(SIM_DIR)/inputs.sha
+	@printf '+seed=%s\n' $(BIST_SKEW_SEEDS) > $(SIM_DIR)/bist_skew_runs.txt
+	tools/sim_runs.sh $(SIM_DIR)/bist_skew_runs $(SIM_DIR)/bist_skew_runs.txt +period_ns=$(SIM_PERIOD) \
+	  poppy sim --timescale 1ns/1ps $(BIST_SKEW_RTL) tests/bench/bist_skew_tb.sv --top bist_skew_tb --threads $(THREADS)
 
 # INGRESS AGAINST RELEASE 1.2 (poppy, four-state)
 # The lane and release 1.2's under one random stimulus, every output compared each cycle, one run a seed.
