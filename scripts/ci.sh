@@ -56,6 +56,7 @@ step upf make check-upf
 step upf-bad make check-upf-bad
 step clocks make sim-clocks
 step axi-reset make sim-axi-reset
+step bist-skew make sim-bist-skew
 step ingress make sim-ingress
 step ingress-equiv make equiv-ingress
 step address-hold make address-hold
@@ -70,7 +71,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in lock grade upf upf-bad clocks axi-reset ingress ingress-equiv address-hold address-hold-bad ingress-equiv-held slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan spares-bad; do
+for name in lock grade upf upf-bad clocks axi-reset bist-skew ingress ingress-equiv address-hold address-hold-bad ingress-equiv-held slice-function top-function slice-place top-synth slice-equiv slice-early top-early floorplan spares-bad; do
   if [ ! -f "build/ci/$name.status" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (not run: an earlier step of its chain failed)"
