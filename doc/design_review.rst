@@ -836,3 +836,46 @@ S0 taking a request every cycle) comes to about 34,381 cycles against the bound 
      - low
      - The note names a slot of the traffic bank, where the scrub case puts its damaged words.
      - ``+test=scanner``
+
+The AXI port's rule for an access kept through a configuration reset, and the reset control's flag
+of a long clock stop, were reviewed against the requirements, the specification, the interface and
+the three RTL files concerned, before the release run. The review worked the pin edges against
+``core_clk`` cycle by cycle with late synchronizer resolution, both phases of the divider and any
+order of the resets, in a cycle model of its own. It found that a stop after a kept access lasts at
+most four cycles (pins falling three edges apart, the rise resolved late), so no kept access is
+dropped, and that a power-up stops the clock for at least six, with no phantom access in 20,000
+power-ups from random contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The flag cleared the taken flags only in the configuration reset's branch, and after power-up
+       ``cfg_reset`` is unknown at the only rise that sees the flag. In a four-state netlist whose
+       multiplexer keeps an unknown select unknown, the taken flags, the readys and the responses
+       stay unknown.
+     - serious
+     - The flag clears the taken flags at any rise, ahead of both branches.
+     - ``make netlist-reset``, which passed before the fix as well, since its netlist resolves that
+       multiplexer; no run holds the select unknown
+   * - W2
+     - In test mode ``cfg_clk`` runs through the stop, so the flag, cleared at every enabled cycle,
+       never held, and a configuration reset from random contents could leave taken flags set.
+     - low
+     - The flag holds until the stop has ended, also in test mode.
+     - no bench case of its own
+   * - W3
+     - The documents said a long stop needs both pins low together for longer than a pulse can pause
+       the clock, and gave seven cycles for a power-up. A configuration pulse into a held core reset
+       stops the clock for as long as the pulse; the bound is on the stop after a kept access.
+       A power-up at the minimum hold stops the clock for six to eight cycles.
+     - low
+     - The specification and the interface state the bound on the stop after a kept access, and six
+       to eight cycles.
+     - the specification, section Clocks and resets

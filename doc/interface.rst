@@ -679,10 +679,9 @@ and they are dropped. A response to one of them can still be offered from the ri
 reset arrives until the next rise, and a master that follows the advice below does not take it. A
 core reset does not drop the kept access: a register access is carried out as usual, and a table
 access ends with SLVERR, as any table access that a core reset cuts. The port drops the kept parts
-only when ``cfg_clk_out`` then stops for six ``core_clk`` cycles or more, which takes both pins low
-together for that long, as at power-up, so the master was reset after it offered the access. The
-pause that a configuration reset pulse can cause ends at most 4 periods after the last rise (see
-above). Because the port cannot tell a part taken before the pin fell
+only when ``cfg_clk_out`` then stops for six ``core_clk`` cycles or more. The master offered the kept
+access after ``cfg_rst_n`` rose, and a stop that follows such an access lasts at most four cycles,
+whatever ``core_rst_n`` does, while every power-up stops the clock for six to eight. Because the port cannot tell a part taken before the pin fell
 from one taken after it rose except by that rise, a master that keeps driving a transfer while the
 pin is low can leave half a write in the port, which waits for its other half. We advise the master
 to offer no transfer and take no response from the fall of ``cfg_rst_n`` until the third rise of

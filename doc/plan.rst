@@ -682,13 +682,15 @@ The cycles from each pin edge to each port are given in Interface, section Reset
 A configuration reset pulse of the minimum length reaches the AXI side only after the pin has risen.
 An access taken at the edge at which it arrives waits through the reset and is carried out after it,
 a core reset during it included, so the port takes no access that it cannot complete. Only a stop of
-``cfg_clk`` for six core cycles or more drops it. Such a stop needs both reset pins low together for
-longer than a configuration reset pulse can pause the clock (at most four cycles), so the master was
-reset after it offered the access. Every power-up, with both pins held for at least eight cycles,
-stops the clock for seven (six where a pin resolves late in its synchronizer), and the reset control
-keeps a flag from the sixth stopped cycle until the next ``cfg_clk`` rise, at which the AXI side
-clears its taken flags. That flag also gives the taken flags their known value after power-up, in a
-four-state simulation of the netlist too.
+``cfg_clk`` for six core cycles or more drops it. The master offered the kept access after the pin
+rose, so the pin's synchronized rise comes at most four edges after its fall was taken, and the stop,
+which needs the delayed copy of the low pin, lasts at most four cycles whatever the core reset does.
+Every power-up, with both pins held for at least eight cycles, stops the clock for six to eight. The
+reset control keeps a flag from the sixth stopped cycle until the first ``cfg_clk`` rise after the stop
+(in test mode, where the clock runs through the stop, until the stop ends), and the AXI side clears
+its taken flags at a rise that sees the flag, whatever ``cfg_reset`` holds. After power-up
+``cfg_reset`` is unknown until that rise loads it, so the flag also gives the taken flags their known
+value in a four-state simulation of the netlist.
 
 Power domains and the sequencer
 ===============================
@@ -705,8 +707,12 @@ The clamps form two groups:
 
 Each group's enable is ``agg_power_good & (test_mode | open)``, taken from the raw pin, where ``open`` is
 the sequencer's register for that group. The clamps therefore close in the same cycle that power-good
-falls, and no scan register drives them in test mode, where VDD_AGG must be powered. While
-``iso_data`` is closed the top holds in reset every register that faces the slices (completion FIFOs,
+falls, and no scan register drives them in test mode, where VDD_AGG must be powered. Synthesis
+keeps each enable as a net (``status_enable`` and ``data_enable``, the UPF's isolation signals), so
+every clamped output is one AND gate. Folded into the outputs, the enable had put an AND2 beside the
+slice and an AO21 beside the port on each scan output, and ``scan_out[21]``, about 150 um from slice
+3, read +9.9 ps against the +20 ps target (run 118; +39.2 ps at the worst output with the nets kept,
+run 119). While ``iso_data`` is closed the top holds in reset every register that faces the slices (completion FIFOs,
 drop registers, credit counters), the lanes' skid, lookup and request registers and the steering
 request registers, and ``in*_ready`` is low. ``agg_isolated`` is a register of its own, reset to 1, that
 copies "``iso_data`` closed".

@@ -136,16 +136,10 @@ module agg_axi_regs
   // taken there, and after a short pulse the master may offer one as soon as the pin has risen. That
   // edge drops the accesses taken before it, and the one taken at it waits through the reset, a core
   // reset included. Only a reset of both domains long enough to stop cfg_clk for six cycles drops it
-  // too, since its master was reset after offering it. That stop also gives the flags their known
-  // value after power-up.
+  // too (see the end of this process), since its master was reset after offering it.
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       op <= OP_IDLE;
-      if (cfg_long_stop) begin
-        aw_taken <= 1'b0;
-        w_taken <= 1'b0;
-        ar_taken <= 1'b0;
-      end
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
       s_axi_rvalid <= 1'b0;
@@ -264,6 +258,14 @@ module agg_axi_regs
         end
       endcase
     end
+
+    // After power-up cfg_reset is unknown until the first rise after the stop loads it, so the long
+    // stop clears the flags in either branch.
+    if (cfg_long_stop) begin
+      aw_taken <= 1'b0;
+      w_taken <= 1'b0;
+      ar_taken <= 1'b0;
+    end
   end
 
   // ASSERTIONS
@@ -287,10 +289,10 @@ module agg_axi_regs
   // An accepted access keeps its parts until its response is taken, through a core reset too, unless
   // a configuration reset arrives or a reset of both domains stops the clock long.
   read_kept: assert property (@(posedge cfg_clk) disable iff (!checks_armed)
-    ar_taken && !(s_axi_rvalid && s_axi_rready) && !(cfg_pending && !cfg_reset) && !(cfg_reset && cfg_long_stop)
+    ar_taken && !(s_axi_rvalid && s_axi_rready) && !(cfg_pending && !cfg_reset) && !cfg_long_stop
     |=> ar_taken);
   write_kept: assert property (@(posedge cfg_clk) disable iff (!checks_armed)
-    (aw_taken || w_taken) && !(s_axi_bvalid && s_axi_bready) && !(cfg_pending && !cfg_reset) && !(cfg_reset && cfg_long_stop)
+    (aw_taken || w_taken) && !(s_axi_bvalid && s_axi_bready) && !(cfg_pending && !cfg_reset) && !cfg_long_stop
     |=> (aw_taken || !$past(aw_taken)) && (w_taken || !$past(w_taken)));
   bist_start_withdrawn: assert property (@(posedge cfg_clk) disable iff (cfg_reset !== 1'b0 || !checks_armed)
     core_busy |=> !bist_request);

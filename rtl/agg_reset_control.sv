@@ -78,16 +78,16 @@ module agg_reset_control (
   end
 
   // LONG CLOCK STOP
-  // Only a reset of both domains stops cfg_clk for six cycles or more: a power-up holds both pins for
-  // at least eight cycles, which stops it for seven. After a configuration reset whose pin has risen,
-  // the pin's synchronized and delayed copy ends any stop within four cycles. A long stop therefore
-  // means that the AXI master was reset with the pin after any access it offered, and the AXI side
-  // drops accesses kept through the reset. The flag holds until the next cfg_clk rise.
+  // An access kept from the rise at which a configuration reset arrives was offered after the pin
+  // rose, which bounds the stop that can follow it to four cycles. A power-up, with both pins held for
+  // at least eight cycles, stops the clock for six to eight. The flag tells the AXI side to drop its
+  // taken flags, and holds until the first rise after the stop, also in test mode, where the clock
+  // runs through the stop.
   logic [5:0] stop_history;
 
   always_ff @(posedge core_clk) begin
     stop_history <= {stop_history[4:0], cfg_clock_stop};
-    cfg_long_stop <= (cfg_long_stop | (&stop_history)) & ~cfg_enable;
+    cfg_long_stop <= (cfg_long_stop | (&stop_history)) & ~(cfg_enable & ~cfg_clock_stop);
   end
 
   assign core_reset_early = ~core_released | core_held;
