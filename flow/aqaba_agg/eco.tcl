@@ -3,6 +3,9 @@ set hold_modes {func shift}
 source $flow_dir/common/corners.tcl
 # As in route.tcl
 set hold_allowance {cfg_clk core_clk 12}
+
+# As in route.tcl
+set input_hold_allowance {{in*_data[*] in*_valid} 10}
 read_db $::env(RESULTS)/5_route.odb
 set ::clock_tree_built 1
 source $flow_dir/common/design.tcl

@@ -8,6 +8,14 @@ source $flow_dir/common/corners.tcl
 # table's core_clk access registers 2.2 to 4.0 ps better than the sign-off does (16 ends, run 094).
 # The flow alone times that crossing with 4 ps more hold uncertainty than the SDC's 8 ps.
 set hold_allowance {cfg_clk core_clk 12}
+
+# INPUT HOLD ALLOWANCE
+# The router counts the contribution inputs' budgets from a later reference arrival than the
+# sign-off, so it reads their hold 5 to 7 ps kinder: +6.5 ps where the sign-off read -0.7 ps at
+# in3_data[46] (run 121). The registers behind those inputs get 10 ps of hold uncertainty at their
+# clock pins in the flow alone, which the timer adds to the SDC's 8 ps. Left to the ECO alone, the
+# repair ran on the extraction from before its own buffers and left one end at -1.6 ps (run 123).
+set input_hold_allowance {{in*_data[*] in*_valid} 10}
 read_db $::env(RESULTS)/4_cts.odb
 source $flow_dir/common/design.tcl
 source $flow_dir/aqaba_agg/clamp_nets.tcl

@@ -99,6 +99,23 @@ proc read_modes {} {
         set_clock_uncertainty -hold $uncertainty -from [get_clocks $launch] -to [get_clocks $capture]
       }
     }
+    if {[info exists ::input_hold_allowance]} {
+      foreach {ports uncertainty} $::input_hold_allowance {
+        set clock_pins {}
+        foreach endpoint [get_fanout -from [get_ports $ports] -endpoints_only] {
+          foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+            if {[get_property $pin is_register_clock]} {
+              lappend clock_pins $pin
+            }
+          }
+        }
+        if {[llength $clock_pins] == 0} {
+          error "no register captures $ports"
+        }
+        set_clock_uncertainty -hold $uncertainty $clock_pins
+        puts "mode $mode: hold uncertainty $uncertainty at [llength $clock_pins] registers behind $ports"
+      }
+    }
     puts "mode $mode: $sdc"
   }
 }
