@@ -9,6 +9,31 @@ that run no reduction. VSS is common to both. The switch carries two of these bl
 a neighbour's 544-bit bus from its west edge to its east edge. The ports are specified in Interface,
 section Top ports, and the design in the specification.
 
+Changes in release 1.6
+======================
+
+Release 1.6 repairs five faults of release 1.5 in the RTL and the UPF, and both levels are laid out
+again from the new RTL. Ports, outlines, bump map, power grid, clock periods and layers are
+those of release 1.5. For integration:
+
+- An AXI access taken at the ``cfg_clk_out`` rise at which a configuration reset arrives is answered
+  after the reset also when a core reset comes during it (a register access as usual, a table access
+  with SLVERR). The port drops it only after a reset of both domains that stops ``cfg_clk_out`` for
+  six ``core_clk`` cycles or more, as every power-up does (Interface, section Reset pins at the ports).
+- A core reset withdraws a BIST start that waits for the data clamps, and a start written while the
+  AXI side sees a core reset has no effect. ``STATUS.bist_done`` reads 0 from the write of 1 to
+  ``start``, also while that start waits. A run whose slice status was taken as power-good fell reads
+  every bit of ``BIST_FAIL_SLICE`` as 1, as a run cut by the clamps does.
+- The UPF's isolation strategies give the clamp enables ``-isolation_sense low``: an enable passes the
+  slice outputs while high. Release 1.5's UPF gave them high, which a power-aware tool reads as
+  isolating every slice output while the slices run.
+- A slice's check queue holds two ops and forces its head into S0 while full. In a burst of aged or
+  damaged slots a slice takes fewer contributions until the queue drains (486 per thousand cycles in
+  the bench's burst of 448 aged slots), and every abandoned completion comes within the
+  specification's bound (1,494 cycles in that burst, against 34,432).
+- Every view is new, from the new layouts. The slices' and the top's Liberty views, abstracts,
+  netlists, SPEF and GDS all changed; the clamps' enable nets keep their names in the top's netlist.
+
 Changes in release 1.5
 ======================
 
