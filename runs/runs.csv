@@ -138,3 +138,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 114,both,hand-off and checks on the release checkout; four more top DRC draws,24.6,0,3.1,not run,26,not counted,make handoff passes (top func SS +24.6 against +26.2 ps; FF hold +3.1 against +3.7); handoff-check-bad failed on an expected message and passed with the corrected patterns; 756 and 64 hold buffers; rehearse-metal-fix and sim sim-4state sim-ingress pass; drc --seed 1 and 2 FAIL M4.S.2 (8 and 18 markers in the slices at g_bank[2].u_ram_lo's pin edge) and --seed 3 and 4 pass; 244 of 600 windows over five draws
 115,aqaba_agg,sign-off record of release 1.5's top,26.2,0,3.7,0,not run,58702,signoff --only slack power size structure design routing placement equiv --record on run 113's build: 8 checks pass; runs/signoff.csv renewed (setup 0.026216 ns; hold 0.003687 ns; 167.783 mW; 19633 synthesized cells; 444315 um of wire)
 116,aqaba_agg,the slices' M4.S.2 miss as a pending row,not run,not run,not run,not run,18,not counted,signoff --only drc with a row aqaba_agg:drc:rule/M4.S.2 in signoff/pending: the default draw FAILS (nothing fails under the pending row: remove the row) and --seed 2 reads OPEN; the row is not kept and the miss stands in the README
+117,agg_slice,layout and whole sign-off of the new slice (two-entry check queue),51.9,0,5.8,0,0,8514,eight threads in about 12 minutes; flow +38.9/+6.5 ps; signoff all checks pass but design (the top bench forced the top's clamp); setup from +37.9 ps since the rewind's write of the row pointer is gone
+118,aqaba_agg,first layout of the new top,9.9,0,0.8,0,not run,58702,flow -25.9 ps at scan_out[21]; signoff --only slack electrical: output setup +9.9 ps (u_slice3/scan_out[1] to scan_out[21]) and hold +0.8 ps
+119,aqaba_agg,clamp enables kept as nets,39.2,0,1.5,0,not run,58702,flow +1.9 ps; signoff --only slack electrical +39.2/+1.5 ps; crossings 11 of 11 with four entries for agg_power_good (396 36 4 4 endpoints); netlist-reset-top FAILS with the AXI taken flags unknown (clear after three pending rises)
+120,aqaba_agg,long-stop flag for the AXI taken flags,not judged,not judged,not judged,0,not run,58702,netlist-reset-top and netlist-bist pass; whole signoff FAILS routing: 30 Lef58EolKeepOut/M3 at four pins of each slice (abstract obstruction 27 nm beyond the extended pin); the later checks of this run read files that run 121 rewrote and are not counted
+121,aqaba_agg,abstract halo grown from the extended pin,38.5,0,-0.7,0,not run,58702,routing passes; slack FAILS: hold -0.7 ps at in3_data[46] to g_lane[3].u_ingress.skid_extra[46] where the flow read +6.5 ps
+122,aqaba_agg,ECO hold uncertainty 18 ps at the input registers,39.5,0,2.9,0,not run,58702,the timer adds the pin uncertainty to the SDC's 8 ps; slack passes; 857 top hold buffers (target 800)
+123,aqaba_agg,ECO hold uncertainty 10 ps,38.5,0,-1.6,0,not run,58702,794 hold buffers; hold -1.6 ps at in3_data[12] (flow +3.9 ps after the ECO)
+124,aqaba_agg,ECO hold uncertainty 13 ps,38.5,0,2.9,0,not run,58702,slack passes; 812 hold buffers (over the target)
+125,aqaba_agg,10 ps in routing and ECO; AXI readys gated by the long-stop flag,-322.4,-966.6,2.1,0,not run,58702,flow final report: the flag's core_clk register reached s_axi_*ready; the gating was taken out
+126,aqaba_agg,as 125 without the gating,26.4,0,3.4,0,0,58702,signoff --only slack electrical routing pass; output setup +26.4 ps at scan_out[20] from status_open; 765 top hold buffers and 78 in the slice; netlist-reset-top passes
