@@ -832,3 +832,23 @@ was seen failing on these inputs:
 ``scripts/pin_table.py``, which writes the pin table of the hand-off, fails on a signal pin that is
 not at an edge: with ``core_clk`` moved 50 um into the top's abstract it ends with ``signal pins away
 from every edge``.
+
+The checks added in release 1.6 were run once on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``make check-upf`` (``scripts/upf_isolation.py``): each isolation strategy's signal, sense,
+       clamp value and elements against the clamp's assigns and the slices' connections in the RTL
+     - release 1.5's ``power/aqaba_agg.upf``, and a copy of the current one with ``-isolation_sense
+       high`` (``make check-upf-bad``, a CI step)
+     - fail, 8 errors: ``iso_status_0: g_clamp[0].u_clamp/status_enable passes the outputs while high
+       and isolates them while low, but the sense is high``, and so on for every strategy
+   * - ``make sim-bist-skew``: the BIST control alone at a power-good fall, with the fail bits
+       clamped one edge before the done bits
+     - release 1.5's ``agg_bist_control``
+     - fail, 4 of 4 seeds: ``BIST ended with bist_done 1 and BIST_FAIL_SLICE 00000000, not every bit
+       1, and the failing macros d6 of slice 1 clear``

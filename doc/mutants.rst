@@ -276,3 +276,30 @@ cannot catch there (a full skid entry loaded again with the same data, since the
 ``in_data`` while ``in_valid`` is low); ``make sim-ingress`` drives other data while ``in_valid`` is low and
 compares the lane with release 1.2's each cycle; it was seen failing on a copy whose extra entry
 reloads while it holds a contribution (Checks, the table of bad inputs of release 1.3).
+
+Release 1.6
+===========
+
+The draws of release 1.6's sign-off (run 127) caught 28 of 30 mutants at each level, 17 of 20 control
+mutants in the slice and 18 of 20 in the top. The slice's survivors are the read gate's enable stuck
+at 1 and the reset value of ``age_threshold``, and three of the top's are the read gate, the reset
+value of ``age_limit_core`` and ``bist_pending`` in slice 2, each with its check above. The fourth is
+new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - check that catches it
+   * - ``agg_reset_control``, line 90: ``cfg_enable & ~cfg_clock_stop`` stuck at 1 in the update of
+       ``cfg_long_stop``
+     - The long-stop flag is never set, so an access taken as a configuration reset arrives is kept
+       through a reset of both domains, and after power-up the taken flags rest on the configuration
+       reset's own branch.
+     - ``make sim-axi-reset``, episodes of the sixth kind: both pins low together for 12 to 20 edges
+       after an access was taken at the rise at which the configuration reset arrived, and no
+       response may come for it. Built into a copy of the RTL, all four seeds fail (``response (bvalid
+       1 rvalid 0) 6 rises after the reset arrived, after a clock stop of six cycles or more that drops
+       the write of 0x004``), and the bench without these episodes passes it. The sign-off's draws
+       run only the top bench, so the mutant stays a survivor there.

@@ -2040,7 +2040,8 @@ stand. A checker bound to every slice judges the slice's ports in every run as w
      - power-good loss in mid-traffic, power-down and power-up of VDD_AGG, release within 200 cycles
    * - ``+test=bist``
      - BIST of all 36 macros over AXI, clean and with a stuck bit in one macro, and started while
-       contributions are on their way to slice 0
+       contributions are on their way to slice 0; a core reset while a start waits for the clamps,
+       and STATUS while a start waits behind a power-down request or power-good low
    * - ``+test=boundary``
      - slice boundary under hold, back-pressure and age-out
    * - ``+test=slot_rules``
@@ -2048,7 +2049,8 @@ stand. A checker bound to every slice judges the slice's ports in every run as w
    * - ``+test=table_write``
      - AXI table writes against stalled lanes, core reset during a table access
    * - ``+test=scanner``
-     - scanner reach and bounds, scrubbing of a damaged word and of a forwarded result
+     - scanner reach and bounds, scrubbing of a damaged word and of a forwarded result, and 448 slots
+       of one slice aged together while its S0 takes a request every cycle
    * - ``+test=registers``
      - register map, SLVERR cases, field clamping, counters
 
