@@ -2198,3 +2198,15 @@ repository.
        release 1.1's slave did
      - 869 to 919 errors a seed, first ``write of 0x008 after a 3-edge pulse not answered within 30
        rises``
+   * - Release 1.5's slave, which cleared the kept parts in a core reset
+     - the core-reset episodes fail at offsets -2 and -1, 31 to 36 errors a seed, first ``write of
+       0x008 after a configuration reset got no response within 30 rises``
+   * - A reset control whose long-stop flag is never set
+     - the long-stop episodes fail, 275 to 300 errors a seed, first ``response (bvalid 1 rvalid 0) 6
+       rises after the reset arrived, after a clock stop of six cycles or more``
+
+After the random episodes come two further kinds. In 144 a seed ``core_rst_n`` falls from two edges
+before to three edges after the ``cfg_rst_n`` rise, held for 3 to 10 edges, with an access taken at
+the arriving rise in each offset, and every access must be answered exactly once. In 200 a seed both
+pins are held low together for 12 to 20 edges after an access was taken as the configuration reset
+arrived; no response may come for it, and a fresh access afterwards is answered exactly once.
