@@ -282,9 +282,11 @@ Release 1.6
 
 The draws of release 1.6's sign-off (run 127) caught 28 of 30 mutants at each level, 17 of 20 control
 mutants in the slice and 18 of 20 in the top. The slice's survivors are the read gate's enable stuck
-at 1 and the reset value of ``age_threshold``, and three of the top's are the read gate, the reset
-value of ``age_limit_core`` and ``bist_pending`` in slice 2, each with its check above. The fourth is
-new:
+at 1 and the reset value of ``age_threshold`` in the first draw, and in the control draw a reset
+constant and ``!enable`` stuck at 0 in the reset of the scanner's read stages (now line 121 of
+``agg_scanner``, line 126 above) and the gap flag of ``agg_slice_bist`` line 68. Three of the top's are
+the read gate, the reset value of ``age_limit_core`` and ``bist_pending`` in slice 2. Each has its check
+or condition above, which were not built again on this release's RTL. The fourth of the top's is new:
 
 .. list-table::
    :header-rows: 1

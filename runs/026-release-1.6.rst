@@ -187,3 +187,25 @@ Not checked or left open
 - In the burst of aged slots a lane's rate falls to 486 per thousand cycles while the forced check
   ops fill S0; the bench reports the figure and checks no bound on it.
 - The bounds of the scanner hold for a slice that is not held (V2).
+
+Release run (runs 127 and 128)
+==============================
+
+``make signoff THREADS=8 SIGNOFF_OPTIONS=--release`` ran from a clean clone of ``bbe793c`` beside the
+locked limits, with an empty build folder, in 75 minutes::
+
+    pass  agg_slice: SIGNOFF PASS agg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass  aqaba_agg: SIGNOFF PASS aqaba_agg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    pass  check-routed
+    pass  flat-compare
+    pass  scan-sim-final
+    pass  netlist-reset
+    pass  netlist-isolation
+    pass  netlist-bist
+
+Both levels' DEF, GDS, netlists and abstracts came out byte for byte as the development build's
+(runs 117 and 126). Flat timing reads setup +26.5 ps and hold +3.4 ps on the sign-off's parasitics
+(+29.3 and +4.1 ps on the layout's own). On the release checkout the top carries 765 hold buffers
+(bus inputs 568, contributions 117, table access 51, others 22, scan hops 6, completion data 1)
+and the slice 78 (run 128). ``make handoff``, the metal-only rehearsal and extra DRC draws were not
+run on this release's layouts.
