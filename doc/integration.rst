@@ -747,9 +747,8 @@ power-up, and in shift mode.
 Results
 =======
 
-What was checked for release 1.5, the metal-only change of release 1.4's top (setup at 909 ps), with
-the run that did it: release run 113 of ``5efa5c9`` and run 114 on its checkout and layout. The
-slices are release 1.4's, byte for byte. The figures stand in this one table.
+What was checked for release 1.6 (setup at 909 ps), with the run that did it: release run 127 of
+``bbe793c`` and run 128 on its checkout and layout. The figures stand in this one table.
 
 .. list-table::
    :header-rows: 1
@@ -761,95 +760,79 @@ slices are release 1.4's, byte for byte. The figures stand in this one table.
      - run
    * - sign-off verdict, with the release bars
      - SIGNOFF PASS
-     - PASS, 29 checks, the lock check among them
-     - PASS, 31 checks, the lock and ``frozen`` checks among them
-     - 113
-   * - metal-only change: cells added, removed, resized, moved; layers held
-     - none; M5 to M9 and V4 to V9 unchanged
-     -
-     - 0, 0, 0, 0; ``frozen`` 17 of 17 items; 22 nets routed again
-     - 113
+     - PASS, 29 checks, the lock and record checks among them
+     - PASS, 30 checks, the lock and record checks among them
+     - 127
    * - setup at SS, both modes
      - >= 0
-     - +37.9 ps
-     - +26.2 ps (a held address bit of lane 2, from ``in2_valid``)
-     - 113
+     - +51.9 ps
+     - +26.4 ps (``scan_out[20]`` from ``u_power_sequencer.status_open``)
+     - 127
    * - hold at FF, both modes
      - >= 0
-     - +6.4 ps
-     - +3.7 ps
-     - 113
+     - +5.8 ps
+     - +3.4 ps (``in3_data[6]``)
+     - 127
    * - flat timing of the whole hierarchy, SS setup and FF hold, both modes
      - >= 0
      -
-     - +26.2 ps setup, +3.7 ps hold on the sign-off's parasitics; +24.6 ps and +2.4 ps on the
+     - +26.5 ps setup, +3.4 ps hold on the sign-off's parasitics; +29.3 ps and +4.1 ps on the
        layout's own
-     - ``make check-routed``, ``make flat-compare`` (113)
+     - ``make check-routed``, ``make flat-compare`` (127)
    * - static drop at the peak workload
      - 0.8% (slice), 1.6% (top)
-     - VDD_AGG 0.26%, VSS 0.21%
-     - VDD 1.11%, VDD_AGG 0.78%, VSS 0.94%
-     - 113
+     - VDD_AGG 0.41%, VSS 0.30%
+     - VDD 1.07%, VDD_AGG 0.78%, VSS 0.90%
+     - 127
    * - power at the peak workload (estimate)
      -
-     - 31.52 mW
-     - 167.78 mW with the slices
-     - 113
+     - 31.58 mW
+     - 168.00 mW with the slices
+     - 127
    * - spare cells
      - 1% to 3% of the cells, each kind within 25 um of every row site
-     - 232 (1.62%), 19.6 um at the worst
-     - 536 (1.95%), 6 used; 21.1 um at the worst over all spares; over the unused ones BUFx4, AO21
-       and AO22 leave row stretches up to 44.8 um beside cluster 29, listed
-     - ``make check-routed`` (113)
-   * - DRC
-     - no fault
-     - none in 36 of 96 windows
-     - none in the release draw's 120 of 600 windows; two of four more draws fail M4.S.2 inside the
-       slices (see below)
-     - 113, 114
-   * - LVS, equivalence, routing
+     - 232 (1.63%), 20.0 um at the worst
+     - 536 (1.93%), 20.6 um at the worst
+     - ``make check-routed`` (127)
+   * - DRC, LVS, equivalence, routing
      - pass
      - pass
-     - pass
-     - 113
-   * - metal-only fix rehearsal, frozen base layers and routing
-     - pass
-     - pass
-     - pass
-     - ``make rehearse-metal-fix`` (114)
+     - pass; the DRC draw takes 120 of 600 windows
+     - 127
    * - clamps and power-up of the final netlist, four-state
      - release within 200 cycles
      -
      - every slice output drives only its clamp, release after 143 cycles
-     - ``make netlist-isolation`` (113)
+     - ``make netlist-isolation`` (127)
    * - control outputs after reset, four-state
      - known
-     - from cycle 2 of the reset
-     - from cycle 7; AXI handshakes from the second ``cfg_clk_out`` rise
-     - ``make netlist-reset`` (113)
+     - pass
+     - pass
+     - ``make netlist-reset`` (127)
    * - scan shift through every chain of the final netlists
      - every chain
-     - 4 of 735
-     - 24 (1 of 902, 5 of 903, 2 of 544, 16 of 735)
-     - ``make scan-sim-final`` (113)
+     - 4
+     - 24
+     - ``make scan-sim-final`` (127)
    * - memory BIST over AXI on the final netlist
      - passes
      - 36 of 36 macros, every fail bit clear; an injected stuck bit in exactly its two macros
      -
-     - ``make netlist-bist`` (113)
-   * - hand-off SDC alone with the views, judged at SS and FF in both modes
-     - >= 0, and within 3 ps of the sign-off or explained end by end
-     - pass; func SS setup +23.5 against +37.9 ps, each end explained
-     - pass; func SS setup +24.6 against +26.2 ps, FF hold +3.1 against +3.7 ps
-     - ``make handoff`` (114)
+     - ``make netlist-bist`` (127)
+   * - hand-off SDC alone with the views, and the metal-only fix rehearsal
+     - pass
+     - not run on this release's layouts
+     - not run on this release's layouts
+     -
 
 Not checked, or not met:
 
-- The top's DRC draws a sample of its windows (120 of 600 a run). Of four more draws on the
-  release layout, two fail rule M4.S.2 inside the slices: 15 places in each slice copy at the pin
-  edge of ``u_banks.g_bank[2].u_ram_lo``, where a VIA45 of the slice's VSS strap stands 34 nm from
-  the M4 wire into a signal pin (run 114). The slice's own sign-off does not report them. The fix
-  is for the next all-layer spin.
+- The top's DRC draws a sample of its windows (120 of 600 a run). On release 1.5's layout two of
+  four more draws failed rule M4.S.2 inside the slices, at the pin edge of
+  ``u_banks.g_bank[2].u_ram_lo``, where a VIA45 of the slice's VSS strap stands 34 nm from the M4
+  wire into a signal pin (run 114). The strap script is unchanged, and no extra draw was made on
+  release 1.6's layout.
+- ``make handoff`` and the metal-only rehearsal were not run on release 1.6's layouts.
 - Review finding S3 is made for the upper four table address bits of lanes 2 and 3 only.
 - The hand-off check judges the router's timing at SS and FF; OpenSTA and TT are shown only. It does
   not confirm that the sign-off's report belongs to the handed-off layout.
