@@ -118,6 +118,8 @@ Open items:
 - DRC: release 1.5's two extra draws failed rule M4.S.2 inside the slices, at the pin edge of
   `u_banks.g_bank[2].u_ram_lo`, where the slice's M5 VSS strap drops a VIA45 beside an M4 wire. The
   strap script is unchanged in this release, and the release run's draw (120 of 600 windows) passes.
+- `make handoff` (the hand-off views and the check of its SDC), the metal-only rehearsal and extra
+  DRC draws were not run on release 1.6's layouts.
 - The hand-off check judges the router's timing at SS and FF only (review finding U8), and the
   `cfg_clk` leaf nets read 1.08 to 1.30 times heavier in the router's extraction than in the
   sign-off's (run 111).
