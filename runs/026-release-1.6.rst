@@ -209,3 +209,13 @@ Both levels' DEF, GDS, netlists and abstracts came out byte for byte as the deve
 (bus inputs 568, contributions 117, table access 51, others 22, scan hops 6, completion data 1)
 and the slice 78 (run 128). ``make handoff``, the metal-only rehearsal and extra DRC draws were not
 run on this release's layouts.
+
+Excerpt of the top's sign-off report in run 127::
+
+    slack    output_setup/func/SS   0.026445 ns (at least 0), u_power_sequencer.status_open$_DFF_P_/QN to scan_out[20]
+    slack    hold/func/FF           0.003407 ns (at least 0), in3_data[6] to g_lane[3].u_ingress.skid_main[6]$_DFFE_PP_/D
+    ir       drop/VDD               1.0741 % (at most 1.6), 7.52 mV at u_bus_pipe.stage[506]$_DFF_P_ (9.342, 168.75)
+    ir       drop/VDD_AGG           0.77914 % (at most 1.6), 5.45 mV at u_slice0 (56.511, 193.848)
+    ir       drop/VSS               0.899 % (at most 1.6), 6.29 mV at clkbuf_7_2__f_core_clk (39.204, 166.86)
+    mutants  all                    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent); see /var/cache/aqaba-agg/rel16-build/sig
+    mutants  control                90 % (at least 70), 18 of 20 caught (0 others proved equivalent); see /var/cache/aqaba-agg/rel16-build/signoff
