@@ -725,7 +725,8 @@ The memory BIST tests all 36 macros (Interface, section Register map):
 #. Write 1 to ``BIST_CONTROL.start``. ``STATUS.bist_done`` reads 0 from then on, ``in*_ready`` stays
    low for the whole run, and AXI table accesses wait. A core reset or a configuration reset
    withdraws a start that still waits for the data clamps.
-#. Wait for ``STATUS.bist_done``, about 2,816 core cycles after the start.
+#. Wait for ``STATUS.bist_done``. It reads 1 from 2,824 ``core_clk`` cycles after the edge at which the
+   start's ``s_axi_bvalid`` rises, when the data clamps are open and no table access waits.
 #. Read ``BIST_FAIL_SLICE`` (bit 8s + 2 x bank + half for each macro of slice s) and
    ``BIST_FAIL_TABLE`` (one bit for each table copy). If every bit of ``BIST_FAIL_SLICE`` reads 1, the
    clamps closed or power-good fell during the run, and it must be repeated.

@@ -510,15 +510,17 @@ held in the lane's skid buffer when ``in*_ready`` fell. They are counted as unkn
 no completion comes for them.
 
 Counters are 32 bits wide and wrap. Only the core reset clears them. A counter read returns the value
-that the counter held in one cycle between the read's address handshake and its response. Each
-counter takes up to four events a cycle.
+that the counter held in one cycle between the read's address handshake and its response. A
+contribution or completion taken at a ``core_clk`` edge is counted from the next edge, and a lane drop
+from edge 3 of the latency table. Each counter takes up to four events a cycle.
 
 AXI behaviour
 =============
 
 - The slave carries out one access at a time. While a read is open it takes no part of a write, and
   while any part of a write is open it takes no read, until that access's response handshake. A read
-  and a write offered in the same cycle are both taken, and the read is carried out first.
+  and a write offered in the same cycle are both taken, and the read is carried out first. The write
+  follows once the read's response is offered, so its response can come before the read's handshake.
 - The write address and write data may come in either order. The write is made when both have been
   taken.
 - A read taken after a write's response sees that write.
@@ -567,17 +569,18 @@ its outputs show their reset values.
 Reset pins at the ports
 =======================
 
-Both reset pins pass a two-flop synchronizer on ``core_clk``, so a port shows a pin's edge some
-cycles later. The table counts the rising ``core_clk`` edges from a pin edge to the first edge after
-which the port shows it. The counts hold for a pin edge away from a ``core_clk`` edge, and one that
-falls within the synchronizer's sampling window can take one edge more. The AXI ports change only on
-rises of ``cfg_clk_out``, so their counts are given in those rises, with the ``core_clk`` edges that
-the phase of ``cfg_clk_out`` allows in parentheses.
+Both reset pins and ``agg_power_good`` pass a two-flop synchronizer on ``core_clk``, so a port shows a
+pin's edge some cycles later. The table counts the rising ``core_clk`` edges from a pin edge, or from
+the edge at which a write's ``s_axi_bvalid`` rises, to the first edge after which the port shows it.
+The counts hold for a pin edge away from a ``core_clk`` edge, and one that falls within the
+synchronizer's sampling window can take one edge more. The AXI ports change only on rises of
+``cfg_clk_out``, so their counts are given in those rises, with the ``core_clk`` edges that the phase
+of ``cfg_clk_out`` allows in parentheses.
 
 .. list-table::
    :header-rows: 1
 
-   * - pin
+   * - pin or write
      - edge
      - port
      - cycles
@@ -662,11 +665,54 @@ the phase of ``cfg_clk_out`` allows in parentheses.
      - ``in*_ready`` high
      - 270
      - ``core_clk``
+   * - ``agg_power_good``
+     - fall
+     - ``agg_isolated`` high
+     - 3
+     - ``core_clk``
+   * - ``agg_power_good``
+     - fall
+     - ``in*_ready`` low
+     - 4
+     - ``core_clk``
+   * - ``agg_power_good``
+     - rise
+     - ``agg_isolated`` low
+     - 143
+     - ``core_clk``
+   * - ``agg_power_good``
+     - rise
+     - ``in*_ready`` high
+     - 144
+     - ``core_clk``
+   * - ``power_down_request`` written 1
+     - ``s_axi_bvalid`` rise
+     - ``agg_isolated`` high
+     - 1
+     - ``core_clk``
+   * - ``power_down_request`` written 1
+     - ``s_axi_bvalid`` rise
+     - ``in*_ready`` low
+     - 2
+     - ``core_clk``
+   * - ``power_down_request`` written 0
+     - ``s_axi_bvalid`` rise
+     - ``agg_isolated`` low
+     - 141
+     - ``core_clk``
+   * - ``power_down_request`` written 0
+     - ``s_axi_bvalid`` rise
+     - ``in*_ready`` high
+     - 142
+     - ``core_clk``
 
-The rises of ``agg_isolated`` and ``in*_ready`` after a release assume ``agg_power_good`` high, no
-power-down request and no BIST start, and they include the slot clear and the table clear. A core
-reset alone keeps a response that the AXI port already offers, and the master can take it during the
-reset. A configuration reset alone leaves ``in*_ready``, ``out_valid`` and ``agg_isolated`` as they were.
+The rises of ``agg_isolated`` and ``in*_ready`` assume ``agg_power_good`` high, no power-down request and
+no BIST start. After a reset they include the slot clear and the table clear, and after a rise of
+``agg_power_good`` or a write of 0 the slot clear. After a pause of ``cfg_clk_out``, the AXI readys
+rise at its first rise from the third ``core_clk`` edge after a ``core_rst_n`` rise, which can be the
+first rise after the pin. A core reset alone keeps a response that the AXI port already offers, and
+the master can take it during the reset. A configuration reset alone leaves ``in*_ready``,
+``out_valid`` and ``agg_isolated`` as they were.
 
 The AXI master must be reset by ``cfg_rst_n``: while the pin is low it offers no transfer, and it
 abandons any access that it had open. The readys fall at the ``cfg_clk_out`` rise at which the
@@ -702,9 +748,9 @@ Back-to-back updates to one slot
 
 AXI table write against a lookup
    Every contribution uses either the whole old entry or the whole new one. A contribution accepted
-   after the write's response uses the new entry. An earlier one may use either. Slots are not
-   touched by a table write. A contribution that uses the new entry tests its count against the new
-   size, and slots left OPEN in an old window are abandoned by the scanner.
+   at or after the edge at which ``s_axi_bvalid`` rises uses the new entry. An earlier one may use
+   either. Slots are not touched by a table write. A contribution that uses the new entry tests its
+   count against the new size, and slots left OPEN in an old window are abandoned by the scanner.
 
 AXI table read against a lookup
    The read does not change what any lookup returns.
@@ -729,7 +775,7 @@ Configuration reset in mid-traffic
    Contributions, completions, counters, tables and slots are not affected. An AXI access in flight
    gets no response. ``power_down_request``, ``age_shift`` and ``age_limit`` return to their reset values.
    Slices held down by a power-down request are therefore reset, cleared and released if
-   ``agg_power_good`` is high.
+   ``agg_power_good`` is high. A BIST start that waits for the data clamps is dropped.
 
 Power-down request or power-good loss in mid-traffic
    The data clamps close and ``in*_ready`` falls. Contributions that were accepted but have not reached
@@ -760,7 +806,9 @@ BIST against traffic
 Core reset against an accepted table access
    The access ends with SLVERR, and ``rdata`` is 0 for a read. The configuration side ends a waiting
    access so when it sees the core reset, and an access still requested when the core leaves reset is
-   answered SLVERR and not made. The tables are cleared anyway.
+   answered SLVERR and not made. The tables are cleared anyway. A write of which only the address or
+   only the data was taken when the core reset came is completed by its other half after the reset,
+   made after the table clear and answered OKAY.
 
 Configuration reset against an accepted table access
    An access that the core side has started completes there, and its response is dropped. An access

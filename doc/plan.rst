@@ -676,8 +676,10 @@ cycles after it, so the AXI port accepts nothing while the core is in reset.
      - The bus stages hold data only.
 
 No port accepts a transfer while the logic behind it is in reset. ``in*_ready`` is low during the core
-reset, the clears and BIST, and while the data clamps are closed. ``out_valid`` is low during the core
-reset. The AXI port accepts nothing while either domain is in reset.
+reset, the clears and BIST, and while the data clamps are closed, from the fourth ``core_clk`` edge
+after a fall of ``agg_power_good`` and the second after a write of ``power_down_request`` 1.
+``out_valid`` is low during the core reset. The AXI port accepts nothing while either domain is in
+reset.
 The cycles from each pin edge to each port are given in Interface, section Reset pins at the ports.
 A configuration reset pulse of the minimum length reaches the AXI side only after the pin has risen.
 An access taken at the edge at which it arrives waits through the reset and is carried out after it,
@@ -804,7 +806,8 @@ power-good or ``iso_data`` fails first, the run ends with every slice fail bit s
    * - top
      - Tests the four table copies in parallel, 2,560 operations, comparing each read in the next
        cycle. The table clear follows.
-     - ``STATUS.bist_done`` after 2,816
+     - ``STATUS.bist_done`` reads 1 from 2,824 ``core_clk`` cycles after the edge at which the start's
+       ``s_axi_bvalid`` rises, when the data clamps are open and no table access waits
 
 BIST takes the tables and clears them and the slots, so it ends every reduction in progress. A start
 while contributions flow loses up to two contributions in each lane, eight in all: those that the
