@@ -71,6 +71,9 @@ Release 1.5 against release 1.6, both at 909 ps:
 Release 1.6 repairs five faults of release 1.5 in the RTL and the UPF, and lays out both levels again
 from the new RTL. Both levels are signed off with the release bars from one `make signoff` in a clean checkout beside the locked limits: the slice's run ends `SIGNOFF PASS` with 29 checks and the top's with 30, and every project check of that run passed (run 127). `signoff/pending` holds no row. The runs are recorded in
 [runs/026-release-1.6.rst](runs/026-release-1.6.rst), with each case failing on release 1.5.
+The interface's reset-pin table, AXI, counter and BIST timing were made exact after the release (`6cde6cf`);
+run 129 read each new figure on the release's RTL with a bench that is not in the tree and that no
+CI step repeats ([runs/027-interface-figures.rst](runs/027-interface-figures.rst)).
 
 Closed in release 1.6:
 
@@ -149,7 +152,7 @@ then `make final` or `make signoff`).
 | 1.3 | `2a06646` | 070 to 079 | the 1.1 GHz grade (core_clk 909 ps) of the same function, memories, outlines and pipeline; release 1.2 stays the 1.0 GHz grade. The period is one setting; the slice's partition budgets derived again; the tables clocked ahead of the lanes' lookup registers; the skid entries' loads freed of `in*_valid`; the channels' outer rows removed (VDD drop 1.47% to 1.06%); review findings S1 to S11. The release run is of `2a06646`; the commits after it add the layout pictures, the run records and these documents, and change one comment in the top's clock tree script, with which the top rebuilds from the tree byte for byte (DEF, GDS, netlist and views) |
 | 1.4 | `c18c8c2` | 080 to 100 | the next all-layer spin of the 1.1 GHz grade: spare cells at both levels (29 clusters of eight kinds in the slice, 67 at the top) with a metal-only fix stage and its rehearsal; the top's hold buffers cut at their cause from 2,206 to 756 (port buffers ahead of the hold repair, `cfg_clk_out` fed from the `cfg_clk` tree, the kit's delay cells, the margin at 2 ps, a hold allowance on the crossing from `cfg_clk` to `core_clk`), the slice's from 160 to 64; the ingress change proven by equivalence; review findings T1 to T11. The release run is of `c18c8c2`; the commits after it add the layout pictures, the run records and these documents, and correct one comment in the top's routing script, with which the top rebuilds from routing byte for byte (DEF, GDS, netlist, SPEF, views and abstract) |
 | 1.5 | `5efa5c9` | 101 to 116 | a metal-only change of release 1.4's top: lanes 2 and 3 hold the upper four bits of their table address in cycles without a read (part of review finding S3), made with six spare cells and new wiring on M2 to M4 of 22 nets, signed off with `frozen` against the routed top before the change; release 1.4's base built byte for byte from its own sources in `rtl/release-1.4/`; proofs of the held bits and of the lane against release 1.2's; the idle workload's power run; the hand-off SDC as plain numbers a corner, with a check that can fail; review findings U1 to U8 and the review findings of release 1.4 (slice setup, DRC draws, `cfg_clk` leaf nets). The release run is of `5efa5c9`; the commits after it add the held-bit proof's second bad input and the held lane's proof against release 1.2 (CI steps), the review table, the mask comparison, the pictures of the changed top, the run records and these documents, the DRC window map's boxes from a routed DEF, the bad-SDC check's expected messages and the sign-off record of the changed top (run 115), and change no file that the layout stages, the views or the sign-off read |
-| 1.6 | `bbe793c` | 117 to 128 | five faults of release 1.5 repaired and both levels laid out again: a kept AXI access answered after a core reset (the taken flags dropped only after a long stop of `cfg_clk`), a waiting BIST start withdrawn by a core reset, `bist_done` low from a start, the BIST status qualified at a power-good fall, a two-entry check queue that keeps the abandon bound in a burst of aged slots, and the UPF's isolation sense low with a check; each crossing from the raw power-good pin with its own entry; the clamp enables kept as nets, the slice abstract's pin clearance, and a flow-only hold allowance at the contribution inputs; review findings V1 to V4 and W1 to W3. The release run is of `bbe793c`; the commits after it add the pictures, the run records and these documents, and change no file that the build or the sign-off reads |
+| 1.6 | `bbe793c` | 117 to 128 | five faults of release 1.5 repaired and both levels laid out again: a kept AXI access answered after a core reset (the taken flags dropped only after a long stop of `cfg_clk`), a waiting BIST start withdrawn by a core reset, `bist_done` low from a start, the BIST status qualified at a power-good fall, a two-entry check queue that keeps the abandon bound in a burst of aged slots, and the UPF's isolation sense low with a check; each crossing from the raw power-good pin with its own entry; the clamp enables kept as nets, the slice abstract's pin clearance, and a flow-only hold allowance at the contribution inputs; review findings V1 to V4 and W1 to W3. The release run is of `bbe793c`; the commits after it add episodes to the AXI reset bench and share its master-reset task, the pictures, the run records and these documents, with the interface's figures read again on the release's RTL (run 129), and change no file that the layout build or the sign-off reads |
 
 What changes for the integrator is listed in [doc/integration.rst](doc/integration.rst), sections
 Changes in release 1.6, Changes in release 1.5, Changes in release 1.4, Changes in release 1.3 and Changes in release 1.2. The hand-off views build with `make final handoff`.
