@@ -549,12 +549,13 @@ SLVERR is returned in these cases, and in no others:
 
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` come straight from gates of configuration
 registers. They are low while the configuration reset is asserted, while an access is open, and while
-the configuration side sees the core reset. The core logic enters and leaves its reset two core
-cycles after the configuration side, so no transfer is taken while the core is in reset. A core
-reset that ends before the configuration side has taken a pending configuration reset is seen by
-the configuration side until three core cycles after the ``cfg_clk`` edge that takes it, and by the
-core logic two cycles later (specification, section Clocks and resets).
-``s_axi_bvalid`` and ``s_axi_rvalid`` are low during the configuration reset.
+the configuration side sees the core reset. The core logic enters and leaves its reset two core cycles
+after the configuration side, so no transfer is taken while the core is in reset. A core reset that
+ends before the configuration side has taken a pending configuration reset, or less than five
+``core_clk`` cycles after ``cfg_rst_n`` rises, is seen by the configuration side until three core
+cycles after the last ``cfg_clk`` edge that takes the configuration reset, and by the core logic two
+cycles later (specification, section Clocks and resets). ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+during the configuration reset.
 
 ``cfg_clk_out`` keeps its period of two ``core_clk`` cycles through a reset of either domain alone, so the master can take
 the response to an access that a core reset cut short while that reset is still asserted. While both
@@ -706,13 +707,16 @@ of ``cfg_clk_out`` allows in parentheses.
      - 142
      - ``core_clk``
 
-The rises of ``agg_isolated`` and ``in*_ready`` assume ``agg_power_good`` high, no power-down request and
-no BIST start. After a reset they include the slot clear and the table clear, and after a rise of
+The rises of ``agg_isolated`` and ``in*_ready`` assume ``agg_power_good`` high, no power-down request
+and no BIST start. After a reset they include the slot clear and the table clear, and after a rise of
 ``agg_power_good`` or a write of 0 the slot clear. After a pause of ``cfg_clk_out``, the AXI readys
 rise at its first rise from the third ``core_clk`` edge after a ``core_rst_n`` rise, which can be the
-first rise after the pin. A core reset alone keeps a response that the AXI port already offers, and
-the master can take it during the reset. A configuration reset alone leaves ``in*_ready``,
-``out_valid`` and ``agg_isolated`` as they were.
+first rise after the pin. A ``core_rst_n`` rise less than five ``core_clk`` cycles after a
+``cfg_rst_n`` rise, with the pins never low together, can be held for up to two ``core_clk`` cycles.
+The AXI readys then rise up to one ``cfg_clk_out`` rise later than the table gives, and
+``agg_isolated`` and ``in*_ready`` up to two ``core_clk`` edges later. A core reset alone keeps a
+response that the AXI port already offers, and the master can take it during the reset. A configuration
+reset alone leaves ``in*_ready``, ``out_valid`` and ``agg_isolated`` as they were.
 
 The AXI master must be reset by ``cfg_rst_n``: while the pin is low it offers no transfer, and it
 abandons any access that it had open. The readys fall at the ``cfg_clk_out`` rise at which the

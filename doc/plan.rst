@@ -628,11 +628,14 @@ simulation the configuration registers are unknown until ``cfg_clk`` restarts, a
 are known from its second rise after the restart.
 
 The core logic reads configuration registers (``power_down_request``, ``age_shift``, ``age_limit``). A
-core reset that ends while a configuration reset is still untaken, as after a reset of both domains,
-is therefore held on the AXI side until three core cycles after the configuration side has taken
-its reset, and the core logic leaves it two cycles after that, as usual. The configuration
-registers are then defined four cycles before the core logic first reads them. The hold does not
-reach the clock stop, which follows the two pins alone, so the clock restarts as above.
+core reset that ends while a configuration reset is still untaken, as after a reset of both domains, is
+therefore held on the AXI side until three core cycles after the last ``cfg_clk`` edge that takes the
+configuration reset, and the core logic leaves it two cycles after that, as usual. The configuration
+registers are then defined four cycles before the core logic first reads them. The core side keeps a
+configuration reset pending until a ``cfg_clk`` edge after the pin's rise has taken it, so the hold
+also applies to a core reset that ends less than five ``core_clk`` cycles after ``cfg_rst_n`` rises.
+The hold does not reach the clock stop, which follows the two pins alone, so the clock restarts as
+above.
 
 Every register has a synchronous reset, since the ASAP7 scan flops have none. The two bus stages are
 the exception and have no reset. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous pins, and both are
