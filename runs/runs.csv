@@ -151,3 +151,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 127,both,release run of bbe793c,26.4,0,3.4,0,0,58702,make signoff THREADS=8 --release from a clean clone in 75 minutes: slice SIGNOFF PASS 29 checks and top SIGNOFF PASS 30 checks (lock and record pass); check-routed (flat +29.3/+4.1 ps) flat-compare (+26.5/+3.4 ps) scan-sim-final netlist-reset netlist-isolation (release 143 cycles) netlist-bist pass; both levels byte for byte runs 117 and 126
 128,aqaba_agg,hold buffers on the release checkout,not run,not run,not run,not run,not run,58702,count-hold-buffers 765 at the top and 78 in the slice; hold-buffer-groups: bus inputs 568 contributions 117 table access 51 others 22 scan hops 6 completion data 1
 129,aqaba_agg,four-state bench of the interface figures,not run,not run,not run,not run,not run,not run,on the RTL of bbe793c: every figure and rule added in 6cde6cf read as written (runs/027-interface-figures.rst); the bench is not in the tree
+130,aqaba_agg,four-state bench of the reset hold figures,not run,not run,not run,not run,not run,not run,on the RTL of bbe793c: a core_rst_n rise 3 or 4 cycles after a cfg_rst_n rise held up to 2 edges (readys one cfg_clk_out rise late); gaps of 5 to 12 cycles met the Reset pins rows in 216 cases (runs/028-reset-hold-figures.rst); the bench is not in the tree

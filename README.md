@@ -73,7 +73,10 @@ from the new RTL. Both levels are signed off with the release bars from one `mak
 [runs/026-release-1.6.rst](runs/026-release-1.6.rst), with each case failing on release 1.5.
 The interface's reset-pin table, AXI, counter and BIST timing were made exact after the release (`6cde6cf`);
 run 129 read each new figure on the release's RTL with a bench that is not in the tree and that no
-CI step repeats ([runs/027-interface-figures.rst](runs/027-interface-figures.rst)).
+CI step repeats ([runs/027-interface-figures.rst](runs/027-interface-figures.rst)). The reset hold's
+reach to a core reset that ends less than five cycles after a configuration reset was stated after
+that (`92f51bf`), with figures read the same way in run 130
+([runs/028-reset-hold-figures.rst](runs/028-reset-hold-figures.rst)).
 
 Closed in release 1.6:
 
