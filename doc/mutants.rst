@@ -303,5 +303,7 @@ or condition above, which were not built again on this release's RTL. The fourth
        after an access was taken at the rise at which the configuration reset arrived, and no
        response may come for it. Built into a copy of the RTL, all four seeds fail (``response (bvalid
        1 rvalid 0) 6 rises after the reset arrived, after a clock stop of six cycles or more that drops
-       the write of 0x004``), and the bench without these episodes passes it. The sign-off's draws
-       run only the top bench, so the mutant stays a survivor there.
+       the write of 0x004``), and the bench without these episodes passes it. With the master reset
+       shared by the pin fall and these episodes (``c74689b``), all four seeds fail again with the same
+       message, 275 to 300 errors each (run 131). The sign-off's draws run only the top bench, so the
+       mutant stays a survivor there.

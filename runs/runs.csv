@@ -152,3 +152,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 128,aqaba_agg,hold buffers on the release checkout,not run,not run,not run,not run,not run,58702,count-hold-buffers 765 at the top and 78 in the slice; hold-buffer-groups: bus inputs 568 contributions 117 table access 51 others 22 scan hops 6 completion data 1
 129,aqaba_agg,four-state bench of the interface figures,not run,not run,not run,not run,not run,not run,on the RTL of bbe793c: every figure and rule added in 6cde6cf read as written (runs/027-interface-figures.rst); the bench is not in the tree
 130,aqaba_agg,four-state bench of the reset hold figures,not run,not run,not run,not run,not run,not run,on the RTL of bbe793c: a core_rst_n rise 3 or 4 cycles after a cfg_rst_n rise held up to 2 edges (readys one cfg_clk_out rise late); gaps of 5 to 12 cycles met the Reset pins rows in 216 cases (runs/028-reset-hold-figures.rst); the bench is not in the tree
+131,agg_reset_control,four-state AXI reset bench on the long-stop mutant,not run,not run,not run,not run,not run,not run,make sim-axi-reset on a copy of the RTL of 72e4db4 with cfg_long_stop never set: all four seeds fail (275 to 300 errors; first: a response 6 rises after the reset arrived after a long clock stop); the catch seen again after the master-reset task was shared in c74689b
